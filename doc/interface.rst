@@ -560,8 +560,11 @@ the logic behind it is in reset.
      - contents kept
      - contents kept
 
-``cfg_ready`` and ``res_valid`` are low from the assertion of either reset
-until both sides are out of reset and their synchronizers have settled.
+``cfg_ready`` is low from the assertion of either reset until both sides
+are out of reset and their synchronizers have settled. ``res_valid`` is low
+in the same window, with one exception: during an engine reset alone, a word
+already on offer stays until it is taken, and the abort word follows when a
+packet was open.
 
 Partition ports
 ---------------
