@@ -1,0 +1,158 @@
+Burwell-ACQ design review
+=========================
+
+Findings R1 to R11 come from the review of the plan, and S1 to S5 from a
+second review. Each row gives the failing case, the fix and the run that
+covers it, and the status column changes as results land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Timing one pass and multiplying by the pass count counts the tail
+       once per pass. In reduced_power a realistic tail of about 570 cycles gives
+       2,815 us.
+     - high
+     - The peak is tracked during the dump, one sweep follows the last
+       pass, and the tail stays under 400 cycles. The figure is the one-pass
+       latency plus (P - 1) pass intervals of 16 + 10,230 cycles.
+     - bench run ``workload``
+     - not yet run
+   * - R2
+     - With the global peak in one partition at bin 7, the partition that
+       holds bin 8 cannot apply the exclusion zone and reports the peak's
+       sidelobe as runner-up.
+     - high
+     - Each copy gets its first global bin as a static ``srch_`` setting,
+       and the peak is broadcast as a code phase and a global bin.
+     - bench run ``cases`` (peak on a boundary bin, both modes)
+     - not yet run
+   * - R3
+     - At L = 40 the last pass reaches hypothesis 259 and the word address
+       wraps onto pass 0. At L = 36 the offset of 4.5 chips has no whole-chip
+       tap.
+     - medium
+     - Hypotheses above 255 are neither written nor detected, the offset is
+       counted in half-chips with the tap picked by pass parity, and the
+       window start is at most 6,026.
+     - partition unit test at L = 32, 36 and 40
+     - not yet run
+   * - R4
+     - The code delay line holds the last chips of a pass when the next
+       starts, and its first samples correlate against old chips.
+     - medium
+     - Each pass boundary may take up to 16 core cycles, which is budgeted
+       in the deadline.
+     - bench run ``cases`` (energy in the first samples), partition unit test
+     - not yet run
+   * - R5
+     - After an odd number of strobes, a reset of one side alone clears its
+       toggle and the receiver sees a strobe at no slot boundary.
+     - high
+     - The receiver is held in reset while either reset is asserted and
+       takes the synchronized toggle level as its reference on release.
+     - bench run ``resets``
+     - not yet run
+   * - R6
+     - A reduced_power search after a full_rate slot sweeps fields that it
+       never wrote and reports the old burst again.
+     - high
+     - Every dump writes whole words, with slots 2 and 3 zero in
+       reduced_power, and the masks are tied high.
+     - bench run ``cases`` (reduced_power after full_rate), gate-level runs
+       from random starts
+     - not yet run
+   * - R7
+     - A reset of one stream side in mid-packet leaves the parser
+       misaligned, so data words are parsed as headers or stored as code.
+     - high
+     - A reset of either side is a packet boundary, and after an engine
+       reset the clk_sys side discards the rest of the open packet.
+     - bench runs ``resets`` and ``packets``
+     - not yet run
+   * - R8
+     - An AND-OR mux output and a mux2 test mux shorten every low phase of
+       clk_fast to about 3.48 ns, even with no switch.
+     - medium
+     - The mux and test muxes use NAND-NAND stages whose rise and fall
+       delays cancel, and the distortion is checked at both corners.
+     - bench run ``clock_switch``, the gate-level mux measurement with SDF
+     - not yet run
+   * - R9
+     - Three band SRAMs per row block Metal1 to Metal4 between the pin
+       clusters and the die centre.
+     - medium
+     - The band SRAMs stand in two stacks of three at the band's ends, and
+       the band grows to about 600 um.
+     - first placement's picture and congestion map in ``runs/``
+     - not yet run
+   * - R10
+     - One delay cell per SRAM data input leaves hold 0.21 ns short at the
+       slow corner.
+     - medium
+     - The masks are tied and two delay cells are budgeted on each data
+       input (about 2,100 cells).
+     - first routed sign-off run, hold at the SRAM pins
+     - not yet run
+   * - R11
+     - An average cell of 17 um² leaves 8 um² for each cell that is not a
+       scan flip-flop, so the core would start near 61% instead of 53%.
+     - medium
+     - The first estimate uses 21 um² a cell, and the first synthesis
+       replaces it.
+     - first synthesis's cell count and area in ``runs/``
+     - not yet run
+   * - S1
+     - A refused slot strobe still starts a capture in clk_samp. Its words
+       are mixed into the last passes, or stored from address 0 and searched
+       as a partial capture.
+     - high
+     - First-word and last-word markers travel with the sample words. A
+       capture whose first word arrives while the sequencer is not ready is
+       discarded whole and reported as ``strobe refused``.
+     - bench runs ``live`` and ``clock_switch``
+     - not yet run
+   * - S2
+     - Configuration for the next slot overwrites the code or samples of a
+       running search.
+     - high
+     - The parser begins no packet from an accepted capture until its
+       result is formed and stalls the stream with ``cfg_ready``. An open
+       packet completes first, and the search waits for its end.
+     - bench run ``packets``
+     - not yet run
+   * - S3
+     - Each reset clears logic of the other running clock domain
+       asynchronously, so that domain leaves reset at a random point of its
+       clock.
+     - high
+     - A pin clears only its own domain asynchronously. The other domain
+       gets a synchronous clear through a synchronizer, and FIFO transfers
+       are blocked before cleared pointers can be sampled.
+     - bench run ``resets``
+     - not yet run
+   * - S4
+     - An engine reset leaves a result packet open with no last word.
+     - high
+     - The output word and a packet-open flag live in clk_sys under
+       ``sys_rst_n`` alone. The offered word is held until taken, and an
+       abort word with ``res_last`` ends the packet.
+     - bench run ``resets``
+     - not yet run
+   * - S5
+     - A search with a pass limit can report a runner-up from an earlier
+       search in words that it did not write.
+     - medium
+     - The sweep still reads all 256 words so that the tail stays
+       representative, but only hypotheses written in the current search
+       compete.
+     - bench run ``cases`` (pass limit after a full search), partition unit
+       test
+     - not yet run

@@ -1,0 +1,417 @@
+Burwell-ACQ specification
+=========================
+
+Burwell-ACQ finds a crosslink burst in one millisecond of captured samples.
+For each time slot it searches 256 half-chip code phases by 16 Doppler bins
+of 500 Hz around the code phase and Doppler that the slot's range polynomial
+predicts. It then reports the strongest cell and the runner-up on a 32-bit
+result stream. The crosslink code runs at 10.23 Mchip/s. The engine is
+built in IHP SG13G2 and closed at the slow corner (1.08 V, 125 C) with
+clk_core at 140 MHz. It holds about 84,000 placed cells and 14 SRAMs.
+
+Ports, packets, registers, result fields, arithmetic and the order of
+events are specified in `Burwell-ACQ interface`_.
+
+.. _Burwell-ACQ interface: interface.html
+
+=========  ===========  ==============================  ================  ======
+level      module       instances                       cells (estimate)  SRAMs
+=========  ===========  ==============================  ================  ======
+top        burwell_acq  1                               12,000            6
+partition  acq_corr     4 (``u_corr0`` to ``u_corr3``)  18,000 each       2 each
+=========  ===========  ==============================  ================  ======
+
+The correlator partition is hardened once and placed four times. Its lane
+count ``LANES`` (L) is 32, and 36 or 40 are allowed. L moves the size most
+and is set after the first synthesis to come nearest to 84,000 cells.
+
+Search organization
+-------------------
+
+The 40.92 Msps input is decimated by two to 20.46 Msps, which is two samples
+a chip, so one sample is one half-chip hypothesis step. A capture of 1 ms is
+20,460 samples of 4 bits (2-bit I and Q). At 16 samples a 64-bit word it
+fills 1,279 words, and the store of five 256-word SRAMs holds 1,280.
+
+A pass replays the whole capture through every lane at two samples a cycle,
+which takes 20,460 / 2 = 10,230 core cycles. In one pass each lane
+integrates one cell (code phase and bin) over the whole capture. All four
+partitions search the same code phases in the same pass and differ only in
+their bins, so the sample and code broadcast is the same for all four.
+
+The lanes of a partition form four groups of L/4, each with its own carrier
+NCO and wipe-off, and the four partitions hold 4L lanes (128 at L = 32).
+
+=============  =============  ========  =================  =====  ======  =========
+mode           bins searched  per copy  hypotheses a pass  cells  passes  clk_core
+=============  =============  ========  =================  =====  ======  =========
+full_rate      16 (0 to 15)   4         L/4 = 8            4,096  32      140 MHz
+reduced_power  8 (4 to 11)    2         L/2 = 16           2,048  16      61.38 MHz
+=============  =============  ========  =================  =====  ======  =========
+
+The full pass count is the cell count over 4L, that is ceil(1024 / L) in
+full_rate and ceil(512 / L) in reduced_power. In full_rate each group owns
+one bin. In reduced_power two groups share a bin, so a pass covers twice
+as many hypotheses. Pass ``p`` starts at hypothesis
+``p * S``, with S the hypotheses of a pass. When S does not divide 256
+(L = 36 or 40) the last pass runs past hypothesis 255. Those lanes run, but
+their sums are neither written nor detected. With L = 36 the pass offset of
+S = 9 half-chips is odd, so the code line picks its taps by the parity of
+the pass.
+
+The bin spacing of 500 Hz is a carrier increment of 2^32 x 500 / 20.46 MHz,
+or 104,960 at the decimated rate. Lane accumulators of 19 bits hold the
+largest sum (6 x 20,460 = 122,760). The sums are stored as 16-bit values
+after a configured shift with saturation, so the magnitude I*I + Q*Q fits an
+unsigned 32-bit number.
+
+The code segment of 16,384 chips fills the 256 x 64 code SRAM. The window
+of 256 half-chips is 128 chips. Hypothesis 255 at the last sample reads chip
+W + floor((20,459 + 255) / 2) = W + 10,357, and the window start W must be at
+most 16,383 - 10,357 = 6,026, or the search is refused.
+
+Each partition tracks its peak while it dumps the sums of a pass, because
+every cell is final when it is dumped. After the last pass the top picks
+the global peak and broadcasts it as a code phase and a global bin. One
+sweep over the accumulation SRAMs then finds each partition's largest cell
+outside the exclusion zone, and the top picks the runner-up. The zone is
+global, because the runner-up can sit in a neighbouring partition's bins.
+For this reason each copy gets its first global bin as a static ``srch_``
+setting. The sweep reads all 256 words in every search so that its length
+does not depend on the pass count, but only hypotheses written in the
+current search take part.
+
+Normal operation
+----------------
+
+After reset the engine runs in reduced_power on clk_safe. You configure a
+slot with MODE, THRESH, CODE and POLY packets, and a rising edge on
+``slot_strobe`` starts a capture of 40,920 input samples. The search starts
+when the capture ends, and its six-word result packet follows within the
+deadline below. PLAYBACK and START packets run a search on a preloaded
+store instead.
+
+While a search is busy the parser begins no packet, to avoid overwriting
+the code or samples in use. A packet already open when a capture is
+accepted completes first, and the search waits for its end. First-word and
+last-word markers travel with the sample words into clk_core. A capture
+whose first word arrives while the sequencer is not ready is discarded
+whole and reported as ``strobe refused``.
+
+Latency budget
+--------------
+
+The deadline is 2.8 ms from capture end to the last result word in both
+rate modes, inside the slot's acquisition guard of 3 ms. The latency is
+the one-pass latency plus (P - 1) pass intervals, where P is the pass
+count.
+
+A pass interval is 16 + 10,230 = 10,246 cycles. The 16 cycles at each
+pass boundary cover the refill of the code delay line, which needs 5 cycles
+in full_rate and 9 in reduced_power. Lane sums move to shadow registers at
+the end of a pass and are written to the SRAMs during the next, so the dump
+costs no pass time. The tail after the last pass (last dump, global peak,
+exclusion sweep, decision and result packet) is held under 400 cycles. Its
+fixed part is at most 16 dump writes, 256 sweep reads and 6 result words,
+which leaves 122 cycles for pipeline depth and selection.
+
+=============  ==  =========  =================  ==========  ========  =====
+mode           P   clock      cycles             latency     margin    plain
+=============  ==  =========  =================  ==========  ========  =====
+full_rate      32  140 MHz    32 x 10,246 + 400  2,344.8 us  455 us    2,433
+reduced_power  16  61.38 MHz  16 x 10,246 + 400  2,677.4 us  122.6 us  2,775
+=============  ==  =========  =================  ==========  ========  =====
+
+The last column, in microseconds, is P times the one-pass latency of 10,646
+cycles. In reduced_power 2.8 ms is 171,864 cycles, so this product allows
+495 cycles a pass beyond the 10,246 for the tail and the start of the search
+(capture end crossing and prediction) together.
+
+The testbench measures the latency from the cycle in which the START packet
+is taken to the cycle in which the result word with ``res_last`` is taken.
+It times a one-pass and a two-pass search in each mode, takes their
+difference as the pass interval, and prints ``FIGURE latency_full_us`` and
+``FIGURE latency_reduced_us`` for P = 32 and P = 16. The locked goal is
+2,800 for both.
+
+Clocks and modes
+----------------
+
+All clock sources are asynchronous to one another. Setup uncertainty is
+3% of each period and hold uncertainty is 50 ps.
+
+========  ==========  =========  ==============  =================  ====================================
+clock     pin edge    frequency  period (ns)     setup uncertainty  use
+========  ==========  =========  ==============  =================  ====================================
+clk_fast  south       140 MHz    7.1428          0.2143 ns          clk_core source in full_rate
+clk_safe  south       61.38 MHz  16.2919         0.4888 ns          clk_core source in reduced_power
+clk_core  mux output  either     7.1428/16.2919  as its source      all SRAMs, core logic of both levels
+clk_samp  west        40.92 MHz  24.4379         0.7331 ns          sample input and capture
+clk_sys   south       50 MHz     20.0            0.6 ns             stream ports and slot strobe
+scan_clk  south       25 MHz     40.0            1.2 ns             scan shift on every root
+========  ==========  =========  ==============  =================  ====================================
+
+=============  ========  ===================================================
+mode           clk_core  case analysis
+=============  ========  ===================================================
+full_rate      clk_fast  scan_mode 0, scan_en 0, mux select held to clk_fast
+reduced_power  clk_safe  scan_mode 0, scan_en 0, mux select held to clk_safe
+scan_shift     scan_clk  scan_mode 1, scan_en 1, scan_clk on every root
+=============  ========  ===================================================
+
+The clock mux ``u_clock_mux`` is built from kit cells. Each source's enable
+passes two flip-flops on that source's falling edge and rises only after
+the other enable has fallen. The output stage is NAND-NAND (``u_gate_fast``,
+``u_gate_safe``, ``u_gate_out``), so no output phase is shorter than half a
+source period. Half of clk_fast's period is 3.571 ns, against a required
+shortest phase of 3.5 ns, so the path from the pin through the test mux, the
+clock mux and the clk_core test mux may distort the duty cycle by at most
+71 ps. An AND-OR stage would cost about 90 ps. Every stage on this path is
+therefore a pair of inverting cells whose rise and fall delays cancel.
+
+A rate mode change is taken only while the engine is idle, and the
+sequencer is not ready until the mux reports the selected source. Both
+sources must run during a switch.
+
+Crossings
+^^^^^^^^^
+
+==============================  ========  ==================  ===========================================
+crossing                        from      to                  scheme
+==============================  ========  ==================  ===========================================
+configuration words             clk_sys   clk_core            asynchronous FIFO, Gray pointers
+result words                    clk_core  clk_sys             asynchronous FIFO, Gray pointers
+slot strobe                     clk_sys   clk_samp            toggle, two-stage synchronizer, edge detect
+sample words with word markers  clk_samp  clk_core            asynchronous FIFO
+capture end                     clk_samp  clk_core            toggle synchronizer
+mux select                      clk_core  clk_fast, clk_safe  two falling-edge stages in each source
+==============================  ========  ==================  ===========================================
+
+Each crossing has a maximum delay of the faster clock's period at most, and
+its hold path is false.
+
+Resets
+------
+
+There are two reset pins, both asserted low and asynchronous. ``rst_n``
+resets the engine (clk_core, clk_samp and the mux) and ``sys_rst_n`` the
+clk_sys side of the stream ports. Each domain has its own synchronizer
+(``u_reset_core``, ``u_reset_samp``, ``u_reset_sys``) with asynchronous
+assertion and a two-stage release. A pin clears only its own domains
+asynchronously. The other domains receive it through a synchronizer as a
+synchronous clear, and FIFO transfers are blocked before cleared pointers
+can be sampled. In scan_mode the synchronizers pass the pin through.
+
+A reset of either side is a packet boundary. The output word and a
+packet-open flag of the result stream live in clk_sys under ``sys_rst_n``
+alone, and a result packet cut by an engine reset is closed with the abort
+word. The slot strobe receiver is held in reset while either reset is
+asserted and takes the synchronized toggle level as its reference on
+release, to avoid a phantom strobe. The Resets section of the interface
+gives what each reset alone does to a capture, a search and a packet.
+
+Memories
+--------
+
+All 14 SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um,
+pins on the bottom edge on Metal2) on clk_core, each behind the ``acq_sram``
+wrapper.
+
+============  =========================================  =====  ====================================================
+use           instances                                  count  access
+============  =========================================  =====  ====================================================
+sample store  ``u_sample_store.u_bank0`` to ``u_bank4``  5      capture write every 782 ns, pass read every 8 cycles
+code segment  ``u_code_gen.u_code_ram``                  1      CODE packet writes, pass read every 64 cycles
+I sums        ``u_corrk.u_sums_i`` in each copy          4      S writes a pass, 256 reads a sweep
+Q sums        ``u_corrk.u_sums_q`` in each copy          4      as the I sums
+============  =========================================  =====  ====================================================
+
+A read takes 5.15 to 5.46 ns at the slow corner. Every SRAM output is
+therefore captured by a register at its pin edge with no logic between. Hold
+is 0.85 ns on the address and 1.05 ns on the data inputs (0.34 and 0.41 ns
+at the fast corner). The bit masks are tied high, ``A_DLY`` is tied high and
+the BIST inputs are tied off. Each SRAM then has about 75 timed inputs, and
+a data input needs two ``sg13g2_dlygate4sd3_1`` cells to meet hold, so
+14 x 75 x 2 = 2,100 delay cells are budgeted. Clocking an SRAM up to 0.3 ns
+early saves some of them where the skew budget has room.
+
+Every dump writes whole words, with slots 2 and 3 written as zero in
+reduced_power. No sweep can then read a field left from power-up or from an
+earlier full_rate slot.
+
+Floorplan
+---------
+
+The figures in this section are the first estimate. The first synthesis
+replaces them.
+
+About 2,700 of a partition's 18,000 cells are scan flip-flops of 63.5 um²
+(171,000 um²), which puts the average cell at about 21 um². A partition then
+holds 18,000 x 21 = 378,000 um² of cells and 2 x 93,180 = 186,000 um² of
+SRAM. At a starting utilization of 53% its core is 564,000 / 0.53 = 1.06 mm²,
+planned as 1,290 x 825 um.
+
+The four partitions sit in two rows with a horizontal top band between
+them. The band is about 600 um tall, which holds a stack of three SRAMs
+(3 x 118.78 = 356 um) and the logic channels that their pin edges face.
+
+* Width: 40 + 1,290 + 30 + 1,290 + 300 + 40 = 2,990 um (margins, two
+  partitions and their channel, the 300 um shift of the south row).
+* Height: 40 + 825 + 600 + 825 + 40 = 2,330 um.
+* Die: 7.0 mm² at an aspect ratio of 1.28.
+
+=======  ==========  ===========  ==================  ==================
+copy     place       orientation  pin cluster corner  distance to centre
+=======  ==========  ===========  ==================  ==================
+u_corr0  north-west  R0           south-east          about 465 um
+u_corr1  north-east  MY           south-west          about 435 um
+u_corr2  south-west  MX           north-east          about 435 um
+u_corr3  south-east  R180         north-west          about 465 um
+=======  ==========  ===========  ==================  ==================
+
+Every pin cluster sits at the corner of the partition's inner edge that
+faces the die centre. The distances are Manhattan from the die centre
+(1,495, 1,165) to each cluster corner. The keep-out takes the die's
+north-east 300 x 300 um and holds no cells and no Metal1 to Metal5. The
+north row ends 40 um short of it. The south row is shifted 300 um east,
+which leaves a 300 x 825 um strip at its west end for the sample input, and
+a 300 x 565 um strip east of ``u_corr1`` and below the keep-out for the
+stream ports.
+
+An SRAM blocks Metal1 to Metal4, so no SRAM may stand between a pin cluster
+and the die centre. The six band SRAMs therefore stand in two stacks of
+three at the band's ends. The west stack holds three store banks, and the
+east stack the other two and the code SRAM. The band is 2,910 um long inside
+the margin, and the stacks leave 2,910 - 2 x 784.5 = 1,341 um between them.
+About 1,100 um of this holds the top's logic, with the broadcast registers
+at the die centre. Inside a partition the I SRAM lies along the outer edge
+and the Q SRAM along the inner edge beside the pin cluster, both with their
+pins facing in, and the lanes and detector fill the 825 - 2 x 118.8 = 587 um
+between them.
+
+Partitions route Metal1 to Metal5 and carry their grid on Metal5
+(horizontal) and TopMetal1 (vertical), with Metal5 straps across the SRAMs'
+Metal4 supply pins. The top routes signals up to TopMetal1, and TopMetal2
+(horizontal) carries power across the whole die and joins the partitions'
+TopMetal1 stripes. A partition blocks every signal layer of the top, so the
+south pins reach the band through the 30 um channel of the south row. The static
+IR drop limit of 3% per rail is shared as 1.5% in the top and 1.5% in the
+partition.
+
+Clock structure
+---------------
+
+clk_fast and clk_safe enter on the south edge, pass their test muxes
+(``u_scan_mux_fast``, ``u_scan_mux_safe``) and meet in ``u_clock_mux`` at
+the band. The mux output passes ``u_scan_mux_core`` to ``clk_core_root``.
+One tree then reaches the six band SRAMs, the top's registers and the four
+partitions' ``clk_core`` pins. Each partition's own tree reaches its two
+SRAMs and its registers. Its latency is fixed at the first partition run
+and used as the target of the top tree at the partition pins.
+
+======================  ======  =================================
+clk_core insertion      budget  note
+======================  ======  =================================
+pin to mux              0.6 ns  about 825 um up the south channel
+mux and test muxes      0.4 ns  kit NAND stages
+top tree                1.2 ns  band SRAMs and partition pins
+partition tree          1.5 ns  fixed first, target for the top
+spare                   1.4 ns  5.1 - (0.6 + 0.4 + 1.2 + 1.5)
+total, pin to farthest  5.1 ns  limit in both functional modes
+======================  ======  =================================
+
+The skew limit of 0.6 ns across both levels is shared as 0.25 ns in a
+partition, 0.25 ns in the top and 0.1 ns between them. clk_samp and clk_sys
+have 2.7 ns of insertion and 0.5 ns of skew. clk_samp is further bounded at
+the input registers (see below), so its whole tree lies below 1.8 ns.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner with 5% OCV.
+
+* SRAM read to its output register: a 5.2 ns read grows to about 5.5 ns with
+  OCV, and 7.143 - 5.5 - 0.214 = 1.43 ns remain. After register setup
+  about 1.3 ns is left for wire and skew, so the register sits at the pins.
+* Broadcast register to partition input register: the longest route from
+  the die centre to a pin cluster is about 465 um with no SRAM in the way.
+  A budget of 700 um leaves about 5 ns of the 7.14 ns cycle.
+* Sample pins: with an input delay of 13.4 ns, 24.438 - 13.4 - 0.733 =
+  10.3 ns remain for setup. With a minimum of 1.5 ns, clk_samp latency at
+  the input registers must stay under about 1.3 ns (1.5 ns less 0.05 ns
+  uncertainty and the register's hold), or hold needs buffers.
+* Stream ports: 20 - 9 - 0.6 = 10.4 ns remain for clock insertion, logic
+  and wire on both input and output paths. The ports are registered at the
+  east edge. Because the minimum input delay is 0 ns, each input needs
+  delay at least equal to the clk_sys latency at its register plus 0.05 ns.
+* Long arithmetic is pipelined in the RTL: the 32-bit NCO phase, the 19-bit
+  lane adds, the 16-bit squarers of the detector and the polynomial
+  multiplier.
+
+In reduced_power the clk_core period is 16.29 ns, and only hold stays as
+tight. Hold is closed at the fast corner too.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop and shifts on scan_clk. Chains stay
+within one level and hold at most 500 flip-flops, and 450 is the design
+target. The ``scan_in`` and ``scan_out`` ports carry 40 chains, 8 for the
+top and 8 for each partition copy. With about 2,700 flip-flops a partition
+chain holds about 340 (first estimate), and the top may hold up to
+8 x 450 = 3,600 flip-flops before it needs more chains. The mux's
+falling-edge flip-flops head their chain. Scan is inserted after synthesis.
+The ports stand in the RTL with their outputs tied low.
+
+Verification and measurement
+----------------------------
+
+The bit-exact Python model in ``model/`` implements the interface
+specification, and ``tests/gen_cases.py`` writes its vectors as hex files
+into ``tests/cases/corr/`` and ``tests/cases/top/``. The partition unit test
+in ``tests/unit/`` compares every stored word and the detector outputs with
+the model at L = 32, 36 and 40, and runs in CI. The top-level testbench in
+``tb/`` is written from the specification alone, independently of the RTL.
+Its runs must finish within 40 seconds together, and for this reason most
+top cases use the pass limit.
+
+============  ======================================================================================================
+bench run     content
+============  ======================================================================================================
+workload      one-pass and two-pass searches in both modes on a preloaded store, latency figures, activity for power
+cases         model cases from ``tests/cases/top/``
+live          live captures from ``samp.hex``, with either alignment of ``x[0]``
+clock_switch  rate mode changes, with strobes during the switch
+resets        each reset alone in mid-traffic, and an access in the first cycle after it ends
+packets       malformed packets, packets during a search, back-pressure on both streams, events
+============  ======================================================================================================
+
+The cases include a peak on a partition boundary bin beside a strong
+neighbour, signal energy in the first samples of a capture, a reduced_power
+search after a strong full_rate slot, a pass-limited search after a full
+one, and a window refusal.
+
+Each target that the sign-off command does not measure gets a short project
+script, and a pending key until it passes. Their figures are listed in the
+integration notes.
+
+* clock insertion and skew of clk_core, clk_samp and clk_sys, flat
+* the mux's shortest output phase over 200 switches each way at random
+  select times, in gate-level simulation with SDF at both corners
+* flat setup and hold across the hierarchy in all three modes
+* DC electromigration from the IR current files and the LEF limits
+* a scan shift simulation through every chain
+* a four-state reset simulation with no control output unknown after reset
+* a floorplan check of utilization, channels, keep-out, pin sides, macro
+  orientation, routing layers and chain lengths
+
+Hand-off
+--------
+
+The Makefile builds the hand-off views from the routed database: GDS, LEF,
+Liberty for full_rate and reduced_power at each corner, the netlist, SPEF,
+the SDC of each of the three modes, and the pin order. The measured switch
+and deadline figures go with them. `Burwell-ACQ integration notes`_ describe
+their use.
+
+.. _Burwell-ACQ integration notes: integration.html
