@@ -1,0 +1,57 @@
+# Clock mux duty distortion
+
+set corner $::env(MUX_CORNER)
+set limit 0.071
+
+# Load the netlist at one corner
+read_liberty $::env(MUX_LIB)
+read_verilog $::env(MUX_NETLIST)
+link_design mux_top
+read_sdc $::env(MUX_SDC)
+set_propagated_clock [all_clocks]
+
+# Write the delays for simulation
+write_sdf -digits 4 $::env(MUX_SDF)
+puts "MUX sdf $corner $::env(MUX_SDF)"
+
+# Find the output pin of one gate
+proc output_pin {cell} {
+    return [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+}
+
+# Take the delay from one clk_fast edge at the pin to clk_core_root
+proc edge_delay {edge} {
+    set paths [find_timing_paths -unconstrained -${edge}_from [get_ports clk_fast] \
+        -through [output_pin u_scan_mux_fast.u_gate_out] \
+        -through [output_pin u_clock_mux.u_gate_fast] \
+        -through [output_pin u_clock_mux.u_gate_out] \
+        -through [output_pin u_scan_mux_core.u_gate_out] \
+        -to [get_ports clk_core_root]]
+    if {[llength $paths] != 1} {
+        puts "MUX no $edge path from clk_fast to clk_core_root"
+        exit 1
+    }
+    set points [get_property [lindex $paths 0] points]
+    set start [get_property [lindex $points 0] arrival]
+    set end [get_property [lindex $points end] arrival]
+    return [expr {$end - $start}]
+}
+
+# Report each arc of both paths
+report_checks -unconstrained -rise_from [get_ports clk_fast] -through [output_pin u_clock_mux.u_gate_fast] \
+    -to [get_ports clk_core_root] -fields {slew cap} -digits 4
+report_checks -unconstrained -fall_from [get_ports clk_fast] -through [output_pin u_clock_mux.u_gate_fast] \
+    -to [get_ports clk_core_root] -fields {slew cap} -digits 4
+
+# Compare rise and fall
+set rise [edge_delay rise]
+set fall [edge_delay fall]
+set distortion [expr {abs($fall - $rise)}]
+puts [format "MUX path delay %s rise ns %.4f fall ns %.4f" $corner $rise $fall]
+puts [format "MUX duty distortion %s ns %.4f (limit %.3f)" $corner $distortion $limit]
+if {$distortion > $limit} {
+    puts "MUX duty distortion $corner FAIL"
+    exit 1
+}
+puts "MUX duty distortion $corner PASS"
+exit 0
