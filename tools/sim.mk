@@ -24,3 +24,39 @@ unit-lint:
 	        $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v || exit 1; \
 	    echo "lint clean at LANES=$$lanes"; \
 	done
+
+# Clock mux check, gate level with SDF at both corners
+
+MUX_BUILD ?= $(SIM_ROOT)/build/mux
+MUX_SEED ?= 1
+MUX_LIB_SLOW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MUX_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# The run script appends the netlist name and the sources.
+MUX_SYNTH := gatesyn --top mux_top --lib $(MUX_LIB_SLOW) $(MUX_LEFS) --sdc $(SIM_ROOT)/tests/mux/mux.sdc \
+    --same-polarity --threads 2 -o
+
+# Poppy annotates the SDF itself. The override keeps the SDF's picoseconds,
+# which the cell models' 10 ps precision would round. Notifiers rest because
+# the first enable flip-flops see select_safe asynchronously, and a setup
+# violation there must resolve to a level as the real synchronizer does.
+MUX_SIM := poppy sim --threads 1 --seed $(MUX_SEED) -sdf_mtm max +no_notifier \
+    --timescale-override 1ns/1ps --top tb_mux
+
+MUX_RUN = MUX_BUILD=$(MUX_BUILD) MUX_SEED=$(MUX_SEED) SYNTHESIZE="$(MUX_SYNTH)" SIMULATE="$(MUX_SIM)" \
+    $(SIM_ROOT)/tests/mux/run_mux.sh
+
+.PHONY: mux mux-bad
+
+mux:
+	$(MUX_RUN) rtl $(SIM_ROOT)/rtl/common/acq_clock_mux.sv
+
+# Each bad copy of the clock mux must fail a measurement
+mux-bad:
+	@passed=0; failed=0; \
+	for variant in and_or uncoupled; do \
+	    if $(MUX_RUN) --expect-fail $$variant $(SIM_ROOT)/tests/mux/bad/acq_clock_mux_$$variant.sv; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
