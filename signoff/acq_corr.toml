@@ -1,0 +1,59 @@
+# Correlator partition sign-off
+
+include = "signoff/acq_corr.limits.toml"
+design = "designs/acq_corr.json"
+
+[files]
+synth = "build/acq_corr/synth.v"
+def = "build/acq_corr/final.def"
+gds = "build/acq_corr/final.gds"
+
+# Modes
+[[mode]]
+name = "full_rate"
+sdc = ["constraints/acq_corr_full_rate.sdc"]
+
+[[mode]]
+name = "reduced_power"
+sdc = ["constraints/acq_corr_reduced_power.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/acq_corr_scan_shift.sdc"]
+
+# Drive and load at every pin
+# The partition's pins face top wires that the top buffers, so a mid-size
+# buffer and 20 fF stand for the top side, as at the top's own pins.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Functional port budgets
+# The top keeps 3.5 ns of the 7.14 ns cycle for its register, the wire to the
+# pin cluster and the skew between the levels (Constraints, Partition budgets).
+[[timing.port]]
+name = "*"
+modes = ["full_rate", "reduced_power"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Shift budgets
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Sum SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan
+# Scan flops and chains are stitched after synthesis. Functional checks hold
+# the shift enable low, and the chain ports are left out of equivalence.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, so only the layout has the chains"

@@ -1,0 +1,117 @@
+# Burwell-ACQ top sign-off
+
+include = "signoff/burwell_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/burwell_acq/synth.v"
+def = "build/burwell_acq/final.def"
+gds = "build/burwell_acq/final.gds"
+
+# Modes
+[[mode]]
+name = "full_rate"
+sdc = ["constraints/burwell_acq_full_rate.sdc"]
+
+[[mode]]
+name = "reduced_power"
+sdc = ["constraints/burwell_acq_reduced_power.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/burwell_acq_scan_shift.sdc"]
+
+# Shift budgets
+# The tester launches and samples every data pin on scan_clk, and 10 ns of
+# the 40 ns period is left to it at each side.
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Sample store and code SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Hardened correlator, placed four times
+[[macro]]
+name = "acq_corr"
+lef = "build/acq_corr/acq_corr.lef"
+gds = "build/acq_corr/final.gds"
+lib = { slow = "build/acq_corr/acq_corr_slow.lib", typical = "build/acq_corr/acq_corr_typ.lib", fast = "build/acq_corr/acq_corr_fast.lib" }
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sys_rst_n"]
+modes = ["full_rate", "reduced_power"]
+reason = "asserted at once and released through the two-stage synchronizer of each domain, or into the mux's falling-edge stages"
+
+# scan_mode bypasses the reset synchronizers, so the pins reach every flop.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "sys_rst_n"]
+modes = ["scan_shift"]
+reason = "the synchronizers are bypassed in scan mode, and the tester holds both resets steady while it shifts"
+
+# The stream side's reset state, synchronized into clk_samp
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sys.stages*"]
+reason = "the synchronized sys_rst_n level passes a second two-stage synchronizer to hold the strobe receiver in clk_samp"
+
+# Configuration FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_port.u_cfg_fifo.write_gray*", "u_packet_port.u_cfg_fifo.write_request*", "u_packet_port.u_cfg_fifo.read_gray*", "u_packet_port.u_cfg_fifo.read_ack*", "u_packet_port.u_cfg_fifo.read_seen_low*"]
+reason = "Gray-coded pointers and the link handshake levels, each bit into its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_port.u_cfg_fifo.memory*"]
+reason = "FIFO words are read in clk_core only behind the synchronized write pointer"
+
+# Result FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_port.u_res_fifo.write_gray*", "u_packet_port.u_res_fifo.write_request*", "u_packet_port.u_res_fifo.read_gray*", "u_packet_port.u_res_fifo.read_ack*", "u_packet_port.u_res_fifo.read_seen_low*"]
+reason = "Gray-coded pointers and the link handshake levels, each bit into its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_port.u_res_fifo.memory*"]
+reason = "FIFO words are loaded into the clk_sys output register only behind the synchronized write pointer"
+
+# Slot strobe
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_port.strobe_toggle*"]
+reason = "each accepted strobe edge flips a toggle, which a two-stage synchronizer and an edge detector take into clk_samp"
+
+# Sample words and capture end
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_input.transfer_toggle*"]
+reason = "the word toggle announces a held sample word to clk_core through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_input.transfer_data*", "u_sample_input.transfer_first*", "u_sample_input.transfer_last*"]
+reason = "the word, its first flag and the capture end are held in clk_samp and loaded in clk_core behind the synchronized toggle"
+
+# Chain inputs in the functional modes
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["full_rate", "reduced_power"]
+reason = "the chain inputs carry data only in scan mode, and the tester holds them still in the functional modes"
+
+# Scan
+# Scan flops are swapped in and the chains stitched in the layout, so the
+# functional checks hold the test inputs low and leave the chain ports out.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and scan_mode and scan_en are low in every functional mode"
