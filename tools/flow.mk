@@ -1,0 +1,192 @@
+# Synthesis, layout and equivalence steps
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= /usr/local/bin/laypnr
+EQUIV_TOOL ?= eqcheck
+PYTHON ?= python3
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(BUILD)/kit/$(SRAM)_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+# Scan flops are swapped in after the floorplan, so synthesis must not take
+# them as multiplexers.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+
+# Run-time copies of the SRAM's Liberty. Its A_DOUT limit of 6.4e-14 is in
+# farads where the file counts in pF, so repair buffered every SRAM output;
+# the copy gives 0.064 pF, the end of the pin's own load tables.
+SRAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+SRAM_LIBS := $(foreach corner,$(SRAM_CORNERS),$(BUILD)/kit/$(SRAM)_$(corner).lib)
+
+$(BUILD)/kit/$(SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(SRAM)_%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" -eq 1
+	mv $@.tmp $@
+
+# Real path of the build folder, which the equivalence checker needs
+BUILD_REAL = $(realpath $(BUILD))
+
+RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
+  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+  PROJECT_DIR=$(CURDIR) \
+  LEVEL_NETLIST=$(abspath $(BUILD))/$(1)/synth.v \
+  LEVEL_SDC=$(CURDIR)/$(SDC_$(1)) \
+  KIT_VIEWS=$(abspath $(BUILD))/kit \
+  BUILD_DIR=$(abspath $(BUILD))
+
+# Synthesis of one level
+define synth_rules
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth_count.txt
+
+$(BUILD)/$(1)/synth.v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl $(SRAM_LIB_SLOW) $$(MACRO_LEFS_$(1))
+	@mkdir -p $(BUILD)/$(1)
+	@echo "synthesis: $(1)"
+	@rm -rf $(BUILD)/$(1)/stages
+	env SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_THREADS=$(THREADS) \
+	  STDCELL_LIB=$(STDCELL_LIB_SLOW) MACRO_LIBS="$(SRAM_LIB_SLOW) $$(MACRO_LIBS_$(1))" \
+	  TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(SRAM_LEF) $$(MACRO_LEFS_$(1))" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$$(BLACKBOX_$(1))" \
+	  SYNTH_PARAMETERS="$$(PARAMETERS_$(1))" SYNTH_FILES="$$(RTL_$(1))" \
+	  SDC_HELPER_DIR=/opt/signoff SYNTH_SDC=$$(SDC_$(1)) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -E '^(Error|Warning)' $(BUILD)/$(1)/synth.log | sort | uniq -c | sort -rn | head -20 || true
+
+$(BUILD)/$(1)/synth_count.txt: $(BUILD)/$(1)/synth.v scripts/count_cells.py $$(COUNT_DEPS_$(1))
+	$(PYTHON) scripts/count_cells.py --netlist $$< --top $(1) \
+	  --liberty $(STDCELL_LIB_SLOW) --liberty $(SRAM_LIB_SLOW) $$(COUNT_ARGS_$(1)) | tee $$@
+endef
+
+# Databases that the placement checks read, and whether cells sit on rows
+STAGE_ODB_gp := 3_3_place_gp.odb
+STAGE_ODB_placed := 3_place.odb
+STAGE_LEGAL_gp := 0
+STAGE_LEGAL_placed := 1
+
+# Layout of one level through placement. Each stage has its own rule, so make
+# starts again from the first stage whose inputs changed. Each stage leaves
+# its database and a DEF of it.
+define layout_rules
+$(call RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth.v
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(call RESULTS,$(1))/1_2_yosys.sdc: $$(SDC_$(1))
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc flow/$(1)/config.mk $(SRAM_LIBS)
+	$(call ORFS,$(1)) do-1_synth
+	$(call ORFS,$(1)) 1_synth.odb.def
+
+$(call RESULTS,$(1))/2_1_floorplan.odb: $(call RESULTS,$(1))/1_synth.odb flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/routing_layers.tcl
+	$(call ORFS,$(1)) do-2_1_floorplan
+	$(call ORFS,$(1)) 2_1_floorplan.odb.def
+
+$(call RESULTS,$(1))/2_2_floorplan_macro.odb: $(call RESULTS,$(1))/2_1_floorplan.odb flow/$(1)/macros.tcl
+	$(call ORFS,$(1)) do-2_2_floorplan_macro
+	$(call ORFS,$(1)) 2_2_floorplan_macro.odb.def
+
+$(call RESULTS,$(1))/2_3_floorplan_tapcell.odb: $(call RESULTS,$(1))/2_2_floorplan_macro.odb flow/common/tapcell.tcl
+	$(call ORFS,$(1)) do-2_3_floorplan_tapcell
+	$(call ORFS,$(1)) 2_3_floorplan_tapcell.odb.def
+
+$(call RESULTS,$(1))/2_floorplan.odb: $(call RESULTS,$(1))/2_3_floorplan_tapcell.odb flow/$(1)/pdn.tcl
+	$(call ORFS,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call ORFS,$(1)) 2_floorplan.odb.def
+
+$(call RESULTS,$(1))/3_1_place_gp_skip_io.odb: $(call RESULTS,$(1))/2_floorplan.odb flow/common/scan_stitch.tcl
+	$(call ORFS,$(1)) do-3_1_place_gp_skip_io
+	$(call ORFS,$(1)) 3_1_place_gp_skip_io.odb.def
+
+$(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb flow/$(1)/pins.tcl
+	$(call ORFS,$(1)) do-3_2_place_iop
+	$(call ORFS,$(1)) 3_2_place_iop.odb.def
+
+$(call RESULTS,$(1))/3_3_place_gp.odb: $(call RESULTS,$(1))/3_2_place_iop.odb
+	$(call ORFS,$(1)) do-3_3_place_gp
+	$(call ORFS,$(1)) 3_3_place_gp.odb.def
+
+$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb
+	$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call ORFS,$(1)) 3_place.odb.def
+
+$(BUILD)/$(1)/placed.def: $(call RESULTS,$(1))/3_place.odb
+	cp $(call RESULTS,$(1))/3_place.odb.def $$@
+	cp $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
+
+# Check the design after global placement and after legal placement
+$(BUILD)/$(1)/check_%.txt: flow/common/check_place.tcl $(call RESULTS,$(1))/3_place.odb
+	@mkdir -p $(BUILD)/$(1)/reports_$$*
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=check_$$* \
+	  CHECK_ODB=$(abspath $(call RESULTS,$(1)))/$$(STAGE_ODB_$$*) CHECK_REPORTS=$(abspath $(BUILD))/$(1)/reports_$$* \
+	  CHECK_RESULT=$(abspath $$@) CHECK_LEGAL=$$(STAGE_LEGAL_$$*)
+	@test -f $$@
+
+# Abstract of the placed block for the level above: its LEF, and timing views
+# written one corner a session, since with several corners loaded the fast view
+# takes the slow clock-to-output. The views come from a copy of the SDC without
+# set_driving_cell, which would count the port's driver into every arc and
+# names the slow library.
+$(BUILD)/$(1)/$(1).lef: $(call RESULTS,$(1))/3_place.odb
+	cp $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_9_abstract.odb
+	sed '/^set_driving_cell/d' $(call RESULTS,$(1))/3_place.sdc > $(call RESULTS,$(1))/3_9_abstract.sdc
+	$$(foreach corner,slow fast typ,$(call ORFS,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=$$(corner) && \
+	  cp $(call RESULTS,$(1))/$(1)_$$(corner).lib $(BUILD)/$(1)/$(1)_$$(corner).lib && ) true
+	cp $(call RESULTS,$(1))/$(1).lef $$@
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/$(1).lef
+
+.PHONY: place-$(1)
+place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/check_gp.txt $(BUILD)/$(1)/check_placed.txt
+endef
+
+# Equivalence of the placed netlist with the RTL, with the scan outputs taken
+# off both and scan_en held at 0
+define equiv_rules
+$(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $$(RTL_$(1)) tools/equiv.yaml.in scripts/remove_ports.py
+	@echo "equivalence: $(1)"
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv/in
+	$(call ORFS,$(1)) 3_place.odb.v
+	$(PYTHON) scripts/remove_ports.py $(call RESULTS,$(1))/3_place.odb.v $(BUILD)/$(1)/equiv/in/net.v \
+	  --top $(1) $$(foreach port,$$(EQUIV_REMOVE_$(1)),--port $$(port))
+	$(SYNTH_TOOL) ref --top $(1) --lib $(STDCELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	  $$(foreach port,$$(EQUIV_REMOVE_$(1)),--remove-port $$(port)) \
+	  --findings $(BUILD)/$(1)/equiv/in/ref.found -o $(BUILD)/$(1)/equiv/in/ref.v $$(RTL_$(1))
+	cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
+	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|'$(STDCELL_LIB_SLOW)', '$(abspath $(SRAM_LIB_SLOW))'|" \
+	  -e "s|@CLOCKS@|$$(EQUIV_CLOCKS_$(1))|" -e "s|@CONSTANTS@|$$(EQUIV_CONSTANTS_$(1))|" \
+	  -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml.in > $(BUILD)/$(1)/equiv/job.yaml
+	cd $(BUILD_REAL)/$(1)/equiv && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$$$?; tail -5 run.log; echo "equivalence exit $$$$status" > ../equiv.tmp; test $$$$status -eq 0
+	mv $(BUILD)/$(1)/equiv.tmp $$@
+
+.PHONY: equiv-$(1)
+equiv-$(1): $(BUILD)/$(1)/equiv.txt
+endef
+
+# Layout picture
+doc/images/%_placed.png: $(BUILD)/%/placed.def flow/common/save_image.tcl scripts/shrink_image.py
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_$*)" IMAGE_DEF=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(BUILD))/$*/placed.png IMAGE_WIDTH=900 \
+	  openroad -no_init -exit flow/common/save_image.tcl > $(BUILD)/$*/image.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(BUILD)/$*/placed.png $@
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
