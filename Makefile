@@ -1,0 +1,80 @@
+# Burwell-ACQ build
+
+THREADS ?= 6
+BUILD ?= build
+LEVELS := acq_corr burwell_acq
+
+# RTL of each level
+RTL_acq_corr := rtl/common/acq_sram.sv $(sort $(wildcard rtl/corr/*.sv))
+RTL_burwell_acq := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/corr/acq_corr.sv
+
+# Synthesis constraints, the fastest mode
+SDC_acq_corr := constraints/acq_corr_full_rate.sdc
+SDC_burwell_acq := constraints/burwell_acq_full_rate.sdc
+
+# Equivalence: clocks, held inputs and the scan outputs, which the RTL ties low
+EQUIV_CLOCKS_acq_corr := 'clk_core'
+EQUIV_CONSTANTS_acq_corr := scan_en: 0
+EQUIV_REMOVE_acq_corr := scan_out
+
+# The top takes the correlator as a hardened block
+BLACKBOX_burwell_acq := acq_corr
+COUNT_ARGS_burwell_acq := --block acq_corr=$(BUILD)/acq_corr/synth.v
+COUNT_DEPS_burwell_acq := $(BUILD)/acq_corr/synth.v
+
+# The top reads the correlator's placed abstract
+MACRO_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
+MACRO_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
+
+.PHONY: all
+all: place-acq_corr
+
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*
+
+# Floorplan and scan targets of the placed partition
+FLOORPLAN_LEFS := --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
+
+.PHONY: check-floorplan-acq_corr
+check-floorplan-acq_corr: $(BUILD)/acq_corr/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $< \
+	  --start $(call RESULTS,acq_corr)/2_1_floorplan.odb.def \
+	  --config flow/acq_corr/config.mk $(FLOORPLAN_LEFS)
+
+.PHONY: check-floorplan-burwell_acq
+check-floorplan-burwell_acq: $(BUILD)/burwell_acq/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level top --def $< \
+	  --config flow/burwell_acq/config.mk $(FLOORPLAN_LEFS) --lef $(BUILD)/acq_corr/acq_corr.lef
+
+# The same check must fail on a floorplan that breaks the targets
+BAD_FLOORPLAN := tests/cases/floorplan/bad_partition
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@! $(PYTHON) scripts/check_floorplan.py --level partition --def $(BAD_FLOORPLAN).def \
+	  --start $(BAD_FLOORPLAN).def --config $(BAD_FLOORPLAN).mk $(FLOORPLAN_LEFS) > $(BUILD)/check_floorplan_bad.log
+	@for item in 'utilization at start' 'routing layers' 'supply pins on TopMetal1' \
+	    'u_sums_i.u_macro on the north edge' 'u_sums_q.u_macro on the south edge' \
+	    'no cell in the SRAM keep-outs' 'signal pins in the south-east cluster' 'chain count' \
+	    'chain limit setting' 'chain 0'; do \
+	  grep -q "$$item[^:]*: FAIL" $(BUILD)/check_floorplan_bad.log || { echo "floorplan check passed $$item on the bad case"; exit 1; }; \
+	done
+	@echo "floorplan check: the bad case fails as it must"
+
+# Sign-off checks before layout
+.PHONY: early-acq_corr early-burwell_acq
+early-acq_corr: $(BUILD)/acq_corr/placed.def
+	signoff run signoff/acq_corr.toml --early $<
+
+early-burwell_acq: $(BUILD)/burwell_acq/synth.v
+	signoff run signoff/burwell_acq.toml --early $<
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

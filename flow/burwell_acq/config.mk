@@ -1,0 +1,55 @@
+# Burwell-ACQ top layout settings
+
+export DESIGN_NAME = burwell_acq
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export VERILOG_FILES = $(LEVEL_NETLIST)
+export SDC_FILE = $(LEVEL_SDC)
+
+# Band SRAMs and the hardened correlator, the Liberty from the build
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+CORR = $(BUILD_DIR)/acq_corr/acq_corr
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(CORR).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(KIT_VIEWS)/$(SRAM)_slow_1p08V_125C.lib $(CORR)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(KIT_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib $(CORR)_fast.lib
+export ADDITIONAL_TYP_LIBS = $(KIT_VIEWS)/$(SRAM)_typ_1p20V_25C.lib $(CORR)_typ.lib
+export CORNERS = slow fast
+
+# Floorplan: two rows of partitions with the band between, a 40 um margin
+export DIE_AREA = 0 0 3276.96 2521.26
+export CORE_AREA = 40.32 41.58 3236.64 2479.68
+export PARTITION_CHANNEL = 29.76
+export SOUTH_ROW_SHIFT = 300
+export KEEP_OUT = 300
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan swap
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# Macros, rows and grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/burwell_acq/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export READ_REGISTER_OFFSET = 10
+export READ_REGISTER_DEPTH = 15.12
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/burwell_acq/pdn.tcl
+
+# Scan chains, headed by the clock mux's falling-edge flops
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_LIMIT = 500
+export SCAN_HEAD = u_clock_mux.fast_stage1* u_clock_mux.fast_stage2* u_clock_mux.safe_stage1* u_clock_mux.safe_stage2*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/burwell_acq/pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,64 @@
+# Pin placement
+
+# Samples and clk_samp on the west edge beside the sample input strip, the
+# streams and slot strobe on the east edge beside the stream port strip below
+# the keep-out, and clocks, resets and scan on the south edge around the
+# channel between the south partitions, which leads straight to the band.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc box_of {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "pin placement: no instance $name"
+  }
+  return [$inst getBBox]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc ports {block patterns} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set south_west [box_of $block u_corr2]
+set south_east [box_of $block u_corr3]
+set north_east [box_of $block u_corr1]
+set keep_y [expr {[$die yMax] - int($::env(KEEP_OUT) * $dbu)}]
+
+set west_pins [ports $block {clk_samp samp_i* samp_q*}]
+set_io_pin_constraint -pin_names $west_pins \
+  -region left:[microns [$south_west yMin]]-[microns [$south_west yMax]]
+
+set east_pins [ports $block {cfg_* res_* slot_strobe}]
+set_io_pin_constraint -pin_names $east_pins \
+  -region right:[microns [$north_east yMin]]-[microns [expr {$keep_y - 10 * $dbu}]]
+
+set channel_x [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
+set south_pins [ports $block {clk_fast clk_safe clk_sys scan_clk rst_n sys_rst_n scan_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $south_pins \
+  -region bottom:[microns [expr {$channel_x - 250 * $dbu}]]-[microns [expr {$channel_x + 250 * $dbu}]]
+
+puts "pin placement: [llength $west_pins] west, [llength $east_pins] east, [llength $south_pins] south"
+set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $south_pins]}]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$placed != $signal_ports} {
+  error "pin placement: $placed of $signal_ports ports have a side"
+}

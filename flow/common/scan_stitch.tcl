@@ -1,0 +1,187 @@
+# Scan chain stitch
+
+# Stitch the scan flops into chains by their places after the first global
+# placement. A chain holds flops of one clock domain only, since the functional
+# modes time every scan input whatever scan_en holds, and a chain across
+# domains would add paths between unrelated clocks. The chains are shared out
+# to the domains by size. Within a domain the flops are cut into vertical
+# strips of equal count, one chain a strip, and each chain snakes up one half
+# of its strip and down the other, so that it begins and ends at the south
+# edge, where the scan ports lie. Synchronizer stages are kept together in
+# their own order, so that a first stage drives only its second stage and
+# never ends a chain. Flops that match SCAN_HEAD, in its order, head the first
+# chain of the largest domain.
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set chain_limit $::env(SCAN_CHAIN_LIMIT)
+
+proc scan_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Name a flop's clock domain by the net behind its clock buffers and inverters
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]] &&
+        ![string match sg13g2_inv* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+
+# Collect the head flops
+set head {}
+foreach pattern [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : {}}] {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lappend head $inst
+    }
+  }
+}
+
+# Collect the other scan flops by domain, grouping synchronizer stages
+set units {}
+set stages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || $inst in $head} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(.*)\.stages\[(\d+)\]} $name -> sync_path stage]} {
+    dict lappend stages $sync_path [list $stage $inst]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend units [clock_root $inst] [list $x $y [list $inst]]
+}
+dict for {sync_path members} $stages {
+  set ordered {}
+  foreach member [lsort -integer -index 0 $members] {
+    lappend ordered [lindex $member 1]
+  }
+  lassign [[lindex $ordered 0] getLocation] x y
+  dict lappend units [clock_root [lindex $ordered 0]] [list $x $y $ordered]
+}
+
+# Share the chains out to the domains, largest first, one at least each
+set sizes {}
+set flop_count [llength $head]
+dict for {domain domain_units} $units {
+  set size 0
+  foreach unit $domain_units {
+    incr size [llength [lindex $unit 2]]
+  }
+  lappend sizes [list $domain $size]
+  incr flop_count $size
+}
+set sizes [lsort -integer -decreasing -index 1 $sizes]
+if {[llength $sizes] > $chain_count} {
+  error "scan stitch: [llength $sizes] clock domains for $chain_count chains"
+}
+set shares {}
+set left $chain_count
+set left_flops $flop_count
+foreach entry [lreverse $sizes] {
+  lassign $entry domain size
+  set share [expr {max(1, int(round(double($size) * $left / $left_flops)))}]
+  if {$domain eq [lindex $sizes 0 0]} {
+    set share $left
+  }
+  dict set shares $domain $share
+  incr left -$share
+  incr left_flops -$size
+}
+
+# Cut each domain into strips by x and order each strip
+set chain_index 0
+foreach entry $sizes {
+  lassign $entry domain size
+  set share [dict get $shares $domain]
+  set domain_head [expr {$chain_index == 0 ? $head : {}}]
+  set per_chain [expr {int(ceil(double($size + [llength $domain_head]) / $share))}]
+  puts "scan stitch: domain $domain, $size flops in $share chains of up to $per_chain"
+  if {$per_chain > $chain_limit} {
+    puts "scan stitch: $per_chain flops a chain is over the limit of $chain_limit"
+  }
+  set strips {}
+  set strip {}
+  set strip_flops [llength $domain_head]
+  foreach unit [lsort -integer -index 0 [dict get $units $domain]] {
+    lappend strip $unit
+    incr strip_flops [llength [lindex $unit 2]]
+    if {$strip_flops >= $per_chain && [llength $strips] < $share - 1} {
+      lappend strips $strip
+      set strip {}
+      set strip_flops 0
+    }
+  }
+  lappend strips $strip
+
+  foreach strip $strips {
+    set half [expr {[llength $strip] / 2}]
+    set west [lsort -integer -index 1 -increasing [lrange $strip 0 [expr {$half - 1}]]]
+    set east [lsort -integer -index 1 -decreasing [lrange $strip $half end]]
+    set order $domain_head
+    set domain_head {}
+    foreach unit [concat $west $east] {
+      lappend order {*}[lindex $unit 2]
+    }
+
+    # Wire scan data from scan_in through the flops to scan_out
+    set previous [scan_net $block "scan_in\[$chain_index\]"]
+    foreach inst $order {
+      [$inst findITerm SCD] connect $previous
+      set q [$inst findITerm Q]
+      set previous [$q getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $previous
+      }
+    }
+    set out_port [$block findBTerm "scan_out\[$chain_index\]"]
+    set tied [$out_port getNet]
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        set driver [$iterm getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      $out_port disconnect
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+    $out_port connect $previous
+    puts "scan stitch: chain $chain_index has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    incr chain_index
+  }
+}
+
+# Wire scan enable to every scan flop; repair builds its tree
+set enable [scan_net $block scan_en]
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce ne "NULL"} {
+    $sce connect $enable
+  }
+}

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+started=$(date +%s)
+
+step() {
+  local name=$1
+  shift
+  local begin=$(date +%s)
+  echo "ci: $name ..."
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name PASS ($(( $(date +%s) - begin )) s)"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAIL ($(( $(date +%s) - begin )) s), see build/ci/$name.log"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Sign-off lock, design and testbench of each level
+step signoff-acq_corr signoff run signoff/acq_corr.toml --only lock,design,bench
+step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only lock,design,bench
+
+# Partition unit test
+step unit make unit
+
+# Partition through placement, with its checks
+step place-acq_corr make place-acq_corr
+step equiv-acq_corr make equiv-acq_corr
+step floorplan-acq_corr make check-floorplan-acq_corr
+step floorplan-bad make check-floorplan-bad
+
+# Constraints of every level before routing
+step early-acq_corr make early-acq_corr
+step early-burwell_acq make early-burwell_acq
+
+echo "ci: $(( $(date +%s) - started )) s in all"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

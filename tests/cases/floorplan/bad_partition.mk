@@ -1,0 +1,51 @@
+# Partition settings that break the targets
+
+export DESIGN_NAME = acq_corr
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export VERILOG_FILES = $(LEVEL_NETLIST)
+export SDC_FILE = $(LEVEL_SDC)
+
+# SRAM views, the Liberty from the build's corrected copies
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(KIT_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(KIT_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(KIT_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Floorplan
+export DIE_AREA = 0 0 1433.28 918.54
+export CORE_AREA = 4.8 3.78 1428.48 914.76
+export MACRO_PLACE_HALO = 10 10
+export READ_REGISTER_OFFSET = 10
+export READ_REGISTER_DEPTH = 15.12
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan swap
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# Macros, rows and grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/acq_corr/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/acq_corr/pdn.tcl
+
+# Scan chains
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_LIMIT = 600
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# Pins
+export PIN_CLUSTER_LENGTH = 300
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/acq_corr/pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
