@@ -30,7 +30,7 @@ pins                                                            count  clock    
 ``slot_strobe``                                                 1      clk_sys   east, below the keep-out
 ``clk_fast``, ``clk_safe``, ``clk_sys``, ``scan_clk``           4      own       south
 ``rst_n``, ``sys_rst_n``, ``scan_mode``                         3      none      south
-``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``              81     scan_clk  south
+``scan_en``, ``scan_in[49:0]``, ``scan_out[49:0]``              101    scan_clk  south
 ==============================================================  =====  ========  ========================
 
 The stream pins are grouped on the east edge beside the strip that holds

@@ -144,13 +144,13 @@ edge of the clock in the table, and outputs change after that edge.
      - shift enable
    * - ``scan_in``
      - in
-     - 40
+     - 50
      - scan_clk
      - south
-     - chain inputs (bits 7:0 top, bits 8k+15:8k+8 partition ``u_corrk``)
+     - chain inputs (bits 9:0 top, bits 10k+19:10k+10 partition ``u_corrk``)
    * - ``scan_out``
      - out
-     - 40
+     - 50
      - scan_clk
      - south
      - chain outputs, same order as ``scan_in``, tied low in the RTL
@@ -689,11 +689,11 @@ pin cluster.
      - shift enable
    * - ``scan_in``
      - in
-     - 8
+     - 10
      - chain inputs
    * - ``scan_out``
      - out
-     - 8
+     - 10
      - chain outputs, tied low in the RTL
 
 Broadcast timing

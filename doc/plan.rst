@@ -356,10 +356,10 @@ Scan
 
 Every flip-flop is a scan flip-flop and shifts on scan_clk. Chains stay
 within one level and hold at most 500 flip-flops, and 450 is the design
-target. The ``scan_in`` and ``scan_out`` ports carry 40 chains, 8 for the
-top and 8 for each partition copy. With about 2,700 flip-flops a partition
-chain holds about 340 (first estimate), and the top may hold up to
-8 x 450 = 3,600 flip-flops before it needs more chains. The mux's
+target. The first synthesis gave 4,453 flip-flops in a partition and
+4,200 in the top, so each level has 10 chains (about 446 and 420 flip-flops
+a chain), and the ``scan_in`` and ``scan_out`` ports carry 50 chains, 10 for
+the top and 10 for each partition copy. The mux's
 falling-edge flip-flops head their chain. Scan is inserted after synthesis.
 The ports stand in the RTL with their outputs tied low.
 

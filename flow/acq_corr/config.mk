@@ -37,7 +37,7 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/acq_corr/pdn.tcl
 
 # Scan chains
-export SCAN_CHAINS = 8
+export SCAN_CHAINS = 10
 export SCAN_CHAIN_LIMIT = 500
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 

@@ -31,9 +31,9 @@ module acq_corr #(
     output logic [3:0]  det_runner_bin,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
-    input  logic [7:0]  scan_in,
+    input  logic [9:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [7:0]  scan_out
+    output logic [9:0]  scan_out
 );
 
     localparam int GroupLanes = LANES / 4;
@@ -88,7 +88,7 @@ module acq_corr #(
     logic               cell_end;
     logic               cell_final;
 
-    assign scan_out = 8'd0;
+    assign scan_out = 10'd0;
 
     // Register the inputs at the pins
     always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -38,7 +38,7 @@ module tb_acq_corr;
     logic [31:0] det_runner_mag;
     logic [7:0]  det_runner_hyp;
     logic [3:0]  det_runner_bin;
-    logic [7:0]  scan_out;
+    logic [9:0]  scan_out;
 
     logic [63:0] store_words [1280];
     logic [63:0] code_words [256];
@@ -94,7 +94,7 @@ module tb_acq_corr;
         .det_runner_hyp   (det_runner_hyp),
         .det_runner_bin   (det_runner_bin),
         .scan_en          (1'b0),
-        .scan_in          (8'd0),
+        .scan_in          (10'd0),
         .scan_out         (scan_out)
     );
 
