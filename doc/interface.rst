@@ -566,6 +566,12 @@ in the same window, with one exception: during an engine reset alone, a word
 already on offer stays until it is taken, and the abort word follows when a
 packet was open.
 
+Note that ``rst_n`` reaches the clk_sys side through a synchronizer, so
+``cfg_ready`` falls two to three clk_sys cycles after ``rst_n`` is asserted.
+Words taken in those cycles are lost with the engine's state, so a one-word
+packet (MODE or START) sent there vanishes without an event. Hold off the
+stream for three clk_sys cycles after you assert ``rst_n``.
+
 Partition ports
 ---------------
 
