@@ -20,7 +20,7 @@ module acq_clock_mux (
     // Change each enable on the falling edge of its own source, and only
     // after the other enable is off, so no output phase is cut short.
 
-    // fast enable
+    // Synchronize the fast enable
     always_ff @(negedge clk_fast or negedge rst_n) begin
         if (!rst_n) begin
             fast_stage1 <= 1'b0;
@@ -31,7 +31,7 @@ module acq_clock_mux (
         end
     end
 
-    // safe enable
+    // Synchronize the safe enable
     always_ff @(negedge clk_safe or negedge rst_n) begin
         if (!rst_n) begin
             safe_stage1 <= 1'b0;
@@ -45,7 +45,7 @@ module acq_clock_mux (
     assign active_fast = fast_stage2;
     assign active_safe = safe_stage2;
 
-    // NAND-NAND output stage
+    // Gate the sources, NAND-NAND
     sg13g2_nand2_1 u_gate_fast (
         .A(clk_fast),
         .B(fast_stage2),

@@ -9,7 +9,7 @@ module acq_reset_sync (
 
     logic [1:0] stages;
 
-    // assert at once, release after two edges
+    // Assert at once, release after two edges
     always_ff @(posedge clk or negedge reset_in_n) begin
         if (!reset_in_n) begin
             stages <= 2'b00;
@@ -18,7 +18,7 @@ module acq_reset_sync (
         end
     end
 
-    // bypass for scan
+    // Bypass in scan mode
     assign reset_out_n = scan_mode ? reset_in_n : stages[1];
 
 endmodule
