@@ -215,7 +215,13 @@ module acq_sample_input (
                 if (nibble_count == 4'd0) begin
                     packer <= {60'd0, nibble};
                 end else begin
-                    packer[4*nibble_count +: 4] <= nibble;
+                    // Write each slot under a constant index, because a
+                    // variable part-select read back by synthesis loses bits.
+                    for (int slot = 1; slot < 16; slot++) begin
+                        if (nibble_count == 4'(slot)) begin
+                            packer[4*slot +: 4] <= nibble;
+                        end
+                    end
                 end
             end
         end
