@@ -60,3 +60,35 @@ mux-bad:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Four-state reset check, on the RTL and on the synthesized netlists
+
+RESET_BUILD ?= $(SIM_ROOT)/build/reset
+RESET_LEVELS ?= rtl netlist
+
+# Poppy starts every register and memory at X unless told otherwise, so no
+# initialization option is given. The netlists run untimed on the cell models.
+RESET_SIM := poppy sim --threads 2 --seed 1 --top reset_tb
+RESET_RUN = RESET_BUILD=$(RESET_BUILD) SIMULATE="$(RESET_SIM)" RTL_OPTIONS="+define+FUNCTIONAL" \
+    NETLIST_OPTIONS="+define+FUNCTIONAL -nospecify" $(SIM_ROOT)/tests/reset/run_reset.sh
+
+.PHONY: reset-x reset-x-bad
+
+reset-x:
+	@passed=0; failed=0; \
+	for level in $(RESET_LEVELS); do \
+	    if $(RESET_RUN) $$level; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Drop the reset of res_valid in a scratch copy of the packet port. The
+# register then stays X through the first reset. With res_ready high it clears
+# at the first edge after release, so only the samples inside the reset see it.
+reset-x-bad:
+	@mkdir -p $(RESET_BUILD)/bad
+	@sed '0,/res_valid <= 1.b0;/{/res_valid <= 1.b0;/d}' $(SIM_ROOT)/rtl/top/acq_packet_port.sv \
+	    > $(RESET_BUILD)/bad/acq_packet_port.sv
+	@[ $$(diff $(SIM_ROOT)/rtl/top/acq_packet_port.sv $(RESET_BUILD)/bad/acq_packet_port.sv | grep -c '^<') -eq 1 ] || \
+	    { echo "could not remove the reset of res_valid"; echo "0 passed, 1 failed"; exit 1; }
+	$(RESET_RUN) --expect-fail res_valid --replace $(RESET_BUILD)/bad/acq_packet_port.sv rtl
