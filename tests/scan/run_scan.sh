@@ -1,0 +1,140 @@
+#!/usr/bin/env bash
+# Scan shift check runner
+
+set -u
+
+usage() {
+    echo "usage: $0 [--expect-fail CHAIN] [--partition-netlist FILE] partition|top..."
+    exit 2
+}
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${SCAN_BUILD:-$root/build/scan}
+simulate=${SIMULATE:?SIMULATE must hold the simulator command line}
+python=${PYTHON:-python3}
+kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref
+cell_model=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+sram_model=$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+models=(-v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" -v "$cell_model"
+        -v "$sram_model" -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+
+results() {
+    echo "$root/build/$1/orfs/results/ihp-sg13g2/$1/base"
+}
+stitch_log() {
+    echo "$root/build/$1/orfs/logs/ihp-sg13g2/$1/base/3_1_place_gp_skip_io.log"
+}
+partition_netlist=$(results acq_corr)/6_final.v
+top_netlist=$(results burwell_acq)/6_final.v
+
+expect=""
+while [ $# -gt 1 ] && [ "${1#--}" != "$1" ]; do
+    case $1 in
+        --expect-fail) expect=$2; shift 2 ;;
+        --partition-netlist) partition_netlist=$2; shift 2 ;;
+        *) usage ;;
+    esac
+done
+[ $# -ge 1 ] || usage
+mkdir -p "$build"
+total_passed=0
+total_failed=0
+bad_caught=0
+
+run_level() {
+    local level=$1 top netlists logs defines name log expect_file start trace_status sim_status summary
+
+    # Pick the netlists of the level
+    case $level in
+        partition)
+            top=acq_corr
+            netlists=("$partition_netlist")
+            logs=(acq_corr)
+            defines=+define+SCAN_PARTITION
+            ;;
+        top)
+            top=burwell_acq
+            netlists=("$partition_netlist" "$top_netlist")
+            logs=(acq_corr burwell_acq)
+            defines=
+            ;;
+        *)
+            usage
+            ;;
+    esac
+    for path in "${netlists[@]}" $(for module in "${logs[@]}"; do stitch_log $module; done); do
+        if [ ! -f "$path" ]; then
+            echo "missing $path"
+            total_failed=$((total_failed + 1))
+            return
+        fi
+    done
+    name=$level
+    [ -n "$expect" ] && name=$level-bad
+    log=$build/$name.log
+    expect_file=$build/$name.expect
+    start=$(date +%s)
+
+    # Trace the chains in the netlists
+    local trace_options=(--top $top --expect "$expect_file" --cells "$cell_model" --cells "$sram_model")
+    for module in "${logs[@]}"; do
+        trace_options+=(--stitch-log "$module=$(stitch_log $module)")
+    done
+    for path in "${netlists[@]}"; do
+        trace_options+=(--netlist "$path")
+    done
+    echo "scan chain trace of the $level"
+    $python "$root/tests/scan/trace_chains.py" "${trace_options[@]}" | tee "$build/$name.trace"
+    trace_status=${PIPESTATUS[0]}
+    if [ ! -s "$expect_file" ]; then
+        echo "the trace wrote no chain lengths"
+        total_failed=$((total_failed + 1))
+        return
+    fi
+
+    # Shift the patterns through the netlists
+    echo "scan shift on the $level, log in $log"
+    rm -f "$log"
+    $simulate $defines "+expect=$expect_file" "$root/tests/scan/scan_tb.sv" "${netlists[@]}" "${models[@]}" 2>&1 \
+        | tee "$log" | grep --line-buffered -E '^(shifting|cycle|chain)'
+    sim_status=${PIPESTATUS[0]}
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+    echo "$level: trace exit $trace_status, simulation exit $sim_status, ${summary:-no summary}, $(( $(date +%s) - start )) s"
+    if [ -z "$summary" ]; then
+        grep -E 'rror|atal' "$log" | head -n 10
+        total_failed=$((total_failed + 1))
+        return
+    fi
+    total_passed=$((total_passed + ${summary%% *}))
+    total_failed=$((total_failed + $(echo "$summary" | cut -d' ' -f3)))
+    if [ $trace_status -ne 0 ] && [ "${summary##*, }" = "0 failed" ]; then
+        total_failed=$((total_failed + 1))
+    fi
+    if [ $sim_status -ne 0 ] && [ "${summary##*, }" = "0 failed" ]; then
+        total_failed=$((total_failed + 1))
+    fi
+
+    # A broken chain must fail in the simulation, and no other chain
+    if [ -n "$expect" ] && [ "$(grep -cE '^chain [0-9]+: .*FAIL$' "$log")" -eq 1 ] &&
+        grep -qE "^chain $expect: measured none, .*FAIL$" "$log"; then
+        bad_caught=1
+    fi
+}
+
+for level in "$@"; do
+    run_level "$level"
+done
+
+if [ -z "$expect" ]; then
+    echo "$total_passed passed, $total_failed failed"
+    [ $total_failed -eq 0 ]
+    exit
+fi
+if [ $bad_caught -eq 1 ]; then
+    echo "chain $expect fails on the broken netlist, and no other chain, as expected"
+    echo "1 passed, 0 failed"
+    exit 0
+fi
+echo "the broken chain $expect was not caught alone"
+echo "0 passed, 1 failed"
+exit 1
