@@ -92,3 +92,29 @@ reset-x-bad:
 	@[ $$(diff $(SIM_ROOT)/rtl/top/acq_packet_port.sv $(RESET_BUILD)/bad/acq_packet_port.sv | grep -c '^<') -eq 1 ] || \
 	    { echo "could not remove the reset of res_valid"; echo "0 passed, 1 failed"; exit 1; }
 	$(RESET_RUN) --expect-fail res_valid --replace $(RESET_BUILD)/bad/acq_packet_port.sv rtl
+
+# Scan shift through every chain of the routed netlists
+
+SCAN_BUILD ?= $(SIM_ROOT)/build/scan
+SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_PARTITION_NETLIST := $(SIM_ROOT)/build/acq_corr/orfs/results/ihp-sg13g2/acq_corr/base/6_final.v
+SCAN_BAD_CHAIN := 3
+PYTHON ?= python3
+
+# The routed netlists run untimed on the cell models from X. FUNCTIONAL
+# selects the SRAM model's untimed branch.
+SCAN_SIM := poppy sim --threads 3 --seed 1 +define+FUNCTIONAL -nospecify --top scan_tb
+SCAN_RUN = SCAN_BUILD=$(SCAN_BUILD) SIMULATE="$(SCAN_SIM)" PYTHON=$(PYTHON) $(SIM_ROOT)/tests/scan/run_scan.sh
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift:
+	$(SCAN_RUN) partition top
+
+# Open the scan input of one flop of a partition chain in a scratch copy
+scan-shift-bad:
+	$(PYTHON) $(SIM_ROOT)/tests/scan/break_chain.py $(SCAN_PARTITION_NETLIST) $(SCAN_BUILD)/bad/acq_corr.v \
+	    --chain $(SCAN_BAD_CHAIN) --position 200 \
+	    --cells $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    --cells $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+	$(SCAN_RUN) --expect-fail $(SCAN_BAD_CHAIN) --partition-netlist $(SCAN_BUILD)/bad/acq_corr.v partition
