@@ -1,0 +1,68 @@
+# Flat timing and clock checks across the levels
+
+CHECK_THREADS ?= 4
+CHECK_BUILD := $(BUILD)/checks
+CHECK_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# The checks read the final netlist and parasitics that the last layout
+# stage leaves, and fail when they are missing. They never start a layout.
+CHECK_ENV = env CHECK_TOP=burwell_acq CHECK_COPIES="u_corr0 u_corr1 u_corr2 u_corr3" \
+  CHECK_TOP_NETLIST=$(call RESULTS,burwell_acq)/6_final.v \
+  CHECK_TOP_SPEF=$(call RESULTS,burwell_acq)/6_final.spef \
+  CHECK_PARTITION_NETLIST=$(call RESULTS,acq_corr)/6_final.v \
+  CHECK_PARTITION_SPEF=$(call RESULTS,acq_corr)/6_final.spef \
+  CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" \
+  CHECK_LIBS_SLOW="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib" \
+  CHECK_LIBS_FAST="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib" \
+  CHECK_THREADS=$(CHECK_THREADS)
+
+.PHONY: flat-timing clock-check flat-timing-bad clock-check-bad checks
+checks: flat-timing clock-check flat-timing-bad clock-check-bad
+
+# Setup and hold in every mode at both corners
+flat-timing:
+	$(CHECK_ENV) CHECK_OUT=$(CHECK_BUILD)/flat $(CHECK_RUN) scripts/flat_timing.tcl
+
+# Insertion and skew of the functional clocks
+clock-check:
+	$(CHECK_ENV) CHECK_OUT=$(CHECK_BUILD)/clock $(CHECK_RUN) scripts/clock_check.tcl
+
+# Cut every period by a tenth, which setup must fail
+CHECK_PERIOD_SCALE := 0.9
+
+flat-timing-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_ENV) CHECK_OUT=$(CHECK_BUILD)/flat_bad CHECK_CORNERS=slow CHECK_MODES=full_rate \
+	  CHECK_PERIOD_SCALE=$(CHECK_PERIOD_SCALE) $(CHECK_RUN) scripts/flat_timing.tcl > $(CHECK_BUILD)/flat_bad.log 2>&1; \
+	  status=$$?; cat $(CHECK_BUILD)/flat_bad.log; \
+	  test $$status -ne 0 || { echo "flat timing passed the cut period"; exit 1; }; \
+	  grep -q 'full_rate/slow/setup *FAIL' $(CHECK_BUILD)/flat_bad.log || { echo "setup did not fail on the cut period"; exit 1; }
+	@echo "flat timing: the cut period fails as it must"
+
+# Scale the clock nets of one partition copy tenfold in R and C, which
+# insertion and skew must fail
+CHECK_CLOCK_SCALE := 10
+CHECK_SCALED_SPEF := $(CHECK_BUILD)/bad/acq_corr_clock_x$(CHECK_CLOCK_SCALE).spef
+
+$(CHECK_SCALED_SPEF): $(call RESULTS,acq_corr)/6_final.spef
+	@mkdir -p $(dir $@)
+	awk -v factor=$(CHECK_CLOCK_SCALE) ' \
+	  /^\*NAME_MAP/ { map = 1 } \
+	  /^\*(PORTS|D_NET)/ { map = 0 } \
+	  map && $$2 ~ /^(clk_core|clknet_.*)$$/ { clock[$$1] = 1 } \
+	  /^\*D_NET/ { scale = ($$2 in clock); nets += scale } \
+	  /^\*END/ { scale = 0 } \
+	  scale && /^[0-9]/ { $$NF = $$NF * factor } \
+	  { print } \
+	  END { print nets " clock nets scaled" > "/dev/stderr"; if (nets == 0) exit 1 }' $< > $@.tmp
+	mv $@.tmp $@
+
+clock-check-bad: $(CHECK_SCALED_SPEF)
+	@$(CHECK_ENV) CHECK_OUT=$(CHECK_BUILD)/clock_bad CHECK_CORNERS=slow CHECK_MODES=full_rate \
+	  CHECK_SPEF_u_corr2=$(CHECK_SCALED_SPEF) $(CHECK_RUN) scripts/clock_check.tcl > $(CHECK_BUILD)/clock_bad.log 2>&1; \
+	  status=$$?; cat $(CHECK_BUILD)/clock_bad.log; \
+	  test $$status -ne 0 || { echo "clock check passed the scaled partition copy"; exit 1; }; \
+	  for item in insertion skew; do \
+	    grep -q "full_rate/slow/clk_core $$item *FAIL" $(CHECK_BUILD)/clock_bad.log || { echo "$$item did not fail on the scaled copy"; exit 1; }; \
+	done
+	@echo "clock check: the scaled partition copy fails as it must"
