@@ -43,14 +43,37 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LEVEL_NETLIST=$(abspath $(BUILD))/$(1)/synth.v \
   LEVEL_SDC=$(CURDIR)/$(SDC_$(1)) \
   KIT_VIEWS=$(abspath $(BUILD))/kit \
-  BUILD_DIR=$(abspath $(BUILD))
+  BUILD_DIR=$(abspath $(BUILD)) \
+  STAGE_REPORTS=$(abspath $(BUILD))/$(1)/reports
+
+# Clock tree options. The $$ keeps each value for the level's own settings,
+# which the flow's make reads. -max_skew bounds the tree, which otherwise
+# spends skew on timing.
+CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) \
+  -max_skew $$(CTS_MAX_SKEW) $$(if $$(CTS_CLOCK_NETS),-clk_nets {$$(CTS_CLOCK_NETS)})
 
 # Synthesis of one level
+.PHONY: FORCE
+FORCE:
+
 define synth_rules
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth_count.txt
 
-$(BUILD)/$(1)/synth.v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl $(SRAM_LIB_SLOW) $$(MACRO_LEFS_$(1))
+# Fingerprint the sources and the constraints by content, so that a new
+# timestamp alone redoes nothing and every real edit redoes what reads them
+$(BUILD)/$(1)/sources.sha256: FORCE
+	@mkdir -p $(BUILD)/$(1)
+	@sha256sum $$(RTL_$(1)) $$(wildcard constraints/$(1)_*.sdc) > $$@.tmp
+	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "sources of $(1) changed"; fi
+
+$(BUILD)/$(1)/constraints.sha256: FORCE
+	@mkdir -p $(BUILD)/$(1)
+	@sha256sum $$(wildcard constraints/$(1)_*.sdc) > $$@.tmp
+	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "constraints of $(1) changed"; fi
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/sources.sha256 tools/synth.tcl $(SRAM_LIB_SLOW) $$(MACRO_LEFS_$(1))
 	@mkdir -p $(BUILD)/$(1)
 	@echo "synthesis: $(1)"
 	@rm -rf $(BUILD)/$(1)/stages
@@ -75,19 +98,23 @@ STAGE_ODB_placed := 3_place.odb
 STAGE_LEGAL_gp := 0
 STAGE_LEGAL_placed := 1
 
-# Layout of one level through placement. Each stage has its own rule, so make
-# starts again from the first stage whose inputs changed. Each stage leaves
-# its database and a DEF of it.
+# Layout of one level to GDS. Each stage has its own rule, so make starts
+# again from the first stage whose inputs changed. Each stage leaves its
+# database, and each up to placement a DEF of it too.
 define layout_rules
+# Copy only a changed netlist, so that make redoes no layout for a synthesis
+# that gave the same result. The SDC sources the level's other constraint
+# files, so its copy follows all of them.
 $(call RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth.v
 	@mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 
-$(call RESULTS,$(1))/1_2_yosys.sdc: $$(SDC_$(1))
+$(call RESULTS,$(1))/1_2_yosys.sdc: $(BUILD)/$(1)/constraints.sha256
 	@mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cp $$(SDC_$(1)) $$@
 
-$(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc flow/$(1)/config.mk $(SRAM_LIBS)
+$(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc flow/$(1)/config.mk $(SRAM_LIBS) \
+  $$(MACRO_VIEWS_$(1))
 	$(call ORFS,$(1)) do-1_synth
 	$(call ORFS,$(1)) 1_synth.odb.def
 
@@ -119,7 +146,7 @@ $(call RESULTS,$(1))/3_3_place_gp.odb: $(call RESULTS,$(1))/3_2_place_iop.odb
 	$(call ORFS,$(1)) do-3_3_place_gp
 	$(call ORFS,$(1)) 3_3_place_gp.odb.def
 
-$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb
+$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb flow/common/sram_order.tcl
 	$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call ORFS,$(1)) 3_place.odb.def
 
@@ -132,19 +159,60 @@ $(BUILD)/$(1)/check_%.txt: flow/common/check_place.tcl $(call RESULTS,$(1))/3_pl
 	@mkdir -p $(BUILD)/$(1)/reports_$$*
 	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=check_$$* \
 	  CHECK_ODB=$(abspath $(call RESULTS,$(1)))/$$(STAGE_ODB_$$*) CHECK_REPORTS=$(abspath $(BUILD))/$(1)/reports_$$* \
-	  CHECK_RESULT=$(abspath $$@) CHECK_LEGAL=$$(STAGE_LEGAL_$$*)
+	  CHECK_RESULT=$$(abspath $$@) CHECK_LEGAL=$$(STAGE_LEGAL_$$*)
 	@test -f $$@
 
-# Abstract of the placed block for the level above: its LEF, and timing views
-# written one corner a session, since with several corners loaded the fast view
-# takes the slow clock-to-output. The views come from a copy of the SDC without
-# set_driving_cell, which would count the port's driver into every arc and
-# names the slow library.
-$(BUILD)/$(1)/$(1).lef: $(call RESULTS,$(1))/3_place.odb
-	cp $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_9_abstract.odb
-	sed '/^set_driving_cell/d' $(call RESULTS,$(1))/3_place.sdc > $(call RESULTS,$(1))/3_9_abstract.sdc
-	$$(foreach corner,slow fast typ,$(call ORFS,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=$$(corner) && \
-	  cp $(call RESULTS,$(1))/$(1)_$$(corner).lib $(BUILD)/$(1)/$(1)_$$(corner).lib && ) true
+# Clock tree, with timing repaired after the constraints are read again
+$(call RESULTS,$(1))/4_cts.odb: $(call RESULTS,$(1))/3_place.odb flow/$(1)/finish.mk flow/common/post_cts.tcl flow/common/modes.tcl \
+  $$(wildcard flow/$(1)/*.tcl)
+	$(call ORFS,$(1)) do-4_1_cts do-4_cts CTS_ARGS='$$(CTS_TOOL_ARGS)'
+
+# Global route, its repair and antenna diodes
+$(call RESULTS,$(1))/5_1_grt.odb: $(call RESULTS,$(1))/4_cts.odb flow/common/global_route.tcl flow/common/post_global_route.tcl \
+  $$(wildcard flow/$(1)/pre_global_route.tcl)
+	$(call ORFS,$(1)) do-5_1_grt
+
+# Detailed route, repair on extracted parasitics, and fill cells
+$(call RESULTS,$(1))/5_route.odb: $(call RESULTS,$(1))/5_1_grt.odb tools/post_route.tcl
+	$(call ORFS,$(1)) do-5_2_route POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl
+	$(call ORFS,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and extracted timing
+$(call RESULTS,$(1))/6_final.odb: $(call RESULTS,$(1))/5_route.odb flow/common/post_final_report.tcl
+	$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(call RESULTS,$(1))/6_final.gds: $(call RESULTS,$(1))/6_final.odb $$(GDS_DEPS_$(1))
+	$(call ORFS,$(1)) do-gds
+
+$(BUILD)/$(1)/final.def: $(call RESULTS,$(1))/6_final.odb
+	cp $(call RESULTS,$(1))/6_final.def $$@
+	cp $(call RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/final.gds: $(call RESULTS,$(1))/6_final.gds
+	cp $$< $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(call RESULTS,$(1))/4_cts.odb
+grt-$(1): $(call RESULTS,$(1))/5_1_grt.odb
+route-$(1): $(call RESULTS,$(1))/5_route.odb
+final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+
+# Abstract of the routed block for the level above: its LEF, and timing
+# views of each functional mode, written one corner a session, since with
+# several corners loaded the fast view takes the slow clock-to-output. The
+# views come from each mode's SDC without set_driving_cell, which would count
+# the port's driver into every arc and names the slow library. The first
+# mode's views are the level's own.
+$(BUILD)/$(1)/$(1).lef: $(call RESULTS,$(1))/6_final.odb flow/common/mode_sdc.tcl $(BUILD)/$(1)/constraints.sha256
+	cp $(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/6_9_abstract.odb
+	cp $(call RESULTS,$(1))/6_final.spef $(call RESULTS,$(1))/6_9_abstract.spef
+	$$(foreach mode,$$(VIEW_MODES_$(1)),\
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=mode_sdc_$$(mode) \
+	    MODE_SDC=$(CURDIR)/constraints/$(1)_$$(mode).sdc MODE_SDC_OUT=$(abspath $(call RESULTS,$(1)))/6_9_$$(mode).sdc && \
+	  sed '/^set_driving_cell/d' $(call RESULTS,$(1))/6_9_$$(mode).sdc > $(call RESULTS,$(1))/6_9_abstract.sdc && \
+	  $$(foreach corner,slow fast typ,$(call ORFS,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=$$(corner) && \
+	    cp $(call RESULTS,$(1))/$(1)_$$(corner).lib $(BUILD)/$(1)/$(1)_$$(mode)_$$(corner).lib && ) true && ) true
+	$$(foreach corner,slow fast typ,cp $(BUILD)/$(1)/$(1)_$$(firstword $$(VIEW_MODES_$(1)))_$$(corner).lib $(BUILD)/$(1)/$(1)_$$(corner).lib && ) true
 	cp $(call RESULTS,$(1))/$(1).lef $$@
 
 .PHONY: abstract-$(1)
@@ -171,7 +239,7 @@ $(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $$(RTL_$(1)) tools/equ
 	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|'$(STDCELL_LIB_SLOW)', '$(abspath $(SRAM_LIB_SLOW))'|" \
 	  -e "s|@CLOCKS@|$$(EQUIV_CLOCKS_$(1))|" -e "s|@CONSTANTS@|$$(EQUIV_CONSTANTS_$(1))|" \
 	  -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml.in > $(BUILD)/$(1)/equiv/job.yaml
-	cd $(BUILD_REAL)/$(1)/equiv && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	cd $$(BUILD_REAL)/$(1)/equiv && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; tail -5 run.log; echo "equivalence exit $$$$status" > ../equiv.tmp; test $$$$status -eq 0
 	mv $(BUILD)/$(1)/equiv.tmp $$@
 
@@ -179,13 +247,23 @@ $(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $$(RTL_$(1)) tools/equ
 equiv-$(1): $(BUILD)/$(1)/equiv.txt
 endef
 
-# Layout picture
+# Layout pictures of the placed and the routed level
 doc/images/%_placed.png: $(BUILD)/%/placed.def flow/common/save_image.tcl scripts/shrink_image.py
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
 	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_$*)" IMAGE_DEF=$(abspath $<) \
 	  IMAGE_FILE=$(abspath $(BUILD))/$*/placed.png IMAGE_WIDTH=900 \
 	  openroad -no_init -exit flow/common/save_image.tcl > $(BUILD)/$*/image.log 2>&1
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/$*/placed.png $@
+
+doc/images/%_routed.png: $(BUILD)/%/final.def flow/common/save_image.tcl scripts/shrink_image.py
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_$*)" IMAGE_DEF=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(BUILD))/$*/routed.png IMAGE_WIDTH=900 \
+	  openroad -no_init -exit flow/common/save_image.tcl > $(BUILD)/$*/image_routed.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(BUILD)/$*/routed.png $@
+
+.PHONY: images
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
