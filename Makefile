@@ -22,9 +22,14 @@ BLACKBOX_burwell_acq := acq_corr
 COUNT_ARGS_burwell_acq := --block acq_corr=$(BUILD)/acq_corr/synth.v
 COUNT_DEPS_burwell_acq := $(BUILD)/acq_corr/synth.v
 
-# The top reads the correlator's placed abstract
+# Timing views of the correlator, one set for each functional mode
+VIEW_MODES_acq_corr := full_rate reduced_power
+
+# The top reads the routed correlator's abstract and merges its GDS
 MACRO_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
 MACRO_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
+GDS_DEPS_burwell_acq = $(BUILD)/acq_corr/final.gds
+MACRO_VIEWS_burwell_acq = $(foreach corner,slow fast typ,$(BUILD)/acq_corr/acq_corr_$(corner).lib)
 
 .PHONY: all
 all: place-acq_corr
@@ -74,7 +79,22 @@ early-acq_corr: $(BUILD)/acq_corr/placed.def
 early-burwell_acq: $(BUILD)/burwell_acq/synth.v
 	signoff run signoff/burwell_acq.toml --early $<
 
+# Layout of every level to GDS, then sign-off of each, the partition first,
+# since the top's check of its levels reads the partition's run. This takes
+# far longer than CI allows, so CI leaves it out.
+.PHONY: layout signoff
+layout:
+	$(MAKE) place-acq_corr check-floorplan-acq_corr equiv-acq_corr
+	$(MAKE) final-acq_corr abstract-acq_corr
+	$(MAKE) place-burwell_acq check-floorplan-burwell_acq check-floorplan-bad
+	$(MAKE) final-burwell_acq images
+
+signoff: layout
+	signoff run signoff/acq_corr.toml
+	signoff run signoff/burwell_acq.toml
+
 # Continuous integration
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+-include tools/checks.mk

@@ -2,11 +2,17 @@ Runs
 ====
 
 Each row is one run of the flow that decided something; its record is the
-file named in the last column. Slack is setup slack at the slow corner with
-ideal clocks, 5% derates and the SDC's 3% setup uncertainty. Overflow is the
-global placer's final overflow. Utilization counts the SRAMs with the cells,
-at the start of placement (after the scan swap) and after legal placement.
-Times are wall times at 6 threads.
+file named in the last column. Up to placement, slack is read with ideal
+clocks and the placement estimate. From the clock tree on, clocks are
+propagated, setup is read at the slow corner and hold at the fast corner,
+with the placement estimate after the tree, global routes after global
+routing and extracted parasitics once routed. Every run has 5% derates and
+the SDC's uncertainty. Overflow is the global placer's final overflow on
+placement rows and the global router's overflow in tracks on later rows. DRC
+counts the router's own markers. Utilization counts the SRAMs and partitions
+with the cells, and area is the placed cells' and macros' area. Cells count placed standard cells without fill. Times are
+wall times, at 6 threads up to the first placement of the top and at 8
+threads after it.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +22,10 @@ Times are wall times at 6 threads.
      - stage
      - WNS (ns)
      - TNS (ns)
+     - hold (ns)
      - overflow
-     - utilization
+     - DRC
+     - area, utilization
      - cells
      - time
      - record
@@ -25,6 +33,8 @@ Times are wall times at 6 threads.
      - acq_corr
      - synthesis
      - met by estimate
+     -
+     -
      -
      -
      -
@@ -36,7 +46,9 @@ Times are wall times at 6 threads.
      - placed, core from cells without ties
      -
      -
+     -
      - 0.099
+     -
      - 56% at start
      -
      - 20 s
@@ -46,7 +58,9 @@ Times are wall times at 6 threads.
      - global placement / placed
      - +0.549 / +0.591
      - 0 / 0
+     -
      - 0.099
+     -
      - 53% / 52%
      - 26,968
      - 20 s
@@ -56,7 +70,9 @@ Times are wall times at 6 threads.
      - global placement / placed, SRAM registers at the pins
      - +0.057 / +0.299
      - 0 / 0
+     -
      - 0.101
+     -
      - 53% / 52%
      - 26,866
      - 19 s
@@ -68,6 +84,8 @@ Times are wall times at 6 threads.
      -
      -
      -
+     -
+     -
      - 17,247
      - 4 s
      - burwell_acq_first_placement.rst
@@ -76,7 +94,9 @@ Times are wall times at 6 threads.
      - global placement, chains across domains
      - -1.424
      -
+     -
      - 0.099
+     -
      - 80%
      -
      - 40 s
@@ -86,8 +106,202 @@ Times are wall times at 6 threads.
      - global placement / placed
      - -1.075 / -1.079
      - -1.988 / -2.000
+     -
      - 0.100
+     -
      - 80% / 80%
      - 21,631
      - 40 s
      - burwell_acq_first_placement.rst
+   * - 2026-12-22
+     - acq_corr
+     - placed, ten chains
+     - +0.548
+     - 0
+     - -0.567
+     - 0.100
+     -
+     - 679,704 um2, 52%
+     - 26,711
+     - 30 s
+     - ten_scan_chains.rst
+   * - 2026-12-22
+     - burwell_acq
+     - global placement / placed, ten chains
+     - -0.069 / +0.010
+     - -0.186 / 0
+     - -0.564
+     - 0.102
+     -
+     - 6,239,367 um2, 80%
+     -
+     - 48 s
+     - ten_scan_chains.rst
+   * - 2026-12-22
+     - acq_corr
+     - clock tree
+     - +0.229
+     - 0
+     - +0.100
+     -
+     -
+     - 711,316 um2, 55%
+     -
+     - 40 s
+     - acq_corr_first_route.rst
+   * - 2026-12-22
+     - acq_corr
+     - global route
+     - +0.728
+     - 0
+     - +0.101
+     - 0
+     -
+     - 55%
+     -
+     - 22 s
+     - acq_corr_first_route.rst
+   * - 2026-12-22
+     - acq_corr
+     - routed, filled, GDS
+     - +0.675
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 713,156 um2, 55%
+     -
+     - 18 s
+     - acq_corr_first_route.rst
+   * - 2026-12-22
+     - burwell_acq
+     - clock tree, one tree from clk_fast
+     - +0.637
+     - 0
+     - +0.101
+     -
+     -
+     - 80%
+     -
+     - 47 s
+     - burwell_acq_clock_tree.rst
+   * - 2026-12-22
+     - burwell_acq
+     - clock tree from the named roots
+     - +0.717
+     - 0
+     - +0.102
+     -
+     -
+     - 80%
+     -
+     - 12 s
+     - burwell_acq_clock_tree.rst
+   * - 2026-12-22
+     - burwell_acq
+     - clock tree, sample strip and mux region
+     - +0.614
+     - 0
+     - +0.125
+     -
+     -
+     - 6,254,590 um2, 80%
+     -
+     - 67 s
+     - burwell_acq_clock_tree.rst
+   * - 2026-12-22
+     - burwell_acq
+     - global route, capacity cut 0.65 / 0.5 / 0.15
+     -
+     -
+     -
+     - 7,890 (failed)
+     -
+     - 80%
+     -
+     - 27 s
+     - burwell_acq_global_route.rst
+   * - 2026-12-22
+     - burwell_acq
+     - global route, south channel open
+     - +0.498
+     - 0
+     - +0.101
+     - 0
+     -
+     - 6,261,590 um2, 80%
+     -
+     - 41 s
+     - burwell_acq_global_route.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, filled, GDS
+     - +0.540
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 6,261,623 um2, 80%
+     - 24,282
+     - 33 s
+     - burwell_acq_first_route.rst
+   * - 2026-12-22
+     - acq_corr
+     - routed, read registers in pin order, shift mode repaired
+     - +0.488
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 54%
+     -
+     - 53 s
+     - burwell_acq_first_route.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, read registers in pin order, shift mode repaired
+     - +0.882
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 80%
+     -
+     - 124 s
+     - burwell_acq_first_route.rst
+   * - 2026-12-22
+     - acq_corr
+     - routed, shift scenes before the shift SDC
+     - +0.806
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 698,109 um2, 54%
+     - 28,048
+     - 34 s
+     - burwell_acq_first_route.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, shift scenes before the shift SDC
+     - +0.807
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 80%
+     - 23,857
+     - 94 s
+     - burwell_acq_first_route.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, repaired after detailed routing
+     - +0.807
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 6,270,535 um2, 80%
+     -
+     - 74 s
+     - burwell_acq_first_route.rst

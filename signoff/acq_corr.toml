@@ -49,6 +49,11 @@ output_ns = [0.0, 10.0]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# SRAM read data pins
+[[timing.macro_pin]]
+name = ["u_sums_i.u_macro/A_DOUT*", "u_sums_q.u_macro/A_DOUT*"]
+reason = "the kit's Liberty limits A_DOUT to a max_capacitance of 6.4e-14 in a file whose unit is the pF, a load that no wire meets, so the layout is held to 0.064 pF, the end of the pin's own load tables"
+
 # Scan
 # Scan flops and chains are stitched after synthesis. Functional checks hold
 # the shift enable low, and the chain ports are left out of equivalence.

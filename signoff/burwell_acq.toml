@@ -34,6 +34,11 @@ output_ns = [0.0, 10.0]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# SRAM read data pins
+[[timing.macro_pin]]
+name = ["u_sample_store.u_bank*.u_macro/A_DOUT*", "u_code_gen.u_code_ram.u_macro/A_DOUT*"]
+reason = "the kit's Liberty limits A_DOUT to a max_capacitance of 6.4e-14 in a file whose unit is the pF, a load that no wire meets, so the layout is held to 0.064 pF, the end of the pin's own load tables"
+
 # Hardened correlator, placed four times
 [[macro]]
 name = "acq_corr"

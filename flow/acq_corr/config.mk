@@ -47,5 +47,12 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/acq_corr/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 
-# Placement
+# Placement, with each SRAM's read registers put in the order of its pins
+# before legalizing
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/sram_order.tcl
 export PLACE_DENSITY = 0.62
+
+
+# Clock tree, routing and finishing, kept apart so that a change there
+# leaves the placement standing
+include $(PROJECT_DIR)/flow/acq_corr/finish.mk

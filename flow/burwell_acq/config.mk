@@ -37,6 +37,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/burwell_acq/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export READ_REGISTER_OFFSET = 10
 export READ_REGISTER_DEPTH = 15.12
+export CLOCK_MUX_DEPTH = 75.6
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/burwell_acq/pdn.tcl
 
@@ -53,5 +54,11 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/burwell_acq/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 
-# Placement
+# Placement, with each SRAM's read registers put in the order of its pins
+# before legalizing
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/sram_order.tcl
 export PLACE_DENSITY = 0.60
+
+# Clock tree, routing and finishing, kept apart so that a change there
+# leaves the placement standing
+include $(PROJECT_DIR)/flow/burwell_acq/finish.mk

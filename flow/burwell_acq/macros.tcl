@@ -68,6 +68,74 @@ place_fixed [find_macro $block u_sample_store.u_bank4.*] $east_x $third_y R0
 
 source $::env(PROJECT_DIR)/flow/common/sram_channels.tcl
 
+# Keep a group of cells in a box given in database units
+proc keep_in_box {block name box patterns exclude} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        set wanted 1
+      }
+    }
+    foreach pattern $exclude {
+      if {[string match $pattern $inst_name]} {
+        set wanted 0
+      }
+    }
+    if {$wanted} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "macro placement: no cell for the region $name"
+  }
+  puts "macro placement: $members cells kept in $name"
+}
+
+# Keep the clk_samp side of the sample input, its reset synchronizer and its
+# test mux in the strip west of the south row, beside the sample pins, so
+# that clk_samp reaches its registers by a short tree. The clk_core side of
+# the sample input stays free.
+set south_west_box [[find_macro $block u_corr2] getBBox]
+keep_in_box $block sample_strip \
+  [list [$core xMin] $south_y [expr {[$south_west_box xMin] - $channel / 2}] $band_bottom] \
+  {u_sample_input.* u_reset_samp.* u_scan_mux_samp.*} \
+  {u_sample_input.u_word_sync.* u_sample_input.word_* u_sample_input.core_reference*}
+
+# Keep the clock mux and the other test muxes at the top of the channel
+# between the south partitions, where the clock pins' wires enter the band.
+set south_east_box [[find_macro $block u_corr3] getBBox]
+set mux_height [expr {int($::env(CLOCK_MUX_DEPTH) * $dbu)}]
+keep_in_box $block clock_muxes \
+  [list [$south_west_box xMax] $band_bottom [$south_east_box xMin] [expr {$band_bottom + $mux_height}]] \
+  {u_clock_mux.* u_scan_mux_fast.* u_scan_mux_safe.* u_scan_mux_core.* u_scan_mux_sys.*} {}
+
+# Take the rows out of that channel. Every south pin reaches the band
+# through it, and the rails' vias up to the grid, or cells, would take the
+# tracks that these wires need. Rows at that height then end at the sample
+# strip.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom} {
+    continue
+  }
+  set spacing [$row getSpacing]
+  lassign [$row getOrigin] x y
+  set sites [expr {([$south_west_box xMin] - $x) / $spacing}]
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+
 # Keep the north-east corner free of cells and of Metal1 to Metal5
 set keep_out [expr {int($::env(KEEP_OUT) * $dbu)}]
 set keep_x [expr {[$die xMax] - $keep_out}]

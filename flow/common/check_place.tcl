@@ -40,15 +40,40 @@ set_timing_derate -late 1.05 -net_delay
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Check that every endpoint is constrained
+# Check that every endpoint is constrained. The timer lists an endpoint whose
+# only start is a static port without a clock, such as scan_in in the
+# functional modes, even where a set_max_delay bounds that path, so such
+# endpoints count as bounded when a path to them reaches a required time.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set unconstrained [string trim [sta::redirect_string_end]]
-if {$unconstrained ne ""} {
-  set handle [open $reports/unconstrained.txt w]
-  puts $handle $unconstrained
-  close $handle
-  lappend failures "unconstrained endpoints, see $reports/unconstrained.txt"
+set listed [split [string trim [sta::redirect_string_end]] "\n"]
+set unconstrained {}
+set bounded {}
+foreach line $listed {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    set pins [get_ports -quiet $name]
+  }
+  set paths [expr {[llength $pins] == 1 ? [find_timing_paths -to $pins -path_delay max] : {}}]
+  if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] ne "INF"} {
+    lappend bounded $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+set handle [open $reports/unconstrained.txt w]
+puts $handle "bounded by a path delay exception alone:"
+puts $handle [join $bounded "\n"]
+puts $handle "unconstrained:"
+puts $handle [join $unconstrained "\n"]
+close $handle
+puts "placement checks: [llength $bounded] endpoints bounded by exceptions alone, [llength $unconstrained] unconstrained"
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints, see $reports/unconstrained.txt"
 }
 
 # Check macros: placed and fixed, inside the core, on the grid, apart

@@ -48,13 +48,20 @@ proc clock_root {inst} {
   return none
 }
 
-# Collect the head flops
+# Collect the head flops, those of one pattern in name order
 set head {}
 foreach pattern [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : {}}] {
+  set matches {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
-      lappend head $inst
+      lappend matches [list [$inst getName] $inst]
     }
+  }
+  if {[llength $matches] == 0} {
+    error "scan stitch: no scan flop matches the head pattern $pattern"
+  }
+  foreach match [lsort -dictionary -index 0 $matches] {
+    lappend head [lindex $match 1]
   }
 }
 
@@ -66,7 +73,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {^(.*)\.stages\[(\d+)\]} $name -> sync_path stage]} {
+  # The database keeps the brackets of a name escaped
+  if {[regexp {^(.*)\.stages\\?\[(\d+)\\?\]} $name -> sync_path stage]} {
     dict lappend stages $sync_path [list $stage $inst]
     continue
   }

@@ -1,0 +1,39 @@
+# Burwell-ACQ top clock tree and routing settings
+
+# Clock tree: IHP's fanout limit of 8 binds the leaves, and the tree is
+# bounded in skew. The partitions' clock pins are balanced by the clock tree
+# latency that their timing views give. Timing is repaired after the
+# constraints are read again with the tree built.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 150
+export CTS_MAX_SKEW = 0.2
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/burwell_acq/pre_cts.tcl
+export CTS_CLOCK_NETS = clk_core_root clk_samp_root clk_sys_root
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/burwell_acq_scan_shift.sdc
+export CTS_CHECK_TCL = $(PROJECT_DIR)/flow/burwell_acq/partition_clock.tcl
+export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/acq_corr/reports/final.txt
+export CTS_PARTITION_OFFSET = 0.25
+
+# Repair at both corners in both modes; hold into the SRAMs needs the margin
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
+# Global route. Every south pin reaches the band through the 29.76 um
+# channel between the south partitions, which holds no cells but the clock
+# muxes, so the vertical layers keep little back. The partitions block
+# Metal1 to TopMetal1.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0.3 Metal4 0 Metal5 0.1 TopMetal1 0
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/burwell_acq/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+
+# Hold margin of the repair on extracted parasitics after detailed routing
+export ROUTED_HOLD_MARGIN = 0.05
+
+# Fill without decap cells, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/post_final_report.tcl
+
+# Merge the routed partition into the GDS
+export ADDITIONAL_GDS += $(BUILD_DIR)/acq_corr/final.gds
