@@ -78,8 +78,16 @@ the ``minimum_period`` arc of ``clk_core`` alone (6.337 against 6.612 ns at
 the slow corner), the difference of the two modes' setup uncertainty. The top
 reads the full-rate views.
 
+DRC
+---
+
+``signoff run signoff/acq_corr.toml --only drc`` on the GDS of the latest
+partition (read registers in pin order, shift mode repaired) passed every
+item of the kit's deck in 845 s at 4 jobs, with the SRAMs as the kit's black
+boxes and density left out. Fill cells hold no decap cells.
+
 Not checked
 -----------
 
-The whole sign-off run, with DRC, LVS, power and the rest, was not made on
-this layout.
+The whole sign-off run, with LVS, antennas in the GDS, power, IR drop and the
+rest, was not made on this layout.
