@@ -49,7 +49,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -75,14 +75,15 @@
       "tests/cases/top"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=cases",
       "+test=live",
       "+test=switch",
       "+test=resets",
-      "+test=packets"
+      "+test=packets",
+      "+test=search"
     ]
   },
   "spec": "doc/interface.rst",
@@ -93,10 +94,11 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
+    "config": "flow/burwell_acq/config.mk",
     "sdc": [
       "constraints/burwell_acq_full_rate.sdc",
-      "constraints/burwell_acq_reduced_power.sdc"
+      "constraints/burwell_acq_reduced_power.sdc",
+      "constraints/burwell_acq_scan_shift.sdc"
     ]
   },
   "goal": {

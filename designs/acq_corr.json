@@ -49,14 +49,15 @@
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_corr0",
-    "seconds": 14,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=cases",
       "+test=live",
       "+test=switch",
       "+test=resets",
-      "+test=packets"
+      "+test=packets",
+      "+test=search"
     ]
   },
   "spec": "doc/interface.rst",

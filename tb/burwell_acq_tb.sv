@@ -7,6 +7,7 @@ module burwell_acq_tb;
     localparam real SAFE_PERIOD = 16.2919;
     localparam real SAMP_PERIOD = 24.4379;
     localparam real SYS_PERIOD = 20.0;
+    localparam real SCAN_PERIOD = 40.0;
     localparam int STREAM_LINES = 16384;
     localparam int SAMPLE_LINES = 65536;
     localparam int CAPTURE_INPUTS = 40920;
@@ -95,6 +96,12 @@ module burwell_acq_tb;
     initial begin
         #3.1;
         forever #(SYS_PERIOD / 2.0) clk_sys = !clk_sys;
+    end
+
+    // Run the shift clock too. scan_mode stays low, so no root may follow it.
+    initial begin
+        #9.7;
+        forever #(SCAN_PERIOD / 2.0) scan_clk = !scan_clk;
     end
 
     // Progress and failures
@@ -229,6 +236,10 @@ module burwell_acq_tb;
 
     function automatic string show(input packet_t words);
         return $sformatf("%08x %08x %08x %08x %08x %08x", words[0], words[1], words[2], words[3], words[4], words[5]);
+    endfunction
+
+    function automatic bit last_packet_flag(input int place);
+        return received.size() != 0 && received[received.size() - 1][0][place];
     endfunction
 
     function automatic void expect_packet(input packet_t words);
@@ -889,6 +900,187 @@ module burwell_acq_tb;
         return int'(centre) - 64;
     endfunction
 
+    // Compute searches by the rules of the specification
+    //
+    // The cases in the vector files cover pass limits of 1 to 4 and store shifts of 0 and 2. These functions give
+    // the result of any search on the loaded store and code, so longer searches and other shifts can be checked.
+    // Every run that uses them first compares them with the vector files.
+
+    localparam int CAPTURE_SAMPLES = 20460;
+    localparam int BIN_STEP = 52480;
+
+    byte model_sample_i[CAPTURE_SAMPLES];
+    byte model_sample_q[CAPTURE_SAMPLES];
+    byte model_chip[10500];
+    int model_wiped_i[CAPTURE_SAMPLES];
+    int model_wiped_q[CAPTURE_SAMPLES];
+    int unsigned model_magnitude[256][16];
+
+    function automatic int stored_sum(input int value, input int shift);
+        int rounded;
+        rounded = shift == 0 ? value : (value + (1 << (shift - 1))) >>> shift;
+        if (rounded > 32767) return 32767;
+        if (rounded < -32768) return -32768;
+        return rounded;
+    endfunction
+
+    function automatic int carrier_cos(input logic [2:0] octant);
+        case (octant)
+            3'd0, 3'd1, 3'd7: return 1;
+            3'd3, 3'd4, 3'd5: return -1;
+            default: return 0;
+        endcase
+    endfunction
+
+    function automatic int carrier_sin(input logic [2:0] octant);
+        case (octant)
+            3'd1, 3'd2, 3'd3: return 1;
+            3'd5, 3'd6, 3'd7: return -1;
+            default: return 0;
+        endcase
+    endfunction
+
+    // Return the result packet of a search on store_image and code_image.
+    function automatic packet_t model_search(input logic rate, input logic [7:0] pass_limit, input logic [2:0] shift,
+                                             input logic [31:0] poly[5], input int t, input logic [31:0] thr_peak,
+                                             input logic [7:0] thr_ratio, input int number);
+        packet_t result;
+        int window;
+        logic [31:0] carrier;
+        logic [31:0] increment;
+        logic [31:0] phase;
+        int passes;
+        int per_pass;
+        int hypotheses;
+        int first_bin;
+        int last_bin;
+        int sum_i;
+        int sum_q;
+        int value_i;
+        int value_q;
+        logic [3:0] nibble;
+        int unsigned peak;
+        int peak_hyp;
+        int peak_bin;
+        int unsigned runner;
+        int runner_hyp;
+        int runner_bin;
+        bit runner_found;
+        bit detected;
+
+        // unpack samples and chips
+        window = window_of(poly[0], poly[1], poly[2], t);
+        carrier = poly[3] + poly[4] * 32'(t);
+        for (int k = 0; k < CAPTURE_SAMPLES; k++) begin
+            nibble = store_image[k / 16][4 * (k % 16) +: 4];
+            model_sample_i[k] = byte'((nibble[2] ? 3 : 1) * (nibble[3] ? -1 : 1));
+            model_sample_q[k] = byte'((nibble[0] ? 3 : 1) * (nibble[1] ? -1 : 1));
+        end
+        for (int n = 0; n < 10500; n++) begin
+            model_chip[n] = code_image[((window + n) % 16384) / 64][(window + n) % 64] ? -8'sd1 : 8'sd1;
+        end
+
+        // correlate every cell of the search
+        per_pass = rate ? 16 : 8;
+        passes = rate ? 16 : 32;
+        if (pass_limit != 0 && int'(pass_limit) < passes) passes = int'(pass_limit);
+        hypotheses = passes * per_pass < 256 ? passes * per_pass : 256;
+        first_bin = rate ? 4 : 0;
+        last_bin = rate ? 11 : 15;
+        for (int b = first_bin; b <= last_bin; b++) begin
+            increment = carrier + 32'((2 * b - 15) * BIN_STEP);
+            phase = 32'h0;
+            for (int k = 0; k < CAPTURE_SAMPLES; k++) begin
+                model_wiped_i[k] = model_sample_i[k] * carrier_cos(phase[31:29]) + model_sample_q[k] * carrier_sin(phase[31:29]);
+                model_wiped_q[k] = model_sample_q[k] * carrier_cos(phase[31:29]) - model_sample_i[k] * carrier_sin(phase[31:29]);
+                phase = phase + increment;
+            end
+            for (int h = 0; h < hypotheses; h++) begin
+                sum_i = 0;
+                sum_q = 0;
+                for (int k = 0; k < CAPTURE_SAMPLES; k++) begin
+                    sum_i += model_chip[(k + h) / 2] * model_wiped_i[k];
+                    sum_q += model_chip[(k + h) / 2] * model_wiped_q[k];
+                end
+                value_i = stored_sum(sum_i, int'(shift));
+                value_q = stored_sum(sum_q, int'(shift));
+                model_magnitude[h][b] = 32'(value_i * value_i) + 32'(value_q * value_q);
+            end
+        end
+
+        // find the peak, then the runner-up outside its zone, lower hypothesis and bin first on ties
+        peak = 0;
+        peak_hyp = 0;
+        peak_bin = first_bin;
+        for (int h = 0; h < hypotheses; h++) begin
+            for (int b = first_bin; b <= last_bin; b++) begin
+                if (model_magnitude[h][b] > peak || (h == 0 && b == first_bin)) begin
+                    peak = model_magnitude[h][b];
+                    peak_hyp = h;
+                    peak_bin = b;
+                end
+            end
+        end
+        runner = 0;
+        runner_hyp = 0;
+        runner_bin = 0;
+        runner_found = 1'b0;
+        for (int h = 0; h < hypotheses; h++) begin
+            for (int b = first_bin; b <= last_bin; b++) begin
+                if (h - peak_hyp <= 2 && peak_hyp - h <= 2 && b - peak_bin <= 1 && peak_bin - b <= 1) continue;
+                if (!runner_found || model_magnitude[h][b] > runner) begin
+                    runner = model_magnitude[h][b];
+                    runner_hyp = h;
+                    runner_bin = b;
+                    runner_found = 1'b1;
+                end
+            end
+        end
+        detected = peak >= thr_peak && 64'(peak) * 16 >= 64'(thr_ratio) * 64'(runner);
+
+        // pack the result
+        result[0] = {4'hA, 4'h0, 8'(number), 8'h00, 5'b0, rate, runner_found, detected};
+        result[1] = {16'(passes), 4'h0, 4'(peak_bin), 8'(peak_hyp)};
+        result[2] = peak;
+        result[3] = {16'h0, 4'h0, 4'(runner_bin), 8'(runner_hyp)};
+        result[4] = runner;
+        result[5] = {2'b00, 14'(window), 16'h0};
+        return result;
+    endfunction
+
+    // Run the bench's search in a process of its own. The simulator compiles the long test process without
+    // optimization, and the search's loops would take seconds there.
+    bit search_request = 1'b0;
+    logic search_rate = 1'b0;
+    logic [7:0] search_limit = 8'h0;
+    logic [2:0] search_shift = 3'h0;
+    logic [31:0] search_poly[5] = '{default: 32'h0};
+    logic [31:0] search_thr_peak = 32'h0;
+    logic [7:0] search_thr_ratio = 8'h0;
+    int search_label = 0;
+    packet_t search_result = '0;
+
+    always @(posedge search_request) begin
+        search_result = model_search(search_rate, search_limit, search_shift, search_poly, 0, search_thr_peak,
+                                     search_thr_ratio, search_label);
+        search_request = 1'b0;
+    end
+
+    task automatic bench_search(input logic rate, input logic [7:0] pass_limit, input logic [2:0] shift,
+                                input logic [31:0] poly[5], input logic [31:0] thr_peak, input logic [7:0] thr_ratio,
+                                input int number, output packet_t result);
+        search_rate = rate;
+        search_limit = pass_limit;
+        search_shift = shift;
+        search_poly = poly;
+        search_thr_peak = thr_peak;
+        search_thr_ratio = thr_ratio;
+        search_label = number;
+        search_request = 1'b1;
+        wait (!search_request);
+        result = search_result;
+    endtask
+
     // Search the strong store
 
     real core_cycles = 0.0;
@@ -1076,6 +1268,16 @@ module burwell_acq_tb;
         sys_reset(5, 1'b0);
         wait_results(search_timeout(1'b0, 1), "search across sys_rst_n");
 
+        // hold the port in reset across the end of a search, so its result is formed in the reset and dropped
+        note("sys_rst_n across the end of a search");
+        send_start(1'b0);
+        void'(renumbered(strong_full_1p, 8'h00));
+        wait_sent(2.0);
+        wait_us(20.0);
+        sys_reset(5000, 1'b0);
+        wait_ready(2.0);
+        wait_us(20.0);
+
         // reset the port alone with a result packet half taken, which drops the packet
         note("sys_rst_n in a result packet");
         ready_mode = 3;
@@ -1172,6 +1374,97 @@ module burwell_acq_tb;
         note("sys_rst_n during the capture");
         sys_reset(6, 1'b0);
         wait_results(900.0 + search_timeout(1'b0, 1), "capture after the resets");
+    endtask
+
+    // Run: search
+
+    // Compare the bench's search with a case of the vector files that holds one search.
+    task automatic check_model(input string name);
+        cfg_word_t setup[$];
+        logic [31:0] poly[5];
+        logic [31:0] thresh[2];
+        logic [31:0] mode;
+        packet_t result;
+        load_case(name);
+        take_setup(case_cfg, setup, poly, thresh);
+        mode = 32'h0;
+        foreach (case_cfg[i]) begin
+            if (case_cfg[i].data[31:24] == MODE && (i == 0 || case_cfg[i - 1].last)) mode = case_cfg[i].data;
+        end
+        bench_search(mode[0], mode[23:16], mode[10:8], poly, thresh[0], thresh[1][7:0], 0, result);
+        if (result != case_res[0]) begin
+            fail($sformatf("bench search of %s gives %s, the vector file %s", name, show(result), show(case_res[0])));
+        end else begin
+            note({"bench search agrees with ", name});
+        end
+    endtask
+
+    task automatic model_check_search(input logic rate, input logic [7:0] passes, input logic [2:0] shift,
+                                      input logic [31:0] poly[5], input logic [31:0] thresh[2]);
+        packet_t result;
+        bench_search(rate, passes, shift, poly, thresh[0], thresh[1][7:0], search_number, result);
+        search_number++;
+        note($sformatf("search of %0d passes, shift %0d, %s", passes, shift, rate ? "reduced_power" : "full_rate"));
+        send_poly_words(poly);
+        send_thresh(thresh[0], thresh[1][7:0]);
+        send_mode(rate, shift, passes);
+        send_start(1'b0);
+        expect_packet(result);
+        wait_results(100.0 + real'(passes) * (rate ? 200.0 : 90.0), "computed search");
+    endtask
+
+    task automatic run_search();
+        cfg_word_t setup[$];
+        logic [31:0] poly[5];
+        logic [31:0] thresh[2];
+        packet_t result;
+        int unsigned peak;
+        int unsigned runner;
+        int ratio;
+
+        // check the bench's search against the vector files first
+        check_model("saturate_full");
+        check_model("boundary_reduced");
+        check_model("early_energy");
+        check_model("weak");
+        power_up();
+
+        // search the early energy store over 8 passes with shift 3, which reaches hypothesis 63 in every bin
+        load_case("early_energy");
+        take_setup(case_cfg, setup, poly, thresh);
+        send_words(setup);
+        wait_sent(400.0);
+        model_check_search(1'b0, 8'd8, 3'd3, poly, thresh);
+
+        // search the strong store over 4 passes with shift 1
+        load_case("strong_full_1p");
+        take_setup(case_cfg, setup, poly, thresh);
+        send_words(setup);
+        wait_sent(400.0);
+        model_check_search(1'b1, 8'd4, 3'd1, poly, thresh);
+
+        // set both thresholds exactly at the weak store's peak and ratio, then one above each
+        load_case("weak");
+        take_setup(case_cfg, setup, poly, thresh);
+        send_words(setup);
+        wait_sent(400.0);
+        bench_search(1'b0, 8'd1, 3'd2, poly, 32'h0, 8'h0, 0, result);
+        peak = result[2];
+        runner = result[4];
+        ratio = int'((64'(peak) * 16) / 64'(runner));
+        if (ratio > 254) fail("the weak store gives no usable ratio");
+        note($sformatf("weak store, one pass: peak %0d, runner-up %0d, ratio %0d sixteenths", peak, runner, ratio));
+        thresh[0] = peak;
+        thresh[1] = 32'(ratio);
+        model_check_search(1'b0, 8'd1, 3'd2, poly, thresh);
+        if (!last_packet_flag(0)) fail("no detection at both thresholds");
+        thresh[1] = 32'(ratio + 1);
+        model_check_search(1'b0, 8'd1, 3'd2, poly, thresh);
+        if (last_packet_flag(0)) fail("detection above the ratio threshold");
+        thresh[0] = peak + 1;
+        thresh[1] = 32'(ratio);
+        model_check_search(1'b0, 8'd1, 3'd2, poly, thresh);
+        if (last_packet_flag(0)) fail("detection above the peak threshold");
     endtask
 
     // Run: packets
@@ -1338,6 +1631,7 @@ module burwell_acq_tb;
             "switch": run_switch();
             "resets": run_resets();
             "packets": run_packets();
+            "search": run_search();
             default: fail({"unknown test ", test_name});
         endcase
         wait_us(5.0);
