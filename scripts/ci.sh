@@ -23,12 +23,20 @@ step() {
   fi
 }
 
-# Sign-off lock, design and testbench of each level
-step signoff-acq_corr signoff run signoff/acq_corr.toml --only lock,design,bench
-step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only lock,design,bench
+# Reference model self-checks
+step model python3 -m pytest -q tests/test_model.py
+
+# Sign-off lock, design, testbench, coverage and mutants of each level
+checks=lock,design,bench,coverage,mutants
+step signoff-acq_corr signoff run signoff/acq_corr.toml --only $checks -j 12
+step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only $checks -j 12
 
 # Partition unit test
 step unit make unit
+
+# Clock mux duty and switches, and its bad copies
+step mux make mux
+step mux-bad make mux-bad
 
 # Partition through placement, with its checks
 step place-acq_corr make place-acq_corr
@@ -39,6 +47,10 @@ step floorplan-bad make check-floorplan-bad
 # Constraints of every level before routing
 step early-acq_corr make early-acq_corr
 step early-burwell_acq make early-burwell_acq
+
+# Four-state reset on the RTL and the synthesized netlists
+step reset-x make reset-x
+step reset-x-bad make reset-x-bad
 
 echo "ci: $(( $(date +%s) - started )) s in all"
 echo "$passed passed, $failed failed"
