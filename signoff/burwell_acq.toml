@@ -120,3 +120,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and scan_mode and scan_en are low in every functional mode"
+
+# Power window: the workload's full_rate searches, at the signed-off period
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -1105,9 +1105,14 @@ module burwell_acq_tb;
         send_mode(rate, 3'd2, 8'(passes));
         wait_sent(10.0);
         wait_us(3.0);
+
+        // Mark the full_rate searches as the power window
+        if (!rate && passes == 1) $display("FIGURE power_from_ns %0.1f", $realtime);
+
         send_start(1'b1);
         expect_packet(renumbered(strong_result(rate, passes), 8'h00));
         wait_results(search_timeout(rate, passes), "timed search");
+        if (!rate && passes == 2) $display("FIGURE power_to_ns %0.1f", $realtime);
         cycles = res_last_cycle - mark_cycle;
         core_cycles += real'(cycles) * SYS_PERIOD / core_period(rate);
         note($sformatf("%s search of %0d passes: %0d clk_sys cycles, %0.3f us", rate ? "reduced_power" : "full_rate",
