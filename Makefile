@@ -98,3 +98,5 @@ signoff: layout
 ci:
 	bash scripts/ci.sh
 -include tools/checks.mk
+-include flow/checks.mk
+-include tools/checks_layout.mk

@@ -10,6 +10,44 @@ link_design mux_top
 read_sdc $::env(MUX_SDC)
 set_propagated_clock [all_clocks]
 
+# Sum the input capacitance of library pins named cell/pin
+proc pin_load {lib_pins} {
+    set total 0.0
+    foreach lib_pin $lib_pins {
+        set total [expr {$total + [get_property [get_lib_pins */$lib_pin] capacitance]}]
+    }
+    return $total
+}
+
+# Replace the SDC's loads with the routed ones. Each line holds a driver pin,
+# its net's extracted capacitance and resistance, and the routed load pins.
+# Routed load pins beyond those that the net has here are added as wire load,
+# and a port counts as none. The resistance is left out because it is small
+# against the gates' drive.
+if {[info exists ::env(MUX_LOADS)] && $::env(MUX_LOADS) ne ""} {
+    set load_file [open $::env(MUX_LOADS)]
+    foreach line [split [read $load_file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins [lindex $line 0]]]
+        set own {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            lappend own [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+        }
+        set extra [expr {[pin_load [lrange $line 3 end]] - [pin_load $own]}]
+        set load [expr {[lindex $line 1] + max(0.0, $extra)}]
+        set port [get_ports -quiet [get_full_name $net]]
+        if {[llength $port]} {
+            set_load $load $port
+        } else {
+            set_load $load $net
+        }
+        puts [format "MUX load %s %s %s pF" $corner [get_full_name $net] [format %.5f $load]]
+    }
+    close $load_file
+}
+
 # Write the delays for simulation
 write_sdf -digits 4 $::env(MUX_SDF)
 puts "MUX sdf $corner $::env(MUX_SDF)"

@@ -13,14 +13,24 @@ switches=${MUX_SWITCHES:-200}
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_stdcell
 corners="slow_1p08V_125C fast_1p32V_m40C"
 
-# Read the variant to check
+# Read the variant to check, and the routed loads if given
+usage="usage: run_mux.sh [--expect-fail] [--loads LOAD_FILE] NAME CLOCK_MUX_SOURCE"
 expect=pass
-if [ "${1:-}" = "--expect-fail" ]; then
-    expect=fail
-    shift
+loads=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --expect-fail) expect=fail; shift ;;
+        --loads) loads=${2:?$usage}; shift 2 ;;
+        *) break ;;
+    esac
+done
+if [ -n "$loads" ] && [ ! -s "$loads" ]; then
+    echo "FAIL no load file $loads"
+    echo "0 passed, 1 failed"
+    exit 1
 fi
-name=${1:?usage: run_mux.sh [--expect-fail] NAME CLOCK_MUX_SOURCE}
-mux_source=${2:?usage: run_mux.sh [--expect-fail] NAME CLOCK_MUX_SOURCE}
+name=${1:?$usage}
+mux_source=${2:?$usage}
 work=$build/$name
 mkdir -p "$work"
 rm -f "$work/synth.v" "$work"/*.sdf
@@ -64,10 +74,10 @@ for corner in $corners; do
     echo "static timing of $name at $corner"
     log=$work/duty_$corner.log
     MUX_CORNER=$corner MUX_LIB=$kit/lib/sg13g2_stdcell_$corner.lib MUX_NETLIST=$work/synth.v \
-        MUX_SDC=$root/tests/mux/mux.sdc MUX_SDF=$work/$corner.sdf \
+        MUX_SDC=$root/tests/mux/mux.sdc MUX_SDF=$work/$corner.sdf MUX_LOADS=$loads \
         $timing "$root/tests/mux/mux_duty.tcl" > "$log" 2>&1
     status=$?
-    grep -E '^MUX (path delay|duty distortion [A-Za-z0-9_]+ ns)' "$log"
+    grep -E '^MUX (load|path delay|duty distortion [A-Za-z0-9_]+ ns)' "$log"
     grep -q "^MUX duty distortion $corner PASS" "$log" || status=1
     record "duty_$corner" $status "$log" '^MUX duty distortion .* FAIL'
 done
