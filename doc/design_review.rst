@@ -21,10 +21,11 @@ covers it, and the status column changes as results land.
        2,815 us.
      - high
      - The peak is tracked during the dump, one sweep follows the last
-       pass, and the tail stays under 400 cycles. The figure is the one-pass
-       latency plus (P - 1) pass intervals of 16 + 10,230 cycles.
+       pass, and the tail stays under 400 cycles (310 measured in full_rate,
+       318 in reduced_power). The figure is the one-pass latency plus (P - 1)
+       measured pass intervals.
      - bench run ``workload``
-     - not yet run
+     - met: 2,345.7 us full_rate, 2,678.7 us reduced_power
    * - R2
      - With the global peak in one partition at bin 7, the partition that
        holds bin 8 cannot apply the exclusion zone and reports the peak's
@@ -33,7 +34,7 @@ covers it, and the status column changes as results land.
      - Each copy gets its first global bin as a static ``srch_`` setting,
        and the peak is broadcast as a code phase and a global bin.
      - bench run ``cases`` (peak on a boundary bin, both modes)
-     - not yet run
+     - met
    * - R3
      - At L = 40 the last pass reaches hypothesis 259 and the word address
        wraps onto pass 0. At L = 36 the offset of 4.5 chips has no whole-chip
@@ -43,15 +44,17 @@ covers it, and the status column changes as results land.
        counted in half-chips with the tap picked by pass parity, and the
        window start is at most 6,026.
      - partition unit test at L = 32, 36 and 40
-     - not yet run
+     - met: 27 of 27 cases
    * - R4
      - The code delay line holds the last chips of a pass when the next
        starts, and its first samples correlate against old chips.
      - medium
-     - Each pass boundary may take up to 16 core cycles, which is budgeted
-       in the deadline.
+     - The line is refilled with 16 chips before the samples of each pass.
+       The boundary takes 24 core cycles as built (a start cycle, 16 fill
+       cycles and 7 cycles of store and code prefetch), 8 more than the
+       plan's budget, and the measured deadline still holds.
      - bench run ``cases`` (energy in the first samples), partition unit test
-     - not yet run
+     - met, boundary over budget
    * - R5
      - After an odd number of strobes, a reset of one side alone clears its
        toggle and the receiver sees a strobe at no slot boundary.
@@ -59,7 +62,7 @@ covers it, and the status column changes as results land.
      - The receiver is held in reset while either reset is asserted and
        takes the synchronized toggle level as its reference on release.
      - bench run ``resets``
-     - not yet run
+     - met
    * - R6
      - A reduced_power search after a full_rate slot sweeps fields that it
        never wrote and reports the old burst again.
@@ -68,7 +71,7 @@ covers it, and the status column changes as results land.
        reduced_power, and the masks are tied high.
      - bench run ``cases`` (reduced_power after full_rate), gate-level runs
        from random starts
-     - not yet run
+     - met in RTL; gate level in the whole sign-off run
    * - R7
      - A reset of one stream side in mid-packet leaves the parser
        misaligned, so data words are parsed as headers or stored as code.
@@ -76,15 +79,15 @@ covers it, and the status column changes as results land.
      - A reset of either side is a packet boundary, and after an engine
        reset the clk_sys side discards the rest of the open packet.
      - bench runs ``resets`` and ``packets``
-     - not yet run
+     - met
    * - R8
      - An AND-OR mux output and a mux2 test mux shorten every low phase of
        clk_fast to about 3.48 ns, even with no switch.
      - medium
      - The mux and test muxes use NAND-NAND stages whose rise and fall
        delays cancel, and the distortion is checked at both corners.
-     - bench run ``clock_switch``, the gate-level mux measurement with SDF
-     - not yet run
+     - bench run ``switch``, the gate-level mux measurement with SDF
+     - met: 3.528 ns slow, 3.553 ns fast at a 20 fF load
    * - R9
      - Three band SRAMs per row block Metal1 to Metal4 between the pin
        clusters and the die centre.
@@ -92,23 +95,25 @@ covers it, and the status column changes as results land.
      - The band SRAMs stand in two stacks of three at the band's ends, and
        the band grows to about 600 um.
      - first placement's picture and congestion map in ``runs/``
-     - not yet run
+     - met: global route without overflow at the pin clusters
    * - R10
      - One delay cell per SRAM data input leaves hold 0.21 ns short at the
        slow corner.
      - medium
-     - The masks are tied and two delay cells are budgeted on each data
-       input (about 2,100 cells).
+     - The masks are tied and delay cells are budgeted on each data input
+       (about 2,100 cells). Hold repair placed 167 delay cells in a partition
+       and 445 at the top (1,113 in all), and a repair on extracted
+       parasitics after routing cleared the last SRAM data-input miss.
      - first routed sign-off run, hold at the SRAM pins
-     - not yet run
+     - met: hold +0.014 ns partition, +0.083 ns top
    * - R11
      - An average cell of 17 um² leaves 8 um² for each cell that is not a
        scan flip-flop, so the core would start near 61% instead of 53%.
      - medium
-     - The first estimate uses 21 um² a cell, and the first synthesis
-       replaces it.
+     - The first synthesis replaced the estimate: 24,132 cells of
+       17.0 um² on average, and the core was sized from that area.
      - first synthesis's cell count and area in ``runs/``
-     - not yet run
+     - met: core 1,423.68 x 910.98 um at 53.0%
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words
        are mixed into the last passes, or stored from address 0 and searched
@@ -117,8 +122,8 @@ covers it, and the status column changes as results land.
      - First-word and last-word markers travel with the sample words. A
        capture whose first word arrives while the sequencer is not ready is
        discarded whole and reported as ``strobe refused``.
-     - bench runs ``live`` and ``clock_switch``
-     - not yet run
+     - bench runs ``live`` and ``switch``
+     - met for a busy search; not tested during a switch
    * - S2
      - Configuration for the next slot overwrites the code or samples of a
        running search.
@@ -127,7 +132,7 @@ covers it, and the status column changes as results land.
        result is formed and stalls the stream with ``cfg_ready``. An open
        packet completes first, and the search waits for its end.
      - bench run ``packets``
-     - not yet run
+     - met
    * - S3
      - Each reset clears logic of the other running clock domain
        asynchronously, so that domain leaves reset at a random point of its
@@ -137,7 +142,7 @@ covers it, and the status column changes as results land.
        gets a synchronous clear through a synchronizer, and FIFO transfers
        are blocked before cleared pointers can be sampled.
      - bench run ``resets``
-     - not yet run
+     - met
    * - S4
      - An engine reset leaves a result packet open with no last word.
      - high
@@ -145,7 +150,7 @@ covers it, and the status column changes as results land.
        ``sys_rst_n`` alone. The offered word is held until taken, and an
        abort word with ``res_last`` ends the packet.
      - bench run ``resets``
-     - not yet run
+     - met
    * - S5
      - A search with a pass limit can report a runner-up from an earlier
        search in words that it did not write.
@@ -155,4 +160,4 @@ covers it, and the status column changes as results land.
        compete.
      - bench run ``cases`` (pass limit after a full search), partition unit
        test
-     - not yet run
+     - met

@@ -127,6 +127,14 @@ cycles. In reduced_power 2.8 ms is 171,864 cycles, so this product allows
 495 cycles a pass beyond the 10,246 for the tail and the start of the search
 (capture end crossing and prediction) together.
 
+As built, a pass interval is 10,254 cycles: a start cycle, 16 fill cycles,
+10,230 sample cycles and 7 cycles in which the first store and code words
+of the next pass are read. The boundary is therefore 8 cycles longer than
+the budget above. The tail is 310 cycles in full_rate and 318 in
+reduced_power. The testbench's workload measured 2,345.7 us in full_rate
+and 2,678.7 us in reduced_power (sign-off bench check at commit 287938e),
+which leaves 121 us in reduced_power.
+
 The testbench measures the latency from the cycle in which the START packet
 is taken to the cycle in which the result word with ``res_last`` is taken.
 It times a one-pass and a two-pass search in each mode, takes their
@@ -250,6 +258,15 @@ About 2,700 of a partition's 18,000 cells are scan flip-flops of 63.5 um²
 holds 18,000 x 21 = 378,000 um² of cells and 2 x 93,180 = 186,000 um² of
 SRAM. At a starting utilization of 53% its core is 564,000 / 0.53 = 1.06 mm²,
 planned as 1,290 x 825 um.
+
+The first synthesis gave a partition of 24,132 cells with 4,453
+flip-flops and 410,090 um² of cells (17.0 um² a cell), and a top of 17,247
+cells with 4,200 flip-flops. After the scan swap and the tie cells of
+flip-flops without a reset, the partition core is 1,423.68 x 910.98 um at
+53.0% (``runs/acq_corr_first_synthesis.rst``). The die is
+3,276.96 x 2,521.26 um (8.26 mm², 1.30:1) with channels of 29.76 um
+(``runs/burwell_acq_first_placement.rst``). The estimate below is kept for
+its reasoning.
 
 The four partitions sit in two rows with a horizontal top band between
 them. The band is about 600 um tall, which holds a stack of three SRAMs
