@@ -63,8 +63,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, so only the layout has the chains"
 
-# Power window: the workload's full_rate searches, at the signed-off period
+# Power window: the workload's full_rate searches alone, at the signed-off period
 [power]
-workload = "test=workload"
+workload = "test=workload +full_rate_only"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

@@ -1144,6 +1144,20 @@ module burwell_acq_tb;
         real reduced_us;
         load_strong();
         power_up();
+
+        // With +full_rate_only the run stays on clk_fast, so that the power
+        // check sees the period that full_rate signs off.
+        if ($test$plusargs("full_rate_only")) begin
+            send_mode(1'b0, 3'd2, 8'd1);
+            wait_sent(10.0);
+            load_strong_store();
+            timed_search(1'b0, 1, full_one);
+            timed_search(1'b0, 2, full_two);
+            $display("FIGURE latency_full_us %0.3f", (real'(full_one) + 31.0 * real'(full_two - full_one)) * SYS_PERIOD / 1000.0);
+            if (full_two <= full_one) fail("a second pass took no time");
+            return;
+        end
+
         load_strong_store();
 
         // time one and two passes in each rate mode, switching the clock in between

@@ -1,0 +1,17 @@
+name,figure,value
+acq_corr,bench_cycles,62958
+acq_corr,bench_latency_full_us,2345.66
+acq_corr,bench_latency_reduced_us,2678.74
+acq_corr,bench_power_from_ns,592304
+acq_corr,bench_power_to_ns,820324
+acq_corr,cell_area_um2,511748
+acq_corr,core_area_um2,1.29694e+06
+acq_corr,die_area_um2,1.31653e+06
+acq_corr,excepted_endpoints,0
+acq_corr,exceptions,3
+acq_corr,hold_slack_ns,0.013828
+acq_corr,period_ns,7.1428
+acq_corr,setup_slack_ns,0.78516
+acq_corr,synth_cells,24006
+acq_corr,timed_endpoints,28059
+acq_corr,wire_length_um,1.1315e+06
