@@ -305,3 +305,15 @@ threads after it.
      -
      - 74 s
      - burwell_acq_first_route.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, clk_core root buffer beside the mux
+     - +0.405
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 6,266,984 um2, 80%
+     -
+     - 134 s
+     - burwell_acq_core_root_buffer.rst

@@ -8,7 +8,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 150
 export CTS_MAX_SKEW = 0.2
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/burwell_acq/pre_cts.tcl
-export CTS_CLOCK_NETS = clk_core_root clk_samp_root clk_sys_root
+export CTS_CLOCK_NETS = clk_core_tree clk_samp_root clk_sys_root
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/burwell_acq_scan_shift.sdc
@@ -25,6 +25,10 @@ export SKIP_REPORT_METRICS = 1
 # muxes, so the vertical layers keep little back. The partitions block
 # Metal1 to TopMetal1.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0.3 Metal4 0 Metal5 0.1 TopMetal1 0
+
+# Repair slew after global routing with a margin of 10%, because extraction
+# after detailed routing can give a long net more slew than its global route.
+export SLEW_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/burwell_acq/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
 

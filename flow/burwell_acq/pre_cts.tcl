@@ -17,3 +17,32 @@ foreach {mux root} {u_scan_mux_core clk_core_root u_scan_mux_samp clk_samp_root 
   }
   puts "clock roots: $root from $mux.u_gate_out"
 }
+
+# Buffer clk_core_root beside the mux
+# The core mux's nand2_1 cannot drive the wire to the tree's root buffer at
+# the centre of the sinks without stretching its rise against its fall past
+# the duty budget. One buffer beside the gate takes that wire, and the tree
+# is built from its output net.
+set core_gate [$block findInst u_scan_mux_core.u_gate_out]
+set dbu [$block getDbUnitsPerMicron]
+lassign [$core_gate getLocation] gate_x gate_y
+set root_buffer [insert_buffer -buffer_cell [get_lib_cells sg13g2_buf_4] -net [get_nets clk_core_root] \
+  -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+  -buffer_name clk_core_root_buffer -net_name clk_core_tree]
+
+# Give the buffer and both its nets fixed names, which the tool suffixes
+set buffer_inst [$block findInst [get_full_name $root_buffer]]
+$buffer_inst rename clk_core_root_buffer
+[[$buffer_inst findITerm X] getNet] rename clk_core_tree
+[[$buffer_inst findITerm A] getNet] rename clk_core_root
+
+# Keep the buffer with the muxes and out of repair
+[$block findGroup clock_muxes] addInst $buffer_inst
+$buffer_inst setDoNotTouch 1
+detailed_placement
+
+# Report where the buffer landed
+lassign [$buffer_inst getLocation] buffer_x buffer_y
+puts [format "clock roots: clk_core_tree from %s at %.2f %.2f um, %.2f um from u_gate_out" \
+  [$buffer_inst getName] [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] \
+  [expr {(abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)) / double($dbu)}]]
