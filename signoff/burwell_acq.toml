@@ -3,6 +3,10 @@
 include = "signoff/burwell_acq.limits.toml"
 design = "design.json"
 
+# The flat top holds about 136,000 placed cells and fill, three times the
+# partition, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/burwell_acq/synth.v"
 def = "build/burwell_acq/final.def"
