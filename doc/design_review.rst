@@ -71,7 +71,7 @@ covers it, and the status column changes as results land.
        reduced_power, and the masks are tied high.
      - bench run ``cases`` (reduced_power after full_rate), gate-level runs
        from random starts
-     - met in RTL; gate level in the whole sign-off run
+     - met, RTL and gate level
    * - R7
      - A reset of one stream side in mid-packet leaves the parser
        misaligned, so data words are parsed as headers or stored as code.
@@ -87,7 +87,7 @@ covers it, and the status column changes as results land.
      - The mux and test muxes use NAND-NAND stages whose rise and fall
        delays cancel, and the distortion is checked at both corners.
      - bench run ``switch``, the gate-level mux measurement with SDF
-     - met: 3.528 ns slow, 3.553 ns fast at a 20 fF load
+     - met: 3.545 ns slow, 3.558 ns fast with the routed load
    * - R9
      - Three band SRAMs per row block Metal1 to Metal4 between the pin
        clusters and the die centre.

@@ -171,14 +171,15 @@ Figures
 ==============================================  =================  ================
 figure                                          target             measured
 ==============================================  =================  ================
-capture end to last result word, full_rate      2.8 ms at most     not yet measured
-capture end to last result word, reduced_power  2.8 ms at most     not yet measured
-shortest mux output phase, 200 switches each    3.5 ns at least    not yet measured
-clk_core insertion and skew                     5.1 ns and 0.6 ns  not yet measured
-clk_samp and clk_sys insertion and skew         2.7 ns and 0.5 ns  not yet measured
-static IR drop per rail                         3%                 not yet measured
-outline                                         about 1.3:1        not yet measured
-placed cells                                    about 84,000       not yet measured
+capture end to last result word, full_rate      2.8 ms at most     2,345.7 us
+capture end to last result word, reduced_power  2.8 ms at most     2,678.7 us
+shortest mux output phase, 200 switches each    3.5 ns at least    3.545 ns slow
+clk_core insertion and skew                     5.1 ns and 0.6 ns  2.94 / 0.29 ns
+clk_samp and clk_sys insertion and skew         2.7 ns and 0.5 ns  2.28 / 0.09 ns
+static IR drop per rail                         3%                 0.037%
+outline                                         about 1.3:1        1.30:1
+placed cells                                    about 84,000       136,049
 ==============================================  =================  ================
 
 The block is not yet signed off.
+Figures come from the layout of commit 2ff8726 (see the README).
