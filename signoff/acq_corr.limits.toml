@@ -26,3 +26,9 @@ name = "scan_clk"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 1,433.28 x 918.54 um, 53% utilization at the start
+# of placement
+[[goal]]
+figure = "die_area_um2"
+max = 1316530

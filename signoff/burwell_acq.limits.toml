@@ -94,3 +94,9 @@ max = 2800
 [[goal]]
 figure = "bench_latency_reduced_us"
 max = 2800
+
+# Outline at RTL freeze: 3,276.96 x 2,521.26 um, set by the partitions'
+# 53% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8262100
