@@ -65,7 +65,7 @@ status=$?
 record synthesis $status "$work/synth.log" ""
 if [ $status -ne 0 ]; then
     tail -n 20 "$work/synth.log"
-    echo "$passed passed, $((failed + 4)) failed"
+    echo "$passed passed, $((failed + 6)) failed"
     exit 1
 fi
 
@@ -82,21 +82,25 @@ for corner in $corners; do
     record "duty_$corner" $status "$log" '^MUX duty distortion .* FAIL'
 done
 
-# Simulate the netlist with SDF at each corner
+# Simulate the netlist with SDF at each corner, and judge phases and switch times
 for corner in $corners; do
     echo "simulation of $name at $corner, seed $seed"
     log=$work/sim_$corner.log
     if [ -s "$work/$corner.sdf" ]; then
         $simulate "$root/tests/mux/tb_mux.sv" "$work/synth.v" "$kit/verilog/sg13g2_stdcell.v" "$kit/verilog/sg13g2_udp.v" \
             +sdf="$work/$corner.sdf" +corner="$corner" +seed="$seed" +switches="$switches" > "$log" 2>&1
-        status=$?
+        run_status=$?
     else
         echo "no SDF for $corner" > "$log"
-        status=1
+        run_status=1
     fi
-    grep -E '^MUX (corner|path delay|shortest|[0-9]+ phases)' "$log"
+    grep -E '^MUX (corner|path delay|shortest|[0-9]+ phases|switch to)' "$log"
+    status=$run_status
     grep -q "^MUX PASS $corner" "$log" || status=1
     record "sim_$corner" $status "$log" '^MUX FAIL (short|glitch)'
+    status=$run_status
+    grep -q "^MUX switch time PASS $corner" "$log" || status=1
+    record "switch_$corner" $status "$log" '^MUX FAIL switch time'
 done
 
 echo "mux check of $name took $(( $(date +%s) - total_start )) s"

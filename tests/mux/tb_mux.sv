@@ -4,11 +4,23 @@
 
 module tb_mux;
 
-    localparam real FAST_HALF = 7.1428 / 2.0;
-    localparam real SAFE_HALF = 16.2919 / 2.0;
+    localparam real FAST_PERIOD = 7.1428;
+    localparam real SAFE_PERIOD = 16.2919;
+    localparam real FAST_HALF = FAST_PERIOD / 2.0;
+    localparam real SAFE_HALF = SAFE_PERIOD / 2.0;
     localparam real PHASE_LIMIT = 3.5;
     localparam real GLITCH_LIMIT = 1.0;
     localparam real SWITCH_TIMEOUT = 500.0;
+
+    // A switch ends at the first rising edge of the new source on
+    // clk_core_root. It waits for two falling edges of the old source to clear
+    // the old enable, two of the new source to set the new enable, and half a
+    // new period to that rising edge. The select, enable and clock path delays
+    // add about 1 ns at the slow corner. The allowance is twice that, and a
+    // lost synchronizer cycle adds at least 7.14 ns.
+    localparam real SWITCH_ALLOWANCE = 2.0;
+    localparam real TO_SAFE_BOUND = 2.0 * FAST_PERIOD + 2.5 * SAFE_PERIOD + SWITCH_ALLOWANCE;
+    localparam real TO_FAST_BOUND = 2.0 * SAFE_PERIOD + 2.5 * FAST_PERIOD + SWITCH_ALLOWANCE;
 
     logic clk_fast = 1'b0;
     logic clk_safe = 1'b0;
@@ -115,16 +127,60 @@ module tb_mux;
     always @(posedge clk_core_root) if (measuring && active_fast && !select_safe) rise_delay = $realtime - fast_rise;
     always @(negedge clk_core_root) if (measuring && active_fast && !select_safe) fall_delay = $realtime - fast_fall;
 
-    // Wait until the mux reports the selected source
+    // Wait for the new enable, then for the next rising edge of clk_core_root
+    logic switched;
     task automatic wait_switch(output logic done);
-        real start;
-        start = $realtime;
-        done = 1'b0;
-        while (!done && $realtime - start < SWITCH_TIMEOUT) begin
-            #1;
-            done = select_safe ? (active_safe === 1'b1 && active_fast === 1'b0)
-                               : (active_fast === 1'b1 && active_safe === 1'b0);
+        switched = 1'b0;
+        fork
+            begin
+                wait (select_safe ? (active_safe === 1'b1 && active_fast === 1'b0)
+                                  : (active_fast === 1'b1 && active_safe === 1'b0));
+                @(posedge clk_core_root);
+                switched = 1'b1;
+            end
+            #(SWITCH_TIMEOUT);
+        join_any
+        disable fork;
+        done = switched;
+    endtask
+
+    // Keep the shortest, total and longest switch time of each direction
+    integer switch_count[2] = '{0, 0};
+    integer over_bound[2] = '{0, 0};
+    real switch_shortest[2] = '{1.0e9, 1.0e9};
+    real switch_total[2] = '{0.0, 0.0};
+    real switch_longest[2] = '{0.0, 0.0};
+
+    task automatic record_switch(input logic safe_target, input real duration);
+        real bound;
+        bound = safe_target ? TO_SAFE_BOUND : TO_FAST_BOUND;
+        switch_count[safe_target] = switch_count[safe_target] + 1;
+        switch_total[safe_target] = switch_total[safe_target] + duration;
+        if (duration < switch_shortest[safe_target])
+            switch_shortest[safe_target] = duration;
+        if (duration > switch_longest[safe_target])
+            switch_longest[safe_target] = duration;
+        if (duration > bound) begin
+            over_bound[safe_target] = over_bound[safe_target] + 1;
+            if (over_bound[safe_target] <= 5)
+                $display("MUX FAIL switch time to %s of %.3f ns ending at %.3f ns, bound %.3f ns",
+                         safe_target ? "clk_safe" : "clk_fast", duration, $realtime, bound);
         end
+    endtask
+
+    // Print one direction in ns and in cycles of each source
+    task automatic report_switches(input logic safe_target);
+        string target;
+        real mean;
+        target = safe_target ? "clk_safe" : "clk_fast";
+        mean = switch_count[safe_target] > 0 ? switch_total[safe_target] / switch_count[safe_target] : 0.0;
+        $display("MUX switch to %s ns min %.3f mean %.3f max %.3f bound %.3f over %0d of %0d", target,
+                 switch_shortest[safe_target], mean, switch_longest[safe_target],
+                 safe_target ? TO_SAFE_BOUND : TO_FAST_BOUND, over_bound[safe_target], switch_count[safe_target]);
+        $display("MUX switch to %s clk_fast cycles min %.3f mean %.3f max %.3f", target,
+                 switch_shortest[safe_target] / FAST_PERIOD, mean / FAST_PERIOD, switch_longest[safe_target] / FAST_PERIOD);
+        $display("MUX switch to %s clk_safe cycles min %.3f mean %.3f max %.3f", target,
+                 switch_shortest[safe_target] / SAFE_PERIOD, mean / SAFE_PERIOD, switch_longest[safe_target] / SAFE_PERIOD);
     endtask
 
     // Switch back and forth at random times
@@ -133,7 +189,9 @@ module tb_mux;
     integer timeouts = 0;
     logic done;
     real pause;
+    real select_time;
     integer failures;
+    integer switch_failures;
     initial begin
         #0.002;
         #(50.0 + ($unsigned($random(seed)) % 20000) / 1000.0);
@@ -149,12 +207,15 @@ module tb_mux;
             pause = ($unsigned($random(seed)) % 60000) / 1000.0;
             #(pause);
             select_safe = !select_safe;
+            select_time = $realtime;
             if (select_safe)
                 to_safe = to_safe + 1;
             else
                 to_fast = to_fast + 1;
             wait_switch(done);
-            if (!done) begin
+            if (done)
+                record_switch(select_safe, $realtime - select_time);
+            else begin
                 $display("MUX FAIL switch %0d to %s did not end within %.0f ns", to_fast + to_safe,
                          select_safe ? "clk_safe" : "clk_fast", SWITCH_TIMEOUT);
                 timeouts = timeouts + 1;
@@ -181,6 +242,20 @@ module tb_mux;
             $display("MUX PASS %s", corner);
         else
             $display("MUX FAIL %s", corner);
+
+        // Judge the switch times on their own
+        report_switches(1'b1);
+        report_switches(1'b0);
+        switch_failures = over_bound[0] + over_bound[1];
+        if (switch_count[0] < switches || switch_count[1] < switches) begin
+            $display("MUX FAIL only %0d switches to clk_fast and %0d to clk_safe were timed, of %0d each",
+                     switch_count[0], switch_count[1], switches);
+            switch_failures = switch_failures + 1;
+        end
+        if (switch_failures == 0)
+            $display("MUX switch time PASS %s", corner);
+        else
+            $display("MUX switch time FAIL %s", corner);
         $finish;
     end
 
