@@ -25,7 +25,7 @@ unit-lint:
 	    echo "lint clean at LANES=$$lanes"; \
 	done
 
-# Clock mux check, gate level with SDF at both corners
+# Clock mux check, gate level with SDF at both corners, with phases and switch times
 
 MUX_BUILD ?= $(SIM_ROOT)/build/mux
 MUX_SEED ?= 1
@@ -51,10 +51,11 @@ MUX_RUN = MUX_BUILD=$(MUX_BUILD) MUX_SEED=$(MUX_SEED) SYNTHESIZE="$(MUX_SYNTH)" 
 mux:
 	$(MUX_RUN) rtl $(SIM_ROOT)/rtl/common/acq_clock_mux.sv
 
-# Each bad copy of the clock mux must fail a measurement
+# Each bad copy of the clock mux must fail a measurement. The three-stage
+# copy passes the duty and phase checks and fails on switch time alone.
 mux-bad:
 	@passed=0; failed=0; \
-	for variant in and_or uncoupled; do \
+	for variant in and_or uncoupled three_stage; do \
 	    if $(MUX_RUN) --expect-fail $$variant $(SIM_ROOT)/tests/mux/bad/acq_clock_mux_$$variant.sv; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
