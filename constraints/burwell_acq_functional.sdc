@@ -43,15 +43,21 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 7.0 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
-# Chain head behind the clock mux
-# The layout heads the top's first chain with the mux's falling-edge stages,
-# fast_stage1, fast_stage2, safe_stage1 and safe_stage2, followed by the
-# sequencer's safe enable synchronizer (SCAN_HEAD of the top's layout
-# settings). Two shift paths there cross clocks. The scan inputs exist only
-# once the layout has swapped in the scan flops, so the bounds are set only
-# where they are found.
+# Clock mux stages inside a chain
+# The layout puts the mux's falling-edge stages, fast_stage1, fast_stage2,
+# safe_stage1 and safe_stage2, followed by the sequencer's safe enable
+# synchronizer, as one run inside one of the top's chains, behind a clk_core
+# flop (SCAN_GROUP of the top's layout settings). Three shift paths there
+# cross clocks. The scan inputs exist only once the layout has swapped in the
+# scan flops, so the bounds are set only where they are found.
+set core_to_fast_scan [get_pins -quiet u_clock_mux.fast_stage1*/SCD]
 set fast_to_safe_scan [get_pins -quiet u_clock_mux.safe_stage1*/SCD]
 set safe_to_core_scan [get_pins -quiet u_sequencer.u_safe_sync.stages*/SCD]
+if {[llength $core_to_fast_scan] > 0} {
+  # scan_en is 0 here, so the core flop never loads fast_stage1 through its scan input.
+  set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_core] -to $core_to_fast_scan
+  set_false_path -hold -from [get_clocks clk_core] -to $core_to_fast_scan
+}
 if {[llength $fast_to_safe_scan] > 0} {
   # scan_en is 0 here, so fast_stage2 never loads safe_stage1 through its scan input.
   set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_fast] -to $fast_to_safe_scan

@@ -16,8 +16,12 @@ export CTS_CHECK_TCL = $(PROJECT_DIR)/flow/burwell_acq/partition_clock.tcl
 export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/acq_corr/reports/final.txt
 export CTS_PARTITION_OFFSET = 0.25
 
-# Repair at both corners in both modes; hold into the SRAMs needs the margin
+# Repair at both corners in both modes; hold into the SRAMs needs the margin.
+# Sign-off's extraction gives long nets about 10% more capacitance than the
+# flow's, which cost a weak driver on 800 um of wire half a nanosecond, so
+# setup is repaired to a margin of 0.3 ns.
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
 export SKIP_REPORT_METRICS = 1
 
 # Global route. Every south pin reaches the band through the 29.76 um
@@ -26,14 +30,18 @@ export SKIP_REPORT_METRICS = 1
 # Metal1 to TopMetal1.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0.3 Metal4 0 Metal5 0.1 TopMetal1 0
 
-# Repair slew after global routing with a margin of 10%, because extraction
-# after detailed routing can give a long net more slew than its global route.
-export SLEW_MARGIN = 10
+# Repair slew and load after global routing with margins, because sign-off's
+# extraction at maximum RC gives a long net more than its global route. A
+# 757 um net that the global route estimate held under 90% of the slew limit
+# came out at 98% in the flow's extraction and 110% in sign-off's.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/burwell_acq/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
 
-# Hold margin of the repair on extracted parasitics after detailed routing
+# Margins of the repair on extracted parasitics after detailed routing
 export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_SETUP_MARGIN = 0.3
 
 # Fill without decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

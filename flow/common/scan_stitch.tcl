@@ -9,8 +9,12 @@
 # of its strip and down the other, so that it begins and ends at the south
 # edge, where the scan ports lie. Synchronizer stages are kept together in
 # their own order, so that a first stage drives only its second stage and
-# never ends a chain. Flops that match SCAN_HEAD, in its order, head the first
-# chain of the largest domain.
+# never ends a chain. Flops that match SCAN_GROUP, in its order, join a chain
+# of the largest domain as one run, placed after the chain's flop that
+# lies nearest to them and never at the chain's head, so that the flops at the
+# chain's ports are on the domain's own tree. The top's group is the clock
+# mux's falling-edge stages, clocked from the source roots ahead of the core
+# tree; behind a rising-edge flop they act as their own lockup stage.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -48,9 +52,9 @@ proc clock_root {inst} {
   return none
 }
 
-# Collect the head flops, those of one pattern in name order
+# Collect the group's flops, those of one pattern in name order
 set head {}
-foreach pattern [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : {}}] {
+foreach pattern [expr {[info exists ::env(SCAN_GROUP)] ? $::env(SCAN_GROUP) : {}}] {
   set matches {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -58,7 +62,7 @@ foreach pattern [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : {}}]
     }
   }
   if {[llength $matches] == 0} {
-    error "scan stitch: no scan flop matches the head pattern $pattern"
+    error "scan stitch: no scan flop matches the group pattern $pattern"
   }
   foreach match [lsort -dictionary -index 0 $matches] {
     lappend head [lindex $match 1]
@@ -132,7 +136,7 @@ foreach entry $sizes {
   }
   set strips {}
   set strip {}
-  set strip_flops [llength $domain_head]
+  set strip_flops 0
   foreach unit [lsort -integer -index 0 [dict get $units $domain]] {
     lappend strip $unit
     incr strip_flops [llength [lindex $unit 2]]
@@ -144,16 +148,53 @@ foreach entry $sizes {
   }
   lappend strips $strip
 
+  # Order each strip
+  set orders {}
   foreach strip $strips {
     set half [expr {[llength $strip] / 2}]
     set west [lsort -integer -index 1 -increasing [lrange $strip 0 [expr {$half - 1}]]]
     set east [lsort -integer -index 1 -decreasing [lrange $strip $half end]]
-    set order $domain_head
-    set domain_head {}
+    set order {}
     foreach unit [concat $west $east] {
-      lappend order {*}[lindex $unit 2]
+      lappend order [lindex $unit 2]
     }
+    lappend orders $order
+  }
 
+  # Put the group after the unit nearest to it, never first in a chain and
+  # never inside a synchronizer
+  if {[llength $domain_head] > 0} {
+    set gx 0.0
+    set gy 0.0
+    foreach inst $domain_head {
+      lassign [$inst getLocation] x y
+      set gx [expr {$gx + $x}]
+      set gy [expr {$gy + $y}]
+    }
+    set gx [expr {$gx / [llength $domain_head]}]
+    set gy [expr {$gy / [llength $domain_head]}]
+    set best_chain 0
+    set best 0
+    set best_distance inf
+    for {set c 0} {$c < [llength $orders]} {incr c} {
+      set order [lindex $orders $c]
+      for {set i 0} {$i < [llength $order]} {incr i} {
+        lassign [[lindex $order $i end] getLocation] x y
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$distance < $best_distance} {
+          set best_chain $c
+          set best $i
+          set best_distance $distance
+        }
+      }
+    }
+    set order [lindex $orders $best_chain]
+    puts "scan stitch: group of [llength $domain_head] flops after unit $best of chain [expr {$chain_index + $best_chain}], [[lindex $order $best end] getName]"
+    lset orders $best_chain [linsert $order [expr {$best + 1}] $domain_head]
+  }
+
+  foreach units_in_order $orders {
+    set order [concat {*}$units_in_order]
     # Wire scan data from scan_in through the flops to scan_out
     set previous [scan_net $block "scan_in\[$chain_index\]"]
     foreach inst $order {
