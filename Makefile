@@ -89,9 +89,39 @@ layout:
 	$(MAKE) place-burwell_acq check-floorplan-burwell_acq check-floorplan-bad
 	$(MAKE) final-burwell_acq images
 
-signoff: layout
-	signoff run signoff/acq_corr.toml
-	signoff run signoff/burwell_acq.toml
+# The partition's supply feed points are where the top's TopMetal2 straps
+# cross its TopMetal1 pins. Sign-off holds the committed copy equal to this
+# one.
+$(BUILD)/acq_corr/power_sources.toml: $(BUILD)/burwell_acq/final.def $(BUILD)/acq_corr/acq_corr.lef scripts/partition_sources.py
+	$(PYTHON) scripts/partition_sources.py --def $(BUILD)/burwell_acq/final.def \
+	  --lef $(BUILD)/acq_corr/acq_corr.lef --macro acq_corr --out $@
+
+.PHONY: partition-sources
+partition-sources: $(BUILD)/acq_corr/power_sources.toml
+
+# The project's own checks on the routed layout
+OWN_CHECKS := scan-shift scan-shift-bad flat-timing clock-check mux mux-routed reset-x \
+  em-check check-routed-floorplan
+
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
+	  then passed=$$((passed + 1)); echo "own check $$check: PASS"; \
+	  else failed=$$((failed + 1)); echo "own check $$check: FAIL, see $(BUILD)/own_$$check.log"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Run the partition's sign-off to its verdict before the top's, whose levels
+# check reads it, then the own checks on the same layout
+signoff: layout partition-sources
+	@status=0; \
+	signoff run signoff/acq_corr.toml || status=1; \
+	signoff run signoff/burwell_acq.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Continuous integration
 .PHONY: ci
@@ -100,3 +130,4 @@ ci:
 -include tools/checks.mk
 -include flow/checks.mk
 -include tools/checks_layout.mk
+-include tools/views.mk

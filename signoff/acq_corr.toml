@@ -1,6 +1,6 @@
 # Correlator partition sign-off
 
-include = "signoff/acq_corr.limits.toml"
+include = ["signoff/acq_corr.limits.toml", "signoff/acq_corr_power_sources.toml"]
 design = "designs/acq_corr.json"
 
 [files]
@@ -68,3 +68,9 @@ reason = "scan flops are swapped in and stitched after synthesis, so only the la
 workload = "test=workload +full_rate_only"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Supply feed points as the top feeds the partition, written by
+# scripts/partition_sources.py from the routed top
+[[rebuilt]]
+committed = "signoff/acq_corr_power_sources.toml"
+built = "build/acq_corr/power_sources.toml"
