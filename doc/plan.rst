@@ -106,34 +106,32 @@ rate modes, inside the slot's acquisition guard of 3 ms. The latency is
 the one-pass latency plus (P - 1) pass intervals, where P is the pass
 count.
 
-A pass interval is 16 + 10,230 = 10,246 cycles. The 16 cycles at each
-pass boundary cover the refill of the code delay line, which needs 5 cycles
-in full_rate and 9 in reduced_power. Lane sums move to shadow registers at
-the end of a pass and are written to the SRAMs during the next, so the dump
-costs no pass time. The tail after the last pass (last dump, global peak,
-exclusion sweep, decision and result packet) is held under 400 cycles. Its
-fixed part is at most 16 dump writes, 256 sweep reads and 6 result words,
-which leaves 122 cycles for pipeline depth and selection.
+A pass interval is 24 + 10,230 = 10,254 cycles. The 24 boundary cycles are
+a start cycle, 16 cycles that refill the code delay line (5 are needed in
+full_rate and 9 in reduced_power) and 7 cycles in which the first store and
+code words of the next pass are read. The first plan gave the boundary 16
+cycles. The RTL takes 24, and the budget below is the measured one. Lane
+sums move to shadow registers at the end of a pass and are written to the
+SRAMs during the next, so the dump costs no pass time. The tail after the
+last pass (last dump, global peak, exclusion sweep, decision and result
+packet) takes 310 cycles in full_rate and 318 in reduced_power, against a
+budget of 400. Its fixed part is at most 16 dump writes, 256 sweep reads
+and 6 result words.
 
-=============  ==  =========  =================  ==========  ========  =====
-mode           P   clock      cycles             latency     margin    plain
-=============  ==  =========  =================  ==========  ========  =====
-full_rate      32  140 MHz    32 x 10,246 + 400  2,344.8 us  455 us    2,433
-reduced_power  16  61.38 MHz  16 x 10,246 + 400  2,677.4 us  122.6 us  2,775
-=============  ==  =========  =================  ==========  ========  =====
+=============  ==  =========  =================  =================  ==========
+mode           P   clock      cycles             latency (formula)  margin
+=============  ==  =========  =================  =================  ==========
+full_rate      32  140 MHz    32 x 10,254 + 310  2,346.0 us         454.0 us
+reduced_power  16  61.38 MHz  16 x 10,254 + 318  2,678.1 us         121.9 us
+=============  ==  =========  =================  =================  ==========
 
-The last column, in microseconds, is P times the one-pass latency of 10,646
-cycles. In reduced_power 2.8 ms is 171,864 cycles, so this product allows
-495 cycles a pass beyond the 10,246 for the tail and the start of the search
-(capture end crossing and prediction) together.
-
-As built, a pass interval is 10,254 cycles: a start cycle, 16 fill cycles,
-10,230 sample cycles and 7 cycles in which the first store and code words
-of the next pass are read. The boundary is therefore 8 cycles longer than
-the budget above. The tail is 310 cycles in full_rate and 318 in
-reduced_power. The testbench's workload measured 2,345.7 us in full_rate
-and 2,678.7 us in reduced_power (sign-off bench check at commit 287938e),
-which leaves 121 us in reduced_power.
+The testbench's workload measured 2,345.7 us in full_rate and 2,678.7 us in
+reduced_power (sign-off bench check at commit 2ff8726), which leaves
+454.3 us and 121.3 us to the deadline. The formula and the measurement
+differ by the packet and crossing cycles at the start, which the formula
+leaves out. In reduced_power 2.8 ms is 171,864 cycles, so the 8 extra
+boundary cycles (128 cycles over 16 passes, 2.1 us) use under 2% of the
+margin.
 
 The testbench measures the latency from the cycle in which the START packet
 is taken to the cycle in which the result word with ``res_last`` is taken.
