@@ -47,14 +47,17 @@ set_false_path -hold -to [get_ports scan_out*]
 # The layout puts the mux's falling-edge stages, fast_stage1, fast_stage2,
 # safe_stage1 and safe_stage2, followed by the sequencer's safe enable
 # synchronizer, as one run inside one of the top's chains, behind a clk_core
-# flop (SCAN_GROUP of the top's layout settings). Three shift paths there
-# cross clocks. The scan inputs exist only once the layout has swapped in the
-# scan flops, so the bounds are set only where they are found.
-set core_to_fast_scan [get_pins -quiet u_clock_mux.fast_stage1*/SCD]
+# flop and a lockup latch on fast_stage1's clock (SCAN_GROUP of the top's
+# layout settings). Three shift paths there cross clocks. The scan inputs and
+# the latch exist only once the layout has added scan, so the bounds are set
+# only where they are found.
+set core_to_fast_scan [get_pins -quiet scan_lockup*/D]
 set fast_to_safe_scan [get_pins -quiet u_clock_mux.safe_stage1*/SCD]
 set safe_to_core_scan [get_pins -quiet u_sequencer.u_safe_sync.stages*/SCD]
-if {[llength $core_to_fast_scan] > 0} {
-  # scan_en is 0 here, so the core flop never loads fast_stage1 through its scan input.
+# Each bound covers only launch and capture on different sources; the other
+# paths of the run are timed as they are.
+if {[llength $core_to_fast_scan] > 0 && $core_source ne "clk_fast"} {
+  # scan_en is 0 here, so the latch never loads fast_stage1 through its scan input.
   set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_core] -to $core_to_fast_scan
   set_false_path -hold -from [get_clocks clk_core] -to $core_to_fast_scan
 }
@@ -63,7 +66,7 @@ if {[llength $fast_to_safe_scan] > 0} {
   set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_fast] -to $fast_to_safe_scan
   set_false_path -hold -from [get_clocks clk_fast] -to $fast_to_safe_scan
 }
-if {[llength $safe_to_core_scan] > 0} {
+if {[llength $safe_to_core_scan] > 0 && $core_source ne "clk_safe"} {
   # scan_en is 0 here, so safe_stage2 never loads the synchronizer through its scan input.
   set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_safe] -to $safe_to_core_scan
   set_false_path -hold -from [get_clocks clk_safe] -to $safe_to_core_scan
@@ -113,7 +116,8 @@ set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks clk_sys] -to 
 set_false_path -hold -from [get_clocks clk_sys] -to $res_fifo_sync_core
 
 # A stored word is read in clk_sys only after the synchronized write pointer
-# has passed it, so it is stable for at least two clk_sys cycles.
+# has passed it, so it is stable for at least two clk_sys cycles. The output
+# register and res_open load on the same pop.
 set res_fifo_words [get_pins u_packet_port.u_res_fifo.memory*/CLK]
 set_max_delay -ignore_clock_latency $crossing_ns -from $res_fifo_words -to [get_clocks clk_sys]
 set_false_path -hold -from $res_fifo_words -to [get_clocks clk_sys]
@@ -146,14 +150,30 @@ set_false_path -hold -from $word_register -to [get_clocks clk_core]
 
 # Clock mux select, clk_core to the falling-edge stages
 # The rate-mode select and the other source's enable enter the first
-# falling-edge stage of each source, which with the second forms a synchronizer.
-set mux_stages [get_pins u_clock_mux.*_stage1*/D]
-set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks {clk_core clk_fast clk_safe}] -to $mux_stages
-set_false_path -hold -from [get_clocks {clk_core clk_fast clk_safe}] -to $mux_stages
+# falling-edge stage of each source, which with the second forms a
+# synchronizer. Only the stage of clk_core's own source sees a launch from
+# the same source, the select from clk_core. It is bounded too, because the
+# select changes while clk_core may come from either source; the mux test
+# switches at random select times and checks every output phase.
+if {$core_source eq "clk_fast"} {
+  set other_source clk_safe
+  set own_stage [get_pins u_clock_mux.fast_stage1*/D]
+  set other_stage [get_pins u_clock_mux.safe_stage1*/D]
+  set other_status_sync [get_pins u_sequencer.u_safe_sync.stages*/D]
+} else {
+  set other_source clk_fast
+  set own_stage [get_pins u_clock_mux.safe_stage1*/D]
+  set other_stage [get_pins u_clock_mux.fast_stage1*/D]
+  set other_status_sync [get_pins u_sequencer.u_fast_sync.stages*/D]
+}
+set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks [list clk_core $other_source]] -to $own_stage
+set_false_path -hold -from [get_clocks [list clk_core $other_source]] -to $own_stage
+set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks [list clk_core $core_source]] -to $other_stage
+set_false_path -hold -from [get_clocks [list clk_core $core_source]] -to $other_stage
 
 # Clock mux status, back into clk_core
 # The enables that the mux reports are synchronized in clk_core before the
-# sequencer compares them with the rate mode.
-set mux_status_sync [get_pins {u_sequencer.u_fast_sync.stages*/D u_sequencer.u_safe_sync.stages*/D}]
-set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks {clk_fast clk_safe}] -to $mux_status_sync
-set_false_path -hold -from [get_clocks {clk_fast clk_safe}] -to $mux_status_sync
+# sequencer compares them with the rate mode. The enable of clk_core's own
+# source is timed as an ordinary path.
+set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks $other_source] -to $other_status_sync
+set_false_path -hold -from [get_clocks $other_source] -to $other_status_sync

@@ -17,4 +17,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set_case_analysis 0 [get_pins u_clock_mux.u_gate_fast/B]
 set_case_analysis 1 [get_pins u_clock_mux.u_gate_safe/B]
 
+# Name the source for the crossings
+set core_source clk_safe
 source constraints/burwell_acq_functional.sdc

@@ -40,7 +40,8 @@ set_output_delay {*}$tester -min 0.0 $data_outputs
 
 # Asynchronous resets
 # With the synchronizers bypassed, rst_n and sys_rst_n clear every flop
-# straight from the pin. The tester holds them steady while it shifts, so
-# they get no hold check and a bound of half a scan_clk period.
+# straight from the pin, and sys_rst_n also reaches the data pin of the
+# clk_samp side's reset-state synchronizer. The tester holds them steady while
+# it shifts, so they get no hold check and a bound of half a scan_clk period.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n sys_rst_n}]
 set_false_path -hold -from [get_ports {rst_n sys_rst_n}]

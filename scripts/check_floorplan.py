@@ -152,6 +152,9 @@ def scan_loads(design, net, index):
                 pending.append((design.net_of.get((component, 'X')), inverted))
             elif pin == 'A' and master.startswith('sg13g2_inv'):
                 pending.append((design.net_of.get((component, 'Y')), not inverted))
+            elif pin == 'D' and master.startswith('sg13g2_dlh'):
+                # Lockup latches hold no bit of their own
+                pending.append((design.net_of.get((component, 'Q')), inverted))
     return flops, reaches_port
 
 

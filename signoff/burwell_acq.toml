@@ -116,6 +116,15 @@ from = ["scan_in*"]
 modes = ["full_rate", "reduced_power"]
 reason = "the chain inputs carry data only in scan mode, and the tester holds them still in the functional modes"
 
+# Lockup latch of the chain that holds the clock mux's stages, from the
+# core flop ahead of it
+[[crossing]]
+scheme = "other"
+from = ["u_sequencer.u_fast_sync.stages[1]"]
+to = ["scan_lockup_0"]
+modes = ["reduced_power"]
+reason = "the latch feeds only fast_stage1's scan input, which scan_en holds off in the functional modes; it carries data only in scan_shift, where scan_clk drives both sides"
+
 # Scan
 # Scan flops are swapped in and the chains stitched in the layout, so the
 # functional checks hold the test inputs low and leave the chain ports out.
@@ -130,3 +139,9 @@ reason = "scan flops and chains are added after synthesis, and scan_mode and sca
 workload = "test=workload +full_rate_only"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Lockup latch of the scan chain that holds the clock mux's stages
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the layout puts a latch, open while fast_stage1's clock pin is high, between the core flop and the mux's first falling-edge stage, so that the stage takes its own bit in shift; it feeds only that stage's scan input"

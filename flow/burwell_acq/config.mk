@@ -42,11 +42,12 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/burwell_acq/pdn.tcl
 
 # Scan chains. The clock mux's falling-edge flops and then the sequencer's
-# safe enable synchronizer form one run inside the first chain, behind a core
-# flop; the functional SDC names their scan inputs
+# safe enable synchronizer form one run inside a core chain, behind a core
+# flop and a lockup latch; the functional SDC names their scan inputs
 export SCAN_CHAINS = 10
 export SCAN_CHAIN_LIMIT = 500
 export SCAN_GROUP = u_clock_mux.fast_stage1* u_clock_mux.fast_stage2* u_clock_mux.safe_stage1* u_clock_mux.safe_stage2* u_sequencer.u_safe_sync.stages*
+export SCAN_LOCKUP_CELL = sg13g2_dlhq_1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
 # Pins

@@ -14,7 +14,9 @@
 # lies nearest to them and never at the chain's head, so that the flops at the
 # chain's ports are on the domain's own tree. The top's group is the clock
 # mux's falling-edge stages, clocked from the source roots ahead of the core
-# tree; behind a rising-edge flop they act as their own lockup stage.
+# tree. A falling-edge flop behind a rising-edge one would take its bit in
+# the same cycle and always copy it, so a lockup latch, open while the
+# group's first clock is low, stands between them.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -31,6 +33,26 @@ proc scan_net {block name} {
     $bterm connect $net
   }
   return $net
+}
+
+# Insert a lockup latch ahead of a falling-edge flop, on the flop's own clock
+# pin net, so that it opens on the flop's capture edge
+proc lockup_latch {block flop data} {
+  set master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+  if {$master eq "NULL"} {
+    error "scan stitch: no cell $::env(SCAN_LOCKUP_CELL)"
+  }
+  set latch [odb::dbInst_create $block $master scan_lockup_$::lockup_count]
+  incr ::lockup_count
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE] connect [[$flop findITerm CLK] getNet]
+  set output [odb::dbNet_create $block "[$latch getName]_q"]
+  [$latch findITerm Q] connect $output
+  puts "scan stitch: lockup latch [$latch getName] ahead of [$flop getName]"
+  return $output
 }
 
 # Name a flop's clock domain by the net behind its clock buffers and inverters
@@ -53,6 +75,7 @@ proc clock_root {inst} {
 }
 
 # Collect the group's flops, those of one pattern in name order
+set ::lockup_count 0
 set head {}
 foreach pattern [expr {[info exists ::env(SCAN_GROUP)] ? $::env(SCAN_GROUP) : {}}] {
   set matches {}
@@ -191,6 +214,7 @@ foreach entry $sizes {
     set order [lindex $orders $best_chain]
     puts "scan stitch: group of [llength $domain_head] flops after unit $best of chain [expr {$chain_index + $best_chain}], [[lindex $order $best end] getName]"
     lset orders $best_chain [linsert $order [expr {$best + 1}] $domain_head]
+    set lockup_before [lindex $domain_head 0]
   }
 
   foreach units_in_order $orders {
@@ -198,6 +222,9 @@ foreach entry $sizes {
     # Wire scan data from scan_in through the flops to scan_out
     set previous [scan_net $block "scan_in\[$chain_index\]"]
     foreach inst $order {
+      if {[info exists lockup_before] && $inst eq $lockup_before} {
+        set previous [lockup_latch $block $inst $previous]
+      }
       [$inst findITerm SCD] connect $previous
       set q [$inst findITerm Q]
       set previous [$q getNet]
@@ -234,3 +261,6 @@ foreach inst [$block getInsts] {
     $sce connect $enable
   }
 }
+
+# Join the new latch to the supplies
+global_connect

@@ -10,6 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
+LATCHES = re.compile(r"sg13g2_dlh\w*_\d+$")
 
 
 def tokens(path):
@@ -179,6 +180,8 @@ def next_sinks(module, net, blocks):
                 pending.append((pins["Y"][0], not inverted))
             elif pin == "SCD" and "Q" in pins:
                 sinks.append(("flop", name, index, inverted))
+            elif pin == "D" and LATCHES.match(cell):
+                sinks.append(("latch", name, index, inverted))
             elif cell in blocks and pin.startswith("scan_in["):
                 sinks.append(("block", name, (index, pin), inverted))
     return sinks
@@ -202,6 +205,12 @@ def trace_chain(module, start, blocks, block_chains, visited):
             if inverted_links:
                 problems.append(f"{inverted_links} inverting links")
             return flops, name, problems
+        if kind == "latch":
+            _cell, _name, pins = module.instances[detail]
+            root, inverted_gate = clock_of(module, pins["GATE"][0])
+            flops.append((f"~{name}", root, inverted_gate))
+            net = pins["Q"][0]
+            continue
         if kind == "flop":
             if detail in visited:
                 problems.append(f"{name} is reached a second time")
@@ -235,11 +244,16 @@ def trace_chain(module, start, blocks, block_chains, visited):
 
 def expected_shift(edges):
     """Cycles from scan_in to scan_out when scan_in changes and scan_out is
-    sampled three quarters into the cycle, after the falling edge."""
+    sampled three quarters into the cycle, after the falling edge. A latch is
+    open for the half cycle in which its gate is high and stores no bit."""
     time = 0.75
-    for falling in edges:
+    for latch, falling in edges:
         phase = 0.5 if falling else 0.0
-        time = (time - phase) // 1 + 1 + phase
+        if latch:
+            if not phase <= time % 1 < phase + 0.5:
+                time = (time - phase) // 1 + 1 + phase
+        else:
+            time = (time - phase) // 1 + 1 + phase
     return int((time - 0.75) // 1) + 1
 
 
@@ -302,10 +316,12 @@ def main():
     failures = 0
     expected = []
     for chain, (elements, end, problems) in enumerate(top_chains):
-        flops = [element for element in elements if not element[0].startswith("@")]
+        stages = [element for element in elements if not element[0].startswith("@")]
+        flops = [element for element in stages if not element[0].startswith("~")]
+        latches = [element[0][1:] for element in stages if element[0].startswith("~")]
         notes = [element[0][1:] for element in elements if element[0].startswith("@")]
-        edges = [falling for _name, _root, falling in flops]
-        falling_count = sum(edges)
+        edges = [(name.startswith("~"), falling) for name, _root, falling in stages]
+        falling_count = sum(falling for _name, _root, falling in flops)
         roots = sorted({root for _name, root, _falling in flops})
         problems = list(problems)
         if end != f"scan_out[{chain}]":
@@ -333,6 +349,7 @@ def main():
             problems.append(f"shifts {shift} cycles for {len(flops)} flops")
         status = "ok" if not problems else "FAULT"
         where = f" via {', '.join(notes)}" if notes else ""
+        where += f", lockup {', '.join(latches)}" if latches else ""
         print(f"trace: chain {chain}: {len(flops)} flops{where}, {falling_count} on the falling edge, "
               f"stitch report {stitch if stitch is not None else 'none'}, clock {' '.join(roots) or 'none'}, "
               f"expected shift {shift}: {status}", flush=True)
