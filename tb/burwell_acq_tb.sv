@@ -233,6 +233,7 @@ module burwell_acq_tb;
     int aborts_seen = 0;
     longint res_last_cycle = 0;
     realtime res_last_time = 0.0;
+    realtime res_last_rise = 0.0;
 
     function automatic string show(input packet_t words);
         return $sformatf("%08x %08x %08x %08x %08x %08x", words[0], words[1], words[2], words[3], words[4], words[5]);
@@ -259,6 +260,7 @@ module burwell_acq_tb;
         packets_seen++;
         res_last_cycle = sys_cycle;
         res_last_time = $realtime;
+        res_last_rise = sys_rise;
         received.push_back(assembling);
         note($sformatf("result %s", show(assembling)));
         if (expected.size() == 0) begin
@@ -564,10 +566,15 @@ module burwell_acq_tb;
     realtime samp_rise = 0.0;
     realtime samp_rise_before = 0.0;
     realtime strobe_time = 0.0;
+    longint strobe_cycle = 0;
+    realtime line_time[2] = '{default: 0.0};
 
+    // Note when the last input sample of a capture reaches the pins, for x[0] on line 16 or 17
     always @(posedge clk_samp) begin
         samp_rise_before = samp_rise;
         samp_rise = $realtime;
+        if (sample_play && sample_index == 16 + CAPTURE_INPUTS) line_time[0] = $realtime;
+        if (sample_play && sample_index == 17 + CAPTURE_INPUTS) line_time[1] = $realtime;
     end
 
     always @(negedge clk_samp) begin
@@ -632,6 +639,7 @@ module burwell_acq_tb;
         #(best - 1.5 * SYS_PERIOD - $realtime);
         slot_strobe = 1'b1;
         strobe_time = $realtime;
+        strobe_cycle = sys_cycle + 1;
         #(real'(cycles) * SYS_PERIOD);
         slot_strobe = 1'b0;
         note($sformatf("strobe for an aligned capture, toggle %0.2f ns inside its clk_samp interval", best_margin));
@@ -1048,6 +1056,29 @@ module burwell_acq_tb;
         return result;
     endfunction
 
+    function automatic int input_part(input logic [3:0] part);
+        return int'($signed(part));
+    endfunction
+
+    // Fill store_image with the capture whose x[0] is the given line of the sample file.
+    function automatic void model_capture(input int first);
+        int filtered[2];
+        logic [3:0] nibble;
+        for (int k = 0; k < CAPTURE_SAMPLES; k++) begin
+            for (int part = 0; part < 2; part++) begin
+                filtered[part] = -input_part(sample_lines[first + 2 * k + 1][7 - 4 * part -: 4])
+                                 + 9 * input_part(sample_lines[first + 2 * k - 1][7 - 4 * part -: 4])
+                                 + 16 * input_part(sample_lines[first + 2 * k - 2][7 - 4 * part -: 4])
+                                 + 9 * input_part(sample_lines[first + 2 * k - 3][7 - 4 * part -: 4])
+                                 - input_part(sample_lines[first + 2 * k - 5][7 - 4 * part -: 4]);
+            end
+            nibble = {filtered[0] < 0, filtered[0] >= 48 || filtered[0] <= -48,
+                      filtered[1] < 0, filtered[1] >= 48 || filtered[1] <= -48};
+            if (k % 16 == 0) store_image[k / 16] = 64'h0;
+            store_image[k / 16][4 * (k % 16) +: 4] = nibble;
+        end
+    endfunction
+
     // Run the bench's search in a process of its own. The simulator compiles the long test process without
     // optimization, and the search's loops would take seconds there.
     bit search_request = 1'b0;
@@ -1060,7 +1091,10 @@ module burwell_acq_tb;
     int search_label = 0;
     packet_t search_result = '0;
 
+    int search_capture_line = -1;
+
     always @(posedge search_request) begin
+        if (search_capture_line >= 0) model_capture(search_capture_line);
         search_result = model_search(search_rate, search_limit, search_shift, search_poly, 0, search_thr_peak,
                                      search_thr_ratio, search_label);
         search_request = 1'b0;
@@ -1079,6 +1113,15 @@ module burwell_acq_tb;
         search_request = 1'b1;
         wait (!search_request);
         result = search_result;
+    endtask
+
+    // Search the capture of the sample file with x[0] on the given line.
+    task automatic capture_search(input int first, input logic rate, input logic [7:0] pass_limit,
+                                  input logic [31:0] poly[5], input logic [31:0] thresh[2], input int number,
+                                  output packet_t result);
+        search_capture_line = first;
+        bench_search(rate, pass_limit, 3'd2, poly, thresh[0], thresh[1][7:0], number, result);
+        search_capture_line = -1;
     endtask
 
     // Search the strong store
@@ -1229,6 +1272,83 @@ module burwell_acq_tb;
         // The START was held during the search, and its search reads the captured store again.
         wait_results(400.0, "live capture");
         if (received[0][5:1] != received[1][5:1]) fail("the START search found other cells in the captured store");
+
+        check_capture_model();
+        deadline();
+    endtask
+
+    // Check the bench's capture against both results of the live case before it predicts any other.
+    task automatic check_capture_model();
+        packet_t result;
+        capture_search(16, 1'b0, 8'd1, live_poly, live_thresh, 0, result);
+        if (result != live_res) fail($sformatf("bench capture with x[0] on line 16 gives %s, the vector file %s",
+                                               show(result), show(live_res)));
+        capture_search(17, 1'b0, 8'd1, live_poly, live_thresh, 0, result);
+        if (result != live_alt) fail($sformatf("bench capture with x[0] on line 17 gives %s, the vector file %s",
+                                               show(result), show(live_alt)));
+        note("bench capture agrees with live_full");
+    endtask
+
+    // Capture the live samples and time the search from the last input sample to the last result word.
+    task automatic timed_capture(input logic rate, input int passes, output real latency_us);
+        packet_t early;
+        packet_t late;
+        int line;
+        capture_search(16, rate, 8'(passes), live_poly, live_thresh, search_number, early);
+        capture_search(17, rate, 8'(passes), live_poly, live_thresh, search_number, late);
+        search_number++;
+        send_mode(rate, 3'd2, 8'(passes));
+        wait_sent(10.0);
+        wait_us(3.0);
+        aligned_capture(1);
+        expect_either(early, late);
+        wait_results(1100.0 + search_timeout(rate, passes), "timed capture");
+
+        // Take the later capture end only when the result shows it, so an unknown end counts long
+        line = (received[received.size() - 1] == late && early != late) ? 1 : 0;
+        latency_us = (res_last_rise - line_time[line]) / 1000.0;
+        note($sformatf("%s capture, %0d passes, x[0] on line %0d: %0.3f us from capture end to the last result word",
+                       rate ? "reduced_power" : "full_rate", passes, 16 + line, latency_us));
+    endtask
+
+    localparam real DEADLINE_US = 2800.0;
+
+    // Print the deadline figures. Every figure but the pass interval includes the search's tail, whose SRAM
+    // accesses follow the SRAM's behavioural model.
+    task automatic deadline();
+        real full_one;
+        real full_two;
+        real reduced_one;
+        real reduced_two;
+        real full_step;
+        real reduced_step;
+        real full_32;
+        real full_16;
+        real reduced_16;
+        timed_capture(1'b1, 1, reduced_one);
+        timed_capture(1'b1, 2, reduced_two);
+        timed_capture(1'b0, 1, full_one);
+        timed_capture(1'b0, 2, full_two);
+        if (full_two <= full_one || reduced_two <= reduced_one) fail("a second pass took no time");
+
+        full_step = full_two - full_one;
+        reduced_step = reduced_two - reduced_one;
+        full_32 = full_one + 31.0 * full_step;
+        full_16 = full_one + 15.0 * full_step;
+        reduced_16 = reduced_one + 15.0 * reduced_step;
+        $display("deadline full_rate 1 pass %0.3f us (SRAM model)", full_one);
+        $display("deadline full_rate 2 passes %0.3f us (SRAM model)", full_two);
+        $display("deadline full_rate pass interval %0.3f us", full_step);
+        $display("deadline full_rate 32 passes %0.3f us, margin %0.3f us (SRAM model)", full_32,
+                 DEADLINE_US - full_32);
+        $display("deadline full_rate 16 passes %0.3f us, margin %0.3f us (SRAM model)", full_16,
+                 DEADLINE_US - full_16);
+        $display("deadline reduced_power 1 pass %0.3f us (SRAM model)", reduced_one);
+        $display("deadline reduced_power 2 passes %0.3f us (SRAM model)", reduced_two);
+        $display("deadline reduced_power pass interval %0.3f us", reduced_step);
+        $display("deadline reduced_power 16 passes %0.3f us, margin %0.3f us (SRAM model)", reduced_16,
+                 DEADLINE_US - reduced_16);
+        if (full_32 >= DEADLINE_US || reduced_16 >= DEADLINE_US) fail("a full search misses the deadline");
     endtask
 
     // Run: clock switch
@@ -1256,6 +1376,48 @@ module burwell_acq_tb;
 
         // send the same rate mode again
         strong_search(1'b0, 2, 8'h00);
+
+        load_live();
+        switch_capture();
+    endtask
+
+    // The MODE word is taken this many clk_sys cycles after the strobe, so that the rate mode changes one or
+    // two clk_safe cycles before the capture's first word reaches the sequencer. The switch to clk_fast keeps
+    // the sequencer not ready for about four clk_safe cycles. Over 40 start phases, 44 refused every capture,
+    // 43 and 45 all but one. An earlier word is accepted, and a later one holds the MODE word off.
+    localparam int SWITCH_LEAD = 44;
+
+    // Let a held MODE word go so that it is taken lead cycles after the strobe of an aligned capture.
+    task automatic strobe_in_switch(input int lead);
+        cfg_hold = 1'b1;
+        send_word({MODE, 8'd1, 5'b0, 3'd2, 7'b0, 1'b0}, 1'b1, 1'b1);
+        aligned_capture(1);
+        #(strobe_time + real'(lead) * SYS_PERIOD - 1.0 - $realtime);
+        cfg_hold = 1'b0;
+        wait_sent(2.0);
+        if (mark_cycle != strobe_cycle + lead) begin
+            fail($sformatf("MODE word taken %0d cycles after the strobe, not %0d", mark_cycle - strobe_cycle, lead));
+        end
+    endtask
+
+    // Refuse a capture whose first word arrives during the switch to full_rate, then take the next one.
+    task automatic switch_capture();
+        note("capture during a clock switch");
+        send_poly_words(live_poly);
+        send_thresh(live_thresh[0], live_thresh[1][7:0]);
+        send_mode(1'b1, 3'd2, 8'd1);
+        wait_sent(10.0);
+        wait_us(3.0);
+        strobe_in_switch(SWITCH_LEAD);
+        expect_packet(event_packet(STROBE_REFUSED));
+        wait_results(20.0, "capture during the clock switch");
+
+        // The refused capture still runs in clk_samp, so the next strobe waits for its end.
+        while ($realtime < strobe_time + 1010000.0) wait_us(5.0);
+        note("capture after the switch");
+        aligned_capture(1);
+        expect_live(8'h00);
+        wait_results(1100.0 + search_timeout(1'b0, 1), "capture after the switch");
     endtask
 
     // Run: resets
@@ -1418,6 +1580,17 @@ module burwell_acq_tb;
         end
     endtask
 
+    typedef logic [31:0] poly_t[5];
+
+    // Move the window by whole chips and the carrier by half bins, which moves a burst the other way.
+    function automatic poly_t moved_poly(input logic [31:0] poly[5], input int chips, input int half_bins);
+        poly_t moved;
+        moved = poly;
+        moved[0] = poly[0] + 32'(chips * 65536);
+        moved[3] = poly[3] + 32'(half_bins * BIN_STEP);
+        return moved;
+    endfunction
+
     task automatic model_check_search(input logic rate, input logic [7:0] passes, input logic [2:0] shift,
                                       input logic [31:0] poly[5], input logic [31:0] thresh[2]);
         packet_t result;
@@ -1455,12 +1628,25 @@ module burwell_acq_tb;
         wait_sent(400.0);
         model_check_search(1'b0, 8'd8, 3'd3, poly, thresh);
 
+        // Move the burst to hypothesis 0 of bin 1, with the runner-up on hypothesis 0 of bin 3. Both are lanes
+        // that start an odd lane group of the first partition.
+        model_check_search(1'b0, 8'd1, 3'd2, moved_poly(poly, 9, 21), thresh);
+
         // search the strong store over 4 passes with shift 1
         load_case("strong_full_1p");
         take_setup(case_cfg, setup, poly, thresh);
         send_words(setup);
         wait_sent(400.0);
         model_check_search(1'b1, 8'd4, 3'd1, poly, thresh);
+
+        // Put the peak on the last lane of bin 3, then on the last two lanes of bin 1, whose sums shift
+        // through the same shadow register.
+        model_check_search(1'b0, 8'd1, 3'd2, moved_poly(poly, -1, 6), thresh);
+        model_check_search(1'b0, 8'd1, 3'd2, moved_poly(poly, -1, 10), thresh);
+
+        // Put the peak on bin 15 over 8 passes, so the runner-up is bin 12 of the last partition and the
+        // sweep must honour its limit of 64 hypotheses.
+        model_check_search(1'b0, 8'd8, 3'd2, moved_poly(poly, 0, -17), thresh);
 
         // set both thresholds exactly at the weak store's peak and ratio, then one above each
         load_case("weak");
@@ -1628,7 +1814,7 @@ module burwell_acq_tb;
 
     // Select the run and start the watchdog
 
-    real watchdog_us = 6000.0;
+    real watchdog_us = 8000.0;
 
     initial begin
         string name;
@@ -1648,6 +1834,13 @@ module burwell_acq_tb;
             "cases": run_cases();
             "live": run_live();
             "switch": run_switch();
+            "switch_capture": begin
+                load_strong();
+                load_live();
+                power_up();
+                load_strong_store();
+                switch_capture();
+            end
             "resets": run_resets();
             "packets": run_packets();
             "search": run_search();

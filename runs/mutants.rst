@@ -1,0 +1,209 @@
+Testbench mutants
+=================
+
+The mutants check of sign-off runs the top testbench against 30 mutants
+drawn over all modules and 20 drawn in control logic. At the partition level
+the same testbench runs with each mutant inside ``u_corr0`` only. This record
+covers the survivors of the first runs at both levels, the searches that were
+added to the ``search`` run to catch them, and the survivors that no input at
+the pins can expose. The RTL was not changed.
+
+You can repeat each run with the commands below, each with its own output
+folder. All runs used four jobs.
+
+.. code-block:: sh
+
+   signoff run signoff/burwell_acq.toml --only mutants -j 4 --out DIR
+   signoff run signoff/acq_corr.toml --only mutants -j 4 --out DIR
+
+Cause
+-----
+
+A result packet shows two cells of a search, the peak and the runner-up. A
+mutant that corrupts one lane or one partition's limit is seen only when one of
+these two lies on the corrupted cell, and no search of the testbench put them
+there. The first top run reported::
+
+   survivor 14 (all): rtl/corr/corr_code_line.sv:58: u_corr0.rate_mode inverted as the condition of 'rate_mode ? half_tap[ReducedOffset] : half_tap[Offset]', in the logic of u_corr0.u_code_line.chip_even
+   survivor 30 (all): rtl/corr/corr_detect.sv:152: u_corr3.u_detect.cell_limit[6] stuck at 0 (Yosys's $dff, pin Q, bit 6 of 11)
+
+and the first partition run::
+
+   survivor 4 (all): rtl/corr/corr_code_line.sv:57: u_code_line.chip_even[31] stuck at 1
+   survivor 10 (all): rtl/corr/corr_lane.sv:43: g_lane[14].u_lane.shadow_q[6] inverted (Yosys's $dff, pin Q, bit 6 of 19)
+
+Mutant 14 swaps the chip tap of lane 8, the first lane of bin 1 in full_rate.
+Mutant 30 clears the sweep limit of the last partition whenever the limit has
+bit 6 set, as it has at 8 passes in full_rate. Mutant 4 spoils lane 31
+(hypothesis 7 of bin 3), and mutant 10 flips a bit of every sum that shifts
+through the shadow register of lane 14 (hypotheses 6 and 7 of bin 1).
+
+Fix
+---
+
+The ``search`` run now moves two stored bursts onto these cells and checks
+each search against the testbench's own search, which the run first compares
+with the vector files. A burst moves two hypotheses lower for each chip added
+to the window start ``W``, and half a bin lower for each 52,480 added to
+``d0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - window, carrier
+     - passes
+     - peak (hypothesis, bin)
+     - runner-up
+   * - early energy
+     - +9 chips, +21 half bins
+     - 1
+     - 0, 1
+     - 0, 3
+   * - strong
+     - -1 chip, +6 half bins
+     - 1
+     - 7, 3
+     - 7, 6
+   * - strong
+     - -1 chip, +10 half bins
+     - 1
+     - 7, 1
+     - 7, 4
+   * - strong
+     - 0 chips, -17 half bins
+     - 8
+     - 5, 15
+     - 5, 12
+
+The four searches add about 0.9 ms of simulated time to the ``search`` run.
+
+Survivors
+---------
+
+Ten survivors cannot change an output of the top. The prover left each
+undecided, so each reason below comes from the RTL and was not proved. Four
+of them (partition 0, 95, 99 and 107) would change the partition's own pins
+under inputs that the top never applies, and a partition testbench with free
+inputs could catch them. Sign-off runs no such testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 14 14
+
+   * - level
+     - mutant
+     - why it survived
+     - caught by
+     - run
+   * - top
+     - 14: ``u_corr0.rate_mode`` inverted in the tap choice of ``chip_even``
+     - No search peaked on lane 8 or 24 of partition 0.
+     - ``search``, early energy burst at hypothesis 0 of bin 1
+     - second top run, peak on bin 2 at 0x0031b875 against bin 1 at 0x00334ff9
+   * - top
+     - 30: ``u_corr3.u_detect.cell_limit[6]`` stuck at 0
+     - The only 8-pass search had its runner-up outside partition 3.
+     - ``search``, strong burst on bin 15 over 8 passes
+     - second top run, runner-up bin 10 against bin 12
+   * - top
+     - 11: ``pass_cycle[12]`` stuck at 0 in ``pass_cycle == SampleCycle - 1``
+     - Equivalent. The compare also matches at cycle 4,119, where ``samp_run`` is already set.
+     - none
+     -
+   * - top
+     - 17: ``peak_valid[2]`` stuck at 1 in ``b_wins`` of ``g_peak_pair[1]``
+     - Equivalent. The partitions run in lockstep, so ``peak_valid[2]`` always equals ``peak_valid[3]``.
+     - none
+     -
+   * - top
+     - 96: ``u_corr1.u_detect.best_dump_done`` never reset
+     - Equivalent. ``clk_core`` stops during ``rst_n``, and the reset synchronizer gives two edges under reset that load the cleared ``pair_dump_done``.
+     - none
+     -
+   * - top
+     - 102: ``search_arm`` stuck at 1 for ``srch_store_shift``
+     - Equivalent. The setting then follows ``search_store_shift`` from search start, and no dump runs before arming.
+     - none
+     -
+   * - top
+     - 103: ``hyp < 256`` stuck at 1 in ``u_corr2.u_dump.store``
+     - Equivalent at 32 lanes. The highest hypothesis is 255 in both modes.
+     - none
+     -
+   * - top
+     - 109: ``u_corr2.sweep_start`` stuck at 1 for ``zone_bin_near``
+     - Equivalent. ``first_bin`` and ``gpeak_bin`` hold still from the sweep start to its end.
+     - none
+     -
+   * - partition
+     - 4: ``u_code_line.chip_even[31]`` stuck at 1
+     - No search peaked on hypothesis 7 of bin 3.
+     - ``search``, strong burst at hypothesis 7 of bin 3
+     - second partition run, peak bin 4 against bin 3
+   * - partition
+     - 10: ``g_lane[14].u_lane.shadow_q[6]`` inverted
+     - No search peaked on hypothesis 6 or 7 of bin 1.
+     - ``search``, strong burst at hypothesis 7 of bin 1
+     - second partition run, peak magnitude 0x02afe2cd against 0x02b3290d
+   * - partition
+     - 0: ``det_peak_hyp[5]`` stuck at 0 in ``cand_hyp < held_hyp``
+     - Equivalent at the top. Passes run in rising order, so a later cell never has a lower hypothesis.
+     - none
+     -
+   * - partition
+     - 95: ``u_detect.det_peak_valid`` never reset
+     - Equivalent at the top. The decision unit waits for every ``det_peak_valid`` to fall at the first pass of a search, which clears the stale bit.
+     - none
+     -
+   * - partition
+     - 99: ``pass_start`` never reset
+     - Equivalent at the top, for the reason of top mutant 96.
+     - none
+     -
+   * - partition
+     - 107: ``sweep_start`` stuck at 1 for ``zone_bin_near``
+     - Equivalent, as top mutant 109.
+     - none
+     -
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before
+     - after
+     - bar
+   * - top
+     - all
+     - 26 of 30
+     - 28 of 30
+     - 85%
+   * - top
+     - control
+     - 16 of 20
+     - 16 of 20
+     - 70%
+   * - partition
+     - all
+     - 27 of 30
+     - 29 of 30
+     - 85%
+   * - partition
+     - control
+     - 17 of 20
+     - 17 of 20
+     - 70%
+
+The top run took 581 s before and 520 s after, and the partition run 186 s
+and 209 s. The testbench's seven runs grew from about 10 s to about 17 s in
+Verilator, most of it from the deadline captures in the ``live`` run and the
+capture during a clock switch in the ``switch`` run.
+
+The gate-level check of sign-off also passed at both levels with the new
+searches, from three random starts and from all ones, on the synthesized and
+the final netlists.
