@@ -1,0 +1,190 @@
+# Hand-off views of the routed top
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_THREADS ?= 4
+VIEWS_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_TOP := $(call RESULTS,burwell_acq)
+VIEWS_PARTITION := $(call RESULTS,acq_corr)
+VIEWS_MODES := full_rate reduced_power
+VIEWS_SDC_MODES := full_rate reduced_power scan_shift
+VIEWS_CORNERS := slow typ fast
+VIEWS_KEEP_OUT := $(shell sed -n 's/^export KEEP_OUT = //p' flow/burwell_acq/config.mk)
+
+# Kit views of each corner
+VIEWS_LIBS_slow := $(STDCELL_LIB_SLOW) $(BUILD)/kit/$(SRAM)_slow_1p08V_125C.lib
+VIEWS_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(BUILD)/kit/$(SRAM)_typ_1p20V_25C.lib
+VIEWS_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BUILD)/kit/$(SRAM)_fast_1p32V_m55C.lib
+
+# Partition views of each mode and corner. Scan shift takes the level's own,
+# which are full_rate's.
+VIEWS_PARTITION_LIB = $(BUILD)/acq_corr/acq_corr_$(if $(filter scan_shift,$(1)),,$(1)_)$(2).lib
+
+# Routed results that the views read. The views depend on a list of their
+# sizes and times, never on the files themselves, so make starts no layout
+# from here.
+VIEWS_ROUTED := $(addprefix $(VIEWS_TOP)/6_final.,odb v spef gds) $(BUILD)/burwell_acq/final.def \
+  $(addprefix $(VIEWS_PARTITION)/6_final.,v spef) $(BUILD)/acq_corr/final.gds $(BUILD)/acq_corr/acq_corr.lef \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_PARTITION_LIB,$(mode),$(corner)))) \
+  $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/acq_corr/acq_corr_$(corner).lib)
+
+$(VIEWS_DIR)/routed.txt: FORCE
+	@mkdir -p $(dir $@)
+	@for file in $(VIEWS_ROUTED); do \
+	  test -f $$file || { echo "views: $$file is missing, route both levels first"; exit 1; }; \
+	done
+	@stat -L -c '%n %s %Y' $(VIEWS_ROUTED) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "views: routed results changed"; fi
+
+# Copy the routed results of another build folder into this one
+VIEWS_FROM ?= build
+
+.PHONY: views-import
+views-import:
+	@test "$(abspath $(VIEWS_FROM))" != "$(abspath $(BUILD))" || { echo "views: VIEWS_FROM is the build folder"; exit 1; }
+	@for file in $(patsubst $(BUILD)/%,%,$(VIEWS_ROUTED)); do \
+	  mkdir -p $(BUILD)/$$(dirname $$file) && cp -p $(VIEWS_FROM)/$$file $(BUILD)/$$file || exit 1; \
+	done
+	@echo "views: routed results copied from $(VIEWS_FROM)"
+
+# Merged GDS
+# The flow's GDS already holds the partition and the SRAMs, so it is copied
+# and checked, not merged again.
+$(VIEWS_DIR)/burwell_acq.gds: $(VIEWS_DIR)/routed.txt scripts/check_views.py
+	cp $(VIEWS_TOP)/6_final.gds $@.tmp
+	$(PYTHON) scripts/check_views.py gds --gds $@.tmp --partition-gds $(BUILD)/acq_corr/final.gds \
+	  --top burwell_acq --partition acq_corr --copies 4
+	mv $@.tmp $@
+
+# Abstract
+$(VIEWS_DIR)/burwell_acq.lef: $(VIEWS_DIR)/routed.txt flow/common/views_lef.tcl scripts/check_views.py
+	env VIEWS_ODB=$(VIEWS_TOP)/6_final.odb VIEWS_LEF_OUT=$@.tmp VIEWS_KEEP_OUT=$(VIEWS_KEEP_OUT) \
+	  $(VIEWS_RUN) flow/common/views_lef.tcl > $(VIEWS_DIR)/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
+	$(PYTHON) scripts/check_views.py lef --lef $@.tmp --def $(BUILD)/burwell_acq/final.def --keep-out $(VIEWS_KEEP_OUT)
+	mv $@.tmp $@
+
+# Hand-off constraints, each mode resolved on the routed top at the slow
+# corner, which fixes the reference register of every port budget
+define views_sdc_rule
+$(VIEWS_DIR)/sdc/burwell_acq_$(1).sdc: $(VIEWS_DIR)/routed.txt flow/common/views_sdc.tcl $(BUILD)/burwell_acq/constraints.sha256 $(SRAM_LIBS)
+	@mkdir -p $$(dir $$@)
+	env VIEWS_ODB=$(VIEWS_TOP)/6_final.odb VIEWS_SPEF=$(VIEWS_TOP)/6_final.spef \
+	  VIEWS_LIBS="$(VIEWS_LIBS_slow) $(call VIEWS_PARTITION_LIB,$(1),slow)" \
+	  VIEWS_MODE_SDC=constraints/burwell_acq_$(1).sdc VIEWS_SDC_OUT=$$@.tmp \
+	  $(VIEWS_RUN) flow/common/views_sdc.tcl > $(VIEWS_DIR)/sdc/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc/$(1).log; exit 1; }
+	mv $$@.tmp $$@
+
+# Timing views of the mode drop the driving cells
+$(VIEWS_DIR)/work/burwell_acq_$(1)_undriven.sdc: $(VIEWS_DIR)/sdc/burwell_acq_$(1).sdc
+	@mkdir -p $$(dir $$@)
+	sed '/^set_driving_cell/d' $$< > $$@
+endef
+
+# Timing view of one mode at one corner, alone in its session
+define views_lib_rule
+$(VIEWS_DIR)/lib/burwell_acq_$(1)_$(2).lib: $(VIEWS_DIR)/work/burwell_acq_$(1)_undriven.sdc flow/common/views_timing.tcl
+	@mkdir -p $$(dir $$@)
+	env VIEWS_ODB=$(VIEWS_TOP)/6_final.odb VIEWS_SPEF=$(VIEWS_TOP)/6_final.spef \
+	  VIEWS_LIBS="$(VIEWS_LIBS_$(2)) $(call VIEWS_PARTITION_LIB,$(1),$(2))" \
+	  VIEWS_SDC=$$< VIEWS_LIB_OUT=$$@.tmp \
+	  $(VIEWS_RUN) flow/common/views_timing.tcl > $(VIEWS_DIR)/lib/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/lib/$(1)_$(2).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(foreach mode,$(VIEWS_SDC_MODES),$(eval $(call views_sdc_rule,$(mode))))
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_lib_rule,$(mode),$(corner)))))
+
+# Netlists and parasitics
+# The kit has one set of extraction rules (rcx_patterns.rules) for every
+# corner, so the SPEF of each corner is the flow's one extraction under the
+# corner's name.
+$(VIEWS_DIR)/netlist/%.v: $(VIEWS_DIR)/routed.txt
+	@mkdir -p $(dir $@)
+	cp $(call RESULTS,$*)/6_final.v $@
+
+$(VIEWS_DIR)/spef/burwell_acq_%.spef $(VIEWS_DIR)/spef/acq_corr_%.spef: $(VIEWS_DIR)/routed.txt
+	@mkdir -p $(dir $@)
+	cp $(VIEWS_TOP)/6_final.spef $(VIEWS_DIR)/spef/burwell_acq_$*.spef
+	cp $(VIEWS_PARTITION)/6_final.spef $(VIEWS_DIR)/spef/acq_corr_$*.spef
+
+VIEWS_LIBS_OUT := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/burwell_acq_$(mode)_$(corner).lib))
+VIEWS_SDC_OUT := $(foreach mode,$(VIEWS_SDC_MODES),$(VIEWS_DIR)/sdc/burwell_acq_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEWS_DIR)/burwell_acq.gds $(VIEWS_DIR)/burwell_acq.lef $(VIEWS_LIBS_OUT) $(VIEWS_SDC_OUT) \
+  $(VIEWS_DIR)/netlist/burwell_acq.v $(VIEWS_DIR)/netlist/acq_corr.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/burwell_acq_$(corner).spef $(VIEWS_DIR)/spef/acq_corr_$(corner).spef) \
+  $(VIEWS_DIR)/pin_order.rst
+	@echo "views: hand-off in $(VIEWS_DIR)"
+
+# Pin order
+$(VIEWS_DIR)/pin_order.rst: $(VIEWS_DIR)/routed.txt scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/burwell_acq/final.def --source burwell_acq/final.def --out $@
+
+.PHONY: pin-order
+pin-order: $(VIEWS_DIR)/pin_order.rst
+
+# Check of the timing views against the routed block
+# Every view is timed with its mode's hand-off SDC and compared port by port
+# with the routed top's netlist and SPEF at the same corner. A view gives each
+# port one arc against a lumped pin load and derates the arc as a whole, which
+# left good views up to 0.056 ns off the block, while a view that took another
+# corner's figures was off by 0.4 ns or more. The tolerance lies between them
+# and below the 0.1 ns hold margin that the top was repaired with.
+VIEWS_CHECK_TOLERANCE ?= 0.075
+VIEWS_CHECK_ENV = env CHECK_NETLIST=$(VIEWS_TOP)/6_final.v CHECK_SPEF=$(VIEWS_TOP)/6_final.spef \
+  CHECK_PARTITION_DIR=$(BUILD)/acq_corr CHECK_SDC_DIR=$(VIEWS_DIR)/sdc CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) \
+  CHECK_LIBS_SLOW="$(VIEWS_LIBS_slow)" CHECK_LIBS_TYP="$(VIEWS_LIBS_typ)" CHECK_LIBS_FAST="$(VIEWS_LIBS_fast)" \
+  CHECK_THREADS=$(VIEWS_THREADS)
+VIEWS_CHECK_RUN = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl
+VIEWS_GOOD := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  {$(mode)_$(corner) $(VIEWS_DIR)/lib/burwell_acq_$(mode)_$(corner).lib $(mode) $(corner) $(VIEWS_DIR)/sdc/burwell_acq_$(mode).sdc}))
+
+.PHONY: check-views check-views-bad
+check-views: $(VIEWS_LIBS_OUT) $(VIEWS_SDC_OUT)
+	$(VIEWS_CHECK_ENV) CHECK_OUT=$(VIEWS_DIR)/check CHECK_VIEWS='$(VIEWS_GOOD)' $(VIEWS_CHECK_RUN)
+
+# Bad views
+# A fast view written with the slow corner loaded beside it takes the slow
+# corner's shortest periods, and a reduced_power view checked as full_rate's
+# times the core's ports against clk_safe. Both must fail.
+VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
+VIEWS_BAD := {two_corners_fast $(VIEWS_BAD_DIR)/burwell_acq_full_rate_fast.lib full_rate fast $(VIEWS_DIR)/sdc/burwell_acq_full_rate.sdc} \
+  {other_mode_slow $(VIEWS_DIR)/lib/burwell_acq_reduced_power_slow.lib full_rate slow $(VIEWS_DIR)/sdc/burwell_acq_full_rate.sdc}
+
+$(VIEWS_BAD_DIR)/burwell_acq_full_rate_fast.lib: $(VIEWS_DIR)/work/burwell_acq_full_rate_undriven.sdc flow/common/views_bad_timing.tcl
+	@mkdir -p $(dir $@)
+	env VIEWS_ODB=$(VIEWS_TOP)/6_final.odb VIEWS_SPEF=$(VIEWS_TOP)/6_final.spef \
+	  VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow) $(call VIEWS_PARTITION_LIB,full_rate,slow)" \
+	  VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast) $(call VIEWS_PARTITION_LIB,full_rate,fast)" \
+	  VIEWS_SDC=$< VIEWS_LIB_OUT=$@.tmp \
+	  $(VIEWS_RUN) flow/common/views_bad_timing.tcl > $(VIEWS_BAD_DIR)/two_corners.log 2>&1 || { tail -20 $(VIEWS_BAD_DIR)/two_corners.log; exit 1; }
+	mv $@.tmp $@
+
+# A GDS whose partition lost its cells and an abstract whose supply pins
+# moved to Metal5 must fail too
+$(VIEWS_BAD_DIR)/burwell_acq.gds: $(VIEWS_DIR)/burwell_acq.gds
+	@mkdir -p $(dir $@)
+	$(PYTHON) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell('acq_corr').clear_insts(); layout.write(sys.argv[2])" $< $@
+
+$(VIEWS_BAD_DIR)/burwell_acq.lef: $(VIEWS_DIR)/burwell_acq.lef
+	@mkdir -p $(dir $@)
+	sed 's/LAYER TopMetal2 ;/LAYER Metal5 ;/' $< > $@
+
+check-views-bad: $(VIEWS_BAD_DIR)/burwell_acq_full_rate_fast.lib $(VIEWS_LIBS_OUT) $(VIEWS_SDC_OUT) \
+  $(VIEWS_BAD_DIR)/burwell_acq.gds $(VIEWS_BAD_DIR)/burwell_acq.lef
+	@! $(PYTHON) scripts/check_views.py gds --gds $(VIEWS_BAD_DIR)/burwell_acq.gds --partition-gds $(BUILD)/acq_corr/final.gds \
+	  --top burwell_acq --partition acq_corr --copies 4 > $(VIEWS_BAD_DIR)/gds.log
+	@cat $(VIEWS_BAD_DIR)/gds.log
+	@grep -q "partition layout merged: FAIL" $(VIEWS_BAD_DIR)/gds.log || { echo "views check passed the emptied partition"; exit 1; }
+	@! $(PYTHON) scripts/check_views.py lef --lef $(VIEWS_BAD_DIR)/burwell_acq.lef --def $(BUILD)/burwell_acq/final.def \
+	  --keep-out $(VIEWS_KEEP_OUT) > $(VIEWS_BAD_DIR)/lef.log
+	@cat $(VIEWS_BAD_DIR)/lef.log
+	@grep -q "supply pins on TopMetal2: FAIL" $(VIEWS_BAD_DIR)/lef.log || { echo "views check passed the Metal5 supply pins"; exit 1; }
+	@$(VIEWS_CHECK_ENV) CHECK_OUT=$(VIEWS_BAD_DIR)/check CHECK_VIEWS='$(VIEWS_BAD)' $(VIEWS_CHECK_RUN) \
+	  > $(VIEWS_BAD_DIR)/check.log 2>&1; status=$$?; cat $(VIEWS_BAD_DIR)/check.log; \
+	  test $$status -ne 0 || { echo "views check passed the bad views"; exit 1; }; \
+	  for name in two_corners_fast other_mode_slow; do \
+	    grep -q "^  $$name *FAIL" $(VIEWS_BAD_DIR)/check.log || { echo "views check passed $$name"; exit 1; }; \
+	  done
+	@echo "views check: the bad views fail as they must"
