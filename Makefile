@@ -116,7 +116,7 @@ own-checks:
 
 # Run the partition's sign-off to its verdict before the top's, whose levels
 # check reads it, then the own checks on the same layout
-signoff: layout partition-sources
+signoff: layout partition-sources pin-order
 	@status=0; \
 	signoff run signoff/acq_corr.toml || status=1; \
 	signoff run signoff/burwell_acq.toml || status=1; \
@@ -131,3 +131,24 @@ ci:
 -include flow/checks.mk
 -include tools/checks_layout.mk
 -include tools/views.mk
+
+# Cell counts and exception endpoints of the routed levels
+KIT_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TABLE_LIBS := $(KIT_LIB_SLOW) $(BUILD)/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: cell-table exception-table
+cell-table:
+	$(PYTHON) scripts/cell_table.py $(call RESULTS,burwell_acq)/6_final.def --top burwell_acq \
+	  --partition acq_corr=$(call RESULTS,acq_corr)/6_final.def \
+	  $(foreach lib,$(TABLE_LIBS) $(BUILD)/acq_corr/acq_corr_slow.lib,--liberty $(lib)) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --plan-cells burwell_acq=12000 --plan-cells acq_corr=18000 --plan-flops acq_corr=2700 --rst
+
+exception-table:
+	env EXCEPTION_LEVEL=burwell_acq EXCEPTION_OUT=$(abspath $(BUILD))/exceptions \
+	  EXCEPTION_NETLIST=$(call RESULTS,burwell_acq)/6_final.v \
+	  EXCEPTION_LIBERTY="$(TABLE_LIBS) $(BUILD)/acq_corr/acq_corr_slow.lib" \
+	  sta -no_init -no_splash -exit scripts/exception_table.tcl
+	env EXCEPTION_LEVEL=acq_corr EXCEPTION_OUT=$(abspath $(BUILD))/exceptions \
+	  EXCEPTION_NETLIST=$(call RESULTS,acq_corr)/6_final.v EXCEPTION_LIBERTY="$(TABLE_LIBS)" \
+	  sta -no_init -no_splash -exit scripts/exception_table.tcl

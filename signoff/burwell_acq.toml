@@ -145,3 +145,8 @@ to_ns = "power_to_ns"
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "the layout puts a latch, open while fast_stage1's clock pin is high, between the core flop and the mux's first falling-edge stage, so that the stage takes its own bit in shift; it feeds only that stage's scan input"
+
+# Pin table of the routed top, written by scripts/pin_table.py
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/views/pin_order.rst"
