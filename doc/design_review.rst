@@ -122,8 +122,11 @@ covers it, and the status column changes as results land.
      - First-word and last-word markers travel with the sample words. A
        capture whose first word arrives while the sequencer is not ready is
        discarded whole and reported as ``strobe refused``.
-     - bench runs ``live`` and ``switch``
-     - met for a busy search; not tested during a switch
+     - bench runs ``live`` and ``switch`` (a rate-mode packet taken 44
+       clk_sys cycles after the strobe, so that the first word arrives
+       while the mux is switching)
+     - met, for a busy search and during a clock switch (refused and
+       reported, and the next strobe gives the model's result)
    * - S2
      - Configuration for the next slot overwrites the code or samples of a
        running search.

@@ -7,23 +7,28 @@ of 500 Hz around the code phase and Doppler that the slot's range polynomial
 predicts. It then reports the strongest cell and the runner-up on a 32-bit
 result stream. The crosslink code runs at 10.23 Mchip/s. The engine is
 built in IHP SG13G2 and closed at the slow corner (1.08 V, 125 C) with
-clk_core at 140 MHz. It holds about 84,000 placed cells and 14 SRAMs.
+clk_core at 140 MHz. It holds about 136,500 placed cells (84,000 in the
+first estimate) and 14 SRAMs.
 
 Ports, packets, registers, result fields, arithmetic and the order of
 events are specified in `Burwell-ACQ interface`_.
 
 .. _Burwell-ACQ interface: interface.html
 
-=========  ===========  ==============================  ================  ======
-level      module       instances                       cells (estimate)  SRAMs
-=========  ===========  ==============================  ================  ======
-top        burwell_acq  1                               12,000            6
-partition  acq_corr     4 (``u_corr0`` to ``u_corr3``)  18,000 each       2 each
-=========  ===========  ==============================  ================  ======
+=========  ===========  ==============================  ================  ==============  ======
+level      module       instances                       cells (estimate)  cells (placed)  SRAMs
+=========  ===========  ==============================  ================  ==============  ======
+top        burwell_acq  1                               12,000            24,288          6
+partition  acq_corr     4 (``u_corr0`` to ``u_corr3``)  18,000 each       28,048 each     2 each
+all                                                     84,000            136,480         14
+=========  ===========  ==============================  ================  ==============  ======
 
 The correlator partition is hardened once and placed four times. Its lane
 count ``LANES`` (L) is 32, and 36 or 40 are allowed. L moves the size most
-and is set after the first synthesis to come nearest to 84,000 cells.
+and is set after the first synthesis to come nearest to 84,000 cells. L = 32
+is the smallest allowed count, and the placed size is about 136,500 cells
+(see `Measured size`_). The estimate of 84,000 counted no cells that the
+layout adds.
 
 Search organization
 -------------------
@@ -266,6 +271,30 @@ flip-flops without a reset, the partition core is 1,423.68 x 910.98 um at
 (``runs/burwell_acq_first_placement.rst``). The estimate below is kept for
 its reasoning.
 
+Measured size
+~~~~~~~~~~~~~
+
+The table counts the placed standard cells of the routed levels (layout of
+commit 4126296, ``make cell-table``), without fill and tap cells. Flops are
+all scan flip-flops. Repair buffers are those that timing and design repair
+add after synthesis, hold buffers among them.
+
+===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
+level        copies  cells    flops   tie    clock tree  repair  antenna  logic   plan cells
+===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
+burwell_acq  1       24,288   4,200   1,378  1,318       4,635   784      11,973  12,000
+acq_corr     4       112,192  17,812  4,236  3,916       12,376  68       73,784  72,000
+all                  136,480  22,012  5,614  5,234       17,011  852      85,757  84,000
+===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
+
+The logic that synthesis maps (85,757 cells with the flops counted apart)
+is close to the estimate. The layout adds 28,711 cells that the estimate
+left out: 17,011 repair buffers, 5,614 tie cells for the reset pins of
+flip-flops without a reset, 5,234 clock tree cells and 852 antenna diodes.
+A partition also holds 4,453 flip-flops against the 2,700 planned. The
+planned size is therefore about 136,500 placed cells at
+L = 32. Neither padding nor a cut in function changes it.
+
 The four partitions sit in two rows with a horizontal top band between
 them. The band is about 600 um tall, which holds a stack of three SRAMs
 (3 x 118.78 = 356 um) and the logic channels that their pin edges face.
@@ -312,6 +341,15 @@ TopMetal1 stripes. A partition blocks every signal layer of the top, so the
 south pins reach the band through the 30 um channel of the south row. The static
 IR drop limit of 3% per rail is shared as 1.5% in the top and 1.5% in the
 partition.
+
+Each level's drop is computed with the feed it has in use. The top is fed
+along every TopMetal2 strap, which is how the chip must feed it (see the
+integration notes). A partition is fed only where the top's TopMetal2
+straps cross its TopMetal1 stripes, at the 360 TopMetal1 to TopMetal2 vias
+of each rail over a copy. ``scripts/partition_sources.py`` maps those vias
+from the routed top into the partition's coordinates and takes the copy
+whose stripes run farthest from a feed (``u_corr1``, 59.4 um), and the
+partition's sign-off reads them as its ``power.sources``.
 
 Clock structure
 ---------------
@@ -375,7 +413,9 @@ target. The first synthesis gave 4,453 flip-flops in a partition and
 4,200 in the top, so each level has 10 chains (about 446 and 420 flip-flops
 a chain), and the ``scan_in`` and ``scan_out`` ports carry 50 chains, 10 for
 the top and 10 for each partition copy. The mux's
-falling-edge flip-flops head their chain. Scan is inserted after synthesis.
+falling-edge flip-flops form one run inside a core chain, behind the core
+flip-flop nearest to them, so that every chain starts and ends on a
+rising-edge flip-flop of its own tree. Scan is inserted after synthesis.
 The ports stand in the RTL with their outputs tied low.
 
 Verification and measurement
