@@ -4,40 +4,78 @@ Burwell-ACQ integration notes
 Burwell-ACQ is delivered as one hard block for the receiver chip. It takes
 4-bit I and Q samples at 40.92 Msps from the front end at the west edge,
 configuration and results on two 32-bit streams at the east edge, and its
-clocks, resets and scan on the south edge. The outline is a rectangle of
-about 1.3:1 with a 300 x 300 um keep-out at its north-east corner, and the
-block is closed at the slow corner (1.08 V, 125 C) with clk_core at
-140 MHz. Its first estimate is 2,990 x 2,330 um, and the routed outline
-replaces it.
+clocks, resets and scan on the south edge. The block is closed at the slow
+corner (1.08 V, 125 C) with clk_core at 140 MHz.
 
 Every port, packet, register and result field is specified in
 `Burwell-ACQ interface`_, and sizes and budgets are derived in the
 `Burwell-ACQ specification`_. These notes cover what you need to place the
-block and run it.
+block, feed it and run it. Figures name the commit whose layout or run
+gave them.
 
 .. _Burwell-ACQ interface: interface.html
 .. _Burwell-ACQ specification: plan.html
+.. _Burwell-ACQ pin order: pin_order.html
 
-Pins and edges
---------------
+Outline and keep-out
+--------------------
 
-==============================================================  =====  ========  ========================
+The outline is 3,276.96 x 2,521.26 um (8.26 mm², 1.30:1), with the core
+40.32 um inside the west and east edges and 41.58 um inside the south and
+north edges. The north-east 300 x 300 um of the outline is kept free for
+the chip's temperature and dose monitor. The block places no cells and no
+Metal1 to Metal5 shapes there. Its TopMetal2 supply stripes run across the
+keep-out, and the block's LEF obstructs TopMetal1 over the whole outline.
+
+The four correlator copies are placed in two rows (``u_corr0`` north-west,
+``u_corr1`` north-east, ``u_corr2`` and ``u_corr3`` in the south row), with
+the top's logic and SRAMs in the band between the rows.
+
+Pins
+----
+
+==============================================================  =====  ========  =====
 pins                                                            count  clock     edge
-==============================================================  =====  ========  ========================
+==============================================================  =====  ========  =====
 ``clk_samp``, ``samp_i[3:0]``, ``samp_q[3:0]``                  9      clk_samp  west
-``cfg_data[31:0]``, ``cfg_valid``, ``cfg_last``, ``cfg_ready``  35     clk_sys   east, below the keep-out
-``res_data[31:0]``, ``res_valid``, ``res_last``, ``res_ready``  35     clk_sys   east, below the keep-out
-``slot_strobe``                                                 1      clk_sys   east, below the keep-out
+``cfg_data[31:0]``, ``cfg_valid``, ``cfg_last``, ``cfg_ready``  35     clk_sys   east
+``res_data[31:0]``, ``res_valid``, ``res_last``, ``res_ready``  35     clk_sys   east
+``slot_strobe``                                                 1      clk_sys   east
 ``clk_fast``, ``clk_safe``, ``clk_sys``, ``scan_clk``           4      own       south
 ``rst_n``, ``sys_rst_n``, ``scan_mode``                         3      none      south
 ``scan_en``, ``scan_in[49:0]``, ``scan_out[49:0]``              101    scan_clk  south
-==============================================================  =====  ========  ========================
+==============================================================  =====  ========  =====
 
-The stream pins are grouped on the east edge beside the strip that holds
-the stream ports, between the north-east partition's south edge and the
-keep-out (a span of about 565 um in the first estimate). The exact pin
-positions are given by the pin order file of the hand-off and are not yet
-placed. Every data port is registered at the pins.
+The east pins lie below the keep-out. The layer and centre of every pin
+are given in `Burwell-ACQ pin order`_, which is generated from the routed
+layout. Every data port is registered at the pins.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, on 40 horizontal
+TopMetal2 stripes each. Each stripe is 5.0 um wide, the stripes repeat every
+60.48 um, and a ``VDD`` stripe lies 10 um above each ``VSS`` stripe. They
+run across the core from west to east and are the block's only supply pins.
+The partitions' TopMetal1 stripes join them at each crossing, and the SRAMs'
+array and periphery supplies connect to ``VDD`` inside the block.
+
+Your grid must feed every TopMetal2 stripe along its length, from above or
+from a ring at both ends. The static IR drop inside the block assumes this
+feed. At the workload's power of 197.8 mW (typical corner, all four
+partitions included) the drop is:
+
+===============  =======  =======  ===================================================
+level            VDD      VSS      feed
+===============  =======  =======  ===================================================
+top              0.038%   0.037%   along every TopMetal2 stripe
+partition        0.031%   0.036%   only at the 360 vias a rail where the top's stripes
+                                   cross its TopMetal1 stripes (copy ``u_corr1``)
+sum              0.069%   0.073%   limit 3% per rail
+===============  =======  =======  ===================================================
+
+The figures come from the whole sign-off runs at commit 3436b3b. They
+leave out your own grid's drop up to the stripes.
 
 Clocks
 ------
@@ -50,20 +88,63 @@ clock     frequency  requirement
 clk_fast  140 MHz    from the payload frequency distribution, needed in full_rate
 clk_safe  61.38 MHz  from the reference oscillator, running whenever the block is used
 clk_samp  40.92 MHz  forwarded with the samples
-clk_sys   50 MHz     SoC fabric clock of both streams and the slot strobe
-scan_clk  25 MHz     scan shift only
+clk_sys   50 MHz     fabric clock of both streams and the slot strobe
+scan_clk  25 MHz     scan shift only, held low in the functional modes
 ========  =========  =================================================================
 
-clk_core is made inside the block by a glitch-free mux of clk_fast and
-clk_safe. It follows the rate mode that the configuration selects. Keep
-both sources running during a switch. The mux path may distort clk_fast's
-duty cycle by only 71 ps before a phase falls below 3.5 ns, and this budget
-assumes a 50% duty cycle at the pin.
+clk_core is made inside the block by a glitch-free mux of clk_fast
+(full_rate) and clk_safe (reduced_power). It follows the rate mode of the
+last MODE packet. The mux turns off the old source on two of its falling
+edges and then turns on the new one on two of its falling edges, so both
+sources must run during a switch, and clk_safe must run whenever the block
+is out of reset. A slot strobe that arrives while the switch runs is
+refused and reported. The path through the mux may distort clk_fast's duty
+cycle by 71 ps before a phase falls below 3.5 ns, and this budget assumes a
+50% duty cycle at the pin.
 
-The sample pins are timed against clk_samp at the pins with a setup of
-11 ns and a hold of 1.5 ns (input delay 13.4 ns maximum and 1.5 ns
-minimum). The stream pins and ``slot_strobe`` are timed against clk_sys
-with 9 ns of input and output delay.
+The mux was measured at gate level with the routed load of commit 4126296
+(``make mux-routed``), over 200 switches each way at random select times:
+
+=========================================  =====================  =====================
+figure                                     slow corner            fast corner
+=========================================  =====================  =====================
+duty distortion, clk_fast pin to clk_core  58.1 ps                23.4 ps
+shortest high / low phase of clk_core      3.630 / 3.512 ns       3.594 / 3.548 ns
+switch to clk_safe, min / mean / max       32.8 / 44.5 / 55.2 ns  32.6 / 44.2 / 55.2 ns
+same, in clk_fast cycles                   4.59 / 6.22 / 7.72     4.57 / 6.19 / 7.72
+same, in clk_safe cycles                   2.01 / 2.73 / 3.39     2.00 / 2.71 / 3.39
+switch to clk_fast, min / mean / max       30.1 / 39.2 / 49.9 ns  28.4 / 38.6 / 50.5 ns
+same, in clk_fast cycles                   4.22 / 5.49 / 6.99     3.98 / 5.40 / 7.07
+same, in clk_safe cycles                   1.85 / 2.41 / 3.06     1.75 / 2.37 / 3.10
+=========================================  =====================  =====================
+
+A switch is counted from the select change to the first rising edge of the
+new source at the clk_core root, and the test bounds it at two periods of
+the old source plus 2.5 of the new plus 2 ns (57.0 ns to clk_safe, 52.4 ns
+to clk_fast). No switch came near the bound. The shortest phase has 12 ps
+over the 3.5 ns limit at the slow corner.
+
+Port budgets
+------------
+
+=================================  =============  ==========================================
+pins                               mode           budget
+=================================  =============  ==========================================
+``samp_i``, ``samp_q``             full_rate,     input delay 13.4 ns maximum and 1.5 ns
+                                   reduced_power  minimum, against clk_samp at the pin
+stream pins, ``slot_strobe``       full_rate,     9.0 ns of input and output delay against
+                                   reduced_power  clk_sys, counted from the mean arrival of
+                                                  the port registers' clock
+``scan_in``, ``scan_out``, every   scan_shift     10.0 ns of input and output delay against
+other data pin                                    scan_clk
+``rst_n``, ``sys_rst_n``           all            asynchronous, bounded to one clk_fast
+                                                  period (half a scan_clk period in
+                                                  scan_shift)
+=================================  =============  ==========================================
+
+Every input is driven by ``sg13g2_buf_4`` and every output loaded with
+20 fF in the block's SDC. The hand-off SDC of each mode states the same
+budgets with the clock latency of the routed block.
 
 Resets
 ------
@@ -73,20 +154,20 @@ Resets
 asynchronously, and each is released through the block's own
 synchronizers, so you need not release them in step with a clock.
 
-At power-up, assert both resets, start the clocks, and then release them in
-either order. The clock mux comes out of reset on clk_safe. The block
-reaches a reset of the other side through synchronizers, so keep the
-clocks running while a reset is asserted and hold it for at least three
-cycles of the slowest running clock (73 ns for clk_samp). ``cfg_ready``
-and ``res_valid`` stay low until both sides are out of reset, apart from a
-result word that was already on offer. Wait for ``cfg_ready`` before you
-send the first packet.
+At power-up, assert both resets, start clk_safe, clk_samp and clk_sys, and
+then release them in either order. The clock mux comes out of reset on
+clk_safe. Each side reaches the other's reset through synchronizers, so
+keep the clocks running while a reset is asserted and hold it for at least
+three cycles of the slowest running clock (73 ns for clk_samp).
+``cfg_ready`` and ``res_valid`` stay low until both sides are out of reset,
+apart from a result word that was already on offer. Wait for ``cfg_ready``
+before you send the first packet.
 
 Either reset may also be asserted alone in operation. A reset of either
 side ends any open packet, and a result packet cut by an engine reset is
-closed with the abort word ``0xAF000000``. The code SRAM and the sample
-store keep their contents. The Resets section of the interface gives the
-effect on a capture, a search and each stream.
+closed with the abort word ``0xAF000000``. Words taken in the two to three
+clk_sys cycles after ``rst_n`` asserts are lost. The code SRAM and the
+sample store keep their contents.
 
 Running a search
 ----------------
@@ -95,91 +176,99 @@ Packets of steps 1 to 3 may come in any order, and each takes effect as it
 arrives.
 
 1. Send a MODE packet with the rate mode, the store shift and the pass
-   limit (0 for a full search). A change of rate mode starts a clock switch,
-   and a slot strobe is refused until the switch has ended.
+   limit (0 for a full search). A change of rate mode starts a clock
+   switch.
 2. Send the thresholds in a THRESH packet, and the code segment around the
    predicted code phase in CODE packets.
-3. Send the slot's polynomial in a POLY packet. It clears the epoch count,
-   which steps the polynomial by one search at each later search.
+3. Send the slot's polynomial in a POLY packet.
 4. Raise ``slot_strobe`` at the start of the slot. The block captures 1 ms
    of samples and then searches.
 5. Take the six-word result packet from the result stream within 2.8 ms of
    the capture's end.
 
 While a search is busy the block begins no new packet and stalls the
-configuration stream once its input FIFO is full, so send the next slot's
-configuration after the result has arrived. A strobe that the block cannot
-accept is dropped with the whole capture and reported as ``strobe refused``
-in the next packet. To run a search without a live capture, send the
-samples in PLAYBACK packets and then a START packet.
+configuration stream once its input FIFO is full. A strobe that the block
+cannot accept, during a search or a clock switch, is dropped with its whole
+capture and reported as ``strobe refused``. To search without a live
+capture, send the samples in PLAYBACK packets and then a START packet.
 
-Streams
--------
+The testbench measured the time from the capture's end to the last result
+word (sign-off bench check at commit 6981e73, SRAM timing of the kit's
+behavioural model):
 
-Both streams use valid and ready with a last flag. The block holds a
-result word stable until it is taken, and it accepts a configuration word
-in every cycle in which ``cfg_valid`` and ``cfg_ready`` are both high. If
-you hold ``res_ready`` low, results wait in the block's FIFO and the search
-stays busy, so later captures are refused. Result, event and refusal
-packets all have six words. A packet that ends early with the abort word
-was cut by a reset.
+==================  ========================  ========================
+figure              full_rate                 reduced_power
+==================  ========================  ========================
+one pass            75.932 us                 172.918 us
+two passes          149.154 us                339.986 us
+pass interval       73.222 us                 167.068 us
+16 passes           1,174.268 us              2,678.938 us
+32 passes           2,345.826 us              not used
+full search         2,345.826 us (32 passes)  2,678.938 us (16 passes)
+margin to 2,800 us  454.174 us                121.062 us
+==================  ========================  ========================
 
-Keep-out
---------
+The pass interval is 10,254 clk_core cycles. The figures with SRAM accesses
+rest on the behavioural model's timing and are estimates to that extent.
 
-The north-east 300 x 300 um of the outline is kept free for the SoC's
-temperature and dose monitor. The block places no cells and no Metal1 to
-Metal5 shapes there. Its TopMetal2 supply stripes run across the keep-out,
-and the router may use TopMetal1 over it.
+Scan
+----
 
-Supply and grid
----------------
+Every flip-flop is a scan flip-flop. The 50 chains are reached through
+``scan_in[49:0]`` and ``scan_out[49:0]``: chains 0 to 9 are the top's and
+chains 10k to 10k + 9 run through copy ``u_corrk``.
 
-The block has one supply pair, ``VDD`` and ``VSS``, on horizontal
-TopMetal2 stripes across the whole outline. The partitions' TopMetal1
-stripes join them, and the SRAMs' array and periphery supplies connect to
-``VDD`` inside the block. The static IR drop limit of 3% per rail is met
-inside the block (1.5% in the top and 1.5% in the partitions), measured
-from the TopMetal2 stripes. Your grid must deliver the supply to those
-stripes with its own drop budget. The stripe pitch and width, and the
-block's current, are not yet measured.
+==============  =================================================
+chains          flip-flops
+==============  =================================================
+0 to 3, 5, 6    444 each (clk_core)
+4               450 (clk_core, with the clock mux's four
+                falling-edge stages behind a lockup latch)
+7               433 (clk_core)
+8               394 (clk_sys)
+9               259 (clk_samp)
+10 to 49        446, and 439 for the last chain of each copy
+==============  =================================================
 
-Hand-off
---------
+To shift, hold ``scan_mode`` high, which puts scan_clk on every clock root
+and bypasses the reset synchronizers, hold both resets high, and raise
+``scan_en``. Shift at up to 25 MHz, with ``scan_in`` changed and
+``scan_out`` sampled within the 10 ns budgets of each edge. A chain of N
+flip-flops shifts in N cycles. For capture, lower ``scan_en`` with
+``scan_mode`` still high. In the functional modes ``scan_mode`` and
+``scan_en`` must be low.
 
-The Makefile builds every view from the routed database.
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed database into
+``build/views``. ``make check-views`` times each Liberty view and the
+routed block with the same SDC and requires their port slacks to agree
+within 0.075 ns, and ``make pin-order`` writes the pin table.
 
 =========  ==========================================================================================================
 view       content
 =========  ==========================================================================================================
 GDS        the merged layout of the top, the four partitions and the SRAMs
-LEF        outline, pins, obstructions and the TopMetal2 supply stripes
+LEF        outline, pins, obstructions on Metal1 to TopMetal1, and the TopMetal2 supply stripes
 Liberty    full_rate and reduced_power, each at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 netlist    the routed Verilog netlist of the top and of the partition
-SPEF       parasitics of the top and of the partition at each extraction corner
+SPEF       parasitics of the top and of the partition, one extraction under each corner's name
 SDC        full_rate, reduced_power and scan_shift
-pin order  edge and order of every pin
+pin order  ``doc/pin_order.rst``
 =========  ==========================================================================================================
 
-The Liberty models time the block as a whole in one functional mode. Use
-the full_rate model for timing against clk_fast and the reduced_power model
-for clk_safe. Scan shift is covered by its SDC alone.
+Each Liberty view was written with one corner loaded and from its mode's
+SDC without driving cells, so that no view carries another corner's
+clock-to-output. The kit has one set of extraction rules, so the three SPEF
+files hold the same parasitics. Use the full_rate views for timing against
+clk_fast and the reduced_power views for clk_safe. Scan shift has no
+Liberty view. Its SDC covers it.
 
-Figures
--------
+Open items
+----------
 
-==============================================  =================  ================
-figure                                          target             measured
-==============================================  =================  ================
-capture end to last result word, full_rate      2.8 ms at most     2,345.7 us
-capture end to last result word, reduced_power  2.8 ms at most     2,678.7 us
-shortest mux output phase, 200 switches each    3.5 ns at least    3.545 ns slow
-clk_core insertion and skew                     5.1 ns and 0.6 ns  2.94 / 0.29 ns
-clk_samp and clk_sys insertion and skew         2.7 ns and 0.5 ns  2.28 / 0.09 ns
-static IR drop per rail                         3%                 0.037%
-outline                                         about 1.3:1        1.30:1
-placed cells                                    about 84,000       136,049
-==============================================  =================  ================
-
-The block is not yet signed off.
-Figures come from the layout of commit 2ff8726 (see the README).
+The merged GDS holds the shapes of the 71 cells that both levels use
+twice. The copies are identical, so the masks are the same. The strict
+antenna deck on the top's GDS has not been run. The status of the sign-off
+is given in the README.

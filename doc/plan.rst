@@ -272,7 +272,7 @@ flip-flops without a reset, the partition core is 1,423.68 x 910.98 um at
 its reasoning.
 
 Measured size
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 The table counts the placed standard cells of the routed levels (layout of
 commit 4126296, ``make cell-table``), without fill and tap cells. Flops are

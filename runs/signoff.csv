@@ -21,16 +21,16 @@ burwell_acq,bench_latency_full_us,2345.66
 burwell_acq,bench_latency_reduced_us,2678.74
 burwell_acq,bench_power_from_ns,592304
 burwell_acq,bench_power_to_ns,820324
-burwell_acq,cell_area_um2,441801
+burwell_acq,cell_area_um2,441177
 burwell_acq,core_area_um2,7.79295e+06
 burwell_acq,die_area_um2,8.26207e+06
-burwell_acq,excepted_endpoints,7874
-burwell_acq,exceptions,44
-burwell_acq,hold_slack_ns,0.084772
+burwell_acq,excepted_endpoints,7862
+burwell_acq,exceptions,48
+burwell_acq,hold_slack_ns,0.086956
 burwell_acq,max_delays_ns,27
 burwell_acq,period_ns,7.1428
-burwell_acq,power_mw,33.2889
-burwell_acq,setup_slack_ns,0.461425
+burwell_acq,power_mw,33.3319
+burwell_acq,setup_slack_ns,0.741439
 burwell_acq,synth_cells,17262
 burwell_acq,timed_endpoints,37748
-burwell_acq,wire_length_um,2.4675e+06
+burwell_acq,wire_length_um,2.41266e+06
