@@ -317,3 +317,63 @@ threads after it.
      -
      - 134 s
      - burwell_acq_core_root_buffer.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, mux stages inside chain 4 (sign-off timing)
+     - +0.595
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 80%
+     -
+     - 281 s
+     - burwell_acq_closure.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, slew margin 25%, load margin 15% (sign-off timing)
+     - -0.189
+     - -0.372
+     - +0.098
+     - 0
+     - 0
+     - 80%
+     -
+     - 130 s
+     - burwell_acq_closure.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, nets over 500 um split, dropped (sign-off timing)
+     - -0.279
+     - -0.386
+     - +0.074
+     - 0
+     - 0
+     - 80%
+     -
+     - 142 s
+     - burwell_acq_closure.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, setup margin 0.3 ns (sign-off timing)
+     - +0.735
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 80%
+     -
+     - 140 s
+     - burwell_acq_closure.rst
+   * - 2026-12-22
+     - burwell_acq
+     - routed, lockup latch, narrowed mux exceptions (sign-off timing)
+     - +0.741
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 80%
+     -
+     - 74 s
+     - burwell_acq_closure.rst

@@ -29,7 +29,7 @@ burwell_acq,exceptions,48
 burwell_acq,hold_slack_ns,0.086956
 burwell_acq,max_delays_ns,27
 burwell_acq,period_ns,7.1428
-burwell_acq,power_mw,33.3319
+burwell_acq,power_mw,198.345
 burwell_acq,setup_slack_ns,0.741439
 burwell_acq,synth_cells,17262
 burwell_acq,timed_endpoints,37748
