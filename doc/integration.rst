@@ -62,19 +62,20 @@ array and periphery supplies connect to ``VDD`` inside the block.
 
 Your grid must feed every TopMetal2 stripe along its length, from above or
 from a ring at both ends. The static IR drop inside the block assumes this
-feed. At the workload's power of 197.8 mW (typical corner, all four
+feed. At the workload's power of 198.3 mW (typical corner, all four
 partitions included) the drop is:
 
 ===============  =======  =======  ===================================================
 level            VDD      VSS      feed
 ===============  =======  =======  ===================================================
-top              0.038%   0.037%   along every TopMetal2 stripe
+top              0.036%   0.036%   along every TopMetal2 stripe
 partition        0.031%   0.036%   only at the 360 vias a rail where the top's stripes
                                    cross its TopMetal1 stripes (copy ``u_corr1``)
-sum              0.069%   0.073%   limit 3% per rail
+sum              0.067%   0.072%   limit 3% per rail
 ===============  =======  =======  ===================================================
 
-The figures come from the whole sign-off runs at commit 3436b3b. They
+The figures come from the whole sign-off runs of release 1.0's
+``make signoff`` (commit ce8b567, ``runs/release_1_0.rst``). They
 leave out your own grid's drop up to the stripes.
 
 Clocks

@@ -377,3 +377,15 @@ threads after it.
      -
      - 74 s
      - burwell_acq_closure.rst
+   * - 2026-12-22
+     - both
+     - release 1.0: make signoff from a clean checkout, then sign-off --release (SIGNOFF PASS at both levels)
+     - +0.741
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 8,262,068 um2 die
+     - 136,480
+     - 2,341 s + 923 s
+     - release_1_0.rst
