@@ -28,6 +28,11 @@ Verdicts
     SIGNOFF PASS acq_corr: 31 passed; not applicable: frozen, levels, faults
   signoff run signoff/burwell_acq.toml --release (fd970cf), 577 s
     SIGNOFF PASS burwell_acq: 32 passed; not applicable: frozen, faults
+  make signoff from a clean checkout of 6313d55 (the recorded power
+  committed), 2,364 s
+    SIGNOFF PASS acq_corr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS burwell_acq: 32 passed; not applicable: frozen, faults
+    own checks: 9 passed, 0 failed
 
 At both levels the release's DRC ran without the kit's extra rules, which
 the sign-off command leaves out of a release of over 10,000 cells, and
