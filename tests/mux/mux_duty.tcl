@@ -23,14 +23,30 @@ proc pin_load {lib_pins} {
 # its net's extracted capacitance and resistance, and the routed load pins.
 # Routed load pins beyond those that the net has here are added as wire load,
 # and a port counts as none. The resistance is left out because it is small
-# against the gates' drive.
+# against the gates' drive. A clock pin's wire (port/NAME) is lumped at the
+# pin's driving cell, which gives the first test mux about the input slew
+# that the routed top's timing gives it (0.25 ns at the slow corner).
+# A cell line names a gate's routed cell, which must be the one here.
 if {[info exists ::env(MUX_LOADS)] && $::env(MUX_LOADS) ne ""} {
     set load_file [open $::env(MUX_LOADS)]
     foreach line [split [read $load_file] "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
-        set net [get_nets -of_objects [get_pins [lindex $line 0]]]
+        if {[lindex $line 0] eq "cell"} {
+            set here [get_property [get_cells [lindex $line 1]] ref_name]
+            if {$here ne [lindex $line 2]} {
+                puts "MUX cell [lindex $line 1] is [lindex $line 2] in the layout and $here here"
+                puts "MUX duty distortion $corner FAIL"
+                exit 1
+            }
+            continue
+        }
+        if {[string match port/* [lindex $line 0]]} {
+            set net [get_nets [string range [lindex $line 0] 5 end]]
+        } else {
+            set net [get_nets -of_objects [get_pins [lindex $line 0]]]
+        }
         set own {}
         foreach pin [get_pins -of_objects $net -filter "direction == input"] {
             lappend own [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
@@ -87,6 +103,14 @@ set fall [edge_delay fall]
 set distortion [expr {abs($fall - $rise)}]
 puts [format "MUX path delay %s rise ns %.4f fall ns %.4f" $corner $rise $fall]
 puts [format "MUX duty distortion %s ns %.4f (limit %.3f)" $corner $distortion $limit]
+
+# Show how the distortion follows the chip's drive at the pin, unjudged
+foreach drive {sg13g2_buf_1 sg13g2_buf_16} {
+    set_driving_cell -lib_cell $drive -pin X [get_ports clk_fast]
+    puts [format "MUX duty distortion %s with clk_fast driven by %s ns %.4f" $corner $drive \
+        [expr {abs([edge_delay fall] - [edge_delay rise])}]]
+}
+
 if {$distortion > $limit} {
     puts "MUX duty distortion $corner FAIL"
     exit 1

@@ -13,6 +13,9 @@ DRIVERS = [
     'u_scan_mux_core.u_gate_func/Y', 'u_scan_mux_core.u_gate_out/Y',
 ]
 
+# Source pins, whose wires run from the die edge up to the test muxes
+PORTS = ['clk_fast', 'clk_safe']
+
 
 def read_spef(path, wanted):
     names = {}
@@ -49,10 +52,12 @@ def read_spef(path, wanted):
                     instance, pin = node.rsplit(':', 1)
                     node = f"{names.get(instance, instance)}/{pin}"
                     cell = words[words.index('*D') + 1] if '*D' in words else ''
+                    net['pins'].append((node, words[2], cell))
                 else:
+                    # An input pin drives its net, an output pin loads it
                     node = names.get(node, node)
-                    cell = 'port'
-                net['pins'].append((node, words[2], cell))
+                    direction = 'O' if words[2] == 'I' else 'I'
+                    net['pins'].append((f"port/{node}", direction, 'port'))
             elif section == '*RES' and len(words) == 4:
                 net['resistance'] += float(words[3])
     return nets
@@ -65,24 +70,29 @@ def main():
     args = parser.parse_args()
 
     print(f"routed loads: reading {args.spef}", flush=True)
-    nets = read_spef(args.spef, set(DRIVERS))
-    missing = [driver for driver in DRIVERS
+    drivers = DRIVERS + [f"port/{port}" for port in PORTS]
+    nets = read_spef(args.spef, set(drivers))
+    missing = [driver for driver in drivers
                if not any(pin == driver and direction == 'O' for net in nets.values() for pin, direction, _ in net['pins'])]
     if missing:
         sys.exit(f"routed loads: no routed net driven by {', '.join(missing)}")
 
-    # Write one line a driver: wire pF, series ohms, then the routed load pins
+    # Write one line a driver: wire pF, series ohms, then the routed load
+    # pins; and one line a gate with its routed cell
     with open(args.out, 'w') as stream:
         stream.write(f"# Written by tests/mux/routed_loads.py from {args.spef}\n")
-        for driver in DRIVERS:
+        for driver in drivers:
             net = next(net for net in nets.values()
                        if any(pin == driver and direction == 'O' for pin, direction, _ in net['pins']))
-            loads = [f"{cell}/{pin.rsplit('/', 1)[1]}" if cell != 'port' else f"port/{pin}"
+            loads = [f"{cell}/{pin.rsplit('/', 1)[1]}" if cell != 'port' else pin
                      for pin, direction, cell in net['pins'] if direction != 'O']
             stream.write(f"{driver} {net['total']:.6g} {net['resistance']:.4g} {' '.join(loads)}\n")
+            if not driver.startswith('port/'):
+                cell = next(cell for pin, direction, cell in net['pins'] if pin == driver and direction == 'O')
+                stream.write(f"cell {driver.rsplit('/', 1)[0]} {cell}\n")
             print(f"routed loads: {net['name']} from {driver}: wire {1000 * net['total']:.2f} fF, "
                   f"{net['resistance']:.1f} ohm, loads {' '.join(pin for pin, direction, _ in net['pins'] if direction != 'O')}")
-    print(f"routed loads: {len(DRIVERS)} nets written to {args.out}")
+    print(f"routed loads: {len(drivers)} nets written to {args.out}")
 
 
 if __name__ == '__main__':

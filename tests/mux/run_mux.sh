@@ -77,7 +77,7 @@ for corner in $corners; do
         MUX_SDC=$root/tests/mux/mux.sdc MUX_SDF=$work/$corner.sdf MUX_LOADS=$loads \
         $timing "$root/tests/mux/mux_duty.tcl" > "$log" 2>&1
     status=$?
-    grep -E '^MUX (load|path delay|duty distortion [A-Za-z0-9_]+ ns)' "$log"
+    grep -E '^MUX (load|path delay|duty distortion [A-Za-z0-9_]+ (ns|with))' "$log"
     grep -q "^MUX duty distortion $corner PASS" "$log" || status=1
     record "duty_$corner" $status "$log" '^MUX duty distortion .* FAIL'
 done
