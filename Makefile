@@ -31,6 +31,9 @@ MACRO_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
 GDS_DEPS_burwell_acq = $(BUILD)/acq_corr/final.gds
 MACRO_VIEWS_burwell_acq = $(foreach corner,slow fast typ,$(BUILD)/acq_corr/acq_corr_$(corner).lib)
 
+# The top's routed layout takes the clock mux ECO before its final stage
+ECO_burwell_acq := flow/burwell_acq/eco.tcl
+
 .PHONY: all
 all: place-acq_corr
 
@@ -101,7 +104,7 @@ partition-sources: $(BUILD)/acq_corr/power_sources.toml
 
 # The project's own checks on the routed layout
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing clock-check mux mux-routed reset-x \
-  em-check check-routed-floorplan
+  em-check check-routed-floorplan eco-check eco-check-bad
 
 .PHONY: own-checks
 own-checks:
@@ -113,6 +116,20 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The top's ECO moved only the cells and routed again only the nets that it
+# lists. The check must fail when the list of nets is left out.
+ECO_COMPARE = $(PYTHON) scripts/compare_def.py $(BUILD)/burwell_acq/eco_start.def $(BUILD)/burwell_acq/final.def
+
+.PHONY: eco-check eco-check-bad
+eco-check: $(BUILD)/burwell_acq/final.def
+	$(ECO_COMPARE) --figures $(BUILD)/burwell_acq/eco/eco.txt
+
+eco-check-bad: $(BUILD)/burwell_acq/final.def
+	grep -v '^rerouted ' $(BUILD)/burwell_acq/eco/eco.txt > $(BUILD)/burwell_acq/eco/eco_bad.txt
+	@if $(ECO_COMPARE) --figures $(BUILD)/burwell_acq/eco/eco_bad.txt; then \
+	  echo "eco-check-bad: FAIL, the comparison passed without the rerouted nets"; exit 1; \
+	else echo "eco-check-bad: PASS, the comparison fails without the rerouted nets"; fi
 
 # Run the partition's sign-off to its verdict before the top's, whose levels
 # check reads it, then the own checks on the same layout

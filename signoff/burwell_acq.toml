@@ -150,3 +150,8 @@ reason = "the layout puts a latch, open while fast_stage1's clock pin is high, b
 [[rebuilt]]
 committed = "doc/pin_order.rst"
 built = "build/views/pin_order.rst"
+
+# Clock mux ECO on the routed top, against the routed layout it started from
+[frozen]
+start = "build/burwell_acq/eco_start.def"
+keep = ["logic", "pins", "pin_order", "outline"]
