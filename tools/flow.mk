@@ -57,6 +57,16 @@ CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets \
 .PHONY: FORCE
 FORCE:
 
+# Fingerprint each script and setting file that a stage reads, so that only
+# a change of content redoes the stage, never a new date alone (a fresh
+# checkout, say)
+STAMP = $(foreach file,$(1),$(BUILD)/stamps/$(file).sha256)
+
+$(BUILD)/stamps/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "$< changed"; fi
+
 define synth_rules
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth_count.txt
@@ -73,7 +83,7 @@ $(BUILD)/$(1)/constraints.sha256: FORCE
 	@sha256sum $$(wildcard constraints/$(1)_*.sdc) > $$@.tmp
 	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "constraints of $(1) changed"; fi
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/sources.sha256 tools/synth.tcl $(SRAM_LIB_SLOW) $$(MACRO_LEFS_$(1))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/sources.sha256 $$(call STAMP,tools/synth.tcl) $(SRAM_LIB_SLOW) $$(MACRO_LEFS_$(1))
 	@mkdir -p $(BUILD)/$(1)
 	@echo "synthesis: $(1)"
 	@rm -rf $(BUILD)/$(1)/stages
@@ -98,6 +108,29 @@ STAGE_ODB_placed := 3_place.odb
 STAGE_LEGAL_gp := 0
 STAGE_LEGAL_placed := 1
 
+# Routed database that the final stage reads
+ROUTED_ODB = $(call RESULTS,$(1))/$(if $(ECO_$(1)),5_4_eco,5_route).odb
+
+# ECO on the routed database. It writes the routed start as a DEF for the
+# frozen-layout check, and its figures to eco/eco.txt. The router's run
+# script leaves no status, so the database is written under another name
+# and taken only if it is there.
+define eco_rules
+$(call RESULTS,$(1))/5_4_eco.odb: $(call RESULTS,$(1))/5_route.odb \
+  $$(call STAMP,$(ECO_$(1)) flow/common/modes.tcl flow/common/global_route.tcl flow/common/routing_layers.tcl)
+	@mkdir -p $(BUILD)/$(1)/eco
+	rm -f $(call RESULTS,$(1))/5_4_eco.tmp.odb
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_ODB=$(abspath $(call RESULTS,$(1)))/5_4_eco.tmp.odb ECO_DIR=$(abspath $(BUILD))/$(1)/eco \
+	  ECO_REPORT=$(abspath $(BUILD))/$(1)/eco/eco.txt ECO_START_DEF=$(abspath $(BUILD))/$(1)/eco_start.def \
+	  ECO_SAFE_SDC=$(CURDIR)/constraints/$(1)_reduced_power.sdc
+	test -f $(call RESULTS,$(1))/5_4_eco.tmp.odb
+	mv $(call RESULTS,$(1))/5_4_eco.tmp.odb $$@
+
+.PHONY: eco-$(1)
+eco-$(1): $(call RESULTS,$(1))/5_4_eco.odb
+endef
+
 # Layout of one level to GDS. Each stage has its own rule, so make starts
 # again from the first stage whose inputs changed. Each stage leaves its
 # database, and each up to placement a DEF of it too.
@@ -113,32 +146,33 @@ $(call RESULTS,$(1))/1_2_yosys.sdc: $(BUILD)/$(1)/constraints.sha256
 	@mkdir -p $$(dir $$@)
 	cp $$(SDC_$(1)) $$@
 
-$(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc flow/$(1)/config.mk $(SRAM_LIBS) \
+$(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc $$(call STAMP,flow/$(1)/config.mk) $(SRAM_LIBS) \
   $$(MACRO_VIEWS_$(1))
 	$(call ORFS,$(1)) do-1_synth
 	$(call ORFS,$(1)) 1_synth.odb.def
 
-$(call RESULTS,$(1))/2_1_floorplan.odb: $(call RESULTS,$(1))/1_synth.odb flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/routing_layers.tcl
+$(call RESULTS,$(1))/2_1_floorplan.odb: $(call RESULTS,$(1))/1_synth.odb \
+  $$(call STAMP,flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/routing_layers.tcl)
 	$(call ORFS,$(1)) do-2_1_floorplan
 	$(call ORFS,$(1)) 2_1_floorplan.odb.def
 
-$(call RESULTS,$(1))/2_2_floorplan_macro.odb: $(call RESULTS,$(1))/2_1_floorplan.odb flow/$(1)/macros.tcl
+$(call RESULTS,$(1))/2_2_floorplan_macro.odb: $(call RESULTS,$(1))/2_1_floorplan.odb $$(call STAMP,flow/$(1)/macros.tcl)
 	$(call ORFS,$(1)) do-2_2_floorplan_macro
 	$(call ORFS,$(1)) 2_2_floorplan_macro.odb.def
 
-$(call RESULTS,$(1))/2_3_floorplan_tapcell.odb: $(call RESULTS,$(1))/2_2_floorplan_macro.odb flow/common/tapcell.tcl
+$(call RESULTS,$(1))/2_3_floorplan_tapcell.odb: $(call RESULTS,$(1))/2_2_floorplan_macro.odb $$(call STAMP,flow/common/tapcell.tcl)
 	$(call ORFS,$(1)) do-2_3_floorplan_tapcell
 	$(call ORFS,$(1)) 2_3_floorplan_tapcell.odb.def
 
-$(call RESULTS,$(1))/2_floorplan.odb: $(call RESULTS,$(1))/2_3_floorplan_tapcell.odb flow/$(1)/pdn.tcl
+$(call RESULTS,$(1))/2_floorplan.odb: $(call RESULTS,$(1))/2_3_floorplan_tapcell.odb $$(call STAMP,flow/$(1)/pdn.tcl)
 	$(call ORFS,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(call ORFS,$(1)) 2_floorplan.odb.def
 
-$(call RESULTS,$(1))/3_1_place_gp_skip_io.odb: $(call RESULTS,$(1))/2_floorplan.odb flow/common/scan_stitch.tcl
+$(call RESULTS,$(1))/3_1_place_gp_skip_io.odb: $(call RESULTS,$(1))/2_floorplan.odb $$(call STAMP,flow/common/scan_stitch.tcl)
 	$(call ORFS,$(1)) do-3_1_place_gp_skip_io
 	$(call ORFS,$(1)) 3_1_place_gp_skip_io.odb.def
 
-$(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb flow/$(1)/pins.tcl
+$(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb $$(call STAMP,flow/$(1)/pins.tcl)
 	$(call ORFS,$(1)) do-3_2_place_iop
 	$(call ORFS,$(1)) 3_2_place_iop.odb.def
 
@@ -146,7 +180,7 @@ $(call RESULTS,$(1))/3_3_place_gp.odb: $(call RESULTS,$(1))/3_2_place_iop.odb
 	$(call ORFS,$(1)) do-3_3_place_gp
 	$(call ORFS,$(1)) 3_3_place_gp.odb.def
 
-$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb flow/common/sram_order.tcl
+$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb $$(call STAMP,flow/common/sram_order.tcl)
 	$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call ORFS,$(1)) 3_place.odb.def
 
@@ -155,7 +189,7 @@ $(BUILD)/$(1)/placed.def: $(call RESULTS,$(1))/3_place.odb
 	cp $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
 
 # Check the design after global placement and after legal placement
-$(BUILD)/$(1)/check_%.txt: flow/common/check_place.tcl $(call RESULTS,$(1))/3_place.odb
+$(BUILD)/$(1)/check_%.txt: $$(call STAMP,flow/common/check_place.tcl) $(call RESULTS,$(1))/3_place.odb
 	@mkdir -p $(BUILD)/$(1)/reports_$$*
 	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=check_$$* \
 	  CHECK_ODB=$(abspath $(call RESULTS,$(1)))/$$(STAGE_ODB_$$*) CHECK_REPORTS=$(abspath $(BUILD))/$(1)/reports_$$* \
@@ -163,23 +197,25 @@ $(BUILD)/$(1)/check_%.txt: flow/common/check_place.tcl $(call RESULTS,$(1))/3_pl
 	@test -f $$@
 
 # Clock tree, with timing repaired after the constraints are read again
-$(call RESULTS,$(1))/4_cts.odb: $(call RESULTS,$(1))/3_place.odb flow/$(1)/finish.mk flow/common/post_cts.tcl flow/common/modes.tcl \
-  $$(wildcard flow/$(1)/*.tcl)
+$(call RESULTS,$(1))/4_cts.odb: $(call RESULTS,$(1))/3_place.odb \
+  $$(call STAMP,flow/$(1)/finish.mk flow/common/post_cts.tcl flow/common/modes.tcl $$(filter-out $(ECO_$(1)),$$(wildcard flow/$(1)/*.tcl)))
 	$(call ORFS,$(1)) do-4_1_cts do-4_cts CTS_ARGS='$$(CTS_TOOL_ARGS)'
 
 # Global route, its repair and antenna diodes
-$(call RESULTS,$(1))/5_1_grt.odb: $(call RESULTS,$(1))/4_cts.odb flow/common/global_route.tcl flow/common/post_global_route.tcl \
-  $$(wildcard flow/$(1)/pre_global_route.tcl)
+$(call RESULTS,$(1))/5_1_grt.odb: $(call RESULTS,$(1))/4_cts.odb \
+  $$(call STAMP,flow/common/global_route.tcl flow/common/post_global_route.tcl $$(wildcard flow/$(1)/pre_global_route.tcl))
 	$(call ORFS,$(1)) do-5_1_grt
 
 # Detailed route, repair on extracted parasitics, and fill cells
-$(call RESULTS,$(1))/5_route.odb: $(call RESULTS,$(1))/5_1_grt.odb tools/post_route.tcl
+$(call RESULTS,$(1))/5_route.odb: $(call RESULTS,$(1))/5_1_grt.odb $$(call STAMP,tools/post_route.tcl)
 	$(call ORFS,$(1)) do-5_2_route POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl
 	$(call ORFS,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF, netlist and extracted timing
-$(call RESULTS,$(1))/6_final.odb: $(call RESULTS,$(1))/5_route.odb flow/common/post_final_report.tcl
-	$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# Final database, DEF, netlist and extracted timing. A level with an ECO
+# takes the ECO's database in place of the fill step's copy.
+$(call RESULTS,$(1))/6_final.odb: $(call ROUTED_ODB,$(1)) $$(call STAMP,flow/common/post_final_report.tcl)
+	$(if $(ECO_$(1)),cp $(call ROUTED_ODB,$(1)) $(call RESULTS,$(1))/6_1_fill.odb,$(call ORFS,$(1)) do-6_1_fill)
+	$(call ORFS,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(call RESULTS,$(1))/6_final.gds: $(call RESULTS,$(1))/6_final.odb $$(GDS_DEPS_$(1))
 	$(call ORFS,$(1)) do-gds
@@ -203,7 +239,7 @@ final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
 # views come from each mode's SDC without set_driving_cell, which would count
 # the port's driver into every arc and names the slow library. The first
 # mode's views are the level's own.
-$(BUILD)/$(1)/$(1).lef: $(call RESULTS,$(1))/6_final.odb flow/common/mode_sdc.tcl $(BUILD)/$(1)/constraints.sha256
+$(BUILD)/$(1)/$(1).lef: $(call RESULTS,$(1))/6_final.odb $$(call STAMP,flow/common/mode_sdc.tcl) $(BUILD)/$(1)/constraints.sha256
 	cp $(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/6_9_abstract.odb
 	cp $(call RESULTS,$(1))/6_final.spef $(call RESULTS,$(1))/6_9_abstract.spef
 	$$(foreach mode,$$(VIEW_MODES_$(1)),\
@@ -225,7 +261,7 @@ endef
 # Equivalence of the placed netlist with the RTL, with the scan outputs taken
 # off both and scan_en held at 0
 define equiv_rules
-$(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $$(RTL_$(1)) tools/equiv.yaml.in scripts/remove_ports.py
+$(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/sources.sha256 $$(call STAMP,tools/equiv.yaml.in scripts/remove_ports.py)
 	@echo "equivalence: $(1)"
 	rm -rf $(BUILD)/$(1)/equiv
 	mkdir -p $(BUILD)/$(1)/equiv/in
@@ -262,9 +298,27 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/common/save_image.tcl scripts
 	  openroad -no_init -exit flow/common/save_image.tcl > $(BUILD)/$*/image_routed.log 2>&1
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/$*/routed.png $@
 
+# Clock mux area of the top before and after its ECO, with the nets that it
+# routed again and the cells that it moved. Highlights need the GUI, which
+# runs off screen.
+MUX_AREA := 1760 955 1810 1035
+ECO_FIGURES := $(BUILD)/burwell_acq/eco/eco.txt
+
+doc/images/burwell_acq_mux_%.png: flow/common/save_image.tcl scripts/shrink_image.py $(BUILD)/burwell_acq/final.def
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_burwell_acq)" IMAGE_AREA="$(MUX_AREA)" \
+	  IMAGE_NETS="$$(sed -n 's/^rerouted [0-9]* nets: //p' $(ECO_FIGURES))" \
+	  IMAGE_CELLS="$$(sed -n 's/^moved \([^ ]*\) to .*/\1/p' $(ECO_FIGURES))" \
+	  IMAGE_DEF=$(abspath $(BUILD))/burwell_acq/$(if $(filter before,$*),eco_start,final).def \
+	  IMAGE_FILE=$(abspath $(BUILD))/burwell_acq/mux_$*.png IMAGE_WIDTH=600 \
+	  openroad -no_init -gui -exit flow/common/save_image.tcl > $(BUILD)/burwell_acq/image_mux_$*.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(BUILD)/burwell_acq/mux_$*.png $@
+
 .PHONY: images
-images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
+  doc/images/burwell_acq_mux_before.png doc/images/burwell_acq_mux_after.png
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach level,$(LEVELS),$(if $(ECO_$(level)),$(eval $(call eco_rules,$(level)))))
