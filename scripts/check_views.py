@@ -3,24 +3,122 @@
 
 import argparse
 import re
+import struct
 import sys
+import time
 from collections import Counter
 from pathlib import Path
+
+TALLY = Counter()
+
+# GDS record types
+HEADER, BGNLIB, LIBNAME, UNITS, ENDLIB, BGNSTR, STRNAME, ENDSTR = range(8)
+ENDEL = 0x11
+ELEMENT_STARTS = {0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x15, 0x2D}
+ELEMENT_BODY = {0x0D, 0x0E, 0x0F, 0x10, 0x12, 0x13, 0x16, 0x17, 0x19, 0x1A, 0x1B, 0x1C, 0x21, 0x26,
+                0x2A, 0x2B, 0x2C, 0x2E, 0x2F, 0x30, 0x31}
+LIBRARY_HEADER = {LIBNAME, UNITS, 0x1F, 0x20, 0x22, 0x23, 0x36, 0x37, 0x38, 0x39, 0x3A, 0x3B}
+SHAPE_TILE = 200.0
 
 
 def report(item, passed, text):
     print(f"views check: {item}: {'PASS' if passed else 'FAIL'}  {text}")
+    TALLY["passed" if passed else "failed"] += 1
     return passed
+
+
+def gds_records(data):
+    """Records of a GDS stream as (type, offset, end), checked for their order."""
+    if len(data) < 4 or data[2] != HEADER:
+        raise ValueError("no HEADER record at the start")
+    position = 0
+    state = "library"
+    while True:
+        if position + 4 > len(data):
+            raise ValueError(f"stream ends at byte {position} before ENDLIB")
+        length, kind = struct.unpack_from(">HB", data, position)
+        end = position + length
+        if length < 4 or length % 2 or end > len(data):
+            raise ValueError(f"record of length {length} at byte {position}")
+        if state == "library" and position and kind not in LIBRARY_HEADER | {BGNLIB, BGNSTR, ENDLIB}:
+            raise ValueError(f"record 0x{kind:02X} in the library header at byte {position}")
+        if state == "structure" and kind not in ELEMENT_STARTS | {STRNAME, ENDSTR, 0x34}:
+            raise ValueError(f"record 0x{kind:02X} between elements at byte {position}")
+        if state == "element" and kind not in ELEMENT_BODY | {ENDEL}:
+            raise ValueError(f"record 0x{kind:02X} inside an element at byte {position}")
+        yield kind, position, end
+        if kind == ENDLIB:
+            break
+        state = {BGNSTR: "structure", ENDSTR: "library", ENDEL: "structure"}.get(kind, state)
+        if kind in ELEMENT_STARTS:
+            state = "element"
+        position = end
+    if any(data[end:]):
+        raise ValueError(f"data after ENDLIB at byte {end}")
+
+
+def gds_structures(path):
+    """Every structure definition of a GDS file as (name, elements), the
+    elements as raw records counted, in the order of the file."""
+    data = Path(path).read_bytes()
+    structures = []
+    for kind, position, end in gds_records(data):
+        if kind == BGNSTR:
+            name, elements = None, Counter()
+        elif kind == STRNAME:
+            name = data[position + 4:end].rstrip(b"\0").decode("ascii")
+        elif kind in ELEMENT_STARTS:
+            start = position
+        elif kind == ENDEL:
+            elements[data[start:end]] += 1
+        elif kind == ENDSTR:
+            if name is None:
+                raise ValueError(f"structure without STRNAME ending at byte {position}")
+            structures.append((name, elements))
+    return structures
+
+
+def repeated_names(structures):
+    """Structure names defined more than once, with their counts."""
+    names = Counter(name for name, _elements in structures)
+    return {name: count for name, count in names.items() if count > 1}
+
+
+def layer_xor(layout_a, cell_a, layout_b, cell_b, threads, progress=None):
+    """Polygons of the XOR of two flattened cells after merging, by layer."""
+    import klayout.db as db
+
+    layers = {}
+    for layout in (layout_a, layout_b):
+        for index in layout.layer_indexes():
+            layers[layout.get_info(index).to_s()] = layout.get_info(index)
+    differences = {}
+    for name, info in sorted(layers.items()):
+        started = time.time()
+        processor = db.TilingProcessor()
+        processor.threads = threads
+        processor.tile_size(SHAPE_TILE, SHAPE_TILE)
+        processor.frame = cell_a.dbbox() + cell_b.dbbox()
+        processor.input("a", layout_a, cell_a.cell_index(), layout_a.layer(info))
+        processor.input("b", layout_b, cell_b.cell_index(), layout_b.layer(info))
+        found = db.Region()
+        processor.output("found", found)
+        processor.queue("_output(found, (a ^ b) & _tile)")
+        processor.execute(f"XOR of {name}")
+        differences[name] = found.count()
+        if progress:
+            progress(name, differences[name], time.time() - started)
+    return differences
 
 
 def check_gds(args):
     import klayout.db as db
 
+    results = check_gds_records(args)
     layout = db.Layout()
     layout.read(args.gds)
     partition_layout = db.Layout()
     partition_layout.read(args.partition_gds)
-    results = []
 
     # Find the single top and the partition under it
     tops = [cell.name for cell in layout.top_cells()]
@@ -39,9 +137,9 @@ def check_gds(args):
         results.append(report("partition layout", False, f"{args.partition} is not in {args.partition_gds}"))
         return all(results)
     differing = []
-    doubled = []
     shapes = 0
-    for index in [own.cell_index()] + list(own.each_child_cell()):
+    compared = [own.cell_index()] + list(own.each_child_cell())
+    for index in compared:
         alone_cell = partition_layout.cell(index)
         merged_cell = layout.cell(alone_cell.name)
         if merged_cell is None:
@@ -52,18 +150,52 @@ def check_gds(args):
         shapes += sum(alone.values())
         if set(alone) != set(merged) or alone_cell.child_instances() != merged_cell.child_instances():
             differing.append(alone_cell.name)
-        elif alone != merged:
-            doubled.append(alone_cell.name)
     results.append(report("partition layout merged", shapes > 0 and not differing,
-                          f"{len(doubled) + 1} cells, {shapes} shapes" if not differing
+                          f"{len(compared)} cells, {shapes} shapes" if not differing
                           else f"{len(differing)} cells differ: {', '.join(differing[:5])}"))
 
-    # Shared cells can hold the partition's copy on top of the top's own.
-    # The shapes coincide, so the masks are the same, but the data grows.
-    if doubled:
-        print(f"views check: note: {len(doubled)} cells shared with the top hold each of their shapes "
-              f"more than once, for example {', '.join(doubled[:3])}")
+    # Flattened partition against its own GDS
+    started = time.time()
+    differences = layer_xor(layout, partition, partition_layout, own, args.threads)
+    changed = [f"{layer} {count}" for layer, count in differences.items() if count]
+    results.append(report("partition XOR", bool(differences) and not changed,
+                          f"{len(differences)} layers, {sum(differences.values())} polygons differ"
+                          f"{': ' + ', '.join(changed[:5]) if changed else ''} ({time.time() - started:.0f} s)"))
     return all(results)
+
+
+def check_gds_records(args):
+    """Structure names and shared cells, from the raw records."""
+    results = []
+    try:
+        structures = gds_structures(args.gds)
+        repeated = repeated_names(structures)
+        results.append(report("structure names defined once", bool(structures) and not repeated,
+                              f"{len(structures)} structures" if not repeated else
+                              ", ".join(f"{name} {count} times" for name, count in sorted(repeated.items())[:5])))
+    except (OSError, ValueError, UnicodeDecodeError) as error:
+        results.append(report("structure names defined once", False, f"cannot read {args.gds}: {error}"))
+        return results
+
+    # A shared cell may hold no element more often than the partition's GDS.
+    # That file has some shapes twice too, because the kit's own cells do.
+    try:
+        alone = {}
+        for name, elements in gds_structures(args.partition_gds):
+            alone.setdefault(name, Counter()).update(elements)
+    except (OSError, ValueError, UnicodeDecodeError) as error:
+        results.append(report("shared cells hold each shape once", False, f"cannot read {args.partition_gds}: {error}"))
+        return results
+    merged = {}
+    for name, elements in structures:
+        merged.setdefault(name, Counter()).update(elements)
+    shared = sorted(set(merged) & set(alone))
+    doubled = [name for name in shared if merged[name] - alone[name]]
+    results.append(report("shared cells hold each shape once", bool(shared) and not doubled,
+                          f"{len(shared)} cells shared with the partition" if not doubled else
+                          f"{len(doubled)} of {len(shared)} shared cells hold more than the partition's copy: "
+                          f"{', '.join(doubled[:5])}"))
+    return results
 
 
 def cell_shapes(layout, cell):
@@ -165,6 +297,7 @@ def main():
     gds.add_argument("--top", required=True)
     gds.add_argument("--partition", required=True)
     gds.add_argument("--copies", type=int, required=True)
+    gds.add_argument("--threads", type=int, default=4)
     lef = commands.add_parser("lef", help="abstract of the top")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--def", dest="def_file", required=True)
@@ -176,7 +309,8 @@ def main():
         passed = check_gds(args) if args.command == "gds" else check_lef(args)
     except (OSError, RuntimeError, AttributeError, IndexError, ValueError) as error:
         passed = report(args.command, False, f"cannot read: {error}")
-    return 0 if passed else 1
+    print(f"views check: {TALLY['passed']} passed, {TALLY['failed']} failed")
+    return 0 if passed and not TALLY["failed"] else 1
 
 
 if __name__ == "__main__":

@@ -26,6 +26,9 @@ step() {
 # Reference model self-checks
 step model python3 -m pytest -q tests/test_model.py
 
+# Record checks of the hand-off GDS on small synthetic files
+step views-gds python3 -m pytest -q tests/test_views_gds.py
+
 # Sign-off lock, design, testbench, coverage and mutants of each level
 checks=lock,design,bench,coverage,mutants
 step signoff-acq_corr signoff run signoff/acq_corr.toml --only $checks -j 12
