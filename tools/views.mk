@@ -47,12 +47,16 @@ views-import:
 	@echo "views: routed results copied from $(VIEWS_FROM)"
 
 # Merged GDS
-# The flow's GDS already holds the partition and the SRAMs, so it is copied
-# and checked, not merged again.
-$(VIEWS_DIR)/burwell_acq.gds: $(VIEWS_DIR)/routed.txt scripts/check_views.py
-	cp $(VIEWS_TOP)/6_final.gds $@.tmp
-	$(PYTHON) scripts/check_views.py gds --gds $@.tmp --partition-gds $(BUILD)/acq_corr/final.gds \
-	  --top burwell_acq --partition acq_corr --copies 4
+# The flow's GDS holds every cell of the partition's GDS with its shapes
+# twice. The hand-off copy keeps one copy of each cell and must match the
+# flow's masks on every layer.
+VIEWS_GDS_CHECK = $(PYTHON) scripts/check_views.py gds --partition-gds $(BUILD)/acq_corr/final.gds \
+  --top burwell_acq --partition acq_corr --copies 4 --threads $(VIEWS_THREADS)
+
+$(VIEWS_DIR)/burwell_acq.gds: $(VIEWS_DIR)/routed.txt scripts/merge_gds.py scripts/check_views.py
+	$(PYTHON) scripts/merge_gds.py --gds $(VIEWS_TOP)/6_final.gds --partition-gds $(BUILD)/acq_corr/final.gds \
+	  --top burwell_acq --out $@.tmp --threads $(VIEWS_THREADS)
+	$(VIEWS_GDS_CHECK) --gds $@.tmp
 	mv $@.tmp $@
 
 # Abstract
@@ -173,8 +177,7 @@ $(VIEWS_BAD_DIR)/burwell_acq.lef: $(VIEWS_DIR)/burwell_acq.lef
 
 check-views-bad: $(VIEWS_BAD_DIR)/burwell_acq_full_rate_fast.lib $(VIEWS_LIBS_OUT) $(VIEWS_SDC_OUT) \
   $(VIEWS_BAD_DIR)/burwell_acq.gds $(VIEWS_BAD_DIR)/burwell_acq.lef
-	@! $(PYTHON) scripts/check_views.py gds --gds $(VIEWS_BAD_DIR)/burwell_acq.gds --partition-gds $(BUILD)/acq_corr/final.gds \
-	  --top burwell_acq --partition acq_corr --copies 4 > $(VIEWS_BAD_DIR)/gds.log
+	@! $(VIEWS_GDS_CHECK) --gds $(VIEWS_BAD_DIR)/burwell_acq.gds > $(VIEWS_BAD_DIR)/gds.log
 	@cat $(VIEWS_BAD_DIR)/gds.log
 	@grep -q "partition layout merged: FAIL" $(VIEWS_BAD_DIR)/gds.log || { echo "views check passed the emptied partition"; exit 1; }
 	@! $(PYTHON) scripts/check_views.py lef --lef $(VIEWS_BAD_DIR)/burwell_acq.lef --def $(BUILD)/burwell_acq/final.def \
@@ -188,3 +191,15 @@ check-views-bad: $(VIEWS_BAD_DIR)/burwell_acq_full_rate_fast.lib $(VIEWS_LIBS_OU
 	    grep -q "^  $$name *FAIL" $(VIEWS_BAD_DIR)/check.log || { echo "views check passed $$name"; exit 1; }; \
 	  done
 	@echo "views check: the bad views fail as they must"
+
+# A GDS that defines a cell twice must fail its record check
+$(VIEWS_BAD_DIR)/burwell_acq_twice.gds: $(VIEWS_DIR)/burwell_acq.gds tests/views/repeat_structure.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/views/repeat_structure.py $< $@ --structure sg13g2_tielo
+
+.PHONY: check-views-gds-bad
+check-views-gds-bad: $(VIEWS_BAD_DIR)/burwell_acq_twice.gds
+	@! $(VIEWS_GDS_CHECK) --gds $< > $(VIEWS_BAD_DIR)/gds_twice.log
+	@cat $(VIEWS_BAD_DIR)/gds_twice.log
+	@grep -q "structure names defined once: FAIL" $(VIEWS_BAD_DIR)/gds_twice.log || { echo "views check passed the cell defined twice"; exit 1; }
+	@echo "views check: the GDS with a cell defined twice fails as it must"
