@@ -99,31 +99,62 @@ last MODE packet. The mux turns off the old source on two of its falling
 edges and then turns on the new one on two of its falling edges, so both
 sources must run during a switch, and clk_safe must run whenever the block
 is out of reset. A slot strobe that arrives while the switch runs is
-refused and reported. The path through the mux may distort clk_fast's duty
-cycle by 71 ps before a phase falls below 3.5 ns, and this budget assumes a
-50% duty cycle at the pin.
+refused and reported.
 
-The mux was measured at gate level with the routed load of commit 4126296
-(``make mux-routed``), over 200 switches each way at random select times:
+The mux was measured at gate level with the routed load of release 1.1
+(``make mux-routed``, layout of commit 02520b4), over 200 switches each way
+at random select times:
 
 =========================================  =====================  =====================
 figure                                     slow corner            fast corner
 =========================================  =====================  =====================
-duty distortion, clk_fast pin to clk_core  58.1 ps                23.4 ps
-shortest high / low phase of clk_core      3.630 / 3.512 ns       3.594 / 3.548 ns
-switch to clk_safe, min / mean / max       32.8 / 44.5 / 55.2 ns  32.6 / 44.2 / 55.2 ns
-same, in clk_fast cycles                   4.59 / 6.22 / 7.72     4.57 / 6.19 / 7.72
-same, in clk_safe cycles                   2.01 / 2.73 / 3.39     2.00 / 2.71 / 3.39
-switch to clk_fast, min / mean / max       30.1 / 39.2 / 49.9 ns  28.4 / 38.6 / 50.5 ns
-same, in clk_fast cycles                   4.22 / 5.49 / 6.99     3.98 / 5.40 / 7.07
-same, in clk_safe cycles                   1.85 / 2.41 / 3.06     1.75 / 2.37 / 3.10
+duty distortion, clk_fast pin to clk_core  3.3 ps                 0.9 ps
+shortest high / low phase of clk_core      3.573 / 3.569 ns       3.570 / 3.572 ns
+switch to clk_safe, min / mean / max       33.7 / 44.5 / 54.5 ns  32.6 / 44.1 / 55.2 ns
+same, in clk_fast cycles                   4.72 / 6.23 / 7.63     4.57 / 6.18 / 7.72
+same, in clk_safe cycles                   2.07 / 2.73 / 3.34     2.00 / 2.71 / 3.39
+switch to clk_fast, min / mean / max       29.8 / 39.1 / 50.3 ns  28.4 / 38.6 / 49.8 ns
+same, in clk_fast cycles                   4.18 / 5.48 / 7.05     3.98 / 5.41 / 6.97
+same, in clk_safe cycles                   1.83 / 2.40 / 3.09     1.75 / 2.37 / 3.06
 =========================================  =====================  =====================
 
 A switch is counted from the select change to the first rising edge of the
 new source at the clk_core root, and the test bounds it at two periods of
 the old source plus 2.5 of the new plus 2 ns (57.0 ns to clk_safe, 52.4 ns
-to clk_fast). No switch came near the bound. The shortest phase has 12 ps
-over the 3.5 ns limit at the slow corner.
+to clk_fast). No switch came near the bound.
+
+Duty cycle of clk_fast
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each phase of clk_core must last at least 3.5 ns in full_rate, which leaves
+71 ps of duty-cycle error between the clk_fast pin's 50% and the clk_core
+root. The block's path uses the distortion above, and the rest is yours:
+
+===========  =====================  ===============================================
+corner       block's distortion     your share at the clk_fast pin
+===========  =====================  ===============================================
+slow         3.3 ps                 67.7 ps, each phase at least 3.504 ns at the pin
+fast         0.9 ps                 70.1 ps, each phase at least 3.501 ns at the pin
+===========  =====================  ===============================================
+
+You must keep clk_fast's duty-cycle error at the pin within this share, pad
+and distribution included, at every corner. The block's figures hold for
+the drive that the SDC assumes at every input (``sg13g2_buf_4``) into the
+pin's wire of 157 fF and 476 ohm, which gives the first gate a 0.25 ns edge
+at the slow corner. The path's distortion follows that edge, because the
+wire runs 1,024 um from the south edge up to the mux:
+
+=====================  ===========  ===========
+drive at clk_fast      slow         fast
+=====================  ===========  ===========
+``sg13g2_buf_1``       108.5 ps     54.4 ps
+``sg13g2_buf_4``       3.3 ps       0.9 ps
+``sg13g2_buf_16``      37.3 ps      15.2 ps
+=====================  ===========  ===========
+
+If your driver differs from ``sg13g2_buf_4``, take the block's share from
+this table or time the path with your driver, and subtract it from 71 ps.
+A driver as weak as ``sg13g2_buf_1`` leaves no share at the slow corner.
 
 Port budgets
 ------------
@@ -250,7 +281,7 @@ within 0.075 ns, and ``make pin-order`` writes the pin table.
 =========  ==========================================================================================================
 view       content
 =========  ==========================================================================================================
-GDS        the merged layout of the top, the four partitions and the SRAMs
+GDS        the merged layout of the top, the four partitions and the SRAMs, each cell defined once
 LEF        outline, pins, obstructions on Metal1 to TopMetal1, and the TopMetal2 supply stripes
 Liberty    full_rate and reduced_power, each at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 netlist    the routed Verilog netlist of the top and of the partition
@@ -266,10 +297,16 @@ files hold the same parasitics. Use the full_rate views for timing against
 clk_fast and the reduced_power views for clk_safe. Scan shift has no
 Liberty view. Its SDC covers it.
 
+The GDS check reads the file's records and requires every structure to be
+defined once, every cell that both levels use to hold each shape once, and
+the partition's cell to equal the partition's own GDS in a layout XOR on
+every layer. The merge also compares the result with the flow's GDS, cell
+by cell and in a flattened XOR.
+
 Open items
 ----------
 
-The merged GDS holds the shapes of the 71 cells that both levels use
-twice. The copies are identical, so the masks are the same. The strict
-antenna deck on the top's GDS has not been run. The status of the sign-off
-is given in the README.
+The flow's own GDS, which the sign-off reads, still holds the shapes of the
+cells that both levels use twice. The hand-off GDS does not, and the views
+step shows that both give the same masks. The strict antenna deck on the top's GDS has not been run. The
+status of the sign-off is given in the README.

@@ -26,11 +26,11 @@ burwell_acq,core_area_um2,7.79295e+06
 burwell_acq,die_area_um2,8.26207e+06
 burwell_acq,excepted_endpoints,7862
 burwell_acq,exceptions,48
-burwell_acq,hold_slack_ns,0.086956
+burwell_acq,hold_slack_ns,0.087252
 burwell_acq,max_delays_ns,27
 burwell_acq,period_ns,7.1428
 burwell_acq,power_mw,198.345
-burwell_acq,setup_slack_ns,0.741439
+burwell_acq,setup_slack_ns,0.736206
 burwell_acq,synth_cells,17262
 burwell_acq,timed_endpoints,37748
-burwell_acq,wire_length_um,2.41266e+06
+burwell_acq,wire_length_um,2.41283e+06
