@@ -389,3 +389,27 @@ threads after it.
      - 136,480
      - 2,341 s + 923 s
      - release_1_0.rst
+   * - 2026-12-23
+     - burwell_acq
+     - routed, clock mux ECO: 3 gates moved, 7 nets rerouted (sign-off timing)
+     - +0.736
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 80%
+     - 136,480
+     - 10 s
+     - burwell_acq_duty_eco.rst
+   * - 2026-12-23
+     - both
+     - release 1.1: make signoff from a clean checkout with the ECO stage, then sign-off --release (SIGNOFF PASS at both levels)
+     - +0.736
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 8,262,068 um2 die
+     - 136,480
+     - 2,747 s + 902 s
+     - release_1_1.rst

@@ -153,7 +153,9 @@ moving the pin, and the channel below the band has no rows for a repeater
 near the pin, so the integration notes state the drive that the figures
 assume.
 
-Timing after the ECO, from the sign-off's checks on the same layout:
+Timing after the ECO, from the sign-off's checks and ``make clock-check``
+and ``make flat-timing`` on the same layout. The clk_core figures are
+reduced_power's, the larger; full_rate's are 2.896 / 0.209 ns.
 
 =====================================  =====================  ====================
 figure                                 release 1.0            ECO
@@ -161,7 +163,8 @@ figure                                 release 1.0            ECO
 setup, worst mode (slow)               +0.741 ns              +0.736 ns
 hold, worst mode (fast)                +0.087 ns              +0.087 ns
 scan_shift port skew (slow)            0.728 ns               0.735 ns (limit 1.2)
-clk_core insertion / skew (slow)       2.898 / 0.209 ns       see `Release 1.1`_
+clk_core insertion / skew (slow)       2.898 / 0.209 ns       2.907 / 0.209 ns (limits 5.1 / 0.6)
+flat setup (slow) / hold (fast)        +0.751 / +0.058 ns     +0.751 / +0.058 ns
 =====================================  =====================  ====================
 
 Unchecked and open
@@ -175,4 +178,6 @@ path was left as it was.
 Release 1.1
 -----------
 
-The release run is recorded in ``runs/release_1_1.rst``.
+Release 1.1 rebuilt this layout from a clean checkout of commit 8f0196e
+(the same routed DEF) and signed off both levels with the ECO stage and the
+``frozen`` check in (``runs/release_1_1.rst``).
