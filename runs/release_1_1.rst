@@ -84,6 +84,28 @@ shortest clk_core phase, slow / fast            3.512 / 3.548 ns [1]_     3.569 
 .. [1] measured by release 1.0's routed test, which left out the pin wire;
    the present test gives 20.4 / 4.4 ps and 3.549 / 3.568 ns on that layout
 
+Setup and hold of each mode of the top, from the sign-off's slack check
+(setup at the slow corner, output paths included; hold at the worst corner):
+
+=============  =====================  =====================
+mode           release 1.0            release 1.1
+=============  =====================  =====================
+full_rate      +0.741 / +0.087 ns     +0.736 / +0.087 ns
+reduced_power  +1.900 / +0.087 ns     +1.900 / +0.087 ns
+scan_shift     +14.199 / +0.114 ns    +14.179 / +0.107 ns
+=============  =====================  =====================
+
+Release 1.0 still builds
+------------------------
+
+``make signoff`` from a fresh clone of release 1.0's commit 6313d55 with an
+empty build folder, at 8 threads, on the same day (2,407 s): SIGNOFF PASS
+acq_corr (31 passed), SIGNOFF PASS burwell_acq (32 passed), own checks 9 of
+9. Its routed DEFs equal release 1.0's (top md5 b129b264, partition
+73d75db8), and ``make mux-routed`` gave release 1.0's 58.1 ps and 3.512 ns
+at the slow corner. The release 1.0 columns above come from that run.
+Pillow was installed on the machine, as that commit's picture step needs.
+
 README figures
 --------------
 
