@@ -5,7 +5,7 @@ BUILD ?= build
 LEVELS := acq_corr burwell_acq
 
 # RTL of each level
-RTL_acq_corr := rtl/common/acq_sram.sv $(sort $(wildcard rtl/corr/*.sv))
+RTL_acq_corr := rtl/common/acq_clock_gate.sv rtl/common/acq_sram.sv $(sort $(wildcard rtl/corr/*.sv))
 RTL_burwell_acq := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/corr/acq_corr.sv
 
 # Synthesis constraints, the fastest mode

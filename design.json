@@ -1,6 +1,7 @@
 {
   "top": "burwell_acq",
   "files": [
+    "rtl/common/acq_clock_gate.sv",
     "rtl/common/acq_sync.sv",
     "rtl/common/acq_reset_sync.sv",
     "rtl/common/acq_clock_mux.sv",

@@ -1,6 +1,7 @@
 {
   "top": "acq_corr",
   "files": [
+    "rtl/common/acq_clock_gate.sv",
     "rtl/common/acq_sram.sv",
     "rtl/corr/corr_nco.sv",
     "rtl/corr/corr_code_line.sv",

@@ -29,8 +29,8 @@ module acq_corr #(
     output logic [31:0] det_runner_mag,
     output logic [7:0]  det_runner_hyp,
     output logic [3:0]  det_runner_bin,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [9:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [9:0]  scan_out
@@ -60,6 +60,9 @@ module acq_corr #(
     logic               end_final;
     logic               last_wiped;
     logic               dump_start;
+    logic               dump_active;
+    logic [3:0]         shadow_enable;
+    logic [3:0]         shadow_clk;
 
     logic signed [4:0]  pair_sum_i [4];
     logic signed [4:0]  pair_sum_q [4];
@@ -177,6 +180,19 @@ module acq_corr #(
         );
     end
 
+    // Gate each group's shadow chain. It loads with the group's last sample
+    // and shifts from the dump's first cycle to its last.
+    for (genvar g = 0; g < 4; g++) begin : g_shadow
+        assign shadow_enable[g] = wiped_last[g] || dump_start || dump_active;
+
+        acq_clock_gate u_gate_shadow (
+            .clk         (clk_core),
+            .enable      (shadow_enable[g]),
+            .test_enable (scan_en),
+            .gclk        (shadow_clk[g])
+        );
+    end
+
     corr_code_line #(
         .LANES (LANES)
     ) u_code_line (
@@ -212,6 +228,7 @@ module acq_corr #(
 
         corr_lane u_lane (
             .clk          (clk_core),
+            .shadow_clk   (shadow_clk[Group]),
             .pair_sum_i   (pair_sum_i[Group]),
             .pair_sum_q   (pair_sum_q[Group]),
             .pair_diff_i  (pair_diff_i[Group]),
@@ -237,9 +254,11 @@ module acq_corr #(
     ) u_dump (
         .clk          (clk_core),
         .rst_n        (rst_core_n),
+        .scan_en      (scan_en),
         .rate_mode    (rate_mode),
         .store_shift  (store_shift),
         .dump_start   (dump_start),
+        .dump_active  (dump_active),
         .dump_base    (end_base),
         .dump_final   (end_final),
         .head_i       (head_i),
@@ -280,6 +299,7 @@ module acq_corr #(
     ) u_detect (
         .clk              (clk_core),
         .rst_n            (rst_core_n),
+        .scan_en          (scan_en),
         .rate_mode        (rate_mode),
         .first_bin        (first_bin),
         .pass_count       (pass_count),

@@ -5,6 +5,7 @@ module corr_detect #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        rate_mode,
     input  logic [3:0]  first_bin,
     input  logic [5:0]  pass_count,
@@ -54,6 +55,27 @@ module corr_detect #(
     logic [7:0]         word_hyp;
     logic               hyp_near;
     logic [3:0]         word_ok;
+
+    logic               product_live;
+    logic               square_live;
+    logic               mag_live;
+    logic               pair_live;
+    logic [4:0]         stage_enable;
+    logic [4:0]         stage_clk;
+
+    logic signed [15:0] product_high_next_i [4];
+    logic signed [16:0] product_middle_next_i [4];
+    logic [15:0]        product_low_next_i [4];
+    logic signed [15:0] product_high_next_q [4];
+    logic signed [16:0] product_middle_next_q [4];
+    logic [15:0]        product_low_next_q [4];
+    logic [30:0]        square_next_i [4];
+    logic [30:0]        square_next_q [4];
+    logic [31:0]        mag_next [4];
+    logic [31:0]        pair_mag_next [2];
+    logic [1:0]         pair_slot_next [2];
+    logic [31:0]        best_mag_next;
+    logic [3:0]         best_bin_next;
 
     logic               product_sweep;
     logic               product_sweep_done;
@@ -192,15 +214,37 @@ module corr_detect #(
         low_product = 16'(low) * 16'(low);
     endfunction
 
-    always_ff @(posedge clk) begin
+    // Gate each stage of the pipeline on a word entering it. A stage's
+    // value is read only behind its ok flags, which stay free.
+    assign stage_enable = {pair_live, mag_live, square_live, product_live, pick_sweep || cell_valid};
+
+    for (genvar k = 0; k < 5; k++) begin : g_stage
+        acq_clock_gate u_gate_stage (
+            .clk         (clk),
+            .enable      (stage_enable[k]),
+            .test_enable (scan_en),
+            .gclk        (stage_clk[k])
+        );
+    end
+
+    always_comb begin
         for (int s = 0; s < 4; s++) begin
-            product_high_i[s] <= high_product(word_i[16 * s + 8 +: 8]);
-            product_middle_i[s] <= middle_product(word_i[16 * s + 8 +: 8], word_i[16 * s +: 8]);
-            product_low_i[s] <= low_product(word_i[16 * s +: 8]);
-            product_high_q[s] <= high_product(word_q[16 * s + 8 +: 8]);
-            product_middle_q[s] <= middle_product(word_q[16 * s + 8 +: 8], word_q[16 * s +: 8]);
-            product_low_q[s] <= low_product(word_q[16 * s +: 8]);
+            product_high_next_i[s] = high_product(word_i[16 * s + 8 +: 8]);
+            product_middle_next_i[s] = middle_product(word_i[16 * s + 8 +: 8], word_i[16 * s +: 8]);
+            product_low_next_i[s] = low_product(word_i[16 * s +: 8]);
+            product_high_next_q[s] = high_product(word_q[16 * s + 8 +: 8]);
+            product_middle_next_q[s] = middle_product(word_q[16 * s + 8 +: 8], word_q[16 * s +: 8]);
+            product_low_next_q[s] = low_product(word_q[16 * s +: 8]);
         end
+    end
+
+    always_ff @(posedge stage_clk[0]) begin
+        product_high_i <= product_high_next_i;
+        product_middle_i <= product_middle_next_i;
+        product_low_i <= product_low_next_i;
+        product_high_q <= product_high_next_q;
+        product_middle_q <= product_middle_next_q;
+        product_low_q <= product_low_next_q;
         product_hyp <= word_hyp;
     end
 
@@ -211,47 +255,67 @@ module corr_detect #(
         square = (31'(high) << 16) + (31'(middle) << 9) + 31'(low);
     endfunction
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int s = 0; s < 4; s++) begin
-            square_i[s] <= square(product_high_i[s], product_middle_i[s], product_low_i[s]);
-            square_q[s] <= square(product_high_q[s], product_middle_q[s], product_low_q[s]);
+            square_next_i[s] = square(product_high_i[s], product_middle_i[s], product_low_i[s]);
+            square_next_q[s] = square(product_high_q[s], product_middle_q[s], product_low_q[s]);
         end
+    end
+
+    always_ff @(posedge stage_clk[1]) begin
+        square_i <= square_next_i;
+        square_q <= square_next_q;
         square_hyp <= product_hyp;
     end
 
     // Add I and Q
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int s = 0; s < 4; s++) begin
-            mag[s] <= 32'(square_i[s]) + 32'(square_q[s]);
+            mag_next[s] = 32'(square_i[s]) + 32'(square_q[s]);
         end
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+        mag <= mag_next;
         mag_hyp <= square_hyp;
     end
 
     // Reduce the word to its best cell, lower slot first on a tie
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int p = 0; p < 2; p++) begin
             if (mag_ok[2 * p + 1] && (!mag_ok[2 * p] || mag[2 * p + 1] > mag[2 * p])) begin
-                pair_mag[p] <= mag[2 * p + 1];
-                pair_slot[p] <= 2'(2 * p + 1);
+                pair_mag_next[p] = mag[2 * p + 1];
+                pair_slot_next[p] = 2'(2 * p + 1);
             end else begin
-                pair_mag[p] <= mag[2 * p];
-                pair_slot[p] <= 2'(2 * p);
+                pair_mag_next[p] = mag[2 * p];
+                pair_slot_next[p] = 2'(2 * p);
             end
         end
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+        pair_mag <= pair_mag_next;
+        pair_slot <= pair_slot_next;
         pair_hyp <= mag_hyp;
     end
 
     assign take_high = pair_ok[1] && (!pair_ok[0] || pair_mag[1] > pair_mag[0]);
+    assign best_mag_next = take_high ? pair_mag[1] : pair_mag[0];
+    assign best_bin_next = first_bin + 4'(take_high ? pair_slot[1] : pair_slot[0]);
 
-    always_ff @(posedge clk) begin
-        best_mag <= take_high ? pair_mag[1] : pair_mag[0];
-        best_bin <= first_bin + 4'(take_high ? pair_slot[1] : pair_slot[0]);
+    always_ff @(posedge stage_clk[4]) begin
+        best_mag <= best_mag_next;
+        best_bin <= best_bin_next;
         best_hyp <= pair_hyp;
     end
 
     // Carry the word's flags and valid cells through the pipeline
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            product_live <= 1'b0;
+            square_live <= 1'b0;
+            mag_live <= 1'b0;
+            pair_live <= 1'b0;
             product_ok <= 4'd0;
             square_ok <= 4'd0;
             mag_ok <= 4'd0;
@@ -273,6 +337,10 @@ module corr_detect #(
             best_sweep_done <= 1'b0;
             best_dump_done <= 1'b0;
         end else begin
+            product_live <= pick_sweep || cell_valid;
+            square_live <= product_live;
+            mag_live <= square_live;
+            pair_live <= mag_live;
             product_ok <= word_ok;
             square_ok <= product_ok;
             mag_ok <= square_ok;

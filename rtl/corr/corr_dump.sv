@@ -5,9 +5,11 @@ module corr_dump #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               rate_mode,
     input  logic [2:0]         store_shift,
     input  logic               dump_start,
+    output logic               dump_active,
     input  logic [10:0]        dump_base,
     input  logic               dump_final,
     input  logic signed [18:0] head_i [4],
@@ -40,6 +42,11 @@ module corr_dump #(
     logic signed [18:0] slot_q [4];
     logic signed [19:0] half;
     logic               store;
+    logic               port_enable;
+    logic               port_clk;
+    logic [7:0]         address_next;
+    logic [63:0]        data_next_i;
+    logic [63:0]        data_next_q;
 
     // Step through the shadow chains, one word a cycle
     assign dumping = dump_start || active;
@@ -47,6 +54,7 @@ module corr_dump #(
     assign last_position = (rate_mode ? ReducedWords : FullWords) - 5'd1;
     assign hyp = dump_base + 11'(position);
     assign store = dumping && (hyp < 11'd256);
+    assign dump_active = active;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -98,17 +106,34 @@ module corr_dump #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        sums_address <= store ? hyp[7:0] : read_address;
+    always_comb begin
+        address_next = store ? hyp[7:0] : read_address;
         for (int s = 0; s < 4; s++) begin
             if (rate_mode && s >= 2) begin
-                sums_data_i[16 * s +: 16] <= 16'd0;
-                sums_data_q[16 * s +: 16] <= 16'd0;
+                data_next_i[16 * s +: 16] = 16'd0;
+                data_next_q[16 * s +: 16] = 16'd0;
             end else begin
-                sums_data_i[16 * s +: 16] <= stored(slot_i[s], half, store_shift);
-                sums_data_q[16 * s +: 16] <= stored(slot_q[s], half, store_shift);
+                data_next_i[16 * s +: 16] = stored(slot_i[s], half, store_shift);
+                data_next_q[16 * s +: 16] = stored(slot_q[s], half, store_shift);
             end
         end
+    end
+
+    // Gate the port's address and data. They matter only in a cycle that
+    // writes or reads the SRAMs, which the dump and the sweep cover.
+    assign port_enable = dump_start || active || read_request;
+
+    acq_clock_gate u_gate_port (
+        .clk         (clk),
+        .enable      (port_enable),
+        .test_enable (scan_en),
+        .gclk        (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        sums_address <= address_next;
+        sums_data_i <= data_next_i;
+        sums_data_q <= data_next_q;
     end
 
     // Tag the written word for the peak search

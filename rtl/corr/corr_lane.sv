@@ -2,6 +2,7 @@
 
 module corr_lane (
     input  logic               clk,
+    input  logic               shadow_clk,
     input  logic signed [4:0]  pair_sum_i,
     input  logic signed [4:0]  pair_sum_q,
     input  logic signed [4:0]  pair_diff_i,
@@ -23,6 +24,8 @@ module corr_lane (
     logic signed [18:0] accum_q;
     logic signed [18:0] sum_i;
     logic signed [18:0] sum_q;
+    logic signed [18:0] shadow_next_i;
+    logic signed [18:0] shadow_next_q;
 
     // Pick the pair's sum or difference by its chips, a chip bit of 1
     // standing for -1. The even chip sets the sign, added as invert and carry.
@@ -38,11 +41,14 @@ module corr_lane (
         accum_q <= wiped_clear ? 19'sd0 : sum_q;
     end
 
-    // Hand the final sums to the shadow chain, which shifts in every cycle
-    // without a load
-    always_ff @(posedge clk) begin
-        shadow_i <= wiped_last ? sum_i : shift_in_i;
-        shadow_q <= wiped_last ? sum_q : shift_in_q;
+    // Hand the final sums to the shadow chain. Its clock is gated, so it
+    // shifts only while the dump unloads it.
+    assign shadow_next_i = wiped_last ? sum_i : shift_in_i;
+    assign shadow_next_q = wiped_last ? sum_q : shift_in_q;
+
+    always_ff @(posedge shadow_clk) begin
+        shadow_i <= shadow_next_i;
+        shadow_q <= shadow_next_q;
     end
 
 endmodule

@@ -8,7 +8,8 @@ build=${UNIT_BUILD:-$root/build/unit}
 cases=${UNIT_CASES:-$root/tests/cases/corr}
 simulate=${SIMULATE:?SIMULATE must hold the simulator command line}
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+cells=${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+models="$kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v -v $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v"
 
 mkdir -p "$build"
 

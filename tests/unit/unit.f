@@ -1,4 +1,5 @@
 tb_acq_corr.sv
+../../rtl/common/acq_clock_gate.sv
 ../../rtl/common/acq_sram.sv
 ../../rtl/corr/corr_nco.sv
 ../../rtl/corr/corr_code_line.sv
