@@ -52,6 +52,11 @@ export IO_PLACER_H = Metal3 Metal5
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/sram_order.tcl
 export PLACE_DENSITY = 0.62
 
+# Split each clock gate into copies of one leaf cluster each, before the
+# placement is repaired and legalized
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/clock_gates.tcl
+export GATE_CLUSTER_SIZE = $(CTS_CLUSTER_SIZE)
+
 
 # Clock tree, routing and finishing, kept apart so that a change there
 # leaves the placement standing

@@ -17,6 +17,11 @@ foreach corner $::env(CORNERS) {
   define_scene ${corner}_shift -mode scan_shift -liberty $::env([string toupper $corner]_LIB_FILES)
 }
 read_sdc -mode scan_shift $::env(SHIFT_SDC)
+
+# Leave scan_en free in the flow's shift scenes. The timer passes no rising
+# edge through a clock gate whose test enable is held at 1, which would leave
+# every gated register of the shift mode untimed and its hold unrepaired.
+unset_case_analysis [get_ports scan_en]
 foreach mode {scan_shift functional} {
   set_mode $mode
   set_propagated_clock [all_clocks]

@@ -55,7 +55,8 @@ proc lockup_latch {block flop data} {
   return $output
 }
 
-# Name a flop's clock domain by the net behind its clock buffers and inverters
+# Name a flop's clock domain by the net behind its clock buffers, inverters
+# and clock gates, which test enable holds open while the chains shift
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -65,11 +66,17 @@ proc clock_root {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]] &&
-        ![string match sg13g2_inv* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       return [$net getName]
     }
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
   }
   return none
 }
