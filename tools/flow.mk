@@ -15,8 +15,10 @@ STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 
 # Scan flops are swapped in after the floorplan, so synthesis must not take
-# them as multiplexers.
-SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+# them as multiplexers. The RTL instantiates the clock gate sg13g2_slgcp_1
+# by name, so neither synthesis nor the layout bars it.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # Run-time copies of the SRAM's Liberty. Its A_DOUT limit of 6.4e-14 is in
 # farads where the file counts in pF, so repair buffered every SRAM output;
@@ -38,7 +40,7 @@ RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
-  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   PROJECT_DIR=$(CURDIR) \
   LEVEL_NETLIST=$(abspath $(BUILD))/$(1)/synth.v \
   LEVEL_SDC=$(CURDIR)/$(SDC_$(1)) \
@@ -180,7 +182,7 @@ $(call RESULTS,$(1))/3_3_place_gp.odb: $(call RESULTS,$(1))/3_2_place_iop.odb
 	$(call ORFS,$(1)) do-3_3_place_gp
 	$(call ORFS,$(1)) 3_3_place_gp.odb.def
 
-$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb $$(call STAMP,flow/common/sram_order.tcl)
+$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb $$(call STAMP,flow/common/sram_order.tcl flow/common/clock_gates.tcl)
 	$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call ORFS,$(1)) 3_place.odb.def
 
@@ -259,15 +261,18 @@ place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/check_gp.txt $(BUILD)/$(1)/ch
 endef
 
 # Equivalence of the placed netlist with the RTL, with the scan outputs taken
-# off both and scan_en held at 0
+# off both and scan_en held at 0. The layout's copies of each clock gate are
+# merged back into their gate first, since the checker pairs none of them.
 define equiv_rules
-$(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/sources.sha256 $$(call STAMP,tools/equiv.yaml.in scripts/remove_ports.py)
+$(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/sources.sha256 \
+  $$(call STAMP,tools/equiv.yaml.in scripts/remove_ports.py scripts/merge_gate_copies.py)
 	@echo "equivalence: $(1)"
 	rm -rf $(BUILD)/$(1)/equiv
 	mkdir -p $(BUILD)/$(1)/equiv/in
 	$(call ORFS,$(1)) 3_place.odb.v
-	$(PYTHON) scripts/remove_ports.py $(call RESULTS,$(1))/3_place.odb.v $(BUILD)/$(1)/equiv/in/net.v \
+	$(PYTHON) scripts/remove_ports.py $(call RESULTS,$(1))/3_place.odb.v $(BUILD)/$(1)/equiv/ports.v \
 	  --top $(1) $$(foreach port,$$(EQUIV_REMOVE_$(1)),--port $$(port))
+	$(PYTHON) scripts/merge_gate_copies.py $(BUILD)/$(1)/equiv/ports.v $(BUILD)/$(1)/equiv/in/net.v
 	$(SYNTH_TOOL) ref --top $(1) --lib $(STDCELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
 	  $$(foreach port,$$(EQUIV_REMOVE_$(1)),--remove-port $$(port)) \
 	  --findings $(BUILD)/$(1)/equiv/in/ref.found -o $(BUILD)/$(1)/equiv/in/ref.v $$(RTL_$(1))

@@ -4,6 +4,7 @@ SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 UNIT_BUILD ?= $(SIM_ROOT)/build/unit
 UNIT_CASES ?= $(SIM_ROOT)/tests/cases/corr
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # Poppy compiles and runs each case in one call. FUNCTIONAL selects the
 # SRAM model's untimed branch.
@@ -18,10 +19,12 @@ unit:
 # Lint the partition at every lane count
 unit-lint:
 	for lanes in 32 36 40; do \
-	    verilator --lint-only -Wall -GLANES=$$lanes +define+FUNCTIONAL --top-module acq_corr \
-	        $(SIM_ROOT)/tests/unit/lint.vlt $(SIM_ROOT)/rtl/common/acq_sram.sv $(SIM_ROOT)/rtl/corr/*.sv \
+	    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -GLANES=$$lanes +define+FUNCTIONAL \
+	        --top-module acq_corr $(SIM_ROOT)/tests/unit/lint.vlt $(SIM_ROOT)/rtl/common/acq_clock_gate.sv \
+	        $(SIM_ROOT)/rtl/common/acq_sram.sv $(SIM_ROOT)/rtl/corr/*.sv \
 	        $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	        $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v || exit 1; \
+	        $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	        -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v || exit 1; \
 	    echo "lint clean at LANES=$$lanes"; \
 	done
 
@@ -119,3 +122,32 @@ scan-shift-bad:
 	    --cells $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    --cells $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 	$(SCAN_RUN) --expect-fail $(SCAN_BAD_CHAIN) --partition-netlist $(SCAN_BUILD)/bad/acq_corr.v partition
+
+# Clock gate hold check on the RTL, and the table of enabled cycles
+
+GATE_BUILD ?= $(SIM_ROOT)/build/gates
+# The bad case drops the dump's run from the shadow chains' enable, so
+# they load and never shift.
+GATE_BAD_FILE ?= rtl/corr/acq_corr.sv
+GATE_BAD_SED ?= /assign shadow_enable/s/ || dump_active//
+GATE_BAD_GATE ?= *.u_corr0.u_hold_shadow_0
+
+# Poppy keeps the compiled bench in the --cache folder, so the check's first
+# run compiles it for all the others. It ignores a folder that does not
+# exist. The folder is emptied before each check, because every change of the
+# sources adds an image of some tens of MB.
+GATE_SIM := poppy sim --threads 1 --build-threads 1 --seed 1 --top burwell_acq_tb
+GATE_RUN = GATE_BUILD=$(GATE_BUILD) GATE_JOBS=4 SIMULATE="$(GATE_SIM) --cache $(GATE_BUILD)/cache/$(1)" \
+    $(SIM_ROOT)/tests/gates/run_gates.sh
+
+.PHONY: gate-check gate-check-bad
+
+gate-check:
+	rm -rf $(GATE_BUILD)/cache/rtl && mkdir -p $(GATE_BUILD)/cache/rtl
+	$(call GATE_RUN,rtl)
+
+# Remove one enable term in a scratch copy of the RTL. The named gate must
+# report a miss.
+gate-check-bad:
+	rm -rf $(GATE_BUILD)/cache/bad && mkdir -p $(GATE_BUILD)/cache/bad
+	$(call GATE_RUN,bad) --bad '$(GATE_BAD_FILE)' '$(subst ','\'',$(GATE_BAD_SED))' '$(GATE_BAD_GATE)'
