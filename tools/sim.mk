@@ -151,3 +151,20 @@ gate-check:
 gate-check-bad:
 	rm -rf $(GATE_BUILD)/cache/bad && mkdir -p $(GATE_BUILD)/cache/bad
 	$(call GATE_RUN,bad) --bad '$(GATE_BAD_FILE)' '$(subst ','\'',$(GATE_BAD_SED))' '$(GATE_BAD_GATE)'
+
+# Capture after an idle gap, compared word by word with the model
+
+CAPTURE_BUILD ?= $(SIM_ROOT)/build/capture
+CAPTURE_SIM := poppy sim --threads 2 --seed 1 --top capture_tb
+CAPTURE_RUN = CAPTURE_BUILD=$(CAPTURE_BUILD) SIMULATE="$(CAPTURE_SIM)" CAPTURE_OPTIONS="+define+FUNCTIONAL" \
+    $(SIM_ROOT)/tests/capture/run_capture.sh
+
+.PHONY: capture capture-bad
+
+capture:
+	$(CAPTURE_RUN)
+
+# Let the half-band delay line shift only in a capture, in a scratch copy of
+# the sample input. The first word after the idle gap must then differ.
+capture-bad:
+	$(CAPTURE_RUN) --bad
