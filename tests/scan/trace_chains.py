@@ -10,6 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
+CLOCK_GATES = re.compile(r"sg13g2_slgcp_\d+$")
 LATCHES = re.compile(r"sg13g2_dlh\w*_\d+$")
 
 
@@ -144,14 +145,17 @@ def connect(module, outputs, blocks):
 
 
 def clock_of(module, net):
-    """Follow a clock net back through buffers and inverters to its root.
-    An unnamed root net is named by the cell that drives it."""
+    """Follow a clock net back through buffers, inverters and clock gates,
+    which scan_en holds open, to its root. An unnamed root net is named by the
+    cell that drives it."""
     inverted = False
     while net in module.drivers:
         index, _pin = module.drivers[net]
         cell, name, pins = module.instances[index]
         if PASS_CELLS.match(cell):
             net = pins["A"][0]
+        elif CLOCK_GATES.match(cell):
+            net = pins["CLK"][0]
         elif INVERTERS.match(cell):
             inverted = not inverted
             net = pins["A"][0]
