@@ -12,6 +12,7 @@ module acq_config (
 
     input  logic        busy,
     input  logic        search_started,
+    input  logic        scan_en,
 
     output logic [31:0] poly_c0,
     output logic [31:0] poly_c1,
@@ -81,8 +82,8 @@ module acq_config (
     logic [2:0]  word_index;
     logic        high_half;
     logic [31:0] low_half;
-    logic [8:0]  code_next;
-    logic [10:0] play_next;
+    logic [8:0]  code_pointer;
+    logic [10:0] play_pointer;
     logic [31:0] shadow [4];
     logic        data_take;
     logic        data_fault;
@@ -90,6 +91,30 @@ module acq_config (
     logic        poly_commit;
     logic        thresh_commit;
     logic        header_take;
+
+    logic        config_enable;
+    logic        config_clk;
+    logic [2:0]  word_index_next;
+    logic        high_half_next;
+    logic [31:0] low_half_next;
+    logic [8:0]  code_pointer_next;
+    logic [10:0] play_pointer_next;
+    logic [31:0] shadow_next [4];
+    logic [7:0]  code_address_next;
+    logic [63:0] code_write_data_next;
+    logic [10:0] play_address_next;
+    logic [63:0] play_write_data_next;
+    logic [31:0] poly_c0_next;
+    logic [31:0] poly_c1_next;
+    logic [31:0] poly_c2_next;
+    logic [31:0] poly_d0_next;
+    logic [31:0] poly_d1_next;
+    logic [31:0] thr_peak_next;
+    logic [7:0]  thr_ratio_next;
+    logic        rate_mode_next;
+    logic [2:0]  store_shift_next;
+    logic [7:0]  pass_limit_next;
+    logic [15:0] epoch_count_next;
 
     // Decode the header in the input register
     always_comb begin
@@ -219,10 +244,10 @@ module acq_config (
                 thresh_commit = (word_index == 3'd1) && word_last;
             end
             KindCode: begin
-                data_fault = !high_half && (word_last || (code_next == CodeWords));
+                data_fault = !high_half && (word_last || (code_pointer == CodeWords));
             end
             KindPlayback: begin
-                data_fault = !high_half && (word_last || (play_next == StoreWords));
+                data_fault = !high_half && (word_last || (play_pointer == StoreWords));
             end
             default: begin
                 data_fault = 1'b1;
@@ -232,34 +257,69 @@ module acq_config (
 
     assign data_ends = word_last || data_fault;
 
+    // Gate the registers behind the parser. They change only while a header
+    // is claimed or a packet's data is taken, and the epoch count also at a
+    // search start. The input register and the pulses stay on clk_core.
+    // The gate is also open in reset, so that its registers see clock edges
+    // while their reset is low.
+    assign config_enable = (state != StateHeader) || search_started || !rst_core_n;
+
+    acq_clock_gate u_gate_config (
+        .clk         (clk_core),
+        .enable      (config_enable),
+        .test_enable (scan_en),
+        .gclk        (config_clk)
+    );
+
     // Count data words and pair halves
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    always_comb begin
+        word_index_next = word_index;
+        high_half_next = high_half;
+        low_half_next = low_half;
+        code_pointer_next = code_pointer;
+        play_pointer_next = play_pointer;
+        for (int n = 0; n < 4; n++) begin
+            shadow_next[n] = shadow[n];
+        end
+        if (header_take) begin
+            word_index_next = '0;
+            high_half_next = 1'b0;
+            code_pointer_next = {1'b0, word_data[7:0]};
+            play_pointer_next = word_data[10:0];
+        end else if (data_take && !data_fault) begin
+            word_index_next = word_index + 1'b1;
+            high_half_next = !high_half;
+            if (!high_half) begin
+                low_half_next = word_data;
+            end
+            if (high_half) begin
+                code_pointer_next = code_pointer + 1'b1;
+                play_pointer_next = play_pointer + 1'b1;
+            end
+            if (word_index < 3'd4) begin
+                shadow_next[word_index[1:0]] = word_data;
+            end
+        end
+    end
+
+    always_ff @(posedge config_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             word_index <= '0;
             high_half <= 1'b0;
             low_half <= '0;
-            code_next <= '0;
-            play_next <= '0;
+            code_pointer <= '0;
+            play_pointer <= '0;
             for (int n = 0; n < 4; n++) begin
                 shadow[n] <= '0;
             end
-        end else if (header_take) begin
-            word_index <= '0;
-            high_half <= 1'b0;
-            code_next <= {1'b0, word_data[7:0]};
-            play_next <= word_data[10:0];
-        end else if (data_take && !data_fault) begin
-            word_index <= word_index + 1'b1;
-            high_half <= !high_half;
-            if (!high_half) begin
-                low_half <= word_data;
-            end
-            if (high_half) begin
-                code_next <= code_next + 1'b1;
-                play_next <= play_next + 1'b1;
-            end
-            if (word_index < 3'd4) begin
-                shadow[word_index[1:0]] <= word_data;
+        end else begin
+            word_index <= word_index_next;
+            high_half <= high_half_next;
+            low_half <= low_half_next;
+            code_pointer <= code_pointer_next;
+            play_pointer <= play_pointer_next;
+            for (int n = 0; n < 4; n++) begin
+                shadow[n] <= shadow_next[n];
             end
         end
     end
@@ -268,25 +328,71 @@ module acq_config (
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             code_write <= 1'b0;
-            code_address <= '0;
-            code_write_data <= '0;
             play_write <= 1'b0;
-            play_address <= '0;
-            play_write_data <= '0;
         end else begin
             code_write <= data_take && high_half && (kind == KindCode);
             play_write <= data_take && high_half && (kind == KindPlayback);
-            if (data_take && high_half) begin
-                code_address <= code_next[7:0];
-                code_write_data <= {word_data, low_half};
-                play_address <= play_next;
-                play_write_data <= {word_data, low_half};
-            end
+        end
+    end
+
+    always_comb begin
+        code_address_next = code_address;
+        code_write_data_next = code_write_data;
+        play_address_next = play_address;
+        play_write_data_next = play_write_data;
+        if (data_take && high_half) begin
+            code_address_next = code_pointer[7:0];
+            code_write_data_next = {word_data, low_half};
+            play_address_next = play_pointer;
+            play_write_data_next = {word_data, low_half};
+        end
+    end
+
+    always_ff @(posedge config_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            code_address <= '0;
+            code_write_data <= '0;
+            play_address <= '0;
+            play_write_data <= '0;
+        end else begin
+            code_address <= code_address_next;
+            code_write_data <= code_write_data_next;
+            play_address <= play_address_next;
+            play_write_data <= play_write_data_next;
         end
     end
 
     // Apply settings packets
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    always_comb begin
+        poly_c0_next = poly_c0;
+        poly_c1_next = poly_c1;
+        poly_c2_next = poly_c2;
+        poly_d0_next = poly_d0;
+        poly_d1_next = poly_d1;
+        thr_peak_next = thr_peak;
+        thr_ratio_next = thr_ratio;
+        rate_mode_next = rate_mode;
+        store_shift_next = store_shift;
+        pass_limit_next = pass_limit;
+        if (data_take && poly_commit) begin
+            poly_c0_next = shadow[0];
+            poly_c1_next = shadow[1];
+            poly_c2_next = shadow[2];
+            poly_d0_next = shadow[3];
+            poly_d1_next = word_data;
+        end
+        if (data_take && thresh_commit) begin
+            thr_peak_next = shadow[0];
+            thr_ratio_next = word_data[7:0];
+        end
+        if (header_take && !claim_bad && (kind == KindMode)) begin
+            rate_mode_next = word_data[0];
+            store_shift_next = word_data[10:8];
+            pass_limit_next = word_data[23:16];
+        end
+    end
+
+    always_ff @(posedge config_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             poly_c0 <= '0;
             poly_c1 <= '0;
@@ -299,39 +405,45 @@ module acq_config (
             store_shift <= 3'd2;
             pass_limit <= '0;
         end else begin
-            if (data_take && poly_commit) begin
-                poly_c0 <= shadow[0];
-                poly_c1 <= shadow[1];
-                poly_c2 <= shadow[2];
-                poly_d0 <= shadow[3];
-                poly_d1 <= word_data;
-            end
-            if (data_take && thresh_commit) begin
-                thr_peak <= shadow[0];
-                thr_ratio <= word_data[7:0];
-            end
-            if (header_take && !claim_bad && (kind == KindMode)) begin
-                rate_mode <= word_data[0];
-                store_shift <= word_data[10:8];
-                pass_limit <= word_data[23:16];
-            end
+            poly_c0 <= poly_c0_next;
+            poly_c1 <= poly_c1_next;
+            poly_c2 <= poly_c2_next;
+            poly_d0 <= poly_d0_next;
+            poly_d1 <= poly_d1_next;
+            thr_peak <= thr_peak_next;
+            thr_ratio <= thr_ratio_next;
+            rate_mode <= rate_mode_next;
+            store_shift <= store_shift_next;
+            pass_limit <= pass_limit_next;
         end
     end
 
-    // Pulses and epoch count
+    // Pulses
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             start_request <= 1'b0;
             bad_packet <= 1'b0;
-            epoch_count <= '0;
         end else begin
             start_request <= header_take && !claim_bad && (kind == KindStart);
             bad_packet <= (header_take && claim_bad) || (data_take && data_fault);
-            if (data_take && poly_commit) begin
-                epoch_count <= '0;
-            end else if (search_started && (epoch_count != 16'hFFFF)) begin
-                epoch_count <= epoch_count + 1'b1;
-            end
+        end
+    end
+
+    // Count searches since the last POLY packet
+    always_comb begin
+        epoch_count_next = epoch_count;
+        if (data_take && poly_commit) begin
+            epoch_count_next = '0;
+        end else if (search_started && (epoch_count != 16'hFFFF)) begin
+            epoch_count_next = epoch_count + 1'b1;
+        end
+    end
+
+    always_ff @(posedge config_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            epoch_count <= '0;
+        end else begin
+            epoch_count <= epoch_count_next;
         end
     end
 

@@ -17,10 +17,19 @@ module acq_pick (
     output logic [3:0]  win_bin
 );
 
-    logic b_wins;
+    logic        b_wins;
+    logic        win_found_next;
+    logic [31:0] win_mag_next;
+    logic [7:0]  win_hyp_next;
+    logic [3:0]  win_bin_next;
 
     // Rank by magnitude, then lower hypothesis, then lower bin
     assign b_wins = b_found && (!a_found || ({b_mag, ~b_hyp, ~b_bin} > {a_mag, ~a_hyp, ~a_bin}));
+
+    assign win_found_next = b_wins || a_found;
+    assign win_mag_next = b_wins ? b_mag : a_mag;
+    assign win_hyp_next = b_wins ? b_hyp : a_hyp;
+    assign win_bin_next = b_wins ? b_bin : a_bin;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -28,16 +37,11 @@ module acq_pick (
             win_mag <= '0;
             win_hyp <= '0;
             win_bin <= '0;
-        end else if (b_wins) begin
-            win_found <= 1'b1;
-            win_mag <= b_mag;
-            win_hyp <= b_hyp;
-            win_bin <= b_bin;
         end else begin
-            win_found <= a_found;
-            win_mag <= a_mag;
-            win_hyp <= a_hyp;
-            win_bin <= a_bin;
+            win_found <= win_found_next;
+            win_mag <= win_mag_next;
+            win_hyp <= win_hyp_next;
+            win_bin <= win_bin_next;
         end
     end
 

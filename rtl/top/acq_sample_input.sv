@@ -9,6 +9,7 @@ module acq_sample_input (
     input  logic        sys_reset_n,
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        scan_en,
     output logic        word_valid,
     output logic        word_first,
     output logic        word_last,
@@ -57,6 +58,32 @@ module acq_sample_input (
 
     logic        core_toggle;
     logic        core_reference;
+
+    logic        capture_enable;
+    logic        capture_clk;
+    logic        capturing_next;
+    logic [15:0] sample_index_next;
+
+    logic        capture_start_next;
+    logic        decimated_valid_next;
+    logic        packer_due;
+    logic        packer_enable;
+    logic        packer_clk;
+    logic [3:0]  nibble_next;
+    logic        nibble_valid_next;
+    logic        nibble_last_next;
+    logic [3:0]  nibble_count_next;
+    logic [63:0] packer_next;
+    logic        packer_full_next;
+    logic        packer_last_next;
+    logic        word_is_first_next;
+
+    logic        transfer_enable;
+    logic        transfer_clk;
+    logic [63:0] transfer_data_next;
+    logic        transfer_first_next;
+    logic        transfer_last_next;
+    logic        transfer_toggle_next;
 
     // Register the pins
     always_ff @(posedge clk_samp or negedge rst_samp_n) begin
@@ -117,6 +144,8 @@ module acq_sample_input (
 
     // Check the strobe a second time one edge later, because the sys reset
     // synchronizer can resolve one edge after the toggle that it clears.
+    assign capture_start_next = strobe_seen && sys_ready && !capturing;
+
     always_ff @(posedge clk_samp or negedge rst_samp_n) begin
         if (!rst_samp_n) begin
             toggle_reference <= 1'b0;
@@ -125,25 +154,44 @@ module acq_sample_input (
         end else begin
             toggle_reference <= toggle_sync;
             strobe_seen <= receiver_ready && (toggle_sync != toggle_reference) && !capturing;
-            capture_start <= strobe_seen && sys_ready && !capturing;
+            capture_start <= capture_start_next;
         end
     end
 
     // Count the capture by the index of history[0]. Sample x[0] sits there
     // while capture_start is high and, being even, gives no output, so the
-    // count starts at x[1].
-    always_ff @(posedge clk_samp or negedge rst_samp_n) begin
+    // count starts at x[1]. Every gate of the clk_samp side is also open in
+    // reset, so that its registers see clock edges while their reset is low.
+    assign capture_enable = capture_start || capturing || !rst_samp_n;
+
+    acq_clock_gate u_gate_capture (
+        .clk         (clk_samp),
+        .enable      (capture_enable),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always_comb begin
+        capturing_next = capturing;
+        sample_index_next = sample_index;
+        if (capture_start) begin
+            capturing_next = 1'b1;
+            sample_index_next = 16'd1;
+        end else if (capturing) begin
+            sample_index_next = sample_index + 16'd1;
+            if (sample_index == 16'(CaptureSamples - 1)) begin
+                capturing_next = 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge capture_clk or negedge rst_samp_n) begin
         if (!rst_samp_n) begin
             capturing <= 1'b0;
             sample_index <= '0;
-        end else if (capture_start) begin
-            capturing <= 1'b1;
-            sample_index <= 16'd1;
-        end else if (capturing) begin
-            sample_index <= sample_index + 16'd1;
-            if (sample_index == 16'(CaptureSamples - 1)) begin
-                capturing <= 1'b0;
-            end
+        end else begin
+            capturing <= capturing_next;
+            sample_index <= sample_index_next;
         end
     end
 
@@ -161,6 +209,8 @@ module acq_sample_input (
         filter_q = filter_q - 10'(signed'(history_q[6]));
     end
 
+    assign decimated_valid_next = capturing && sample_index[0];
+
     always_ff @(posedge clk_samp or negedge rst_samp_n) begin
         if (!rst_samp_n) begin
             decimated_i <= '0;
@@ -170,75 +220,130 @@ module acq_sample_input (
         end else begin
             decimated_i <= filter_i;
             decimated_q <= filter_q;
-            decimated_valid <= capturing && sample_index[0];
+            decimated_valid <= decimated_valid_next;
             decimated_last <= capturing && (sample_index == 16'(CaptureSamples - 1));
         end
     end
 
-    // Requantize to sign and magnitude
+    // Gate the requantizer, the packer and its flags. They change with a
+    // decimated sample, with a full word and at the capture start, and a
+    // flag register set one cycle ahead of these marks the edges. The
+    // requantized nibble is left to hold between decimated samples, where
+    // the packer never takes it.
     always_ff @(posedge clk_samp or negedge rst_samp_n) begin
         if (!rst_samp_n) begin
-            nibble <= '0;
-            nibble_valid <= 1'b0;
-            nibble_last <= 1'b0;
+            packer_due <= 1'b0;
         end else begin
-            nibble[3] <= decimated_i < 0;
-            nibble[2] <= (decimated_i >= 10'sd48) || (decimated_i <= -10'sd48);
-            nibble[1] <= decimated_q < 0;
-            nibble[0] <= (decimated_q >= 10'sd48) || (decimated_q <= -10'sd48);
-            nibble_valid <= decimated_valid;
-            nibble_last <= decimated_last;
+            packer_due <= capture_start_next || decimated_valid_next || nibble_valid_next || packer_full_next;
         end
+    end
+
+    assign packer_enable = packer_due || !rst_samp_n;
+
+    acq_clock_gate u_gate_packer (
+        .clk         (clk_samp),
+        .enable      (packer_enable),
+        .test_enable (scan_en),
+        .gclk        (packer_clk)
+    );
+
+    // Requantize to sign and magnitude
+    always_comb begin
+        nibble_next[3] = decimated_i < 0;
+        nibble_next[2] = (decimated_i >= 10'sd48) || (decimated_i <= -10'sd48);
+        nibble_next[1] = decimated_q < 0;
+        nibble_next[0] = (decimated_q >= 10'sd48) || (decimated_q <= -10'sd48);
+        nibble_valid_next = decimated_valid;
+        nibble_last_next = decimated_last;
     end
 
     // Pack 16 samples a word
     // The first nibble of a word clears the rest, which leaves the unused
     // nibbles of the short last word at zero.
-    always_ff @(posedge clk_samp or negedge rst_samp_n) begin
-        if (!rst_samp_n) begin
-            packer <= '0;
-            nibble_count <= '0;
-            packer_full <= 1'b0;
-            packer_last <= 1'b0;
-            word_is_first <= 1'b0;
-        end else begin
-            packer_full <= nibble_valid && ((nibble_count == 4'd15) || nibble_last);
-            packer_last <= nibble_valid && nibble_last;
-            if (packer_full) begin
-                word_is_first <= 1'b0;
-            end
-            if (capture_start) begin
-                nibble_count <= '0;
-                word_is_first <= 1'b1;
-            end else if (nibble_valid) begin
-                nibble_count <= nibble_count + 4'd1;
-                if (nibble_count == 4'd0) begin
-                    packer <= {60'd0, nibble};
-                end else begin
-                    // Write each slot under a constant index, because a
-                    // variable part-select read back by synthesis loses bits.
-                    for (int slot = 1; slot < 16; slot++) begin
-                        if (nibble_count == 4'(slot)) begin
-                            packer[4*slot +: 4] <= nibble;
-                        end
+    always_comb begin
+        packer_full_next = nibble_valid && ((nibble_count == 4'd15) || nibble_last);
+        packer_last_next = nibble_valid && nibble_last;
+        packer_next = packer;
+        nibble_count_next = nibble_count;
+        word_is_first_next = word_is_first;
+        if (packer_full) begin
+            word_is_first_next = 1'b0;
+        end
+        if (capture_start) begin
+            nibble_count_next = '0;
+            word_is_first_next = 1'b1;
+        end else if (nibble_valid) begin
+            nibble_count_next = nibble_count + 4'd1;
+            if (nibble_count == 4'd0) begin
+                packer_next = {60'd0, nibble};
+            end else begin
+                // Write each slot under a constant index, because a
+                // variable part-select read back by synthesis loses bits.
+                for (int slot = 1; slot < 16; slot++) begin
+                    if (nibble_count == 4'(slot)) begin
+                        packer_next[4*slot +: 4] = nibble;
                     end
                 end
             end
         end
     end
 
+    always_ff @(posedge packer_clk or negedge rst_samp_n) begin
+        if (!rst_samp_n) begin
+            nibble <= '0;
+            nibble_valid <= 1'b0;
+            nibble_last <= 1'b0;
+            packer <= '0;
+            nibble_count <= '0;
+            packer_full <= 1'b0;
+            packer_last <= 1'b0;
+            word_is_first <= 1'b0;
+        end else begin
+            nibble <= nibble_next;
+            nibble_valid <= nibble_valid_next;
+            nibble_last <= nibble_last_next;
+            packer <= packer_next;
+            nibble_count <= nibble_count_next;
+            packer_full <= packer_full_next;
+            packer_last <= packer_last_next;
+            word_is_first <= word_is_first_next;
+        end
+    end
+
     // Hold the word for clk_core
-    always_ff @(posedge clk_samp or negedge rst_samp_n) begin
+    assign transfer_enable = packer_full || !rst_samp_n;
+
+    acq_clock_gate u_gate_transfer (
+        .clk         (clk_samp),
+        .enable      (transfer_enable),
+        .test_enable (scan_en),
+        .gclk        (transfer_clk)
+    );
+
+    always_comb begin
+        transfer_data_next = transfer_data;
+        transfer_first_next = transfer_first;
+        transfer_last_next = transfer_last;
+        transfer_toggle_next = transfer_toggle;
+        if (packer_full) begin
+            transfer_data_next = packer;
+            transfer_first_next = word_is_first;
+            transfer_last_next = packer_last;
+            transfer_toggle_next = !transfer_toggle;
+        end
+    end
+
+    always_ff @(posedge transfer_clk or negedge rst_samp_n) begin
         if (!rst_samp_n) begin
             transfer_data <= '0;
             transfer_first <= 1'b0;
             transfer_last <= 1'b0;
             transfer_toggle <= 1'b0;
-        end else if (packer_full) begin
-            transfer_data <= packer;
-            transfer_first <= word_is_first;
-            transfer_last <= packer_last;
-            transfer_toggle <= !transfer_toggle;
+        end else begin
+            transfer_data <= transfer_data_next;
+            transfer_first <= transfer_first_next;
+            transfer_last <= transfer_last_next;
+            transfer_toggle <= transfer_toggle_next;
         end
     end
 

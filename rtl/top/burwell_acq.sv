@@ -253,6 +253,7 @@ module burwell_acq (
         .cfg_link(cfg_link),
         .busy(busy),
         .search_started(search_started),
+        .scan_en(scan_en),
         .poly_c0(poly_c0),
         .poly_c1(poly_c1),
         .poly_c2(poly_c2),
@@ -305,7 +306,8 @@ module burwell_acq (
         .res_word_last(res_word_last),
         .res_word_valid(res_word_valid),
         .res_word_ready(res_word_ready),
-        .res_link(res_link)
+        .res_link(res_link),
+        .scan_en(scan_en)
     );
 
     // Capture and store samples
@@ -318,6 +320,7 @@ module burwell_acq (
         .sys_reset_n(rst_sys_n),
         .clk_core(clk_core_root),
         .rst_core_n(rst_core_n),
+        .scan_en(scan_en),
         .word_valid(word_valid),
         .word_first(word_first),
         .word_last(word_last),
@@ -385,6 +388,7 @@ module burwell_acq (
         .clk(clk_core_root),
         .rst_n(rst_core_n),
         .start(predict_start),
+        .scan_en(scan_en),
         .epoch_count(epoch_count),
         .rate_mode(search_rate_mode),
         .poly_c0(poly_c0),
