@@ -31,6 +31,9 @@ MACRO_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
 GDS_DEPS_burwell_acq = $(BUILD)/acq_corr/final.gds
 MACRO_VIEWS_burwell_acq = $(foreach corner,slow fast typ,$(BUILD)/acq_corr/acq_corr_$(corner).lib)
 
+# The top's pins stay where the released pin order puts them
+PIN_DEPS_burwell_acq := doc/pin_order.rst
+
 # The top's routed layout takes the clock mux ECO before its final stage
 ECO_burwell_acq := flow/burwell_acq/eco.tcl
 
@@ -104,7 +107,7 @@ partition-sources: $(BUILD)/acq_corr/power_sources.toml
 
 # The project's own checks on the routed layout
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing clock-check mux mux-routed reset-x \
-  em-check check-routed-floorplan eco-check eco-check-bad
+  em-check check-routed-floorplan eco-check eco-check-bad gate-check gate-check-bad capture capture-bad
 
 .PHONY: own-checks
 own-checks:

@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.62
 # placement is repaired and legalized
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/clock_gates.tcl
 export GATE_CLUSTER_SIZE = $(CTS_CLUSTER_SIZE)
+export GATE_CLUSTER_SPAN = 60
 
 
 # Clock tree, routing and finishing, kept apart so that a change there

@@ -48,10 +48,12 @@ export SCAN_CHAINS = 10
 export SCAN_CHAIN_LIMIT = 500
 export SCAN_GROUP = u_clock_mux.fast_stage1* u_clock_mux.fast_stage2* u_clock_mux.safe_stage1* u_clock_mux.safe_stage2* u_sequencer.u_safe_sync.stages*
 export SCAN_LOCKUP_CELL = sg13g2_dlhq_1
+export SCAN_GROUP_AFTER = u_sequencer.u_fast_sync.stages*1*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/burwell_acq/pins.tcl
+export PIN_ORDER = $(PROJECT_DIR)/doc/pin_order.rst
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 
@@ -64,6 +66,7 @@ export PLACE_DENSITY = 0.60
 # placement is repaired and legalized
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/clock_gates.tcl
 export GATE_CLUSTER_SIZE = $(CTS_CLUSTER_SIZE)
+export GATE_CLUSTER_SPAN = 60
 
 # Clock tree, routing and finishing, kept apart so that a change there
 # leaves the placement standing

@@ -62,3 +62,45 @@ foreach bterm [$block getBTerms] {
 if {$placed != $signal_ports} {
   error "pin placement: $placed of $signal_ports ports have a side"
 }
+
+# Hold every signal pin where the released pin order puts it, so that a new
+# netlist moves no pin that the chip has already wired to. The constraints
+# above still give each pin its side for a first layout without a table.
+if {[info exists ::env(PIN_ORDER)] && [file exists $::env(PIN_ORDER)]} {
+  set table [open $::env(PIN_ORDER)]
+  set rows {}
+  set row {}
+  foreach line [split [read $table] "\n"] {
+    if {[regexp {^\s+\* - ``([^`]+)``} $line -> name]} {
+      if {[llength $row] > 0} {
+        lappend rows $row
+      }
+      set row [list $name]
+    } elseif {[llength $row] > 0 && [regexp {^\s+- (.*)$} $line -> value]} {
+      lappend row [string trim $value]
+    }
+  }
+  close $table
+  if {[llength $row] > 0} {
+    lappend rows $row
+  }
+  set fixed 0
+  foreach row $rows {
+    lassign $row name direction side layer_name x y
+    if {$direction ni {input output}} {
+      continue
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin placement: $name of the pin order is no port"
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set width [microns [$layer getWidth]]
+    set size [expr {[$layer getDirection] eq "VERTICAL" ? [list $width 0.72] : [list 0.72 $width]}]
+    place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size $size
+    incr fixed
+  }
+  if {$fixed != $signal_ports} {
+    error "pin placement: the pin order places $fixed of $signal_ports signal ports"
+  }
+  puts "pin placement: $fixed pins held where $::env(PIN_ORDER) puts them"
+}

@@ -4,20 +4,24 @@
 # copies that drive one leaf cluster each, placed among their flops, so that
 # the tree reaches gated and free neighbours through the same parent and
 # their clock paths part only at the gate (R13 of the design review). The
-# cluster limit is the leaf fanout of the tree.
+# cluster limit is the leaf fanout of the tree, and the span keeps the
+# gate's weak output within the clock slew limit where the registers of a
+# group lie far apart, as at the top.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set cluster_limit $::env(GATE_CLUSTER_SIZE)
+set cluster_span [expr {int($::env(GATE_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]
 
 proc gate_sink_location {iterm} {
   lassign [[$iterm getInst] getLocation] x y
   return [list $x $y]
 }
 
-# Cut a list of sinks in two along its longer side until each part fits
-proc gate_clusters {sinks limit} {
+# Cut a list of sinks in two along its longer side until each part fits in
+# count and in span (half the perimeter of its box, in database units)
+proc gate_clusters {sinks limit span} {
   set count [llength $sinks]
-  if {$count <= $limit} {
+  if {$count <= 1} {
     return [list $sinks]
   }
   set xs {}
@@ -29,6 +33,9 @@ proc gate_clusters {sinks limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $limit && $width + $height <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
@@ -38,10 +45,10 @@ proc gate_clusters {sinks limit} {
   foreach entry [lsort -integer -index 0 $keyed] {
     lappend ordered [lindex $entry 1]
   }
-  set parts [expr {($count + $limit - 1) / $limit}]
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
   set first [expr {(($parts + 1) / 2) * $count / $parts}]
-  return [concat [gate_clusters [lrange $ordered 0 [expr {$first - 1}]] $limit] \
-    [gate_clusters [lrange $ordered $first end] $limit]]
+  return [concat [gate_clusters [lrange $ordered 0 [expr {$first - 1}]] $limit $span] \
+    [gate_clusters [lrange $ordered $first end] $limit $span]]
 }
 
 proc gate_centre {sinks} {
@@ -80,7 +87,7 @@ foreach gate $gates {
   if {[llength $sinks] == 0} {
     error "clock gates: $gate_name drives no register"
   }
-  set clusters [gate_clusters $sinks $cluster_limit]
+  set clusters [gate_clusters $sinks $cluster_limit $cluster_span]
 
   # Keep the first cluster on the gate itself
   lassign [gate_centre [lindex $clusters 0]] x y

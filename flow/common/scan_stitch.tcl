@@ -206,17 +206,27 @@ foreach entry $sizes {
     set best_chain 0
     set best 0
     set best_distance inf
+    # SCAN_GROUP_AFTER names the unit to follow, so that the crossing into
+    # the group's lockup latch stays the one that the sign-off lists
+    set after [expr {[info exists ::env(SCAN_GROUP_AFTER)] ? $::env(SCAN_GROUP_AFTER) : {}}]
     for {set c 0} {$c < [llength $orders]} {incr c} {
       set order [lindex $orders $c]
       for {set i 0} {$i < [llength $order]} {incr i} {
-        lassign [[lindex $order $i end] getLocation] x y
+        set last [lindex $order $i end]
+        lassign [$last getLocation] x y
         set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$after ne {}} {
+          set distance [expr {[string match $after [$last getName]] ? 0 : inf}]
+        }
         if {$distance < $best_distance} {
           set best_chain $c
           set best $i
           set best_distance $distance
         }
       }
+    }
+    if {$best_distance == inf} {
+      error "scan stitch: no unit ends on $after"
     }
     set order [lindex $orders $best_chain]
     puts "scan stitch: group of [llength $domain_head] flops after unit $best of chain [expr {$chain_index + $best_chain}], [[lindex $order $best end] getName]"
