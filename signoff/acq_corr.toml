@@ -74,3 +74,9 @@ to_ns = "power_to_ns"
 [[rebuilt]]
 committed = "signoff/acq_corr_power_sources.toml"
 built = "build/acq_corr/power_sources.toml"
+
+# Release 1.2 power: a quarter below release 1.1's 41.25 mW, on the same
+# workload, window and corner
+[[goal]]
+figure = "power_mw"
+max = 31

@@ -155,3 +155,9 @@ built = "build/views/pin_order.rst"
 [frozen]
 start = "build/burwell_acq/eco_start.def"
 keep = ["logic", "pins", "pin_order", "outline"]
+
+# Release 1.2 power of the block with its four partition copies, about a
+# fifth below release 1.1's 198.35 mW
+[[goal]]
+figure = "power_mw"
+max = 155
