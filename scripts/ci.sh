@@ -29,6 +29,10 @@ step model python3 -m pytest -q tests/test_model.py
 # Record checks of the hand-off GDS on small synthetic files
 step views-gds python3 -m pytest -q tests/test_views_gds.py
 
+# Power split by group and the merge of clock gate copies, on small files
+step power-groups python3 -m pytest -q -p no:cacheprovider tests/test_power_groups.py
+step gate-copies python3 -m pytest -q -p no:cacheprovider tests/test_merge_gate_copies.py
+
 # Sign-off lock, design, testbench, coverage and mutants of each level
 checks=lock,design,bench,coverage,mutants
 step signoff-acq_corr signoff run signoff/acq_corr.toml --only $checks -j 12
@@ -36,6 +40,14 @@ step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only $checks -j 
 
 # Partition unit test
 step unit make unit
+
+# Clock gate hold checks in every locked bench run, and a dropped enable term
+step gate-check make gate-check
+step gate-check-bad make gate-check-bad
+
+# Capture after an idle gap against the model, and the frozen delay line
+step capture make capture
+step capture-bad make capture-bad
 
 # Clock mux duty and switches, and its bad copies
 step mux make mux
