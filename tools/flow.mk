@@ -174,7 +174,7 @@ $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb: $(call RESULTS,$(1))/2_floorplan.
 	$(call ORFS,$(1)) do-3_1_place_gp_skip_io
 	$(call ORFS,$(1)) 3_1_place_gp_skip_io.odb.def
 
-$(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb $$(call STAMP,flow/$(1)/pins.tcl)
+$(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb $$(call STAMP,flow/$(1)/pins.tcl $$(PIN_DEPS_$(1)))
 	$(call ORFS,$(1)) do-3_2_place_iop
 	$(call ORFS,$(1)) 3_2_place_iop.odb.def
 
