@@ -1,9 +1,10 @@
 Burwell-ACQ design review
 =========================
 
-Findings R1 to R11 come from the review of the plan, and S1 to S5 from a
-second review. Each row gives the failing case, the fix and the run that
-covers it, and the status column changes as results land.
+Findings R1 to R14 come from the reviews of the plan, R12 to R14 from
+that of the release 1.2 plan, and S1 to S5 from a second review. Each row
+gives the failing case, the fix and the run that covers it, and the status
+column changes as results land.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +115,52 @@ covers it, and the status column changes as results land.
        17.0 um² on average, and the core was sized from that area.
      - first synthesis's cell count and area in ``runs/``
      - met: core 1,423.68 x 910.98 um at 53.0%
+   * - R12
+     - With the whole clk_samp side gated outside a capture, the half-band
+       delay line keeps the tail of the previous capture, or unknown values
+       after reset. The first decimated samples of the next capture then
+       use samples one slot old, and store word 0 differs from the model.
+     - medium
+     - The west pin registers, the delay line and the strobe receiver stay
+       free. Only the packer, the word transfer and the capture counter are
+       gated.
+     - ``make capture`` (a capture after an idle gap of 100,000 clk_samp
+       edges, 2 x 1,279 words compared with the model, and a copy that
+       shifts the delay line only while capturing, which fails on word 0),
+       four-state reset check
+     - met: 2,558 words, 0 mismatches
+   * - R13
+     - A gate at the head of a branch parts its whole group from the free
+       registers beside it close to the root. The paths between them (a
+       lane accumulator into its shadow register, the SRAM port into its
+       SRAM) lose their common clock path, and the skew and variation of
+       two branches fall on hold.
+     - medium
+     - Each gate is split in the layout into one copy for each leaf cluster
+       of at most 8 registers within 60 um, placed among its registers.
+       Free registers and SRAM clock pins hang on siblings under the same
+       parent.
+     - hold at the fast corner in every mode at both levels and flat, with
+       the hold cell counts in the run record
+     - see ``runs/release_1_2.rst``
+   * - R14
+     - The locked testbench checks only outputs, so it cannot see a wrong
+       enable. A missing term can corrupt a register that only some runs
+       read (the prediction enable without ``draining`` still passes the
+       workload run), and an extra term changes only power.
+     - medium
+     - A hold check is bound to each gate beside the locked testbench
+       (``tests/gates``). It fails when a live register's D differs from
+       its Q at an edge that the gate stops, and a table compares each
+       gate's open cycles in the workload's power window with the count
+       derived from the specification.
+     - ``make gate-check`` in every locked bench run on the RTL,
+       ``make gate-check-bad`` (dropping ``dump_active`` from the shadow
+       enable gives misses). The one survivor in new enable logic of the
+       sign-off's mutant run (test enable of partition 0's fields gate
+       inverted, which only holds that gate open) is caught by the pick
+       trees' hold check, not by any output.
+     - met: 52 gates, 0 misses, every open count as expected
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words
        are mixed into the last passes, or stored from address 0 and searched

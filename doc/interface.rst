@@ -713,3 +713,58 @@ and the chips follow in order, one a cycle. The static ``srch_`` inputs
 hold from one cycle before the first ``bc_pass_start`` of a search until
 ``det_runner_done``. ``det_peak_valid`` falls at ``bc_pass_start`` of pass
 0 and ``det_runner_done`` at ``det_sweep_start``.
+
+Clock gating
+------------
+
+Release 1.2 stops the clock of register groups while they hold (see the
+Clock gating section of `Burwell-ACQ specification`_). No port, result bit,
+result timing or latency changes. Every output of the top and every input
+of a partition is cycle-identical to release 1.1. The workload's timed
+searches take 62,958 clk_core cycles (``bench_cycles``), and the measured
+latency stays 2,345.7 us in full_rate and 2,678.7 us in reduced_power.
+
+A partition's peak fields (``det_peak_mag``, ``det_peak_hyp``,
+``det_peak_bin``) are defined only while ``det_peak_valid`` is high, and its
+runner-up fields (``det_runner_found``, ``det_runner_mag``,
+``det_runner_hyp``, ``det_runner_bin``) only while ``det_runner_done`` is
+high. The top takes each set once, at the edge after its flag rises.
+
+Inside the engine a gated register can hold a value other than release
+1.1's, but only in cycles in which it is dead and nothing reads it. These
+registers are dead as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - level
+     - dead
+   * - lane shadow chain (``shadow_i``, ``shadow_q``)
+     - partition
+     - outside its load at the end of a pass and its unload by the dump
+       that follows
+   * - SRAM port address and data (``sums_address``, ``sums_data_i``,
+       ``sums_data_q``)
+     - partition
+     - in every cycle outside a dump or a sweep, since no SRAM write or
+       read takes them then
+   * - detector stage registers (product, square, magnitude, pair, best)
+     - partition
+     - while the stage holds no valid cell (every ok flag of the stage
+       low)
+   * - decision unit's copies of partition k's peak fields
+     - top
+     - while ``det_peak_valid[k]`` is low
+   * - decision unit's copies of partition k's runner-up fields
+     - top
+     - while ``det_runner_done[k]`` is low
+   * - pick trees (win registers of the six ``acq_pick`` stages)
+     - top
+     - until every partition's flag is high (``det_peak_valid`` for the
+       peak picks, ``det_runner_done`` for the runner-up picks)
+   * - requantized sample nibble (``u_sample_input.nibble``)
+     - top
+     - between decimated samples
+
+.. _Burwell-ACQ specification: plan.html

@@ -14,6 +14,7 @@ Ports, packets, registers, result fields, arithmetic and the order of
 events are specified in `Burwell-ACQ interface`_.
 
 .. _Burwell-ACQ interface: interface.html
+.. _Burwell-ACQ design review: design_review.html
 
 =========  ===========  ==============================  ================  ==============  ======
 level      module       instances                       cells (estimate)  cells (placed)  SRAMs
@@ -378,6 +379,254 @@ partition, 0.25 ns in the top and 0.1 ns between them. clk_samp and clk_sys
 have 2.7 ns of insertion and 0.5 ns of skew. clk_samp is further bounded at
 the input registers (see below), so its whole tree lies below 1.8 ns.
 
+Clock gating
+------------
+
+Registers that hold for most of a pass have their clock stopped by a
+designed gate. Every gate is an ``acq_clock_gate``
+(``rtl/common/acq_clock_gate.sv``), which holds one latch-based gate of the
+kit, ``sg13g2_slgcp_1``. Its latch is open while the clock is low and closes
+at the rising edge, so the enable present just before an edge decides
+whether that edge passes. The level's ``scan_en`` drives the test enable,
+which holds every gate open in scan_shift so that each gated flip-flop
+shifts.
+
+The enable of a gate is the OR of every load, shift, synchronous clear and
+falling valid flag of its group. Each term comes from a flip-flop of the
+gate's clock with at most one gate level between them. Where a term
+would need more logic, a dedicated enable flip-flop computes it one cycle
+ahead from the next state. The top's gated registers keep their
+asynchronous reset, and each of the top's enables also holds its gate open
+while the domain's synchronized reset (``rst_core_n`` or ``rst_samp_n``) is
+asserted. Without this term a register whose reset is already low at time
+zero sees neither a reset edge nor a clock edge in simulation, and keeps its
+random start value. The partition's gated registers have no reset and need
+no such term.
+
+The table lists the gates at L = 32, with instances named within their
+level. The top's enables also contain the reset term, which the table
+leaves out. The open column counts the cycles in which a gate passes an
+edge in the power window of the testbench's workload run with
+``+full_rate_only`` (its two full_rate searches). The window is 31,926
+clk_core cycles, or 9,331 clk_samp cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 7 30 22 10
+
+   * - level
+     - instance
+     - clock
+     - registers gated (flops)
+     - enable
+     - open
+   * - partition
+     - ``g_shadow[g].u_gate_shadow`` (g = 0 to 3)
+     - clk_core
+     - shadow chain of lane group g, ``shadow_i`` and ``shadow_q`` of its
+       8 lanes (304 each)
+     - ``wiped_last[g] || dump_start || dump_active``
+     - 27 each
+   * - partition
+     - ``u_dump.u_gate_port``
+     - clk_core
+     - SRAM port, ``sums_address``, ``sums_data_i`` and ``sums_data_q``
+       (136)
+     - ``dump_start || active || read_request``
+     - 536
+   * - partition
+     - ``u_detect.g_stage[0].u_gate_stage``
+     - clk_core
+     - product stage, ``product_*`` and ``product_hyp`` (400)
+     - ``pick_sweep || cell_valid``
+     - 536
+   * - partition
+     - ``u_detect.g_stage[1].u_gate_stage``
+     - clk_core
+     - square stage, ``square_i``, ``square_q`` and ``square_hyp`` (256)
+     - ``product_live``
+     - 536
+   * - partition
+     - ``u_detect.g_stage[2].u_gate_stage``
+     - clk_core
+     - magnitude stage, ``mag`` and ``mag_hyp`` (136)
+     - ``square_live``
+     - 536
+   * - partition
+     - ``u_detect.g_stage[3].u_gate_stage``
+     - clk_core
+     - pair stage, ``pair_mag``, ``pair_slot`` and ``pair_hyp`` (76)
+     - ``mag_live``
+     - 536
+   * - partition
+     - ``u_detect.g_stage[4].u_gate_stage``
+     - clk_core
+     - best cell, ``best_mag``, ``best_bin`` and ``best_hyp`` (44)
+     - ``pair_live``
+     - 536
+   * - top
+     - ``u_config.u_gate_config``
+     - clk_core
+     - parser pointers and halves, ``shadow``, the code and playback write
+       ports, ``poly_c0`` to ``poly_d1``, ``thr_peak``, ``thr_ratio``,
+       ``rate_mode``, ``store_shift``, ``pass_limit``, ``epoch_count``
+       (559)
+     - ``(state != StateHeader) || search_started``
+     - 5
+   * - top
+     - ``u_predict.u_gate_predict``
+     - clk_core
+     - every register of the prediction unit (680)
+     - ``start || running || draining``
+     - 40
+   * - top
+     - ``u_decision.g_fields[k].u_gate_fields`` (k = 0 to 3)
+     - clk_core
+     - copies of partition k's peak and runner-up fields (89 each)
+     - ``(det_peak_valid[k] && !peak_valid[k]) ||
+       (det_runner_done[k] && !runner_done[k])``
+     - 4 each
+   * - top
+     - ``u_decision.u_gate_picks``
+     - clk_core
+     - win registers of the six ``acq_pick`` stages (270)
+     - ``|change_history``
+     - 12
+   * - top
+     - ``u_decision.u_gate_decision``
+     - clk_core
+     - search number, report fields, global peak, ratio product and
+       compare (185)
+     - ``tallying || search_armed || window_refused``
+     - 32
+   * - top
+     - ``u_decision.u_gate_result``
+     - clk_core
+     - result packer, ``packet_events``, ``writing``, ``writing_result``,
+       ``word_index`` and ``res_word*`` (41)
+     - ``writing || packet_due``
+     - 16
+   * - top
+     - ``u_sample_input.u_gate_capture``
+     - clk_samp
+     - capture counter, ``capturing`` and ``sample_index`` (17)
+     - ``capture_start || capturing``
+     - 0
+   * - top
+     - ``u_sample_input.u_gate_packer``
+     - clk_samp
+     - requantizer, packer and their flags (77)
+     - ``packer_due``
+     - 0
+   * - top
+     - ``u_sample_input.u_gate_transfer``
+     - clk_samp
+     - word transfer, ``transfer_data``, ``transfer_first``,
+       ``transfer_last`` and ``transfer_toggle`` (67)
+     - ``packer_full``
+     - 0
+
+In all, 2,264 flip-flops of a partition are gated, and 2,091 clk_core and
+161 clk_samp flip-flops of the top. In the window three passes end in each
+partition. A shadow gate opens for the load and the 8 shifts of each
+unload, and the port and each detector stage open for the 24 dumped words
+and the 512 reads of two sweeps, each stage one cycle behind the one
+before. At the top the configuration gate opens once for each of the
+window's three packets (START, MODE, START) and once for each search's
+epoch count. Each search opens the prediction gate for its start, 16
+steps and 3 drain cycles, the decision gate for 16 cycles and the result
+gate for the 8 cycles of its packet. Each partition's fields are taken once
+for the peak and once for the runner-up, and the picks gate opens for two
+cycles after each of the six flag changes. No capture runs in the window.
+
+The fields gates take their enable from the partitions' flag registers
+across the partition pins, through one AND-OR level. This is the only
+enable path that crosses a level. The top adds eight free flip-flops for
+its enables:
+
+* ``draining`` and its two stages, which keep the gate open for three
+  cycles after ``running`` falls while the multiplier pipeline drains
+* ``change_history`` (2 bits), which shifts in that some partition flag
+  differs from its copy in the decision unit
+* ``tallying``, set from the next search state in PeakPick, RunnerPick,
+  Product and Compare
+* ``packet_due``, set from a next state of Report or a pending event
+* ``packer_due``, set from the next values of ``capture_start``,
+  ``decimated_valid``, ``nibble_valid`` and ``packer_full``
+
+Some gated registers now hold values that differ from release 1.1 in cycles
+where nothing reads them. The Clock gating section of
+`Burwell-ACQ interface`_ lists them.
+
+These groups stay free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - group
+     - level
+     - reason
+   * - input registers
+     - partition
+     - They follow the pins in each cycle and have no load condition
+       inside the partition.
+   * - lane accumulators
+     - partition
+     - They add in every cycle of a pass.
+   * - NCO phases and code line
+     - partition
+     - They step in every cycle of a pass.
+   * - clock mux stages
+     - top
+     - They run on the falling edges of clk_fast and clk_safe and must see
+       every edge of both sources during a switch.
+   * - synchronizers
+     - top
+     - A synchronizer must sample in every cycle, or its crossing is seen
+       late.
+   * - FIFO pointers
+     - top
+     - Their load condition is a compare of pointers from two domains, not
+       a flip-flop of their own clock.
+   * - west pin registers and half-band delay line
+     - top
+     - The first decimated samples of a capture use the samples ahead of
+       ``x[0]``, so the filter must shift between captures (R12 of the
+       `Burwell-ACQ design review`_).
+   * - strobe receiver
+     - top
+     - It must see every clk_samp edge to take a strobe, and to take its
+       reference after a reset.
+
+The broadcast, the code generator, the sample store, the sequencer, the
+packet port's data registers and the sample input's clk_core word register
+are not gated in this release.
+
+Gate copies in the clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The registers of a group can spread over a whole partition or the band.
+One gate at the head of their branch would part them from their free
+neighbours close to the root. Before the placement is repaired,
+``flow/common/clock_gates.tcl`` therefore splits each gate into copies that
+drive one leaf cluster each. It cuts a group in halves along the longer
+side of its box until each part holds at most 8 registers (the tree's leaf
+fanout, ``CTS_CLUSTER_SIZE``) within a span of 60 um (half the perimeter of
+the box, ``GATE_CLUSTER_SPAN``), and places each copy at the centre of its
+cluster. The copies take the gate's clock, enable and test enable. The
+tree then reaches the copies, the free registers and the SRAM clock pins as
+siblings under the same parents, so a gated register and its free
+neighbour part only at the gate (R13 of the `Burwell-ACQ design review`_).
+The span also keeps the gate's weak output within the clock slew limit
+where a group's registers lie far apart, as at the top.
+
+The equivalence check compares the RTL with a netlist in which every copy
+is merged back. ``scripts/merge_gate_copies.py`` drops a copy when its
+clock, enable and test enable trace through buffers to the same nets as
+those of its gate, and moves the copy's loads onto the gate's output. A
+copy whose inputs differ from its gate's stops the script before the proof.
+
 Timing budgets
 --------------
 
@@ -457,6 +706,15 @@ integration notes.
 * DC electromigration from the IR current files and the LEF limits
 * a scan shift simulation through every chain
 * a four-state reset simulation with no control output unknown after reset
+* a hold check bound to every clock gate in all seven bench runs on the RTL,
+  with a table of each gate's open cycles in the workload's power window
+  against the counts of `Clock gating`_ (``make gate-check``).
+  A copy of the RTL with one enable term removed must report misses
+  (``make gate-check-bad``).
+* a capture after an idle gap of 100,000 clk_samp edges, whose 2 x 1,279
+  store words are compared with the model (``make capture``). A copy that
+  shifts the half-band delay line only while capturing must fail
+  (``make capture-bad``).
 * a floorplan check of utilization, channels, keep-out, pin sides, macro
   orientation, routing layers and chain lengths
 
