@@ -79,6 +79,13 @@ def main():
     if not drops:
         sys.exit("merge gate copies: no gate copy found")
 
+    # A copy of a copy goes to the first gate of its line
+    for old in list(renames):
+        new = renames[old]
+        while new in renames:
+            new = renames[new]
+        renames[old] = new
+
     # Drop the copies and move their loads
     for start, end in sorted(drops, reverse=True):
         text = text[:start] + text[end:]

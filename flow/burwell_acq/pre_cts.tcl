@@ -46,3 +46,12 @@ lassign [$buffer_inst getLocation] buffer_x buffer_y
 puts [format "clock roots: clk_core_tree from %s at %.2f %.2f um, %.2f um from u_gate_out" \
   [$buffer_inst getName] [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] \
   [expr {(abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)) / double($dbu)}]]
+
+# Split the gate copies whose registers the legalizer pulled apart, such as
+# the capture groups moved into the sample input strip, and repair the
+# enables' fanout that the new copies add. The tree builder's own legalizing
+# places the new copies.
+set ::gate_recluster 1
+source $::env(PROJECT_DIR)/flow/common/clock_gates.tcl
+estimate_parasitics -placement
+repair_design

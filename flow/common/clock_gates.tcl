@@ -74,6 +74,10 @@ if {[llength $gates] == 0} {
   error "clock gates: no sg13g2_slgcp_1 in the design"
 }
 
+# A second pass after legal placement only splits the clusters that the
+# legalizer pulled apart, such as registers moved into a region
+set recluster [expr {[info exists ::gate_recluster] && $::gate_recluster}]
+
 set copies 0
 foreach gate $gates {
   set gate_name [$gate getName]
@@ -88,6 +92,9 @@ foreach gate $gates {
     error "clock gates: $gate_name drives no register"
   }
   set clusters [gate_clusters $sinks $cluster_limit $cluster_span]
+  if {$recluster && [llength $clusters] == 1} {
+    continue
+  }
 
   # Keep the first cluster on the gate itself
   lassign [gate_centre [lindex $clusters 0]] x y
@@ -98,6 +105,9 @@ foreach gate $gates {
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
+    if {[$block findInst "${gate_name}_$index"] ne "NULL"} {
+      error "clock gates: ${gate_name}_$index exists already"
+    }
     set copy [odb::dbInst_create $block $gate_master "${gate_name}_$index"]
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -112,6 +122,12 @@ foreach gate $gates {
     lassign [gate_centre $cluster] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+
+    # Keep the copy in its gate's fence, which would push it out
+    set group [$gate getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $copy
+    }
     incr copies
   }
   puts "clock gates: $gate_name drives [llength $sinks] registers in [llength $clusters] clusters"
