@@ -65,8 +65,10 @@ export PLACE_DENSITY = 0.60
 # Split each clock gate into copies of one leaf cluster each, before the
 # placement is repaired and legalized
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/clock_gates.tcl
-export GATE_CLUSTER_SIZE = $(CTS_CLUSTER_SIZE)
-export GATE_CLUSTER_SPAN = 60
+# The top's copies take fewer and nearer registers than the tree's leaves:
+# at eight within 60 um the weak gate still slewed 155 ps at typical
+export GATE_CLUSTER_SIZE = 6
+export GATE_CLUSTER_SPAN = 45
 
 # Clock tree, routing and finishing, kept apart so that a change there
 # leaves the placement standing

@@ -101,18 +101,22 @@ foreach gate $gates {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  # Give each other cluster a copy with the same inputs
+  # Give each other cluster a copy with the same inputs, numbered on from
+  # the copies that a first pass made
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
-    if {[$block findInst "${gate_name}_$index"] ne "NULL"} {
-      error "clock gates: ${gate_name}_$index exists already"
+    while {[$block findInst "${gate_name}_$index"] ne "NULL"} {
+      incr index
     }
     set copy [odb::dbInst_create $block $gate_master "${gate_name}_$index"]
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     set net [odb::dbNet_create $block "[$gclk getName]_$index"]
+    if {$net eq "NULL"} {
+      error "clock gates: a net [$gclk getName]_$index exists already"
+    }
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     foreach sink $cluster {
