@@ -137,7 +137,8 @@ column changes as results land.
        two branches fall on hold.
      - medium
      - Each gate is split in the layout into one copy for each leaf cluster
-       of at most 8 registers within 60 um, placed among its registers.
+       (at most 8 registers within 60 um in the partition, 6 within 45 um at
+       the top), placed among its registers.
        Free registers and SRAM clock pins hang on siblings under the same
        parent.
      - hold at the fast corner in every mode at both levels and flat, with

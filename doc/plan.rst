@@ -611,10 +611,15 @@ One gate at the head of their branch would part them from their free
 neighbours close to the root. Before the placement is repaired,
 ``flow/common/clock_gates.tcl`` therefore splits each gate into copies that
 drive one leaf cluster each. It cuts a group in halves along the longer
-side of its box until each part holds at most 8 registers (the tree's leaf
-fanout, ``CTS_CLUSTER_SIZE``) within a span of 60 um (half the perimeter of
-the box, ``GATE_CLUSTER_SPAN``), and places each copy at the centre of its
-cluster. The copies take the gate's clock, enable and test enable. The
+side of its box until each part fits in a count and a span (half the
+perimeter of the box), and places each copy at the centre of its cluster.
+The partition takes 8 registers (the tree's leaf fanout) within 60 um, and
+the top 6 within 45 um (``GATE_CLUSTER_SIZE``, ``GATE_CLUSTER_SPAN``),
+because a copy of eight registers at the top still slewed 155 ps at the
+typical corner against the limit of 150 ps. Each copy joins the placement
+region of its gate. At the top, whose capture registers are legalized into
+the sample input strip, the pre-CTS hook splits the copies once more on
+legal places. The copies take the gate's clock, enable and test enable. The
 tree then reaches the copies, the free registers and the SRAM clock pins as
 siblings under the same parents, so a gated register and its free
 neighbour part only at the gate (R13 of the `Burwell-ACQ design review`_).
