@@ -168,3 +168,13 @@ capture:
 # the sample input. The first word after the idle gap must then differ.
 capture-bad:
 	$(CAPTURE_RUN) --bad
+
+# The sign-off's mutant run leaves the fields gates' test enable inverted,
+# which only holds those gates open and passes every bench run. With the
+# inversion in a scratch copy, the pick trees' hold check must see misses.
+.PHONY: gate-check-test-enable
+gate-check-test-enable:
+	$(MAKE) --no-print-directory gate-check-bad GATE_BUILD=$(GATE_BUILD)/test_enable \
+	  GATE_BAD_FILE=rtl/top/acq_decision.sv \
+	  GATE_BAD_SED='/u_gate_fields (/,/gclk/s/\.test_enable (scan_en)/.test_enable (!scan_en)/' \
+	  GATE_BAD_GATE='*.u_decision.u_hold_picks'
