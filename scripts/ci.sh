@@ -44,6 +44,7 @@ step unit make unit
 # Clock gate hold checks in every locked bench run, and a dropped enable term
 step gate-check make gate-check
 step gate-check-bad make gate-check-bad
+step gate-check-test-enable make gate-check-test-enable
 
 # Capture after an idle gap against the model, and the frozen delay line
 step capture make capture
