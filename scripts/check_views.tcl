@@ -350,8 +350,14 @@ foreach port [get_ports *] {
 # Take the shortest period of every port clock
 # The view gives it as a minimum_period check on the clock pin. The block
 # gives it as the period less the worst setup slack from the clock's
-# registers to its own registers, among paths to other clocks too.
+# registers to its own registers and to the enables of its clock gates,
+# whose gating checks the view's period counts too, among paths to other
+# clocks too.
 if {$side eq "block"} {
+  set gate_enables {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    lappend gate_enables [get_pins [get_full_name $gate]/GATE]
+  }
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     if {[get_property $clock is_generated]} {
@@ -360,7 +366,8 @@ if {$side eq "block"} {
     set shortest none
     set registers [all_registers -clock $clock_name]
     if {[llength $registers] > 0} {
-      foreach path [find_timing_paths -from $registers -to $registers -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+      set ends [concat $registers $gate_enables]
+      foreach path [find_timing_paths -from $registers -to $ends -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
         set ends [lmap end {startpoint_clock endpoint_clock} {
           set end_clock [get_property $path $end]
           expr {$end_clock in {"" NULL} ? "none" : [get_name $end_clock]}
