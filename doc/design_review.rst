@@ -143,7 +143,10 @@ column changes as results land.
        parent.
      - hold at the fast corner in every mode at both levels and flat, with
        the hold cell counts in the run record
-     - see ``runs/release_1_2.rst``
+     - met in release 1.2: hold +0.054 ns partition, +0.081 ns top, +0.073
+       ns flat; hold cells 382 and 501 against release 1.1's 334 and 482.
+       In the partition the tree builder put a buffer below 509 of the 738
+       copies (``runs/release_1_2.rst``)
    * - R14
      - The locked testbench checks only outputs, so it cannot see a wrong
        enable. A missing term can corrupt a register that only some runs

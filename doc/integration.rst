@@ -62,21 +62,30 @@ array and periphery supplies connect to ``VDD`` inside the block.
 
 Your grid must feed every TopMetal2 stripe along its length, from above or
 from a ring at both ends. The static IR drop inside the block assumes this
-feed. At the workload's power of 198.3 mW (typical corner, all four
-partitions included) the drop is:
+feed. At the workload's power of 132.6 mW (typical corner, all four
+partitions included; release 1.1 drew 198.3 mW) the drop is:
 
 ===============  =======  =======  ===================================================
 level            VDD      VSS      feed
 ===============  =======  =======  ===================================================
-top              0.036%   0.036%   along every TopMetal2 stripe
-partition        0.031%   0.036%   only at the 360 vias a rail where the top's stripes
+top              0.032%   0.038%   along every TopMetal2 stripe
+partition        0.035%   0.029%   only at the 360 vias a rail where the top's stripes
                                    cross its TopMetal1 stripes (copy ``u_corr1``)
-sum              0.067%   0.072%   limit 3% per rail
+sum              0.067%   0.067%   limit 3% per rail
 ===============  =======  =======  ===================================================
 
-The figures come from the whole sign-off runs of release 1.0's
-``make signoff`` (commit ce8b567, ``runs/release_1_0.rst``). They
+The figures come from the whole sign-off runs of release 1.2's
+``make signoff`` (commit 1ba9b7f, ``runs/release_1_2.rst``). They
 leave out your own grid's drop up to the stripes.
+
+Most of the block's registers are clock gated, so its current follows its
+work. A partition copy draws 28.0 mW on the workload, and its clock gates
+are open in under 2% of the cycles of a pass. The rest of the block (the
+top's cells and SRAMs) draws 20.7 mW. Expect short steps of current at each
+pass end, when the shadow chains load and the dump runs, and during each
+detector sweep. Every gate is held open while ``scan_en`` is high, so in scan
+shift every register is clocked, as in release 1.1. The power of scan shift
+was not measured.
 
 Clocks
 ------
@@ -101,21 +110,21 @@ sources must run during a switch, and clk_safe must run whenever the block
 is out of reset. A slot strobe that arrives while the switch runs is
 refused and reported.
 
-The mux was measured at gate level with the routed load of release 1.1
-(``make mux-routed``, layout of commit 02520b4), over 200 switches each way
-at random select times:
+The mux was measured at gate level with the routed load of release 1.2
+(``make mux-routed`` in the release's ``make signoff``, commit 1ba9b7f), over
+200 switches each way at random select times:
 
 =========================================  =====================  =====================
 figure                                     slow corner            fast corner
 =========================================  =====================  =====================
-duty distortion, clk_fast pin to clk_core  3.3 ps                 0.9 ps
-shortest high / low phase of clk_core      3.573 / 3.569 ns       3.570 / 3.572 ns
-switch to clk_safe, min / mean / max       33.7 / 44.5 / 54.5 ns  32.6 / 44.1 / 55.2 ns
-same, in clk_fast cycles                   4.72 / 6.23 / 7.63     4.57 / 6.18 / 7.72
-same, in clk_safe cycles                   2.07 / 2.73 / 3.34     2.00 / 2.71 / 3.39
-switch to clk_fast, min / mean / max       29.8 / 39.1 / 50.3 ns  28.4 / 38.6 / 49.8 ns
-same, in clk_fast cycles                   4.18 / 5.48 / 7.05     3.98 / 5.41 / 6.97
-same, in clk_safe cycles                   1.83 / 2.40 / 3.09     1.75 / 2.37 / 3.06
+duty distortion, clk_fast pin to clk_core  22.2 ps                13.8 ps
+shortest high / low phase of clk_core      3.548 / 3.594 ns       3.559 / 3.583 ns
+switch to clk_safe, min / mean / max       33.6 / 44.6 / 55.0 ns  33.0 / 44.1 / 55.1 ns
+same, in clk_fast cycles                   4.71 / 6.24 / 7.70     4.62 / 6.17 / 7.72
+same, in clk_safe cycles                   2.07 / 2.74 / 3.38     2.03 / 2.71 / 3.38
+switch to clk_fast, min / mean / max       29.7 / 39.3 / 50.4 ns  28.5 / 38.7 / 49.8 ns
+same, in clk_fast cycles                   4.16 / 5.51 / 7.06     3.99 / 5.41 / 6.98
+same, in clk_safe cycles                   1.82 / 2.41 / 3.10     1.75 / 2.37 / 3.06
 =========================================  =====================  =====================
 
 A switch is counted from the select change to the first rising edge of the
@@ -133,23 +142,23 @@ root. The block's path uses the distortion above, and the rest is yours:
 ===========  =====================  ===============================================
 corner       block's distortion     your share at the clk_fast pin
 ===========  =====================  ===============================================
-slow         3.3 ps                 67.7 ps, each phase at least 3.504 ns at the pin
-fast         0.9 ps                 70.1 ps, each phase at least 3.501 ns at the pin
+slow         22.2 ps                48.8 ps, each phase at least 3.523 ns at the pin
+fast         13.8 ps                57.2 ps, each phase at least 3.514 ns at the pin
 ===========  =====================  ===============================================
 
 You must keep clk_fast's duty-cycle error at the pin within this share, pad
 and distribution included, at every corner. The block's figures hold for
 the drive that the SDC assumes at every input (``sg13g2_buf_4``) into the
-pin's wire of 157 fF and 476 ohm, which gives the first gate a 0.25 ns edge
-at the slow corner. The path's distortion follows that edge, because the
-wire runs 1,024 um from the south edge up to the mux:
+pin's wire of 244 fF and 479 ohm (the extracted load of release 1.2's
+routed pin net). The path's distortion follows the edge at the first gate,
+because the wire runs about 1,020 um from the south edge up to the mux:
 
 =====================  ===========  ===========
 drive at clk_fast      slow         fast
 =====================  ===========  ===========
-``sg13g2_buf_1``       108.5 ps     54.4 ps
-``sg13g2_buf_4``       3.3 ps       0.9 ps
-``sg13g2_buf_16``      37.3 ps      15.2 ps
+``sg13g2_buf_1``       189.9 ps     95.5 ps
+``sg13g2_buf_4``       22.2 ps      13.8 ps
+``sg13g2_buf_16``      26.0 ps      10.4 ps
 =====================  ===========  ===========
 
 If your driver differs from ``sg13g2_buf_4``, take the block's share from

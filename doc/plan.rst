@@ -7,8 +7,8 @@ of 500 Hz around the code phase and Doppler that the slot's range polynomial
 predicts. It then reports the strongest cell and the runner-up on a 32-bit
 result stream. The crosslink code runs at 10.23 Mchip/s. The engine is
 built in IHP SG13G2 and closed at the slow corner (1.08 V, 125 C) with
-clk_core at 140 MHz. It holds about 136,500 placed cells (84,000 in the
-first estimate) and 14 SRAMs.
+clk_core at 140 MHz. It holds about 145,600 placed cells (84,000 in the
+first estimate, 136,480 before its clock gates) and 14 SRAMs.
 
 Ports, packets, registers, result fields, arithmetic and the order of
 events are specified in `Burwell-ACQ interface`_.
@@ -19,15 +19,15 @@ events are specified in `Burwell-ACQ interface`_.
 =========  ===========  ==============================  ================  ==============  ======
 level      module       instances                       cells (estimate)  cells (placed)  SRAMs
 =========  ===========  ==============================  ================  ==============  ======
-top        burwell_acq  1                               12,000            24,288          6
-partition  acq_corr     4 (``u_corr0`` to ``u_corr3``)  18,000 each       28,048 each     2 each
-all                                                     84,000            136,480         14
+top        burwell_acq  1                               12,000            24,858          6
+partition  acq_corr     4 (``u_corr0`` to ``u_corr3``)  18,000 each       30,196 each     2 each
+all                                                     84,000            145,642         14
 =========  ===========  ==============================  ================  ==============  ======
 
 The correlator partition is hardened once and placed four times. Its lane
 count ``LANES`` (L) is 32, and 36 or 40 are allowed. L moves the size most
 and is set after the first synthesis to come nearest to 84,000 cells. L = 32
-is the smallest allowed count, and the placed size is about 136,500 cells
+is the smallest allowed count, and the placed size is about 145,600 cells
 (see `Measured size`_). The estimate of 84,000 counted no cells that the
 layout adds.
 
@@ -275,26 +275,28 @@ its reasoning.
 Measured size
 ^^^^^^^^^^^^^
 
-The table counts the placed standard cells of the routed levels (layout of
-commit 4126296, ``make cell-table``), without fill and tap cells. Flops are
-all scan flip-flops. Repair buffers are those that timing and design repair
-add after synthesis, hold buffers among them.
+The table counts the placed standard cells of the routed levels (release
+1.2's layout, commit 1ba9b7f, ``make cell-table``), without fill and tap
+cells. Flops are all scan flip-flops. Repair buffers are those that timing
+and design repair add after synthesis, hold buffers among them. Logic
+includes the clock gate copies (738 in a partition, 857 at the top).
 
 ===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
 level        copies  cells    flops   tie    clock tree  repair  antenna  logic   plan cells
 ===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
-burwell_acq  1       24,288   4,200   1,378  1,318       4,635   784      11,973  12,000
-acq_corr     4       112,192  17,812  4,236  3,916       12,376  68       73,784  72,000
-all                  136,480  22,012  5,614  5,234       17,011  852      85,757  84,000
+burwell_acq  1       24,858   4,208   1,379  590         4,935   789      12,957  12,000
+acq_corr     4       120,784  17,828  4,196  6,360       15,132  88       77,180  72,000
+all                  145,642  22,036  5,575  6,950       20,067  877      90,137  84,000
 ===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
 
-The logic that synthesis maps (85,757 cells with the flops counted apart)
-is close to the estimate. The layout adds 28,711 cells that the estimate
-left out: 17,011 repair buffers, 5,614 tie cells for the reset pins of
-flip-flops without a reset, 5,234 clock tree cells and 852 antenna diodes.
-A partition also holds 4,453 flip-flops against the 2,700 planned. The
-planned size is therefore about 136,500 placed cells at
-L = 32. Neither padding nor a cut in function changes it.
+The logic that synthesis maps (about 86,500 cells with the flops counted
+apart, before the gate copies) is close to the estimate. The layout adds
+cells that the estimate left out: 20,067 repair buffers, 5,575 tie cells for
+the reset pins of flip-flops without a reset, 6,950 clock tree cells, 877
+antenna diodes and 1,595 gate copies. A partition also holds 4,457
+flip-flops against the 2,700 planned. Release 1.1 placed 136,480 cells;
+release 1.2's gates bring the size to 145,642 placed cells at L = 32.
+Neither padding nor a cut in function changes it.
 
 The four partitions sit in two rows with a horizontal top band between
 them. The band is about 600 um tall, which holds a stack of three SRAMs

@@ -413,3 +413,41 @@ threads after it.
      - 136,480
      - 2,747 s + 902 s
      - release_1_1.rst
+   * - 2026-12-23
+     - both
+     - first clock-gated layout, gate copies by count alone: top clock slew 456 ps (slack from the flow's final report)
+     - +0.070
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 81%
+     - about 145,000
+     - 2 min
+     - release_1_2.rst
+
+   * - 2026-12-23
+     - burwell_acq
+     - gate copies of 6 registers within 45 um, second split on legal places (sign-off --record, SIGNOFF PASS)
+     - +0.550
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 81%
+     - 24,858
+     - 2 min
+     - release_1_2.rst
+
+   * - 2026-12-23
+     - both
+     - release 1.2: make layout and make signoff from a clean checkout, then sign-off --release (SIGNOFF PASS at both levels)
+     - +0.550
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 8,262,068 um2 die
+     - 145,642
+     - 246 s + 2,582 s + 310 s + 2,227 s
+     - release_1_2.rst
