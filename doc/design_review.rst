@@ -1,10 +1,11 @@
 Burwell-ACQ design review
 =========================
 
-Findings R1 to R14 come from the reviews of the plan, R12 to R14 from
-that of the release 1.2 plan, and S1 to S5 from a second review. Each row
-gives the failing case, the fix and the run that covers it, and the status
-column changes as results land.
+Findings R1 to R16 come from the reviews of the plan, R12 to R14 from
+that of the release 1.2 plan, R15 and R16 from the release 1.3 review of
+area recovery and a smaller outline, and S1 to S5 from a second review.
+Each row gives the failing case, the fix and the run that covers it, and
+the status column changes as results land.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +166,44 @@ column changes as results land.
        inverted, which only holds that gate open) is caught by the pick
        trees' hold check, not by any output.
      - met: 52 gates, 0 misses, every open count as expected
+   * - R15
+     - The area goals of release 1.3 rest on a tie count that the flow has
+       not reached. The partition goal of 1,240,000 um² at 53% allows a
+       start area of about 657,200 um², which is 40,700 um² (5.8%) below
+       release 1.2's. A saving of 4.5% from shared ties alone takes about
+       340 ties a partition, or about 14 loads a tie. The repair of release
+       1.2 stopped at 1,049 ties (about 4.5 loads a tie) and saves 3.8%.
+       With 1.3% from area mapping the partition comes to about
+       1,249,700 um² and the die to about 7,923,000 um², and both goals are
+       missed.
+     - medium
+     - The outline is fixed only after a synthesis and a global placement
+       with shared ties have measured the start area, the tie count and
+       the loads a tie. The tie's output limit of 0.3 pF allows far more
+       than 14 loads, so span and routing set the bound. If the ties stay
+       near 1,050, area mapping must find about 2%, and the run record
+       states where. The goals stand, under the three-attempt rule.
+     - start area by cell class of the first 1.3 placement against
+       release 1.2's, with the tie count, the loads a tie and the mapped
+       logic area, in the release 1.3 run record
+     - open
+   * - R16
+     - The locked limits hold the outline of release 1.2, so a smaller
+       outline was expected to fail the sign-off or to need a change of
+       the lock.
+     - none
+     - Not a fault. The locked die area is a ceiling (die_area_um2 at most
+       1,316,530 um² in the partition and 8,262,100 um² at the top), so a
+       smaller outline passes it, and the goals of release 1.3 are set in
+       the project's own configuration. The frozen check of the ECO stage
+       compares the outline within one build. Note that the repair and
+       clock cells added after the start of placement raise the routed
+       utilization of a smaller core by about two points, so the first
+       global route of the new outline is compared with release 1.2's
+       overflow and congestion before detailed routing.
+     - first global route of the 1.3 outline against release 1.2's
+       overflow and congestion
+     - no change
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words
        are mixed into the last passes, or stored from address 0 and searched

@@ -6,9 +6,26 @@ This record splits the power of the release 1.1 sign-off run (commit
 It is the baseline against which the clock gates of release 1.2 are
 measured. The run draws 198.35 mW on the locked workload at the typical
 corner (typ_1p20V_25C) in the full_rate mode. The top's own cells draw
-33.33 mW and each of the four ``acq_corr`` copies 41.25 mW. The power
-window runs from 592.3 to 820.3 us, which is 228.02 us or about 31,900
-cycles of clk_core at 140 MHz.
+33.33 mW and each of the four ``acq_corr`` copies 41.25 mW.
+
+The power check runs the workload with ``+full_rate_only`` and counts its
+activity from 66.18 to 294.20 us of that run, which is 228.02 us or about
+31,900 cycles of clk_core at 140 MHz. The window holds the full_rate
+searches of one and two passes. The power check of both levels notes it in
+release 1.1's ``make signoff`` and in its ``--release`` run, and the
+workload of the ``--release`` run printed it::
+
+  note: activity is counted from 66184.1 to 294204 ns of the run's 299204
+  FIGURE power_from_ns 66184.1
+  FIGURE power_to_ns 294204.1
+
+Release 1.2's two runs note the same window at both levels, and the
+workload of its ``--release`` run printed the same lines and the same two
+result packets, so the power of both releases is taken over the same two
+searches. The plain workload run of the bench check holds these searches at
+592.30 to 820.32 us, after its reduced_power searches. Its
+bench_power_from_ns and bench_power_to_ns figures are therefore not the
+power window.
 
 Method
 ------

@@ -34,9 +34,14 @@ Verdicts
     SIGNOFF PASS burwell_acq: 32 passed; not applicable: frozen, faults
     own checks: 9 passed, 0 failed
 
-At both levels the release's DRC ran without the kit's extra rules, which
-the sign-off command leaves out of a release of over 10,000 cells, and
-without the density check. The strict antenna deck was not run on the top's GDS.
+At both levels the DRC of the two ``make signoff`` runs (ce8b567 and
+6313d55) ran the kit's main and extra rules, since a run without
+``--release`` includes the extra rules on IHP and the configuration does not
+turn them off. The ``--release`` runs (fd970cf) left the extra rules out, as
+the sign-off command does for a release of over 10,000 cells. Their drc
+check notes ``the kit's extra rules were not run``, which that of ``make
+signoff`` does not. Density was checked in no run. The strict antenna deck
+was not run on the top's GDS.
 
 Own checks
 ----------

@@ -35,9 +35,14 @@ Verdicts
 The CI dry run on a clean clone of 8f0196e with an empty home folder passed
 15 of 15 steps in 707 s, while the release's layout ran beside it.
 
-At both levels the release's DRC ran without the kit's extra rules, which
-the sign-off command leaves out of a release of over 10,000 cells, and
-without the density check. The strict antenna deck was not run on the top's GDS.
+At both levels the DRC of ``make signoff`` ran the kit's main and extra
+rules, since a run without ``--release`` includes the extra rules on IHP and
+the configuration does not turn them off. The ``--release`` runs left the
+extra rules out, as the sign-off command does for a release of over 10,000
+cells. Their drc check notes ``the kit's extra rules were not run``, which
+that of ``make signoff`` does not. Density was checked in no run
+(``density was not checked`` in all four). The strict antenna deck was not
+run on the top's GDS.
 
 The routed DEFs equal those of the development build: the top's
 (md5 dc5d64a5) after the ECO, and the partition's (md5 73d75db8), which is

@@ -45,10 +45,14 @@ passed 21 of 21 steps in 803 s. A second dry run on a clean clone of commit 1497
 ``gate-check-test-enable`` added and the views check mended, passed 22 of
 22 steps in 944 s while the release's ``--release`` runs went beside it.
 
-At both levels the release's DRC ran without the kit's extra rules, which
-the sign-off command leaves out of a release of over 10,000 cells, and
-without the density check. The strict antenna deck was not run on the top's
-GDS.
+At both levels the DRC of ``make signoff`` ran the kit's main and extra
+rules, since a run without ``--release`` includes the extra rules on IHP and
+the configuration does not turn them off. The ``--release`` runs left the
+extra rules out, as the sign-off command does for a release of over 10,000
+cells. Their drc check notes ``the kit's extra rules were not run``, which
+that of ``make signoff`` does not. Density was checked in no run
+(``density was not checked`` in all four). The strict antenna deck was not
+run on the top's GDS.
 
 Both routed DEFs equal those of the development build of commit ada1279
 (partition md5 e5a5f8c0, top 69ab58c9), so the sign-off figures recorded
@@ -157,6 +161,7 @@ Open and weak items
   answers it: the pick trees' hold check reports misses.
 * The hold checks run on the RTL only. The netlist runs of the sign-off
   bench cannot bind to RTL names.
-* The strict antenna deck, the DRC's extra rules and its density check were
-  not run. The reduced_power deadline margin (121 us) and every latency rest
+* The strict antenna deck and the DRC's density check were not run. The
+  DRC's extra rules ran in ``make signoff`` only, not in the ``--release``
+  runs. The reduced_power deadline margin (121 us) and every latency rest
   on the SRAM's behavioural model.
