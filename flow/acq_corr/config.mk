@@ -25,8 +25,13 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Scan swap
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+# Scan swap and tie sharing. A tie serves a group of nearby tied pins
+# instead of one pin each, so that the start area holds no tie that the
+# layout would merge later (plan, Tie cells).
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/post_floorplan.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_GROUP_SIZE = 8
+export TIE_GROUP_SPAN = 80
 
 # Macros, rows and grid
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/acq_corr/macros.tcl
@@ -52,9 +57,14 @@ export IO_PLACER_H = Metal3 Metal5
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/sram_order.tcl
 export PLACE_DENSITY = 0.62
 
-# Split each clock gate into copies of one leaf cluster each, before the
-# placement is repaired and legalized
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/clock_gates.tcl
+# Timing-driven placement leaves its own repair out. Kept, it added about
+# 2,500 buffers at +0.5 ns of worst slack, more than the later repairs need
+# for the same slack.
+export GPL_KEEP_OVERFLOW = 0
+
+# Share the tie cells by place and split each clock gate into copies of one
+# leaf cluster each, before the placement is repaired and legalized
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/pre_resize.tcl
 export GATE_CLUSTER_SIZE = $(CTS_CLUSTER_SIZE)
 export GATE_CLUSTER_SPAN = 60
 

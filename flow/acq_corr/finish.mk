@@ -10,6 +10,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/acq_corr_scan_shift.sdc
 
+# Feed the SRAMs' clock buffer from two stages higher up the tree, since an
+# SRAM wants up to 0.41 ns of hold on its inputs at the fast corner
+export SRAM_CLOCK_LEVELS = 2
+
 # Repair at both corners in both modes; hold into the SRAMs needs the margin
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1

@@ -29,8 +29,13 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Scan swap
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+# Scan swap and tie sharing. A tie serves a group of nearby tied pins
+# instead of one pin each, so that the start area holds no tie that the
+# layout would merge later (plan, Tie cells).
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/post_floorplan.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_GROUP_SIZE = 8
+export TIE_GROUP_SPAN = 80
 
 # Macros, rows and grid
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/burwell_acq/macros.tcl
@@ -62,9 +67,9 @@ export IO_PLACER_H = Metal3 Metal5
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/sram_order.tcl
 export PLACE_DENSITY = 0.60
 
-# Split each clock gate into copies of one leaf cluster each, before the
-# placement is repaired and legalized
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/clock_gates.tcl
+# Share the tie cells by place and split each clock gate into copies of one
+# leaf cluster each, before the placement is repaired and legalized
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/pre_resize.tcl
 # The top's copies take fewer and nearer registers than the tree's leaves:
 # at eight within 60 um the weak gate still slewed 155 ps at typical
 export GATE_CLUSTER_SIZE = 6

@@ -1,6 +1,11 @@
 # Timing repair after the clock tree
 
 source $::env(PROJECT_DIR)/flow/common/modes.tcl
+
+# Take the SRAM clock pins earlier where the level asks for it
+if {[info exists ::env(SRAM_CLOCK_LEVELS)] && $::env(SRAM_CLOCK_LEVELS) > 0} {
+  source $::env(PROJECT_DIR)/flow/common/sram_clock.tcl
+}
 estimate_parasitics -placement
 
 # Repair setup and hold in both modes at both corners

@@ -1,0 +1,93 @@
+# SRAM clock lead
+
+# An SRAM wants up to 0.41 ns of hold on its inputs at the fast corner and
+# gives its read data 2 ns and more after the edge, so its clock pin is
+# taken earlier than the registers around it: the buffer that drives the
+# SRAM clock pins is fed from higher up the tree, skipping an even number of
+# inverting stages. Hold on the inputs then needs fewer delay cells, and the
+# read registers get the time too.
+set block [ord::get_db_block]
+set skip $::env(SRAM_CLOCK_LEVELS)
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    return ""
+  }
+  return [lindex $found 0]
+}
+
+proc inverting {inst} {
+  return [string match *_inv_* [[$inst getMaster] getName]]
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  set leaf [clock_driver $clock_net]
+  if {$leaf eq ""} {
+    error "sram clock: no driver on the clock pin of [$inst getName]"
+  }
+  set leaf_inst [$leaf getInst]
+  if {[lsearch -exact $moved [$leaf_inst getName]] >= 0} {
+    continue
+  }
+
+  # Keep the move to a leaf that drives SRAM clock pins alone
+  foreach iterm [$clock_net getITerms] {
+    if {$iterm ne $leaf && ![string match RM_IHPSG13* [[[$iterm getInst] getMaster] getName]]} {
+      error "sram clock: [$leaf_inst getName] also drives [[$iterm getInst] getName]"
+    }
+  }
+
+  # Walk up the tree, counting the inverting stages passed
+  set input [clock_input $leaf_inst]
+  set net [$input getNet]
+  set inversions 0
+  set passed {}
+  for {set level 0} {$level < $skip} {incr level} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set stage [$driver getInst]
+    set stage_input [clock_input $stage]
+    if {$stage_input eq "" || ![string match clkbuf* [$stage getName]]} {
+      break
+    }
+    if {[inverting $stage]} {
+      incr inversions
+    }
+    lappend passed [$stage getName]
+    set net [$stage_input getNet]
+  }
+  if {[llength $passed] != $skip || $inversions % 2 != 0} {
+    error "sram clock: no tree net $skip stages above [$leaf_inst getName] with the same polarity (passed $passed)"
+  }
+
+  # Feed the leaf from there
+  $input disconnect
+  $input connect $net
+  lappend moved [$leaf_inst getName]
+  puts "sram clock: [$leaf_inst getName] now on [$net getName], past $passed"
+}
+if {[llength $moved] == 0} {
+  error "sram clock: no SRAM clock driver moved"
+}
