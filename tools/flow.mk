@@ -154,7 +154,7 @@ $(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULT
 	$(call ORFS,$(1)) 1_synth.odb.def
 
 $(call RESULTS,$(1))/2_1_floorplan.odb: $(call RESULTS,$(1))/1_synth.odb \
-  $$(call STAMP,flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/routing_layers.tcl)
+  $$(call STAMP,flow/common/post_floorplan.tcl flow/common/scan_swap.tcl flow/common/tie_share.tcl flow/common/tracks.tcl flow/common/routing_layers.tcl)
 	$(call ORFS,$(1)) do-2_1_floorplan
 	$(call ORFS,$(1)) 2_1_floorplan.odb.def
 
@@ -182,7 +182,7 @@ $(call RESULTS,$(1))/3_3_place_gp.odb: $(call RESULTS,$(1))/3_2_place_iop.odb
 	$(call ORFS,$(1)) do-3_3_place_gp
 	$(call ORFS,$(1)) 3_3_place_gp.odb.def
 
-$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb $$(call STAMP,flow/common/sram_order.tcl flow/common/clock_gates.tcl)
+$(call RESULTS,$(1))/3_place.odb: $(call RESULTS,$(1))/3_3_place_gp.odb $$(call STAMP,flow/common/sram_order.tcl flow/common/pre_resize.tcl flow/common/tie_share.tcl flow/common/clock_gates.tcl)
 	$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call ORFS,$(1)) 3_place.odb.def
 
@@ -200,7 +200,7 @@ $(BUILD)/$(1)/check_%.txt: $$(call STAMP,flow/common/check_place.tcl) $(call RES
 
 # Clock tree, with timing repaired after the constraints are read again
 $(call RESULTS,$(1))/4_cts.odb: $(call RESULTS,$(1))/3_place.odb \
-  $$(call STAMP,flow/$(1)/finish.mk flow/common/post_cts.tcl flow/common/modes.tcl $$(filter-out $(ECO_$(1)),$$(wildcard flow/$(1)/*.tcl)))
+  $$(call STAMP,flow/$(1)/finish.mk flow/common/post_cts.tcl flow/common/sram_clock.tcl flow/common/modes.tcl $$(filter-out $(ECO_$(1)),$$(wildcard flow/$(1)/*.tcl)))
 	$(call ORFS,$(1)) do-4_1_cts do-4_cts CTS_ARGS='$$(CTS_TOOL_ARGS)'
 
 # Global route, its repair and antenna diodes

@@ -41,8 +41,9 @@ read_rtl {*}$rtl_args {*}$::env(SYNTH_FILES)
 # Read constraints
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
-# Synthesize
-synthesize -stages $out_dir/stages
+# Synthesize at high effort, which maps the logic that has slack into
+# smaller cells than the default effort does
+synthesize -effort high -stages $out_dir/stages
 
 # Write netlist and reports
 write_netlist $out_dir/synth.v
