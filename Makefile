@@ -107,7 +107,8 @@ partition-sources: $(BUILD)/acq_corr/power_sources.toml
 
 # The project's own checks on the routed layout
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing clock-check mux mux-routed reset-x \
-  em-check check-routed-floorplan eco-check eco-check-bad gate-check gate-check-bad capture capture-bad
+  em-check check-routed-floorplan eco-check eco-check-bad gate-check gate-check-bad capture capture-bad \
+  hold-cells
 
 .PHONY: own-checks
 own-checks:
@@ -172,3 +173,57 @@ exception-table:
 	env EXCEPTION_LEVEL=acq_corr EXCEPTION_OUT=$(abspath $(BUILD))/exceptions \
 	  EXCEPTION_NETLIST=$(call RESULTS,acq_corr)/6_final.v EXCEPTION_LIBERTY="$(TABLE_LIBS)" \
 	  sta -no_init -no_splash -exit scripts/exception_table.tcl
+
+# Cells of each level by class and by the stage that first has them. The
+# flow leaves the stages from the clock tree on as databases only, so their
+# DEFs are written first, into the level's stage_defs folder. Each DEF is
+# written again only when its database is newer. The databases are read as
+# files, never named as prerequisites, so that this table never starts a
+# layout stage.
+CLASS_STAGES := 1_synth=1_synth.odb.def 2_1_floorplan=2_1_floorplan.odb.def 2_floorplan=2_floorplan.odb.def \
+  3_1_place_gp_skip_io=3_1_place_gp_skip_io.odb.def 3_3_place_gp=3_3_place_gp.odb.def 3_place=3_place.odb.def
+CLASS_DATABASES := 4_1_cts 5_1_grt 5_2_route 5_route
+CLASS_DATABASES_burwell_acq := 5_4_eco
+CLASS_THREADS := 4
+CLASS_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
+CLASS_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
+CLASS_ARGS_burwell_acq = --partition acq_corr=$(BUILD)/acq_corr/cell_classes.json
+CLASS_DEPS_burwell_acq = $(BUILD)/acq_corr/cell_classes.rst
+
+# Hold buffers at most as many as release 1.1 placed
+HOLD_LIMIT_acq_corr := 334
+HOLD_LIMIT_burwell_acq := 482
+
+define cell_classes_rules
+$(BUILD)/$(1)/cell_classes.rst: FORCE $(CLASS_DEPS_$(1))
+	@mkdir -p $(BUILD)/$(1)/stage_defs
+	@for stage in $(CLASS_DATABASES) $(CLASS_DATABASES_$(1)); do \
+	  database=$(call RESULTS,$(1))/$$$$stage.odb; def=$(BUILD)/$(1)/stage_defs/$$$$stage.def; \
+	  test -f $$$$database || { echo "cell classes: $$$$database is missing"; exit 1; }; \
+	  if [ ! $$$$def -nt $$$$database ]; then \
+	    echo "stage DEF: $$$$def"; \
+	    env STAGE_ODB=$$$$database STAGE_DEF=$$$$def.tmp \
+	      $(PNR_TOOL) -no_init -no_splash -exit -threads $(CLASS_THREADS) flow/common/write_stage_def.tcl \
+	      > $(BUILD)/$(1)/stage_defs/$$$$stage.log 2>&1 || { tail -20 $(BUILD)/$(1)/stage_defs/$$$$stage.log; exit 1; }; \
+	    mv $$$$def.tmp $$$$def; \
+	  fi; \
+	done
+	$(PYTHON) scripts/cell_classes.py $(call RESULTS,$(1))/6_final.def --level $(1) \
+	  $(foreach stage,$(CLASS_STAGES),--stage $(subst =,=$(call RESULTS,$(1))/,$(stage))) \
+	  $(foreach stage,$(CLASS_DATABASES) $(CLASS_DATABASES_$(1)),--stage $(stage)=$(BUILD)/$(1)/stage_defs/$(stage).def) \
+	  --start $(call RESULTS,$(1))/2_1_floorplan.odb.def \
+	  $(foreach lib,$(TABLE_LIBS) $(CLASS_LIBS_$(1)),--liberty $(lib)) \
+	  $(foreach lef,$(STDCELL_LEF) $(SRAM_LEF) $(CLASS_LEFS_$(1)),--lef $(lef)) $(CLASS_ARGS_$(1)) \
+	  --max hold=$(HOLD_LIMIT_$(1)) --figures $(BUILD)/$(1)/cell_classes.json --out $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call cell_classes_rules,$(level))))
+
+.PHONY: cell-classes
+cell-classes: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cell_classes.rst)
+	for file in $^; do cat $$file; echo; done > $(BUILD)/cell_classes.rst
+	@echo "cell classes: $(BUILD)/cell_classes.rst"
+
+# The hold buffer count of each level against its limit
+.PHONY: hold-cells
+hold-cells: cell-classes

@@ -11,14 +11,15 @@ REPAIR_NAMES = re.compile(r'^(rebuffer|split|wire|hold|fanout|load_slew|max_leng
 PHYSICAL_CLASSES = ('SPACER', 'WELLTAP', 'ENDCAP')
 COLUMNS = ('cells', 'flops', 'scan', 'tie', 'clock', 'repair', 'diodes', 'logic')
 HEADINGS = ('unit', 'cells', 'flops', 'of which scan', 'tie', 'clock tree', 'repair buffers', 'antenna diodes', 'logic')
+TITLE = 'cell table'
 
 
 def fail(message):
-    sys.exit(f"cell table: {message}")
+    sys.exit(f"{TITLE}: {message}")
 
 
 def note(message):
-    print(f"cell table: {message}", file=sys.stderr, flush=True)
+    print(f"{TITLE}: {message}", file=sys.stderr, flush=True)
 
 
 def read_text(path):
@@ -42,6 +43,8 @@ class Master:
         self.physical = False
         self.block = False
         self.diode = False
+        self.width = None
+        self.height = None
 
     def direction(self, pin):
         base = re.sub(r'\[\d+\]$', '', pin)
@@ -131,15 +134,24 @@ def read_liberty(path, masters):
     note(f"{path}: {found} cells")
 
 
-def read_lef(path, masters):
+def read_lef(path, masters, sites=None):
     text = read_text(path)
     found = 0
-    for match in re.finditer(r'^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b', text, re.S | re.M):
+    size_pattern = re.compile(r'^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', re.M)
+    if sites is not None:
+        for match in re.finditer(r'^\s*SITE\s+(\S+)\s*$(.*?)^\s*END\s+\1\b', text, re.S | re.M):
+            size = size_pattern.search(match.group(2))
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    for match in re.finditer(r'^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$', text, re.S | re.M):
         name, body = match.groups()
         kind = re.search(r'^\s*CLASS\s+(\w+)(?:\s+(\w+))?', body, re.M)
         if not kind:
             continue
         master = masters.setdefault(name, Master(name))
+        size = size_pattern.search(body)
+        if size:
+            master.width, master.height = float(size.group(1)), float(size.group(2))
         if kind.group(1) == 'BLOCK':
             master.block = True
         elif kind.group(2) in PHYSICAL_CLASSES:

@@ -29,9 +29,11 @@ step model python3 -m pytest -q tests/test_model.py
 # Record checks of the hand-off GDS on small synthetic files
 step views-gds python3 -m pytest -q tests/test_views_gds.py
 
-# Power split by group and the merge of clock gate copies, on small files
+# Power split by group, the merge of clock gate copies and the cell classes,
+# on small files
 step power-groups python3 -m pytest -q -p no:cacheprovider tests/test_power_groups.py
 step gate-copies python3 -m pytest -q -p no:cacheprovider tests/test_merge_gate_copies.py
+step cell-classes python3 -m pytest -q -p no:cacheprovider tests/test_cell_classes.py
 
 # Sign-off lock, design, testbench, coverage and mutants of each level
 checks=lock,design,bench,coverage,mutants
