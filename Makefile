@@ -34,8 +34,10 @@ MACRO_VIEWS_burwell_acq = $(foreach corner,slow fast typ,$(BUILD)/acq_corr/acq_c
 # The top's pins stay where the released pin order puts them
 PIN_DEPS_burwell_acq := doc/pin_order.rst
 
-# The top's routed layout takes the clock mux ECO before its final stage
-ECO_burwell_acq := flow/burwell_acq/eco.tcl
+# Releases 1.1 and 1.2 took the clock mux ECO on the routed top before its
+# final stage. The floorplan now fixes the clock mux's cells as one group,
+# on which the ECO's move made the duty cycle worse, so the top has none.
+ECO_burwell_acq :=
 
 .PHONY: all
 all: place-acq_corr
@@ -107,8 +109,7 @@ partition-sources: $(BUILD)/acq_corr/power_sources.toml
 
 # The project's own checks on the routed layout
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing clock-check mux mux-routed reset-x \
-  em-check check-routed-floorplan eco-check eco-check-bad gate-check gate-check-bad capture capture-bad \
-  hold-cells
+  em-check check-routed-floorplan gate-check gate-check-bad capture capture-bad hold-cells
 
 .PHONY: own-checks
 own-checks:
@@ -120,20 +121,6 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-# The top's ECO moved only the cells and routed again only the nets that it
-# lists. The check must fail when the list of nets is left out.
-ECO_COMPARE = $(PYTHON) scripts/compare_def.py $(BUILD)/burwell_acq/eco_start.def $(BUILD)/burwell_acq/final.def
-
-.PHONY: eco-check eco-check-bad
-eco-check: $(BUILD)/burwell_acq/final.def
-	$(ECO_COMPARE) --figures $(BUILD)/burwell_acq/eco/eco.txt
-
-eco-check-bad: $(BUILD)/burwell_acq/final.def
-	grep -v '^rerouted ' $(BUILD)/burwell_acq/eco/eco.txt > $(BUILD)/burwell_acq/eco/eco_bad.txt
-	@if $(ECO_COMPARE) --figures $(BUILD)/burwell_acq/eco/eco_bad.txt; then \
-	  echo "eco-check-bad: FAIL, the comparison passed without the rerouted nets"; exit 1; \
-	else echo "eco-check-bad: PASS, the comparison fails without the rerouted nets"; fi
 
 # Run the partition's sign-off to its verdict before the top's, whose levels
 # check reads it, then the own checks on the same layout
@@ -183,7 +170,6 @@ exception-table:
 CLASS_STAGES := 1_synth=1_synth.odb.def 2_1_floorplan=2_1_floorplan.odb.def 2_floorplan=2_floorplan.odb.def \
   3_1_place_gp_skip_io=3_1_place_gp_skip_io.odb.def 3_3_place_gp=3_3_place_gp.odb.def 3_place=3_place.odb.def
 CLASS_DATABASES := 4_1_cts 5_1_grt 5_2_route 5_route
-CLASS_DATABASES_burwell_acq := 5_4_eco
 CLASS_THREADS := 4
 CLASS_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
 CLASS_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef

@@ -80,3 +80,9 @@ built = "build/acq_corr/power_sources.toml"
 [[goal]]
 figure = "power_mw"
 max = 31
+
+# Release 1.3 outline: about 6% below release 1.2's die, from shared tie
+# cells and logic mapped for area
+[[goal]]
+figure = "die_area_um2"
+max = 1240000

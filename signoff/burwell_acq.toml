@@ -161,3 +161,8 @@ keep = ["logic", "pins", "pin_order", "outline"]
 [[goal]]
 figure = "power_mw"
 max = 155
+
+# Release 1.3 outline of the block, about 4% below release 1.2's die
+[[goal]]
+figure = "die_area_um2"
+max = 7900000

@@ -36,6 +36,35 @@ $buffer_inst rename clk_core_root_buffer
 [[$buffer_inst findITerm X] getNet] rename clk_core_tree
 [[$buffer_inst findITerm A] getNet] rename clk_core_root
 
+# Put the buffer one row above the gate, its A pin over the gate's Y pin,
+# so that the last stage wire is as short as the others in the column
+lassign [[$core_gate findITerm Y] getAvgXY] found pin_x pin_y
+set input_box [[[$buffer_inst getMaster] findMTerm A] getBBox]
+set row_height [[$core_gate getMaster] getHeight]
+$buffer_inst setLocation [expr {$pin_x - ([$input_box xMin] + [$input_box xMax]) / 2}] [expr {$gate_y + $row_height}]
+
+# Put the lockup latch ahead of the clock mux's enable flops in the fast test
+# mux's row. The tree builder gives each of the flops and this latch its own
+# copy of their clock inverter, placed at its sink, and each copy loads
+# u_scan_mux_fast.u_gate_out.
+set flop_pattern [lindex $::env(SCAN_GROUP) 0]
+set latch NULL
+foreach inst [$block getInsts] {
+  if {[string match $flop_pattern [$inst getName]]} {
+    foreach iterm [[[$inst findITerm SCD] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set latch [$iterm getInst]
+      }
+    }
+  }
+}
+if {$latch eq "NULL" || [[$latch getMaster] getName] ne $::env(SCAN_LOCKUP_CELL)} {
+  error "clock roots: no lockup latch drives the scan input of $flop_pattern"
+}
+set beside [[$block findInst u_scan_mux_fast.u_gate_scan] getBBox]
+$latch setLocation [$beside xMax] [$beside yMin]
+puts "clock roots: [$latch getName] beside u_scan_mux_fast.u_gate_scan"
+
 # Keep the buffer with the muxes and out of repair
 [$block findGroup clock_muxes] addInst $buffer_inst
 $buffer_inst setDoNotTouch 1
