@@ -303,25 +303,23 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/common/save_image.tcl scripts
 	  openroad -no_init -exit flow/common/save_image.tcl > $(BUILD)/$*/image_routed.log 2>&1
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/$*/routed.png $@
 
-# Clock mux area of the top before and after its ECO, with the nets that it
-# routed again and the cells that it moved. Highlights need the GUI, which
-# runs off screen.
-MUX_AREA := 1760 955 1810 1035
-ECO_FIGURES := $(BUILD)/burwell_acq/eco/eco.txt
+# Clock mux group of the top, with its cells highlighted and the clock pins'
+# wires shown. Highlights need the GUI, which runs off screen.
+MUX_AREA := 1715 925 1785 995
+MUX_CELLS := u_scan_mux_fast.* u_scan_mux_safe.* u_scan_mux_core.* u_clock_mux.* clk_core_root_buffer
 
-doc/images/burwell_acq_mux_%.png: flow/common/save_image.tcl scripts/shrink_image.py $(BUILD)/burwell_acq/final.def
+doc/images/burwell_acq_mux.png: flow/common/save_image.tcl scripts/shrink_image.py $(BUILD)/burwell_acq/final.def
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
 	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_burwell_acq)" IMAGE_AREA="$(MUX_AREA)" \
-	  IMAGE_NETS="$$(sed -n 's/^rerouted [0-9]* nets: //p' $(ECO_FIGURES))" \
-	  IMAGE_CELLS="$$(sed -n 's/^moved \([^ ]*\) to .*/\1/p' $(ECO_FIGURES))" \
-	  IMAGE_DEF=$(abspath $(BUILD))/burwell_acq/$(if $(filter before,$*),eco_start,final).def \
-	  IMAGE_FILE=$(abspath $(BUILD))/burwell_acq/mux_$*.png IMAGE_WIDTH=600 \
-	  openroad -no_init -gui -exit flow/common/save_image.tcl > $(BUILD)/burwell_acq/image_mux_$*.log 2>&1
-	$(PYTHON) scripts/shrink_image.py $(BUILD)/burwell_acq/mux_$*.png $@
+	  IMAGE_NETS="clk_fast clk_safe" IMAGE_CELLS="$(MUX_CELLS)" \
+	  IMAGE_DEF=$(abspath $(BUILD))/burwell_acq/final.def \
+	  IMAGE_FILE=$(abspath $(BUILD))/burwell_acq/mux.png IMAGE_WIDTH=600 \
+	  openroad -no_init -gui -exit flow/common/save_image.tcl > $(BUILD)/burwell_acq/image_mux.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(BUILD)/burwell_acq/mux.png $@
 
 .PHONY: images
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
-  doc/images/burwell_acq_mux_before.png doc/images/burwell_acq_mux_after.png
+  doc/images/burwell_acq_mux.png
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
