@@ -147,7 +147,9 @@ the status column changes as results land.
      - met in release 1.2: hold +0.054 ns partition, +0.081 ns top, +0.073
        ns flat; hold cells 382 and 501 against release 1.1's 334 and 482.
        In the partition the tree builder put a buffer below 509 of the 738
-       copies (``runs/release_1_2.rst``)
+       copies (``runs/release_1_2.rst``). Release 1.3 met its hold target
+       (284 and 445 hold cells) by leading the SRAM clocks, not by removing
+       the buffers below the copies
    * - R14
      - The locked testbench checks only outputs, so it cannot see a wrong
        enable. A missing term can corrupt a register that only some runs
@@ -186,7 +188,13 @@ the status column changes as results land.
      - start area by cell class of the first 1.3 placement against
        release 1.2's, with the tie count, the loads a tie and the mapped
        logic area, in the release 1.3 run record
-     - open
+     - missed, listed as pending. The ties are shared at 8 loads a tie,
+       the fanout limit that the Liberty gives and the sign-off holds, so
+       14 cannot be reached. The start area is 652,079 um² and the die
+       1,249,617 um², 0.78% over the goal after three attempts: shared
+       ties, high-effort mapping, and mapping with an area goal, which
+       saved only about 600 um² more of start area and cost 0.31 ns of
+       setup slack (development build of commit 17ad269)
    * - R16
      - The locked limits hold the outline of release 1.2, so a smaller
        outline was expected to fail the sign-off or to need a change of
@@ -203,7 +211,9 @@ the status column changes as results land.
        overflow and congestion before detailed routing.
      - first global route of the 1.3 outline against release 1.2's
        overflow and congestion
-     - no change
+     - no change needed. The 1.3 outline (1,249,617 and 7,886,986 um²)
+       passes the locked ceilings, and release 1.3 has no ECO stage and no
+       frozen table
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words
        are mixed into the last passes, or stored from address 0 and searched

@@ -7,8 +7,8 @@ of 500 Hz around the code phase and Doppler that the slot's range polynomial
 predicts. It then reports the strongest cell and the runner-up on a 32-bit
 result stream. The crosslink code runs at 10.23 Mchip/s. The engine is
 built in IHP SG13G2 and closed at the slow corner (1.08 V, 125 C) with
-clk_core at 140 MHz. It holds about 145,600 placed cells (84,000 in the
-first estimate, 136,480 before its clock gates) and 14 SRAMs.
+clk_core at 140 MHz. It holds about 139,700 placed cells (84,000 in the
+first estimate, 145,642 in release 1.2) and 14 SRAMs.
 
 Ports, packets, registers, result fields, arithmetic and the order of
 events are specified in `Burwell-ACQ interface`_.
@@ -19,15 +19,15 @@ events are specified in `Burwell-ACQ interface`_.
 =========  ===========  ==============================  ================  ==============  ======
 level      module       instances                       cells (estimate)  cells (placed)  SRAMs
 =========  ===========  ==============================  ================  ==============  ======
-top        burwell_acq  1                               12,000            24,858          6
-partition  acq_corr     4 (``u_corr0`` to ``u_corr3``)  18,000 each       30,196 each     2 each
-all                                                     84,000            145,642         14
+top        burwell_acq  1                               12,000            23,867          6
+partition  acq_corr     4 (``u_corr0`` to ``u_corr3``)  18,000 each       28,964 each     2 each
+all                                                     84,000            139,723         14
 =========  ===========  ==============================  ================  ==============  ======
 
 The correlator partition is hardened once and placed four times. Its lane
 count ``LANES`` (L) is 32, and 36 or 40 are allowed. L moves the size most
 and is set after the first synthesis to come nearest to 84,000 cells. L = 32
-is the smallest allowed count, and the placed size is about 145,600 cells
+is the smallest allowed count, and the placed size is about 139,700 cells
 (see `Measured size`_). The estimate of 84,000 counted no cells that the
 layout adds.
 
@@ -254,87 +254,67 @@ earlier full_rate slot.
 Floorplan
 ---------
 
-The figures in this section are the first estimate. The first synthesis
-replaces them.
+The first estimate put 2,700 scan flip-flops of 63.5 um² into a partition of
+18,000 cells, about 21 um² a cell or 378,000 um² in all. With 186,000 um² of
+SRAM that gave a core of 1,290 x 825 um at 53%. The outline is now sized
+from the area that a placement measures.
 
-About 2,700 of a partition's 18,000 cells are scan flip-flops of 63.5 um²
-(171,000 um²), which puts the average cell at about 21 um². A partition then
-holds 18,000 x 21 = 378,000 um² of cells and 2 x 93,180 = 186,000 um² of
-SRAM. At a starting utilization of 53% its core is 564,000 / 0.53 = 1.06 mm²,
-planned as 1,290 x 825 um.
+The partition's start area is the area of its cells and SRAMs after one
+synthesis and global placement with shared tie cells (see `Tie cells`_). It
+was 652,103 um² on release 1.2's outline and is 652,079 um² on the new one,
+where it fills 53.0% of the core. The core is 652,103 um² over 0.53 at
+release 1.2's core aspect ratio of 1.5628. Its height is rounded up to 235 rows of
+3.78 um, and its width to whole sites of 0.48 um, which gives
+1,385.28 x 888.30 um (1,230,544 um², 52.99%). The die adds a margin of
+4.8 um on each side and one row at the top and bottom, so it is
+1,394.88 x 895.86 um, or 1,249,617 um². This is above the release's goal,
+for the reason given in `Tie cells`_.
 
-The first synthesis gave a partition of 24,132 cells with 4,453
-flip-flops and 410,090 um² of cells (17.0 um² a cell), and a top of 17,247
-cells with 4,200 flip-flops. After the scan swap and the tie cells of
-flip-flops without a reset, the partition core is 1,423.68 x 910.98 um at
-53.0% (``runs/acq_corr_first_synthesis.rst``). The die is
-3,276.96 x 2,521.26 um (8.26 mm², 1.30:1) with channels of 29.76 um
-(``runs/burwell_acq_first_placement.rst``). The estimate below is kept for
-its reasoning.
+The four partitions stand in two rows with the top's band between them.
 
-Measured size
-^^^^^^^^^^^^^
+* Width: 40.32 + 300 + 2 x 1,394.88 + 29.76 + 40.32 = 3,200.16 um (margins,
+  the 300 um shift of the south row, two partitions and their channel).
+* Height: 2 x 41.58 + 2 x 895.86 + 589.68 = 2,464.56 um (margins, two
+  partitions and the band).
+* Die: 7,886,986 um² at an aspect ratio of 1.30, within the goal of
+  7,900,000 um².
 
-The table counts the placed standard cells of the routed levels (release
-1.2's layout, commit 1ba9b7f, ``make cell-table``), without fill and tap
-cells. Flops are all scan flip-flops. Repair buffers are those that timing
-and design repair add after synthesis, hold buffers among them. Logic
-includes the clock gate copies (738 in a partition, 857 at the top).
-
-===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
-level        copies  cells    flops   tie    clock tree  repair  antenna  logic   plan cells
-===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
-burwell_acq  1       24,858   4,208   1,379  590         4,935   789      12,957  12,000
-acq_corr     4       120,784  17,828  4,196  6,360       15,132  88       77,180  72,000
-all                  145,642  22,036  5,575  6,950       20,067  877      90,137  84,000
-===========  ======  =======  ======  =====  ==========  ======  =======  ======  ==========
-
-The logic that synthesis maps (about 86,500 cells with the flops counted
-apart, before the gate copies) is close to the estimate. The layout adds
-cells that the estimate left out: 20,067 repair buffers, 5,575 tie cells for
-the reset pins of flip-flops without a reset, 6,950 clock tree cells, 877
-antenna diodes and 1,595 gate copies. A partition also holds 4,457
-flip-flops against the 2,700 planned. Release 1.1 placed 136,480 cells;
-release 1.2's gates bring the size to 145,642 placed cells at L = 32.
-Neither padding nor a cut in function changes it.
-
-The four partitions sit in two rows with a horizontal top band between
-them. The band is about 600 um tall, which holds a stack of three SRAMs
-(3 x 118.78 = 356 um) and the logic channels that their pin edges face.
-
-* Width: 40 + 1,290 + 30 + 1,290 + 300 + 40 = 2,990 um (margins, two
-  partitions and their channel, the 300 um shift of the south row).
-* Height: 40 + 825 + 600 + 825 + 40 = 2,330 um.
-* Die: 7.0 mm² at an aspect ratio of 1.28.
+The band holds a stack of three SRAMs at each end (3 x 118.78 =
+356.34 um) and the two channels of 116.67 um that their pin edges face.
+Because the top's cells fill only about a third of the band, it is three
+rows shorter than in release 1.2 (589.68 um against 601.02 um, with
+channels of 122.34 um). The keep-out,
+the channel of 29.76 um, the pin edges, the pin-cluster corners and the
+orientations are those of release 1.2.
 
 =======  ==========  ===========  ==================  ==================
 copy     place       orientation  pin cluster corner  distance to centre
 =======  ==========  ===========  ==================  ==================
-u_corr0  north-west  R0           south-east          about 465 um
-u_corr1  north-east  MY           south-west          about 435 um
-u_corr2  south-west  MX           north-east          about 435 um
-u_corr3  south-east  R180         north-west          about 465 um
+u_corr0  north-west  R0           south-east          459.7 um
+u_corr1  north-east  MY           south-west          430.0 um
+u_corr2  south-west  MX           north-east          430.0 um
+u_corr3  south-east  R180         north-west          459.7 um
 =======  ==========  ===========  ==================  ==================
 
 Every pin cluster sits at the corner of the partition's inner edge that
 faces the die centre. The distances are Manhattan from the die centre
-(1,495, 1,165) to each cluster corner. The keep-out takes the die's
+(1,600.08, 1,232.28) to each cluster corner. The keep-out takes the die's
 north-east 300 x 300 um and holds no cells and no Metal1 to Metal5. The
-north row ends 40 um short of it. The south row is shifted 300 um east,
-which leaves a 300 x 825 um strip at its west end for the sample input, and
-a 300 x 565 um strip east of ``u_corr1`` and below the keep-out for the
-stream ports.
+north row ends 40.32 um short of it. The south row is shifted 300 um east,
+which leaves a 300 x 895.86 um strip at its west end for the sample input,
+and a 300 x 637.44 um strip east of ``u_corr1`` and below the keep-out for
+the stream ports.
 
 An SRAM blocks Metal1 to Metal4, so no SRAM may stand between a pin cluster
 and the die centre. The six band SRAMs therefore stand in two stacks of
 three at the band's ends. The west stack holds three store banks, and the
-east stack the other two and the code SRAM. The band is 2,910 um long inside
-the margin, and the stacks leave 2,910 - 2 x 784.5 = 1,341 um between them.
-About 1,100 um of this holds the top's logic, with the broadcast registers
-at the die centre. Inside a partition the I SRAM lies along the outer edge
-and the Q SRAM along the inner edge beside the pin cluster, both with their
-pins facing in, and the lanes and detector fill the 825 - 2 x 118.8 = 587 um
-between them.
+east stack the other two and the code SRAM. The band is 3,119.52 um long
+inside the margin, and the stacks leave 3,119.52 - 2 x 784.48 = 1,550.56 um
+between them for the top's logic, with the broadcast registers at the die
+centre. Inside a partition the I SRAM lies along the outer edge and the
+Q SRAM along the inner edge beside the pin cluster, both with their pins
+facing in, and the lanes and detector fill the 888.30 - 2 x 118.78 =
+650.74 um of core between them.
 
 Partitions route Metal1 to Metal5 and carry their grid on Metal5
 (horizontal) and TopMetal1 (vertical), with Metal5 straps across the SRAMs'
@@ -348,11 +328,353 @@ partition.
 Each level's drop is computed with the feed it has in use. The top is fed
 along every TopMetal2 strap, which is how the chip must feed it (see the
 integration notes). A partition is fed only where the top's TopMetal2
-straps cross its TopMetal1 stripes, at the 360 TopMetal1 to TopMetal2 vias
-of each rail over a copy. ``scripts/partition_sources.py`` maps those vias
-from the routed top into the partition's coordinates and takes the copy
-whose stripes run farthest from a feed (``u_corr1``, 59.4 um), and the
-partition's sign-off reads them as its ``power.sources``.
+straps cross its TopMetal1 stripes, at the 322 TopMetal1 to TopMetal2 vias
+of each rail over ``u_corr0`` or ``u_corr1`` (345 over each south copy).
+``scripts/partition_sources.py`` maps those vias from the routed top into
+the partition's coordinates and takes the copy with the fewest feeds and the
+longest stripe to a feed (``u_corr1``, 56.5 um on VDD and 63.2 um on VSS),
+and the partition's sign-off reads them as its ``power.sources``.
+
+Measured size
+^^^^^^^^^^^^^
+
+The tables count the placed cells of the development build of commit
+17ad269 (``make cell-classes``), whose layout is the one that release 1.3
+builds. The release's own run replaces them where they differ. Partition figures are for one copy, and the block is four copies
+and the top's own cells. Areas are LEF sizes in um², without fill and tap
+cells. Every flop is a scan flip-flop, and repair buffers are split by the
+reason that the repair gave them.
+
+.. list-table:: Placed cells by class
+   :header-rows: 1
+
+   * - class
+     - acq_corr cells
+     - acq_corr um²
+     - burwell_acq cells
+     - burwell_acq um²
+     - block cells
+     - block um²
+   * - flops
+     - 4,457
+     - 283,173
+     - 4,208
+     - 267,530
+     - 22,036
+     - 1,400,223
+   * - latches
+     - 0
+     - 0
+     - 1
+     - 31
+     - 1
+     - 31
+   * - tie cells
+     - 650
+     - 4,717
+     - 418
+     - 3,034
+     - 3,018
+     - 21,903
+   * - clock tree cells
+     - 1,629
+     - 17,250
+     - 555
+     - 10,455
+     - 7,071
+     - 79,453
+   * - clock gates of the RTL
+     - 10
+     - 308
+     - 12
+     - 370
+     - 52
+     - 1,604
+   * - clock gate copies
+     - 685
+     - 21,129
+     - 836
+     - 25,786
+     - 3,576
+     - 110,301
+   * - antenna diodes
+     - 11
+     - 60
+     - 785
+     - 4,273
+     - 829
+     - 4,512
+   * - repair buffers, setup
+     - 0
+     - 0
+     - 3,633
+     - 26,857
+     - 3,633
+     - 26,857
+   * - repair buffers, hold
+     - 284
+     - 3,217
+     - 445
+     - 5,782
+     - 1,581
+     - 18,650
+   * - repair buffers, fanout
+     - 762
+     - 5,674
+     - 450
+     - 3,393
+     - 3,498
+     - 26,087
+   * - repair buffers, slew
+     - 1,975
+     - 14,976
+     - 375
+     - 4,385
+     - 8,275
+     - 64,290
+   * - repair buffers, capacitance
+     - 48
+     - 354
+     - 147
+     - 1,083
+     - 339
+     - 2,498
+   * - repair buffers, ports
+     - 190
+     - 1,384
+     - 165
+     - 1,433
+     - 925
+     - 6,971
+   * - repair buffers, band split
+     - 0
+     - 0
+     - 1
+     - 15
+     - 1
+     - 15
+   * - logic rebuilt by repair
+     - 45
+     - 432
+     - 0
+     - 0
+     - 180
+     - 1,727
+   * - mapped logic
+     - 18,218
+     - 178,424
+     - 11,836
+     - 105,785
+     - 84,708
+     - 819,483
+   * - standard cells
+     - 28,964
+     - 531,098
+     - 23,867
+     - 460,212
+     - 139,723
+     - 2,584,606
+   * - SRAM macros
+     - 2
+     - 186,361
+     - 6
+     - 559,083
+     - 14
+     - 1,304,527
+
+The block holds 139,723 placed cells against release 1.2's 145,642. The
+partition's start of placement is compared below with release 1.2's, from
+the area baseline of release 1.2 in the run records. The share is of the
+core's row area.
+
+.. list-table:: Start of placement of acq_corr
+   :header-rows: 1
+
+   * - class
+     - 1.2 cells
+     - 1.2 um²
+     - 1.2 share
+     - 1.3 cells
+     - 1.3 um²
+     - 1.3 share
+   * - SRAM macros
+     - 2
+     - 186,361
+     - 14.4%
+     - 2
+     - 186,361
+     - 15.1%
+   * - flops
+     - 4,457
+     - 283,057
+     - 21.8%
+     - 4,457
+     - 283,045
+     - 23.0%
+   * - tie cells
+     - 4,679
+     - 33,958
+     - 2.6%
+     - 594
+     - 4,311
+     - 0.4%
+   * - clock gates
+     - 10
+     - 308
+     - 0.0%
+     - 10
+     - 308
+     - 0.0%
+   * - logic
+     - 18,802
+     - 184,053
+     - 14.2%
+     - 18,263
+     - 178,054
+     - 14.5%
+   * - all
+     - 27,950
+     - 687,738
+     - 53.0%
+     - 23,326
+     - 652,079
+     - 53.0%
+   * - core (rows)
+     -
+     - 1,296,944
+     -
+     -
+     - 1,230,544
+     -
+   * - die
+     -
+     - 1,316,525
+     -
+     -
+     - 1,249,617
+     -
+
+In both releases the ties drive 4,669 pins in a partition and 2,177 at the
+top. Release 1.2 started with one tie for each pin and shared them only
+after placement.
+
+.. list-table:: Tie cells
+   :header-rows: 1
+
+   * - level
+     - release
+     - ties at the start
+     - loads a tie
+     - ties in the end
+     - loads a tie
+   * - acq_corr
+     - 1.2
+     - 4,679
+     - 1.00
+     - 1,049
+     - 4.45
+   * - acq_corr
+     - 1.3
+     - 594
+     - 7.86
+     - 650
+     - 7.18
+   * - burwell_acq
+     - 1.2
+     - 2,187
+     - 1.00
+     - 1,379
+     - 1.58
+   * - burwell_acq
+     - 1.3
+     - 283
+     - 7.69
+     - 418
+     - 5.21
+
+Release 1.3 holds each level to release 1.1's count of hold buffers
+(``make hold-cells``).
+
+=======  ========  ===========
+release  acq_corr  burwell_acq
+=======  ========  ===========
+1.1      334       482
+1.2      382       501
+1.3      284       445
+=======  ========  ===========
+
+Most of the cells are needed as the design stands. The flops are the RTL's
+registers, all of them scan flops. Fanout, slew and capacitance buffers
+repair the kit's limits, and port buffers give every pin of a level a known
+load and drive. The clock tree is needed, and so are the gate copies, which
+keep the gated and free registers of a leaf cluster under one tree parent
+(see `Gate copies in the clock tree`_). Most of the top's antenna diodes
+guard the nets at the partition edges, whose antenna ratio the partition's
+abstract does not carry.
+
+Release 1.3 changed four causes.
+
+* Tie cells are shared from the floorplan on (see `Tie cells`_). In release
+  1.2 the start area held 26,345 um² (2.0% of the core) of ties that the
+  layout removed later.
+* Synthesis maps at high effort, which puts logic that has slack into
+  smaller cells. The partition's logic at the start is 178,054 um² against
+  184,053 um².
+* The partition's timing-driven global placement no longer keeps its own
+  repair (``GPL_KEEP_OVERFLOW = 0``). In release 1.2 it kept 2,464 setup
+  buffers in a placement that already had +0.5 ns of worst slack. The
+  partition now has no setup buffer, and its worst setup slack after
+  routing is 0.717 ns at the slow corner. The repair after placement adds
+  more slew and fanout buffers than before (1,975 and 762, against 198 and
+  405), and the partition's repair buffers fell from 3,783 to 3,259. The
+  top keeps the placer's repair, because its placement ends about 2 ns
+  short.
+* The SRAM clocks lead their registers, which cut the hold buffers (see
+  `Gate copies in the clock tree`_).
+
+Tie cells
+^^^^^^^^^
+
+Every flop of the kit has a reset pin, so a register without a reset has
+its ``RESET_B`` pin tied high, and some inputs are tied low. Synthesis leaves
+one tie cell for each constant. The flow's stock repair then gives each
+tied pin a tie of its own at the floorplan, and shares them again only after
+placement (from 4,679 to 1,049 in a release 1.2 partition). A tie for each
+pin therefore exists only to size the outline, and it made release 1.2's
+start area 2.0% of the core too large.
+
+``flow/common/tie_share.tcl`` shares the ties instead, and the stock tie
+repair is switched off (``SKIP_REPAIR_TIE_FANOUT``). Each tie drives a group
+of at most 8 tied pins (``TIE_GROUP_SIZE``) within a span of 80 um
+(``TIE_GROUP_SPAN``, half the perimeter of the group's box).
+
+* After the floorplan the pins of each constant are sorted by instance and
+  pin name and taken 8 at a time, so that the bits of a register share a
+  tie.
+* After global placement, before the repair, the pins are grouped again by
+  place. As for the gate copies, a group is cut in halves along the longer
+  side of its box until each part fits the count and the span, and its tie
+  is placed at the centre of the part.
+* A tie net that reaches an SRAM pin is set dont_touch. The SRAM's tied
+  pins lie side by side on the macro's edge, and the repair would otherwise
+  give each of the 8 pins a tie of its own again.
+
+The group size is the Liberty's ``default_max_fanout`` of 8, which applies
+to a tie's output as to any other output, and which the sign-off's fanout
+check holds on IHP. The layout's repair also splits every tie net of more
+than 8 pins. A trial with 16 loads a tie came back with 393 more ties. With
+the span of 80 um a tie net carries at most about 160 um of wire and 8 pins,
+tens of fF against the output limit of 0.3 pF, so drive never bounds the
+group. Reset behaviour is unchanged, because only the tie that drives a
+pin changes.
+
+Finding R15 of the `Burwell-ACQ design review`_ assumed about 14 loads a
+tie, which the fanout limit rules out. With shared ties and high-effort
+mapping the partition die is 1,249,617 um², which misses the goal of
+1,240,000 um² by 0.78%. Mapping with an area goal saved only about 600 um²
+more of start area and cost 0.31 ns of setup slack, so it is not used.
+After these three attempts (shared ties, high-effort mapping and the area
+goal) the miss stays listed as pending.
 
 Clock structure
 ---------------
@@ -368,7 +690,7 @@ and used as the target of the top tree at the partition pins.
 ======================  ======  =================================
 clk_core insertion      budget  note
 ======================  ======  =================================
-pin to mux              0.6 ns  about 825 um up the south channel
+pin to mux              0.6 ns  about 940 um up the south channel
 mux and test muxes      0.4 ns  kit NAND stages
 top tree                1.2 ns  band SRAMs and partition pins
 partition tree          1.5 ns  fixed first, target for the top
@@ -380,6 +702,60 @@ The skew limit of 0.6 ns across both levels is shared as 0.25 ns in a
 partition, 0.25 ns in the top and 0.1 ns between them. clk_samp and clk_sys
 have 2.7 ns of insertion and 0.5 ns of skew. clk_samp is further bounded at
 the input registers (see below), so its whole tree lies below 1.8 ns.
+
+Clock mux placement
+^^^^^^^^^^^^^^^^^^^
+
+The floorplan (``flow/burwell_acq/macros.tcl``) fixes the 19 cells of
+``u_clock_mux``, ``u_scan_mux_fast``, ``u_scan_mux_safe`` and
+``u_scan_mux_core`` as one group at the centre of the channel between the
+south partitions, where the clk_fast pin's wire enters the band. The six
+stages of the clk_fast path stand in one column, one stage a row in signal
+order from the band's bottom row up. Each stage's A pin lines up with the
+Y pin of the stage below it, so every stage wire is the same short vertical
+hop. Each NAND of a pair drives one NAND input, and both see the same load.
+The three stages of the
+clk_safe path take the column to the west, and the side cells (mode
+inverters, scan gates and the falling-edge enable flops) stand outside the
+two columns. ``clk_core_root_buffer`` is placed one row above the last
+stage, with its A pin over that stage's Y pin. The duty cycle then no
+longer depends on where the scan stitching pulls the cells.
+
+Releases 1.1 and 1.2 moved clk_fast's test mux in a routed ECO. With the
+group in place that move made the ECO's own stage table worse, from -13.9
+to -30.7 ps of distortion at the root buffer in a trial on release 1.2's
+outline, and release 1.3 has no ECO. The shortest clk_core phase must stay
+at least 3.535 ns at both corners with the SDC's pin drive. The mux check
+on the routed top (``make mux-routed``) gives these figures in the
+development build of commit 17ad269, beside release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - distortion
+     - distortion, buf_1 drive
+     - shortest phase
+     - release 1.2 distortion
+     - release 1.2, buf_1 drive
+     - release 1.2 shortest phase
+   * - slow
+     - 8.6 ps
+     - 81.6 ps
+     - 3.561 ns
+     - 22.2 ps
+     - 189.9 ps
+     - 3.548 ns
+   * - fast
+     - 0.5 ps
+     - 42.9 ps
+     - 3.570 ns
+     - 13.8 ps
+     - 95.5 ps
+     - 3.559 ns
+
+The buf_1 columns give the distortion when a ``sg13g2_buf_1`` drives the
+clk_fast pin in place of the SDC's driving cell.
 
 Clock gating
 ------------
@@ -622,11 +998,25 @@ typical corner against the limit of 150 ps. Each copy joins the placement
 region of its gate. At the top, whose capture registers are legalized into
 the sample input strip, the pre-CTS hook splits the copies once more on
 legal places. The copies take the gate's clock, enable and test enable. The
-tree then reaches the copies, the free registers and the SRAM clock pins as
-siblings under the same parents, so a gated register and its free
-neighbour part only at the gate (R13 of the `Burwell-ACQ design review`_).
-The span also keeps the gate's weak output within the clock slew limit
-where a group's registers lie far apart, as at the top.
+tree then reaches the copies and the free registers as siblings under the
+same parents, so a gated register and its free neighbour part only at the
+gate (R13 of the `Burwell-ACQ design review`_). The span also keeps the
+gate's weak output within the clock slew limit where a group's registers
+lie far apart, as at the top.
+
+In the partition the tree builder still puts a buffer below most copies. A
+trial built the tree on clk_core alone with copies of 6 registers within
+45 um, so that no buffer sat below a copy as R13's fix intends, and hold
+cells rose from 325 to 381. The SRAM clock then arrived later, while the
+SRAM inputs want up to 0.41 ns of hold at the fast corner, and most hold
+cells sit on the SRAM data inputs (242 of 325 in that trial). Release 1.3
+therefore feeds the leaf buffer of the SRAM clock pins from two stages
+higher in the tree (``flow/common/sram_clock.tcl``,
+``SRAM_CLOCK_LEVELS = 2``). The SRAM clock pins then arrive about 0.3 ns
+before their read registers at the slow corner and 0.13 ns before them at
+the fast corner, and hold cells fell to 284 in the partition and 445 at
+the top. A lead of four stages gained nothing more, because the longer
+wire took up the gain.
 
 The equivalence check compares the RTL with a netlist in which every copy
 is merged back. ``scripts/merge_gate_copies.py`` drops a copy when its
@@ -643,7 +1033,7 @@ All figures are at the slow corner with 5% OCV.
   OCV, and 7.143 - 5.5 - 0.214 = 1.43 ns remain. After register setup
   about 1.3 ns is left for wire and skew, so the register sits at the pins.
 * Broadcast register to partition input register: the longest route from
-  the die centre to a pin cluster is about 465 um with no SRAM in the way.
+  the die centre to a pin cluster is about 460 um with no SRAM in the way.
   A budget of 700 um leaves about 5 ns of the 7.14 ns cycle.
 * Sample pins: with an input delay of 13.4 ns, 24.438 - 13.4 - 0.733 =
   10.3 ns remain for setup. With a minimum of 1.5 ns, clk_samp latency at
