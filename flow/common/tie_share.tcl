@@ -131,11 +131,14 @@ dict for {master_name ties} $pools {
       set ties [lrange $ties 1 end]
       set net [[tie_output $tie] getNet]
     } else {
-      while {[$block findInst "${master_name}_shared_$index"] ne "NULL"} {
+      # Name the net apart from the cell, since a netlist cannot give a wire
+      # and an instance one name
+      while {[$block findInst "${master_name}_shared_$index"] ne "NULL" ||
+             [$block findNet "${master_name}_shared_net_$index"] ne "NULL"} {
         incr index
       }
       set tie [odb::dbInst_create $block $master "${master_name}_shared_$index"]
-      set net [odb::dbNet_create $block "${master_name}_shared_$index"]
+      set net [odb::dbNet_create $block "${master_name}_shared_net_$index"]
       [tie_output $tie] connect $net
       incr created
     }
