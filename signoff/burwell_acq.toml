@@ -116,6 +116,23 @@ from = ["scan_in*"]
 modes = ["full_rate", "reduced_power"]
 reason = "the chain inputs carry data only in scan mode, and the tester holds them still in the functional modes"
 
+# Clock mux handshake. Each source's enable is synchronized by two falling
+# edge flops of the other source before it may open that source's gate, and
+# the fast enable is also taken into clk_safe for the sequencer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.fast_stage2"]
+to = ["u_clock_mux.safe_stage1", "u_sequencer.u_fast_sync.stages*"]
+gated_by = ["u_sequencer.select_safe"]
+reason = "the fast enable enters the safe enable's two-stage falling-edge synchronizer, gated by the mux's select, and the sequencer's two-stage synchronizer of active_fast"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.select_safe"]
+to = ["u_clock_mux.safe_stage1"]
+gated_by = ["u_clock_mux.fast_stage2"]
+reason = "the mux's select enters the safe enable's two-stage falling-edge synchronizer, gated by the fast enable, which is off before the safe side may turn on"
+
 # Lockup latch of the chain that holds the clock mux's stages, from the
 # core flop ahead of it
 [[crossing]]
@@ -150,11 +167,6 @@ reason = "the layout puts a latch, open while fast_stage1's clock pin is high, b
 [[rebuilt]]
 committed = "doc/pin_order.rst"
 built = "build/views/pin_order.rst"
-
-# Clock mux ECO on the routed top, against the routed layout it started from
-[frozen]
-start = "build/burwell_acq/eco_start.def"
-keep = ["logic", "pins", "pin_order", "outline"]
 
 # Release 1.2 power of the block with its four partition copies, about a
 # fifth below release 1.1's 198.35 mW
