@@ -194,7 +194,7 @@ the status column changes as results land.
        1,249,617 um², 0.78% over the goal after three attempts: shared
        ties, high-effort mapping, and mapping with an area goal, which
        saved only about 600 um² more of start area and cost 0.31 ns of
-       setup slack (development build of commit 17ad269)
+       setup slack (release 1.3, commit adb5a27)
    * - R16
      - The locked limits hold the outline of release 1.2, so a smaller
        outline was expected to fail the sign-off or to need a change of

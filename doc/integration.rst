@@ -20,9 +20,12 @@ gave them.
 Outline and keep-out
 --------------------
 
-The outline is 3,276.96 x 2,521.26 um (8.26 mm², 1.30:1), with the core
+The outline is 3,200.16 x 2,464.56 um (7.89 mm², 1.30:1), with the core
 40.32 um inside the west and east edges and 41.58 um inside the south and
-north edges. The north-east 300 x 300 um of the outline is kept free for
+north edges. Release 1.3 made it 76.80 um narrower and 56.70 um lower than
+release 1.2's 3,276.96 x 2,521.26 um, so the pins, the LEF and the pin
+order have changed, and a chip floorplan made for release 1.2 must be
+redone. The north-east 300 x 300 um of the outline is kept free for
 the chip's temperature and dose monitor. The block places no cells and no
 Metal1 to Metal5 shapes there. Its TopMetal2 supply stripes run across the
 keep-out, and the block's LEF obstructs TopMetal1 over the whole outline.
@@ -53,35 +56,36 @@ layout. Every data port is registered at the pins.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on 40 horizontal
-TopMetal2 stripes each. Each stripe is 5.0 um wide, the stripes repeat every
-60.48 um, and a ``VDD`` stripe lies 10 um above each ``VSS`` stripe. They
-run across the core from west to east and are the block's only supply pins.
+The block has one supply pair, ``VDD`` and ``VSS``, on 79 horizontal
+TopMetal2 stripes (39 ``VDD`` and 40 ``VSS``). Each stripe is 5.0 um wide,
+the stripes repeat every 60.48 um, and a ``VDD`` stripe lies 10 um above
+each ``VSS`` stripe but the northernmost (at y = 2,420.30 um). They run
+across the core from west to east and are the block's only supply pins.
 The partitions' TopMetal1 stripes join them at each crossing, and the SRAMs'
 array and periphery supplies connect to ``VDD`` inside the block.
 
 Your grid must feed every TopMetal2 stripe along its length, from above or
 from a ring at both ends. The static IR drop inside the block assumes this
-feed. At the workload's power of 132.6 mW (typical corner, all four
-partitions included; release 1.1 drew 198.3 mW) the drop is:
+feed. At the workload's power of 130.3 mW (typical corner, all four
+partitions included; release 1.2 drew 132.6 mW) the drop is:
 
 ===============  =======  =======  ===================================================
 level            VDD      VSS      feed
 ===============  =======  =======  ===================================================
-top              0.032%   0.038%   along every TopMetal2 stripe
-partition        0.035%   0.029%   only at the 360 vias a rail where the top's stripes
+top              0.033%   0.034%   along every TopMetal2 stripe
+partition        0.035%   0.034%   only at the 322 vias a rail where the top's stripes
                                    cross its TopMetal1 stripes (copy ``u_corr1``)
-sum              0.067%   0.067%   limit 3% per rail
+sum              0.068%   0.068%   limit 3% per rail
 ===============  =======  =======  ===================================================
 
-The figures come from the whole sign-off runs of release 1.2's
-``make signoff`` (commit 1ba9b7f, ``runs/release_1_2.rst``). They
-leave out your own grid's drop up to the stripes.
+The figures come from the whole sign-off runs of release 1.3's
+``make signoff`` (``runs/release_1_3.rst``). They leave out your own
+grid's drop up to the stripes.
 
 Most of the block's registers are clock gated, so its current follows its
-work. A partition copy draws 28.0 mW on the workload, and its clock gates
+work. A partition copy draws 27.4 mW on the workload, and its clock gates
 are open in under 2% of the cycles of a pass. The rest of the block (the
-top's cells and SRAMs) draws 20.7 mW. Expect short steps of current at each
+top's cells and SRAMs) draws 20.9 mW. Expect short steps of current at each
 pass end, when the shadow chains load and the dump runs, and during each
 detector sweep. Every gate is held open while ``scan_en`` is high, so in scan
 shift every register is clocked, as in release 1.1. The power of scan shift
@@ -110,21 +114,21 @@ sources must run during a switch, and clk_safe must run whenever the block
 is out of reset. A slot strobe that arrives while the switch runs is
 refused and reported.
 
-The mux was measured at gate level with the routed load of release 1.2
-(``make mux-routed`` in the release's ``make signoff``, commit 1ba9b7f), over
-200 switches each way at random select times:
+The mux was measured at gate level with the routed load of release 1.3
+(``make mux-routed`` in the release's ``make signoff``), over 200 switches
+each way at random select times:
 
 =========================================  =====================  =====================
 figure                                     slow corner            fast corner
 =========================================  =====================  =====================
-duty distortion, clk_fast pin to clk_core  22.2 ps                13.8 ps
-shortest high / low phase of clk_core      3.548 / 3.594 ns       3.559 / 3.583 ns
-switch to clk_safe, min / mean / max       33.6 / 44.6 / 55.0 ns  33.0 / 44.1 / 55.1 ns
-same, in clk_fast cycles                   4.71 / 6.24 / 7.70     4.62 / 6.17 / 7.72
-same, in clk_safe cycles                   2.07 / 2.74 / 3.38     2.03 / 2.71 / 3.38
-switch to clk_fast, min / mean / max       29.7 / 39.3 / 50.4 ns  28.5 / 38.7 / 49.8 ns
-same, in clk_fast cycles                   4.16 / 5.51 / 7.06     3.99 / 5.41 / 6.98
-same, in clk_safe cycles                   1.82 / 2.41 / 3.10     1.75 / 2.37 / 3.06
+duty distortion, clk_fast pin to clk_core  8.6 ps                 0.5 ps
+shortest high / low phase of clk_core      3.581 / 3.561 ns       3.572 / 3.570 ns
+switch to clk_safe, min / mean / max       34.1 / 44.3 / 55.3 ns  33.3 / 43.6 / 55.1 ns
+same, in clk_fast cycles                   4.77 / 6.20 / 7.75     4.66 / 6.11 / 7.72
+same, in clk_safe cycles                   2.09 / 2.72 / 3.40     2.04 / 2.68 / 3.38
+switch to clk_fast, min / mean / max       28.5 / 39.0 / 49.6 ns  28.0 / 38.6 / 50.1 ns
+same, in clk_fast cycles                   3.99 / 5.47 / 6.95     3.93 / 5.40 / 7.02
+same, in clk_safe cycles                   1.75 / 2.40 / 3.05     1.72 / 2.37 / 3.08
 =========================================  =====================  =====================
 
 A switch is counted from the select change to the first rising edge of the
@@ -142,28 +146,32 @@ root. The block's path uses the distortion above, and the rest is yours:
 ===========  =====================  ===============================================
 corner       block's distortion     your share at the clk_fast pin
 ===========  =====================  ===============================================
-slow         22.2 ps                48.8 ps, each phase at least 3.523 ns at the pin
-fast         13.8 ps                57.2 ps, each phase at least 3.514 ns at the pin
+slow         8.6 ps                 62.4 ps, each phase at least 3.509 ns at the pin
+fast         0.5 ps                 70.5 ps, each phase at least 3.501 ns at the pin
 ===========  =====================  ===============================================
 
 You must keep clk_fast's duty-cycle error at the pin within this share, pad
 and distribution included, at every corner. The block's figures hold for
 the drive that the SDC assumes at every input (``sg13g2_buf_4``) into the
-pin's wire of 244 fF and 479 ohm (the extracted load of release 1.2's
+pin's wire of 129 fF and 432 ohm (the extracted load of release 1.3's
 routed pin net). The path's distortion follows the edge at the first gate,
-because the wire runs about 1,020 um from the south edge up to the mux:
+because the wire runs about 950 um from the south edge up to the mux:
 
 =====================  ===========  ===========
 drive at clk_fast      slow         fast
 =====================  ===========  ===========
-``sg13g2_buf_1``       189.9 ps     95.5 ps
-``sg13g2_buf_4``       22.2 ps      13.8 ps
-``sg13g2_buf_16``      26.0 ps      10.4 ps
+``sg13g2_buf_1``       81.6 ps      42.9 ps
+``sg13g2_buf_4``       8.6 ps       0.5 ps
+``sg13g2_buf_16``      35.5 ps      14.5 ps
 =====================  ===========  ===========
 
 If your driver differs from ``sg13g2_buf_4``, take the block's share from
 this table or time the path with your driver, and subtract it from 71 ps.
 A driver as weak as ``sg13g2_buf_1`` leaves no share at the slow corner.
+The floorplan fixes the mux's cells as one column where the clk_fast wire
+enters the band, so these figures no longer depend on where the scan
+chains pull them, but the wire's capacitance depends on its routed
+neighbours in the channel.
 
 Port budgets
 ------------

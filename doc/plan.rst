@@ -338,9 +338,8 @@ and the partition's sign-off reads them as its ``power.sources``.
 Measured size
 ^^^^^^^^^^^^^
 
-The tables count the placed cells of the development build of commit
-17ad269 (``make cell-classes``), whose layout is the one that release 1.3
-builds. The release's own run replaces them where they differ. Partition figures are for one copy, and the block is four copies
+The tables count the placed cells of release 1.3's layout (commit adb5a27,
+``make cell-classes``). Partition figures are for one copy, and the block is four copies
 and the top's own cells. Areas are LEF sizes in um², without fill and tap
 cells. Every flop is a scan flip-flop, and repair buffers are split by the
 reason that the repair gave them.
@@ -724,10 +723,11 @@ longer depends on where the scan stitching pulls the cells.
 Releases 1.1 and 1.2 moved clk_fast's test mux in a routed ECO. With the
 group in place that move made the ECO's own stage table worse, from -13.9
 to -30.7 ps of distortion at the root buffer in a trial on release 1.2's
-outline, and release 1.3 has no ECO. The shortest clk_core phase must stay
+outline, and from -9.7 to -35.5 ps in a trial on release 1.3's layout, so
+release 1.3 has no ECO. The shortest clk_core phase must stay
 at least 3.535 ns at both corners with the SDC's pin drive. The mux check
-on the routed top (``make mux-routed``) gives these figures in the
-development build of commit 17ad269, beside release 1.2's.
+on the routed top (``make mux-routed`` in release 1.3's ``make signoff``,
+commit adb5a27) gives these figures, beside release 1.2's.
 
 .. list-table::
    :header-rows: 1

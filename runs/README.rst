@@ -451,3 +451,55 @@ threads after it.
      - 145,642
      - 246 s + 2,582 s + 310 s + 2,227 s
      - release_1_2.rst
+
+   * - 2026-12-23
+     - acq_corr
+     - release 1.3 measuring placement on release 1.2's outline: ties shared 8 a tie from the floorplan on, high-effort mapping, placer's own repair not kept (start 652,103 um2, 50.28%; 584 ties at the start, 655 placed)
+     - +0.416
+     - 0
+     - -0.462
+     - 0.102
+     -
+     - 697,028 um2, 54%
+     - about 25,000
+     - 20 s
+     - release_1_3.rst
+
+   * - 2026-12-23
+     - both
+     - first layout of the 1.3 outline (1,394.88 x 895.86 um partitions, 3,200.16 x 2,464.56 um die), pins placed anew, ECO still in; global route overflow 6 and 1 after the router's iterations (release 1.2: 2 and 1)
+     - +0.717 / +0.497
+     - 0
+     - +0.087 / +0.095
+     - 6 / 1
+     - 0
+     - 58% / 81%
+     - 139,700
+     - 245 s
+     - release_1_3.rst
+
+   * - 2026-12-23
+     - burwell_acq
+     - clock mux group fixed by the floorplan, no ECO, pins held at the new pin order (ECO trial on this layout: distortion -9.7 ps before, -35.5 ps after)
+     - +0.523
+     - 0
+     - +0.114
+     - 1
+     - 0
+     - 81%
+     - 23,867
+     - 100 s
+     - release_1_3.rst
+
+   * - 2026-12-23
+     - both
+     - release 1.3: make layout and make signoff from a clean checkout (SIGNOFF OPEN at both levels, the partition's die goal open), then sign-off --release (fails on that open item)
+     - +0.429 / +0.642
+     - 0
+     - +0.082 / +0.063
+     - 6 / 1
+     - 0
+     - 7,886,986 um2 die
+     - 139,723
+     - 2,478 s + 400 s + 1,256 s
+     - release_1_3.rst
