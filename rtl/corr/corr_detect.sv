@@ -201,9 +201,24 @@ module corr_detect #(
         end
     end
 
-    // Split each square into byte products
+    // Split each square into byte products. The byte squares are folded:
+    // each row holds its bit on the diagonal and the doubled products with
+    // the bits above it, 36 product bits where a multiplier takes 64.
+    function automatic logic [15:0] fold_square(input logic [7:0] value);
+        fold_square = 16'd0;
+        for (int i = 0; i < 8; i++) begin
+            if (value[i]) begin
+                fold_square = fold_square + (((16'(value) >> (i + 1)) << (2 * i + 2)) | (16'd1 << (2 * i)));
+            end
+        end
+    endfunction
+
+    // Take the sign's weight off: (low - 2**7)**2 = low**2 - low * 2**8 + 2**14
     function automatic logic signed [15:0] high_product(input logic [7:0] high);
-        high_product = 16'($signed(high)) * 16'($signed(high));
+        high_product = $signed(fold_square({1'b0, high[6:0]}));
+        if (high[7]) begin
+            high_product = high_product + 16'sd16384 - $signed(16'({high[6:0], 8'd0}));
+        end
     endfunction
 
     function automatic logic signed [16:0] middle_product(input logic [7:0] high, input logic [7:0] low);
@@ -211,7 +226,7 @@ module corr_detect #(
     endfunction
 
     function automatic logic [15:0] low_product(input logic [7:0] low);
-        low_product = 16'(low) * 16'(low);
+        low_product = fold_square(low);
     endfunction
 
     // Gate each stage of the pipeline on a word entering it. A stage's
