@@ -178,3 +178,42 @@ gate-check-test-enable:
 	  GATE_BAD_FILE=rtl/top/acq_decision.sv \
 	  GATE_BAD_SED='/u_gate_fields (/,/gclk/s/\.test_enable (scan_en)/.test_enable (!scan_en)/' \
 	  GATE_BAD_GATE='*.u_decision.u_hold_picks'
+
+# Squarer over every 16-bit value, and magnitudes through the detector
+
+DETECT_BUILD ?= $(SIM_ROOT)/build/detect
+# The bad copy of the squarer is made by sed in DETECT_BUILD/bad, with the
+# sign row's 2**30 turned into 2**29, so every negative sum squares wrong.
+DETECT_SQUARE_BAD_SED ?= /assign sign_row/s/(31'd1 << 30)/(31'd1 << 29)/
+
+DETECT_SQUARE_SIM := poppy sim --threads 1 --seed 1 --top square_tb
+DETECT_SQUARE_RUN = DETECT_BUILD=$(DETECT_BUILD) SIMULATE="$(DETECT_SQUARE_SIM)" \
+    $(SIM_ROOT)/tests/detect/run_square.sh
+
+.PHONY: detect-square detect-square-bad
+
+detect-square:
+	$(DETECT_SQUARE_RUN)
+
+detect-square-bad:
+	$(DETECT_SQUARE_RUN) --bad '$(subst ','\'',$(DETECT_SQUARE_BAD_SED))'
+
+# Detector pins against release 1.3's detector, cycle by cycle. All seven
+# bench runs of design.json are used, because the 14 runs of both sides
+# take about 15 s on 4 cores.
+DETECT_COMPARE_SIM := poppy sim --threads 1 --build-threads 1 --seed 1 --top burwell_acq_tb
+DETECT_COMPARE_RUN = DETECT_BUILD=$(DETECT_BUILD) DETECT_JOBS=4 SIMULATE="$(DETECT_COMPARE_SIM)" \
+    $(SIM_ROOT)/tests/detect/run_compare.sh
+# The bad case takes the dump's done flag past the rank stage, so
+# det_peak_valid rises one cycle early. A tie order flipped in the pair stage
+# was tried first and left every pin unchanged on this traffic.
+DETECT_COMPARE_BAD_SED ?= s/rank_dump_done <= best_dump_done;/rank_dump_done <= pair_dump_done;/
+
+.PHONY: detect-compare detect-compare-bad
+
+detect-compare:
+	$(DETECT_COMPARE_RUN)
+
+# Change one line of a scratch copy of the detector. The pins must differ.
+detect-compare-bad:
+	$(DETECT_COMPARE_RUN) --bad '$(subst ','\'',$(DETECT_COMPARE_BAD_SED))'
