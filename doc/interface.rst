@@ -749,7 +749,7 @@ registers are dead as follows:
      - partition
      - in every cycle outside a dump or a sweep, since no SRAM write or
        read takes them then
-   * - detector stage registers (product, square, magnitude, pair, best)
+   * - detector stage registers (square, magnitude, pair, best, rank)
      - partition
      - while the stage holds no valid cell (every ok flag of the stage
        low)

@@ -815,32 +815,32 @@ clk_core cycles, or 9,331 clk_samp cycles.
    * - partition
      - ``u_detect.g_stage[0].u_gate_stage``
      - clk_core
-     - product stage, ``product_*`` and ``product_hyp`` (400)
+     - square stage, ``square_i``, ``square_q`` and ``square_hyp`` (256)
      - ``pick_sweep || cell_valid``
      - 536
    * - partition
      - ``u_detect.g_stage[1].u_gate_stage``
      - clk_core
-     - square stage, ``square_i``, ``square_q`` and ``square_hyp`` (256)
-     - ``product_live``
-     - 536
-   * - partition
-     - ``u_detect.g_stage[2].u_gate_stage``
-     - clk_core
      - magnitude stage, ``mag`` and ``mag_hyp`` (136)
      - ``square_live``
      - 536
    * - partition
-     - ``u_detect.g_stage[3].u_gate_stage``
+     - ``u_detect.g_stage[2].u_gate_stage``
      - clk_core
      - pair stage, ``pair_mag``, ``pair_slot`` and ``pair_hyp`` (76)
      - ``mag_live``
      - 536
    * - partition
-     - ``u_detect.g_stage[4].u_gate_stage``
+     - ``u_detect.g_stage[3].u_gate_stage``
      - clk_core
      - best cell, ``best_mag``, ``best_bin`` and ``best_hyp`` (44)
      - ``pair_live``
+     - 536
+   * - partition
+     - ``u_detect.g_stage[4].u_gate_stage``
+     - clk_core
+     - rank stage, ``rank_mag``, ``rank_bin`` and ``rank_hyp`` (44)
+     - ``best_live``
      - 536
    * - top
      - ``u_config.u_gate_config``
@@ -904,7 +904,7 @@ clk_core cycles, or 9,331 clk_samp cycles.
      - ``packer_full``
      - 0
 
-In all, 2,264 flip-flops of a partition are gated, and 2,091 clk_core and
+In all, 1,908 flip-flops of a partition are gated, and 2,091 clk_core and
 161 clk_samp flip-flops of the top. In the window three passes end in each
 partition. A shadow gate opens for the load and the 8 shifts of each
 unload, and the port and each detector stage open for the 24 dumped words

@@ -48,6 +48,13 @@ step gate-check make gate-check
 step gate-check-bad make gate-check-bad
 step gate-check-test-enable make gate-check-test-enable
 
+# Squarer over every stored sum, magnitudes through the detector, and the
+# detector's pins against release 1.3's detector, each with its bad case
+step detect-square make detect-square
+step detect-square-bad make detect-square-bad
+step detect-compare make detect-compare
+step detect-compare-bad make detect-compare-bad
+
 # Capture after an idle gap against the model, and the frozen delay line
 step capture make capture
 step capture-bad make capture-bad

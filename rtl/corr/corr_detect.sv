@@ -56,19 +56,13 @@ module corr_detect #(
     logic               hyp_near;
     logic [3:0]         word_ok;
 
-    logic               product_live;
     logic               square_live;
     logic               mag_live;
     logic               pair_live;
+    logic               best_live;
     logic [4:0]         stage_enable;
     logic [4:0]         stage_clk;
 
-    logic signed [15:0] product_high_next_i [4];
-    logic signed [16:0] product_middle_next_i [4];
-    logic [15:0]        product_low_next_i [4];
-    logic signed [15:0] product_high_next_q [4];
-    logic signed [16:0] product_middle_next_q [4];
-    logic [15:0]        product_low_next_q [4];
     logic [30:0]        square_next_i [4];
     logic [30:0]        square_next_q [4];
     logic [31:0]        mag_next [4];
@@ -76,18 +70,6 @@ module corr_detect #(
     logic [1:0]         pair_slot_next [2];
     logic [31:0]        best_mag_next;
     logic [3:0]         best_bin_next;
-
-    logic               product_sweep;
-    logic               product_sweep_done;
-    logic               product_dump_done;
-    logic [7:0]         product_hyp;
-    logic [3:0]         product_ok;
-    logic signed [15:0] product_high_i [4];
-    logic signed [16:0] product_middle_i [4];
-    logic [15:0]        product_low_i [4];
-    logic signed [15:0] product_high_q [4];
-    logic signed [16:0] product_middle_q [4];
-    logic [15:0]        product_low_q [4];
 
     logic               square_sweep;
     logic               square_sweep_done;
@@ -121,6 +103,14 @@ module corr_detect #(
     logic [3:0]         best_bin;
     logic               take_high;
 
+    logic               rank_sweep;
+    logic               rank_sweep_done;
+    logic               rank_dump_done;
+    logic [7:0]         rank_hyp;
+    logic               rank_ok;
+    logic [31:0]        rank_mag;
+    logic [3:0]         rank_bin;
+
     logic               peak_found;
 
     // Track the search from its first pass to its last dump
@@ -131,7 +121,7 @@ module corr_detect #(
             in_search <= 1'b0;
         end else if (pass_start) begin
             in_search <= 1'b1;
-        end else if (best_dump_done) begin
+        end else if (rank_dump_done) begin
             in_search <= 1'b0;
         end
     end
@@ -201,37 +191,9 @@ module corr_detect #(
         end
     end
 
-    // Split each square into byte products. The byte squares are folded:
-    // each row holds its bit on the diagonal and the doubled products with
-    // the bits above it, 36 product bits where a multiplier takes 64.
-    function automatic logic [15:0] fold_square(input logic [7:0] value);
-        fold_square = 16'd0;
-        for (int i = 0; i < 8; i++) begin
-            if (value[i]) begin
-                fold_square = fold_square + (((16'(value) >> (i + 1)) << (2 * i + 2)) | (16'd1 << (2 * i)));
-            end
-        end
-    endfunction
-
-    // Take the sign's weight off: (low - 2**7)**2 = low**2 - low * 2**8 + 2**14
-    function automatic logic signed [15:0] high_product(input logic [7:0] high);
-        high_product = $signed(fold_square({1'b0, high[6:0]}));
-        if (high[7]) begin
-            high_product = high_product + 16'sd16384 - $signed(16'({high[6:0], 8'd0}));
-        end
-    endfunction
-
-    function automatic logic signed [16:0] middle_product(input logic [7:0] high, input logic [7:0] low);
-        middle_product = 17'($signed(high)) * $signed({9'd0, low});
-    endfunction
-
-    function automatic logic [15:0] low_product(input logic [7:0] low);
-        low_product = fold_square(low);
-    endfunction
-
     // Gate each stage of the pipeline on a word entering it. A stage's
     // value is read only behind its ok flags, which stay free.
-    assign stage_enable = {pair_live, mag_live, square_live, product_live, pick_sweep || cell_valid};
+    assign stage_enable = {best_live, pair_live, mag_live, square_live, pick_sweep || cell_valid};
 
     for (genvar k = 0; k < 5; k++) begin : g_stage
         acq_clock_gate u_gate_stage (
@@ -242,45 +204,23 @@ module corr_detect #(
         );
     end
 
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            product_high_next_i[s] = high_product(word_i[16 * s + 8 +: 8]);
-            product_middle_next_i[s] = middle_product(word_i[16 * s + 8 +: 8], word_i[16 * s +: 8]);
-            product_low_next_i[s] = low_product(word_i[16 * s +: 8]);
-            product_high_next_q[s] = high_product(word_q[16 * s + 8 +: 8]);
-            product_middle_next_q[s] = middle_product(word_q[16 * s + 8 +: 8], word_q[16 * s +: 8]);
-            product_low_next_q[s] = low_product(word_q[16 * s +: 8]);
-        end
+    // Square each stored sum
+    for (genvar s = 0; s < 4; s++) begin : g_square
+        corr_square u_square_i (
+            .value  (word_i[16 * s +: 16]),
+            .square (square_next_i[s])
+        );
+
+        corr_square u_square_q (
+            .value  (word_q[16 * s +: 16]),
+            .square (square_next_q[s])
+        );
     end
 
     always_ff @(posedge stage_clk[0]) begin
-        product_high_i <= product_high_next_i;
-        product_middle_i <= product_middle_next_i;
-        product_low_i <= product_low_next_i;
-        product_high_q <= product_high_next_q;
-        product_middle_q <= product_middle_next_q;
-        product_low_q <= product_low_next_q;
-        product_hyp <= word_hyp;
-    end
-
-    // Sum the byte products into squares. The sum is below 2**31, so the
-    // negative middle product needs no bits above 30.
-    function automatic logic [30:0] square(input logic signed [15:0] high, input logic signed [16:0] middle,
-                                           input logic [15:0] low);
-        square = (31'(high) << 16) + (31'(middle) << 9) + 31'(low);
-    endfunction
-
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            square_next_i[s] = square(product_high_i[s], product_middle_i[s], product_low_i[s]);
-            square_next_q[s] = square(product_high_q[s], product_middle_q[s], product_low_q[s]);
-        end
-    end
-
-    always_ff @(posedge stage_clk[1]) begin
         square_i <= square_next_i;
         square_q <= square_next_q;
-        square_hyp <= product_hyp;
+        square_hyp <= word_hyp;
     end
 
     // Add I and Q
@@ -290,7 +230,7 @@ module corr_detect #(
         end
     end
 
-    always_ff @(posedge stage_clk[2]) begin
+    always_ff @(posedge stage_clk[1]) begin
         mag <= mag_next;
         mag_hyp <= square_hyp;
     end
@@ -308,7 +248,7 @@ module corr_detect #(
         end
     end
 
-    always_ff @(posedge stage_clk[3]) begin
+    always_ff @(posedge stage_clk[2]) begin
         pair_mag <= pair_mag_next;
         pair_slot <= pair_slot_next;
         pair_hyp <= mag_hyp;
@@ -318,27 +258,33 @@ module corr_detect #(
     assign best_mag_next = take_high ? pair_mag[1] : pair_mag[0];
     assign best_bin_next = first_bin + 4'(take_high ? pair_slot[1] : pair_slot[0]);
 
-    always_ff @(posedge stage_clk[4]) begin
+    always_ff @(posedge stage_clk[3]) begin
         best_mag <= best_mag_next;
         best_bin <= best_bin_next;
         best_hyp <= pair_hyp;
     end
 
+    // Hold the best cell one more cycle. The squares take one stage where
+    // the byte products took two, and the cell is narrowest here, so this
+    // keeps the outputs' timing with the fewest registers.
+    always_ff @(posedge stage_clk[4]) begin
+        rank_mag <= best_mag;
+        rank_bin <= best_bin;
+        rank_hyp <= best_hyp;
+    end
+
     // Carry the word's flags and valid cells through the pipeline
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_live <= 1'b0;
             square_live <= 1'b0;
             mag_live <= 1'b0;
             pair_live <= 1'b0;
-            product_ok <= 4'd0;
+            best_live <= 1'b0;
             square_ok <= 4'd0;
             mag_ok <= 4'd0;
             pair_ok <= 2'd0;
             best_ok <= 1'b0;
-            product_sweep <= 1'b0;
-            product_sweep_done <= 1'b0;
-            product_dump_done <= 1'b0;
+            rank_ok <= 1'b0;
             square_sweep <= 1'b0;
             square_sweep_done <= 1'b0;
             square_dump_done <= 1'b0;
@@ -351,22 +297,22 @@ module corr_detect #(
             best_sweep <= 1'b0;
             best_sweep_done <= 1'b0;
             best_dump_done <= 1'b0;
+            rank_sweep <= 1'b0;
+            rank_sweep_done <= 1'b0;
+            rank_dump_done <= 1'b0;
         end else begin
-            product_live <= pick_sweep || cell_valid;
-            square_live <= product_live;
+            square_live <= pick_sweep || cell_valid;
             mag_live <= square_live;
             pair_live <= mag_live;
-            product_ok <= word_ok;
-            square_ok <= product_ok;
+            best_live <= pair_live;
+            square_ok <= word_ok;
             mag_ok <= square_ok;
             pair_ok <= {mag_ok[3] || mag_ok[2], mag_ok[1] || mag_ok[0]};
             best_ok <= pair_ok[0] || pair_ok[1];
-            product_sweep <= pick_sweep;
-            product_sweep_done <= pick_sweep && read_tag_last[2];
-            product_dump_done <= cell_end && cell_final;
-            square_sweep <= product_sweep;
-            square_sweep_done <= product_sweep_done;
-            square_dump_done <= product_dump_done;
+            rank_ok <= best_ok;
+            square_sweep <= pick_sweep;
+            square_sweep_done <= pick_sweep && read_tag_last[2];
+            square_dump_done <= cell_end && cell_final;
             mag_sweep <= square_sweep;
             mag_sweep_done <= square_sweep_done;
             mag_dump_done <= square_dump_done;
@@ -376,6 +322,9 @@ module corr_detect #(
             best_sweep <= pair_sweep;
             best_sweep_done <= pair_sweep_done;
             best_dump_done <= pair_dump_done;
+            rank_sweep <= best_sweep;
+            rank_sweep_done <= best_sweep_done;
+            rank_dump_done <= best_dump_done;
         end
     end
 
@@ -407,14 +356,14 @@ module corr_detect #(
             det_peak_hyp <= 8'd0;
             det_peak_bin <= 4'd0;
         end else begin
-            if (!best_sweep && best_ok
-                && (!peak_found || beats(best_mag, best_hyp, best_bin, det_peak_mag, det_peak_hyp, det_peak_bin))) begin
+            if (!rank_sweep && rank_ok
+                && (!peak_found || beats(rank_mag, rank_hyp, rank_bin, det_peak_mag, det_peak_hyp, det_peak_bin))) begin
                 peak_found <= 1'b1;
-                det_peak_mag <= best_mag;
-                det_peak_hyp <= best_hyp;
-                det_peak_bin <= best_bin;
+                det_peak_mag <= rank_mag;
+                det_peak_hyp <= rank_hyp;
+                det_peak_bin <= rank_bin;
             end
-            if (best_dump_done) begin
+            if (rank_dump_done) begin
                 det_peak_valid <= 1'b1;
             end
         end
@@ -435,15 +384,15 @@ module corr_detect #(
             det_runner_hyp <= 8'd0;
             det_runner_bin <= 4'd0;
         end else begin
-            if (best_sweep && best_ok
+            if (rank_sweep && rank_ok
                 && (!det_runner_found
-                    || beats(best_mag, best_hyp, best_bin, det_runner_mag, det_runner_hyp, det_runner_bin))) begin
+                    || beats(rank_mag, rank_hyp, rank_bin, det_runner_mag, det_runner_hyp, det_runner_bin))) begin
                 det_runner_found <= 1'b1;
-                det_runner_mag <= best_mag;
-                det_runner_hyp <= best_hyp;
-                det_runner_bin <= best_bin;
+                det_runner_mag <= rank_mag;
+                det_runner_hyp <= rank_hyp;
+                det_runner_bin <= rank_bin;
             end
-            if (best_sweep_done) begin
+            if (rank_sweep_done) begin
                 det_runner_done <= 1'b1;
             end
         end

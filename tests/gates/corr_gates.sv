@@ -54,28 +54,28 @@ bind corr_dump acq_gate_hold #(.WIDTH(136)) u_hold_port (
     .q({sums_address, sums_data_i, sums_data_q}));
 
 // Detector pipeline stages, live behind a valid cell of the word entering
-bind corr_detect acq_gate_hold #(.WIDTH(400)) u_hold_product (
-    .clk(clk), .enable(stage_enable[0]), .test_enable(scan_en),
-    .live({400{|word_ok}}),
-    .d({product_high_next_i[0], product_middle_next_i[0], product_low_next_i[0], product_high_next_q[0], product_middle_next_q[0], product_low_next_q[0], product_high_next_i[1], product_middle_next_i[1], product_low_next_i[1], product_high_next_q[1], product_middle_next_q[1], product_low_next_q[1], product_high_next_i[2], product_middle_next_i[2], product_low_next_i[2], product_high_next_q[2], product_middle_next_q[2], product_low_next_q[2], product_high_next_i[3], product_middle_next_i[3], product_low_next_i[3], product_high_next_q[3], product_middle_next_q[3], product_low_next_q[3], word_hyp}),
-    .q({product_high_i[0], product_middle_i[0], product_low_i[0], product_high_q[0], product_middle_q[0], product_low_q[0], product_high_i[1], product_middle_i[1], product_low_i[1], product_high_q[1], product_middle_q[1], product_low_q[1], product_high_i[2], product_middle_i[2], product_low_i[2], product_high_q[2], product_middle_q[2], product_low_q[2], product_high_i[3], product_middle_i[3], product_low_i[3], product_high_q[3], product_middle_q[3], product_low_q[3], product_hyp}));
 bind corr_detect acq_gate_hold #(.WIDTH(256)) u_hold_square (
-    .clk(clk), .enable(stage_enable[1]), .test_enable(scan_en),
-    .live({256{|product_ok}}),
-    .d({square_next_i[0], square_next_q[0], square_next_i[1], square_next_q[1], square_next_i[2], square_next_q[2], square_next_i[3], square_next_q[3], product_hyp}),
+    .clk(clk), .enable(stage_enable[0]), .test_enable(scan_en),
+    .live({256{|word_ok}}),
+    .d({square_next_i[0], square_next_q[0], square_next_i[1], square_next_q[1], square_next_i[2], square_next_q[2], square_next_i[3], square_next_q[3], word_hyp}),
     .q({square_i[0], square_q[0], square_i[1], square_q[1], square_i[2], square_q[2], square_i[3], square_q[3], square_hyp}));
 bind corr_detect acq_gate_hold #(.WIDTH(136)) u_hold_mag (
-    .clk(clk), .enable(stage_enable[2]), .test_enable(scan_en),
+    .clk(clk), .enable(stage_enable[1]), .test_enable(scan_en),
     .live({136{|square_ok}}),
     .d({mag_next[0], mag_next[1], mag_next[2], mag_next[3], square_hyp}),
     .q({mag[0], mag[1], mag[2], mag[3], mag_hyp}));
 bind corr_detect acq_gate_hold #(.WIDTH(76)) u_hold_pair (
-    .clk(clk), .enable(stage_enable[3]), .test_enable(scan_en),
+    .clk(clk), .enable(stage_enable[2]), .test_enable(scan_en),
     .live({76{|mag_ok}}),
     .d({pair_mag_next[0], pair_slot_next[0], pair_mag_next[1], pair_slot_next[1], mag_hyp}),
     .q({pair_mag[0], pair_slot[0], pair_mag[1], pair_slot[1], pair_hyp}));
 bind corr_detect acq_gate_hold #(.WIDTH(44)) u_hold_best (
-    .clk(clk), .enable(stage_enable[4]), .test_enable(scan_en),
+    .clk(clk), .enable(stage_enable[3]), .test_enable(scan_en),
     .live({44{|pair_ok}}),
     .d({best_mag_next, best_bin_next, pair_hyp}),
     .q({best_mag, best_bin, best_hyp}));
+bind corr_detect acq_gate_hold #(.WIDTH(44)) u_hold_rank (
+    .clk(clk), .enable(stage_enable[4]), .test_enable(scan_en),
+    .live({44{best_ok}}),
+    .d({best_mag, best_bin, best_hyp}),
+    .q({rank_mag, rank_bin, rank_hyp}));

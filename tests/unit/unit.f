@@ -5,5 +5,6 @@ tb_acq_corr.sv
 ../../rtl/corr/corr_code_line.sv
 ../../rtl/corr/corr_lane.sv
 ../../rtl/corr/corr_dump.sv
+../../rtl/corr/corr_square.sv
 ../../rtl/corr/corr_detect.sv
 ../../rtl/corr/acq_corr.sv
