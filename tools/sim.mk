@@ -183,8 +183,8 @@ gate-check-test-enable:
 
 DETECT_BUILD ?= $(SIM_ROOT)/build/detect
 # The bad copy of the squarer is made by sed in DETECT_BUILD/bad, with the
-# sign row's 2**30 turned into 2**29, so every negative sum squares wrong.
-DETECT_SQUARE_BAD_SED ?= /assign sign_row/s/(31'd1 << 30)/(31'd1 << 29)/
+# product taken unsigned, so every negative sum squares wrong.
+DETECT_SQUARE_BAD_SED ?= /assign square/s/$$signed(value) \* $$signed(value)/value * value/
 
 DETECT_SQUARE_SIM := poppy sim --threads 1 --seed 1 --top square_tb
 DETECT_SQUARE_RUN = DETECT_BUILD=$(DETECT_BUILD) SIMULATE="$(DETECT_SQUARE_SIM)" \
