@@ -213,3 +213,22 @@ cell-classes: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cell_classes.rst)
 # The hold buffer count of each level against its limit
 .PHONY: hold-cells
 hold-cells: cell-classes
+
+# The detector's first stage, from the SRAM wrappers' read registers and the
+# dump's data registers, at placement and after the tree, at the slow corner
+FIRST_STAGE_DATABASES := 3_place 4_cts
+
+.PHONY: first-stage-layout
+first-stage-layout:
+	@mkdir -p $(BUILD)/acq_corr/first_stage
+	@for stage in $(FIRST_STAGE_DATABASES); do \
+	  results=$(call RESULTS,acq_corr); \
+	  propagated=$$( [ $$stage = 3_place ] && echo 0 || echo 1 ); \
+	  env STAGE_ODB=$$results/$$stage.odb STAGE_SDC=$$results/$$stage.sdc STAGE_PROPAGATED=$$propagated \
+	    STAGE_LIBS="$(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	    $(PNR_TOOL) -no_init -no_splash -exit -threads 4 scripts/stage_paths.tcl \
+	    > $(BUILD)/acq_corr/first_stage/$$stage.txt 2>&1 || { tail -5 $(BUILD)/acq_corr/first_stage/$$stage.txt; exit 1; }; \
+	  echo "$$stage: $$(grep '^stage paths: worst' $(BUILD)/acq_corr/first_stage/$$stage.txt)"; \
+	done
+
+-include tools/measure.mk

@@ -34,6 +34,7 @@ step views-gds python3 -m pytest -q tests/test_views_gds.py
 step power-groups python3 -m pytest -q -p no:cacheprovider tests/test_power_groups.py
 step gate-copies python3 -m pytest -q -p no:cacheprovider tests/test_merge_gate_copies.py
 step cell-classes python3 -m pytest -q -p no:cacheprovider tests/test_cell_classes.py
+step unit-area python3 -m pytest -q -p no:cacheprovider tests/test_unit_area.py
 
 # Sign-off lock, design, testbench, coverage and mutants of each level
 checks=lock,design,bench,coverage,mutants
