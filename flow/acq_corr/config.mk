@@ -17,8 +17,8 @@ export ADDITIONAL_TYP_LIBS = $(KIT_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan
-export DIE_AREA = 0 0 1394.88 895.86
-export CORE_AREA = 4.8 3.78 1390.08 892.08
+export DIE_AREA = 0 0 1365.12 876.96
+export CORE_AREA = 4.8 3.78 1360.32 873.18
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/routing_layers.tcl

@@ -10,9 +10,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/acq_corr_scan_shift.sdc
 
-# Feed the SRAMs' clock buffer from two stages higher up the tree, since an
-# SRAM wants up to 0.41 ns of hold on its inputs at the fast corner
-export SRAM_CLOCK_LEVELS = 2
+# Feed the SRAMs' clock buffer from one stage higher up the tree. An SRAM
+# wants up to 0.41 ns of hold on its inputs at the fast corner, and the
+# earlier SRAM pin lets the top's tree clock the partition later, which
+# keeps the hold buffers on the partition outputs at the top within the
+# goal (plan, Clock skew).
+export SRAM_CLOCK_LEVELS = 1
 
 # Repair at both corners in both modes; hold into the SRAMs needs the margin
 export HOLD_SLACK_MARGIN = 0.1

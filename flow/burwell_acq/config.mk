@@ -18,8 +18,8 @@ export ADDITIONAL_TYP_LIBS = $(KIT_VIEWS)/$(SRAM)_typ_1p20V_25C.lib $(CORR)_typ.
 export CORNERS = slow fast
 
 # Floorplan: two rows of partitions with the band between, a 40 um margin
-export DIE_AREA = 0 0 3200.16 2464.56
-export CORE_AREA = 40.32 41.58 3159.84 2422.98
+export DIE_AREA = 0 0 3140.64 2426.76
+export CORE_AREA = 40.32 41.58 3100.32 2385.18
 export PARTITION_CHANNEL = 29.76
 export SOUTH_ROW_SHIFT = 300
 export KEEP_OUT = 300

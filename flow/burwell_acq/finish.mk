@@ -16,9 +16,11 @@ export CTS_CHECK_TCL = $(PROJECT_DIR)/flow/burwell_acq/partition_clock.tcl
 export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/acq_corr/reports/final.txt
 export CTS_PARTITION_OFFSET = 0.25
 
-# Feed the SRAMs' clock buffer from two stages higher up the tree, since an
-# SRAM wants up to 0.41 ns of hold on its inputs at the fast corner
-export SRAM_CLOCK_LEVELS = 2
+# Feed the SRAMs' clock buffer from one stage higher up the tree, since an
+# SRAM wants up to 0.41 ns of hold on its inputs at the fast corner. This is
+# the least lead that keeps the hold buffers within the goal (plan, Clock
+# skew).
+export SRAM_CLOCK_LEVELS = 1
 
 # Repair at both corners in both modes; hold into the SRAMs needs the margin.
 # Sign-off's extraction gives long nets about 10% more capacitance than the

@@ -35,11 +35,15 @@ proc inverting {inst} {
   return [string match *_inv_* [[$inst getMaster] getName]]
 }
 
-set moved {}
+set srams {}
 foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+    lappend srams $inst
   }
+}
+
+set moved {}
+foreach inst $srams {
   set clock_net [[$inst findITerm A_CLK] getNet]
   set leaf [clock_driver $clock_net]
   if {$leaf eq ""} {
@@ -75,11 +79,49 @@ foreach inst [$block getInsts] {
     if {[inverting $stage]} {
       incr inversions
     }
-    lappend passed [$stage getName]
+    lappend passed "[$stage getName] ([[$stage getMaster] getName])"
     set net [$stage_input getNet]
   }
-  if {[llength $passed] != $skip || $inversions % 2 != 0} {
-    error "sram clock: no tree net $skip stages above [$leaf_inst getName] with the same polarity (passed $passed)"
+  if {[llength $passed] != $skip} {
+    error "sram clock: no tree net $skip stages above [$leaf_inst getName] (passed $passed)"
+  }
+
+  # Replace the leaf by the opposite of the same drive where the stages
+  # passed invert the clock, since the tree builder also pairs inverters and
+  # the SRAMs must keep the rising edge. The two have no common pin names, so
+  # the leaf is built anew under its own name.
+  if {$inversions % 2 != 0} {
+    set master_name [[$leaf_inst getMaster] getName]
+    if {[string match *_inv_* $master_name]} {
+      set swapped [string map {_inv_ _buf_} $master_name]
+    } else {
+      set swapped [string map {_buf_ _inv_} $master_name]
+    }
+    set swapped_master [[ord::get_db] findMaster $swapped]
+    if {$swapped_master eq "NULL" || $swapped eq $master_name} {
+      error "sram clock: no opposite of $master_name for [$leaf_inst getName] (passed $passed)"
+    }
+    set name [$leaf_inst getName]
+    set location [$leaf_inst getLocation]
+    set orient [$leaf_inst getOrient]
+    $leaf_inst setPlacementStatus UNPLACED
+    odb::dbInst_destroy $leaf_inst
+    set leaf_inst [odb::dbInst_create $block $swapped_master $name]
+    $leaf_inst setOrient $orient
+    $leaf_inst setLocation {*}$location
+    $leaf_inst setPlacementStatus PLACED
+    foreach mterm [$swapped_master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        [$leaf_inst findITerm [$mterm getName]] connect $clock_net
+      } else {
+        set input [$leaf_inst findITerm [$mterm getName]]
+      }
+    }
+    global_connect
+    puts "sram clock: $name rebuilt from $master_name as $swapped"
   }
 
   # Feed the leaf from there
