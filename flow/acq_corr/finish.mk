@@ -17,6 +17,9 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/acq_corr_scan_shift.sdc
 # goal (plan, Clock skew).
 export SRAM_CLOCK_LEVELS = 1
 
+# Loads a tree net may drive, the Liberty fanout limit
+export SRAM_CLOCK_FANOUT = 8
+
 # Repair at both corners in both modes; hold into the SRAMs needs the margin
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1

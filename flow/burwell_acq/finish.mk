@@ -22,6 +22,9 @@ export CTS_PARTITION_OFFSET = 0.25
 # skew).
 export SRAM_CLOCK_LEVELS = 1
 
+# Loads a tree net may drive, the Liberty fanout limit
+export SRAM_CLOCK_FANOUT = 8
+
 # Repair at both corners in both modes; hold into the SRAMs needs the margin.
 # Sign-off's extraction gives long nets about 10% more capacitance than the
 # flow's, which cost a weak driver on 800 um of wire half a nanosecond, so

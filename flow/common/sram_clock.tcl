@@ -8,6 +8,7 @@
 # read registers get the time too.
 set block [ord::get_db_block]
 set skip $::env(SRAM_CLOCK_LEVELS)
+set fanout_limit $::env(SRAM_CLOCK_FANOUT)
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -33,6 +34,77 @@ proc clock_input {inst} {
 
 proc inverting {inst} {
   return [string match *_inv_* [[$inst getMaster] getName]]
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Stages and inverting stages between a tree net and the tree's root
+proc tree_position {net} {
+  set depth 0
+  set inversions 0
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
+    }
+    set stage [$driver getInst]
+    incr depth
+    if {[inverting $stage]} {
+      incr inversions
+    }
+    set stage_input [clock_input $stage]
+    if {$stage_input eq ""} {
+      break
+    }
+    set net [$stage_input getNet]
+  }
+  return [list $depth [expr {$inversions % 2}]]
+}
+
+# Nearest tree net at the same stage and polarity as the given one that can
+# take one more load within the fanout limit
+proc spare_net {block target leaf_inst limit} {
+  set position [tree_position $target]
+  lassign [$leaf_inst getLocation] x y
+  set best ""
+  set best_distance {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [clock_driver_of $inst]
+    if {$output eq ""} {
+      continue
+    }
+    set net [$output getNet]
+    if {[net_loads $net] >= $limit || [tree_position $net] ne $position} {
+      continue
+    }
+    lassign [$inst getLocation] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc clock_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 set srams {}
@@ -122,6 +194,17 @@ foreach inst $srams {
     }
     global_connect
     puts "sram clock: $name rebuilt from $master_name as $swapped"
+  }
+
+  # Take a sibling net of the same stage where the one above is full, since
+  # the fanout limit binds the tree too
+  if {[net_loads $net] >= $fanout_limit} {
+    set full [$net getName]
+    set net [spare_net $block $net $leaf_inst $fanout_limit]
+    if {$net eq ""} {
+      error "sram clock: $full is full and no net of its stage has room for [$leaf_inst getName]"
+    }
+    puts "sram clock: $full is full, [$leaf_inst getName] takes [$net getName] of the same stage"
   }
 
   # Feed the leaf from there
