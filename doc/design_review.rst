@@ -3,7 +3,8 @@ Burwell-ACQ design review
 
 Findings R1 to R16 come from the reviews of the plan, R12 to R14 from
 that of the release 1.2 plan, R15 and R16 from the release 1.3 review of
-area recovery and a smaller outline, and S1 to S5 from a second review.
+area recovery and a smaller outline, R17 to R21 from the release 1.4 review
+of the detector's arithmetic, and S1 to S5 from a second review.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -194,7 +195,9 @@ the status column changes as results land.
        1,249,617 um², 0.78% over the goal after three attempts: shared
        ties, high-effort mapping, and mapping with an area goal, which
        saved only about 600 um² more of start area and cost 0.31 ns of
-       setup slack (release 1.3, commit adb5a27)
+       setup slack (release 1.3, commit adb5a27). Met in release 1.4 at
+       the fourth attempt, the detector's arithmetic (R17 to R20): start
+       area 624,358 um², die 1,197,156 um²
    * - R16
      - The locked limits hold the outline of release 1.2, so a smaller
        outline was expected to fail the sign-off or to need a change of
@@ -214,6 +217,73 @@ the status column changes as results land.
      - no change needed. The 1.3 outline (1,249,617 and 7,886,986 um²)
        passes the locked ceilings, and release 1.3 has no ECO stage and no
        frozen table
+   * - R17
+     - The detector's first stage was timed from the SRAM macro's
+       clock-to-output with credit for the SRAM clock lead. The wrapper
+       registers the macro's output, so that budget rejects even release
+       1.3's form, or invites moving the squares ahead of the read register.
+     - high
+     - The stage is timed from the SRAM wrappers' read registers and the
+       dump's data registers, through the sweep multiplexer, on the common
+       tree with no lead credit. The read register stays. Whole squares are
+       taken only on that stage's placed slack.
+     - ``make first-stage-paths`` and ``make first-stage-layout``, in
+       ``runs/detector_area_1_4.rst``, and setup at every corner in
+       sign-off
+     - met: +0.730 ns at placement, +1.927 ns after the tree, so the first
+       stage holds whole squares
+   * - R18
+     - The start-area threshold ignored row and site rounding. A start
+       area of 647,000 um² gives a die of 1,240,063 um², over the goal.
+     - medium
+     - The die is computed from the measured start area by the release
+       1.3 derivation (``scripts/outline_size.py``), with 1,000 um² held
+       back for the re-measure on the new core, before any pin moves.
+     - derivation table in ``runs/detector_area_1_4.rst``
+     - met: the largest start area is 646,937 um² (234 rows by 2,875
+       sites). Release 1.4 measured 624,386 um², and 624,358 um² on its own
+       core
+   * - R19
+     - Carry-save pipeline registers add bits: a folded square reduced to
+       two rows is 58 bits against 49 registered byte-product bits.
+     - medium
+     - Only whole squares or whole magnitudes are registered.
+     - flops by stage of the detector before and after, in
+       ``runs/detector_area_1_4.rst``
+     - met: whole squares in the first stage, detector flops 1,093 to 742
+   * - R20
+     - The partial-product counts were overstated. The RTL forms a square
+       from 200 product bits, not 256. Folded byte squares take 144 and a
+       whole folded square 136, and a whole square in the first stage also
+       takes in the merge.
+     - medium
+     - The saving is sized against 200 bits a square, and the byte squares
+       are folded first.
+     - detector synthesis by stage for each source state, in
+       ``runs/detector_area_1_4.rst``
+     - met, with a finding: folding the byte squares in the RTL made the
+       detector larger (113,865 to 122,868 um²), and the whole square
+       written as folded rows took 106,036 um² against 91,173 um² as one
+       signed product, so release 1.4 keeps the product
+   * - R21
+     - A skew split restated to measured figures need not add up. With
+       each level's SRAM lead near 0.3 ns and 0.1 ns between the levels the
+       shares come to about 0.7 ns, over the 0.6 ns limit.
+     - low to medium
+     - Each level's share is a register spread and an SRAM lead term, each
+       lead the least whole number of tree stages that keeps the hold
+       buffers within the goal, and the shares add up to 0.6 ns or less.
+       Flat skew is checked on the first routed top of the new outline,
+       before closure.
+     - ``make clock-check`` on the first routed top of the 1.4 outline and
+       on the release, and the lead trials in the release 1.4 run record
+     - partly met. The leads are one stage at each level, the least pair
+       that keeps both hold counts within their goals and the flat skew
+       within the limit, since the partition's lead also sets where the
+       top's tree clocks it. The flat skew is 0.532 ns. The shares, 0.433 ns
+       in the partition and 0.435 ns in the top, add up to 0.87 ns because
+       the levels' register windows overlap, so the flat figure remains the
+       bound
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words
        are mixed into the last passes, or stored from address 0 and searched

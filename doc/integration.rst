@@ -20,11 +20,11 @@ gave them.
 Outline and keep-out
 --------------------
 
-The outline is 3,200.16 x 2,464.56 um (7.89 mm², 1.30:1), with the core
+The outline is 3,140.64 x 2,426.76 um (7.62 mm², 1.29:1), with the core
 40.32 um inside the west and east edges and 41.58 um inside the south and
-north edges. Release 1.3 made it 76.80 um narrower and 56.70 um lower than
-release 1.2's 3,276.96 x 2,521.26 um, so the pins, the LEF and the pin
-order have changed, and a chip floorplan made for release 1.2 must be
+north edges. Release 1.4 made it 59.52 um narrower and 37.80 um lower than
+release 1.3's 3,200.16 x 2,464.56 um, so the pins, the LEF and the pin
+order have changed, and a chip floorplan made for release 1.3 must be
 redone. The north-east 300 x 300 um of the outline is kept free for
 the chip's temperature and dose monitor. The block places no cells and no
 Metal1 to Metal5 shapes there. Its TopMetal2 supply stripes run across the
@@ -56,10 +56,10 @@ layout. Every data port is registered at the pins.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on 79 horizontal
-TopMetal2 stripes (39 ``VDD`` and 40 ``VSS``). Each stripe is 5.0 um wide,
+The block has one supply pair, ``VDD`` and ``VSS``, on 78 horizontal
+TopMetal2 stripes (39 ``VDD`` and 39 ``VSS``). Each stripe is 5.0 um wide,
 the stripes repeat every 60.48 um, and a ``VDD`` stripe lies 10 um above
-each ``VSS`` stripe but the northernmost (at y = 2,420.30 um). They run
+each ``VSS`` stripe. They run
 across the core from west to east and are the block's only supply pins.
 The partitions' TopMetal1 stripes join them at each crossing, and the SRAMs'
 array and periphery supplies connect to ``VDD`` inside the block.

@@ -260,23 +260,27 @@ SRAM that gave a core of 1,290 x 825 um at 53%. The outline is now sized
 from the area that a placement measures.
 
 The partition's start area is the area of its cells and SRAMs after one
-synthesis and global placement with shared tie cells (see `Tie cells`_). It
-was 652,103 um² on release 1.2's outline and is 652,079 um² on the new one,
-where it fills 53.0% of the core. The core is 652,103 um² over 0.53 at
-release 1.2's core aspect ratio of 1.5628. Its height is rounded up to 235 rows of
-3.78 um, and its width to whole sites of 0.48 um, which gives
-1,385.28 x 888.30 um (1,230,544 um², 52.99%). The die adds a margin of
-4.8 um on each side and one row at the top and bottom, so it is
-1,394.88 x 895.86 um, or 1,249,617 um². This is above the release's goal,
-for the reason given in `Tie cells`_.
+synthesis and global placement with shared tie cells (see `Tie cells`_).
+Release 1.4's RTL, with the detector's smaller arithmetic, measured
+624,386 um² on a trial outline and 624,358 um² on its own, where it fills
+52.98% of the core. ``scripts/outline_size.py`` derives the outline: the
+core is 624,386 um² over 0.53 at release 1.2's core aspect ratio of 1.5628,
+its height rounded up to 230 rows of 3.78 um and its width to whole sites
+of 0.48 um, which gives 1,355.52 x 869.40 um (1,178,489 um²). The die adds
+a margin of 4.8 um on each side and one row at the top and bottom, so it is
+1,365.12 x 876.96 um, or 1,197,156 um², within the goal of 1,240,000 um².
+A start area up to 646,937 um² would have met the goal (234 rows by 2,875
+sites), and the derivation held back 1,000 um² for the re-measure on the
+new core, which moved the area by 24 to 41 um² in the trials
+(``runs/detector_area_1_4.rst``).
 
 The four partitions stand in two rows with the top's band between them.
 
-* Width: 40.32 + 300 + 2 x 1,394.88 + 29.76 + 40.32 = 3,200.16 um (margins,
+* Width: 40.32 + 300 + 2 x 1,365.12 + 29.76 + 40.32 = 3,140.64 um (margins,
   the 300 um shift of the south row, two partitions and their channel).
-* Height: 2 x 41.58 + 2 x 895.86 + 589.68 = 2,464.56 um (margins, two
+* Height: 2 x 41.58 + 2 x 876.96 + 589.68 = 2,426.76 um (margins, two
   partitions and the band).
-* Die: 7,886,986 um² at an aspect ratio of 1.30, within the goal of
+* Die: 7,621,580 um² at an aspect ratio of 1.29, within the goal of
   7,900,000 um².
 
 The band holds a stack of three SRAMs at each end (3 x 118.78 =
@@ -298,23 +302,23 @@ u_corr3  south-east  R180         north-west          459.7 um
 
 Every pin cluster sits at the corner of the partition's inner edge that
 faces the die centre. The distances are Manhattan from the die centre
-(1,600.08, 1,232.28) to each cluster corner. The keep-out takes the die's
+(1,570.32, 1,213.38) to each cluster corner. The keep-out takes the die's
 north-east 300 x 300 um and holds no cells and no Metal1 to Metal5. The
 north row ends 40.32 um short of it. The south row is shifted 300 um east,
-which leaves a 300 x 895.86 um strip at its west end for the sample input,
-and a 300 x 637.44 um strip east of ``u_corr1`` and below the keep-out for
+which leaves a 300 x 876.96 um strip at its west end for the sample input,
+and a 300 x 618.54 um strip east of ``u_corr1`` and below the keep-out for
 the stream ports.
 
 An SRAM blocks Metal1 to Metal4, so no SRAM may stand between a pin cluster
 and the die centre. The six band SRAMs therefore stand in two stacks of
 three at the band's ends. The west stack holds three store banks, and the
-east stack the other two and the code SRAM. The band is 3,119.52 um long
-inside the margin, and the stacks leave 3,119.52 - 2 x 784.48 = 1,550.56 um
+east stack the other two and the code SRAM. The band is 3,060.00 um long
+inside the margin, and the stacks leave 3,060.00 - 2 x 784.48 = 1,491.04 um
 between them for the top's logic, with the broadcast registers at the die
 centre. Inside a partition the I SRAM lies along the outer edge and the
 Q SRAM along the inner edge beside the pin cluster, both with their pins
-facing in, and the lanes and detector fill the 888.30 - 2 x 118.78 =
-650.74 um of core between them.
+facing in, and the lanes and detector fill the 869.40 - 2 x 118.78 =
+631.84 um of core between them.
 
 Partitions route Metal1 to Metal5 and carry their grid on Metal5
 (horizontal) and TopMetal1 (vertical), with Metal5 straps across the SRAMs'
@@ -338,7 +342,7 @@ and the partition's sign-off reads them as its ``power.sources``.
 Measured size
 ^^^^^^^^^^^^^
 
-The tables count the placed cells of release 1.3's layout (commit adb5a27,
+The tables count the placed cells of release 1.4's layout (commit ad2ee6e,
 ``make cell-classes``). Partition figures are for one copy, and the block is four copies
 and the top's own cells. Areas are LEF sizes in um², without fill and tap
 cells. Every flop is a scan flip-flop, and repair buffers are split by the
@@ -355,12 +359,12 @@ reason that the repair gave them.
      - block cells
      - block um²
    * - flops
-     - 4,457
-     - 283,173
+     - 4,106
+     - 260,833
      - 4,208
-     - 267,530
-     - 22,036
-     - 1,400,223
+     - 267,971
+     - 20,632
+     - 1,311,301
    * - latches
      - 0
      - 0
@@ -369,19 +373,19 @@ reason that the repair gave them.
      - 1
      - 31
    * - tie cells
-     - 650
-     - 4,717
+     - 608
+     - 4,413
      - 418
      - 3,034
-     - 3,018
-     - 21,903
+     - 2,850
+     - 20,684
    * - clock tree cells
-     - 1,629
-     - 17,250
-     - 555
-     - 10,455
-     - 7,071
-     - 79,453
+     - 1,339
+     - 14,190
+     - 781
+     - 10,759
+     - 6,137
+     - 67,521
    * - clock gates of the RTL
      - 10
      - 308
@@ -390,89 +394,89 @@ reason that the repair gave them.
      - 52
      - 1,604
    * - clock gate copies
-     - 685
-     - 21,129
-     - 836
-     - 25,786
-     - 3,576
-     - 110,301
+     - 567
+     - 17,489
+     - 807
+     - 24,892
+     - 3,075
+     - 94,848
    * - antenna diodes
-     - 11
-     - 60
-     - 785
-     - 4,273
-     - 829
-     - 4,512
+     - 10
+     - 54
+     - 796
+     - 4,333
+     - 836
+     - 4,551
    * - repair buffers, setup
-     - 0
-     - 0
-     - 3,633
-     - 26,857
-     - 3,633
-     - 26,857
+     - 851
+     - 5,186
+     - 3,650
+     - 26,456
+     - 7,054
+     - 47,198
    * - repair buffers, hold
-     - 284
-     - 3,217
-     - 445
-     - 5,782
-     - 1,581
-     - 18,650
-   * - repair buffers, fanout
-     - 762
-     - 5,674
+     - 268
+     - 3,424
      - 450
-     - 3,393
-     - 3,498
-     - 26,087
+     - 5,434
+     - 1,522
+     - 19,129
+   * - repair buffers, fanout
+     - 417
+     - 3,115
+     - 418
+     - 3,137
+     - 2,086
+     - 15,598
    * - repair buffers, slew
-     - 1,975
-     - 14,976
-     - 375
-     - 4,385
-     - 8,275
-     - 64,290
+     - 1,552
+     - 11,806
+     - 368
+     - 4,592
+     - 6,576
+     - 51,817
    * - repair buffers, capacitance
-     - 48
-     - 354
-     - 147
-     - 1,083
-     - 339
-     - 2,498
+     - 23
+     - 169
+     - 74
+     - 539
+     - 166
+     - 1,214
    * - repair buffers, ports
      - 190
-     - 1,384
-     - 165
-     - 1,433
-     - 925
-     - 6,971
+     - 1,388
+     - 166
+     - 1,517
+     - 926
+     - 7,069
    * - repair buffers, band split
      - 0
      - 0
-     - 1
-     - 15
-     - 1
-     - 15
+     - 0
+     - 0
+     - 0
+     - 0
    * - logic rebuilt by repair
-     - 45
-     - 432
      - 0
      - 0
-     - 180
-     - 1,727
+     - 317
+     - 3,041
+     - 317
+     - 3,041
    * - mapped logic
-     - 18,218
-     - 178,424
-     - 11,836
-     - 105,785
-     - 84,708
-     - 819,483
+     - 17,813
+     - 173,529
+     - 11,510
+     - 103,531
+     - 82,762
+     - 797,648
    * - standard cells
-     - 28,964
-     - 531,098
-     - 23,867
-     - 460,212
-     - 139,723
-     - 2,584,606
+     - 27,754
+     - 495,905
+     - 23,976
+     - 459,637
+     - 134,992
+     - 2,443,255
    * - SRAM macros
      - 2
      - 186,361
@@ -481,42 +485,41 @@ reason that the repair gave them.
      - 14
      - 1,304,527
 
-The block holds 139,723 placed cells against release 1.2's 145,642. The
-partition's start of placement is compared below with release 1.2's, from
-the area baseline of release 1.2 in the run records. The share is of the
-core's row area.
+The block holds 134,992 placed cells against release 1.3's 139,723. The
+partition's start of placement is compared below with release 1.3's. The
+share is of the core's row area.
 
 .. list-table:: Start of placement of acq_corr
    :header-rows: 1
 
    * - class
-     - 1.2 cells
-     - 1.2 um²
-     - 1.2 share
      - 1.3 cells
      - 1.3 um²
      - 1.3 share
+     - 1.4 cells
+     - 1.4 um²
+     - 1.4 share
    * - SRAM macros
      - 2
      - 186,361
-     - 14.4%
+     - 15.1%
      - 2
      - 186,361
-     - 15.1%
+     - 15.8%
    * - flops
-     - 4,457
-     - 283,057
-     - 21.8%
      - 4,457
      - 283,045
      - 23.0%
+     - 4,106
+     - 260,766
+     - 22.1%
    * - tie cells
-     - 4,679
-     - 33,958
-     - 2.6%
      - 594
      - 4,311
      - 0.4%
+     - 550
+     - 3,992
+     - 0.3%
    * - clock gates
      - 10
      - 308
@@ -525,37 +528,38 @@ core's row area.
      - 308
      - 0.0%
    * - logic
-     - 18,802
-     - 184,053
-     - 14.2%
      - 18,263
      - 178,054
      - 14.5%
+     - 17,865
+     - 172,912
+     - 14.7%
    * - all
-     - 27,950
-     - 687,738
-     - 53.0%
      - 23,326
      - 652,079
      - 53.0%
+     - 22,533
+     - 624,339
+     - 53.0%
    * - core (rows)
-     -
-     - 1,296,944
-     -
      -
      - 1,230,544
      -
+     -
+     - 1,178,489
+     -
    * - die
-     -
-     - 1,316,525
-     -
      -
      - 1,249,617
      -
+     -
+     - 1,197,156
+     -
 
-In both releases the ties drive 4,669 pins in a partition and 2,177 at the
-top. Release 1.2 started with one tie for each pin and shared them only
-after placement.
+The ties drive 4,669 pins in a partition of releases 1.2 and 1.3, 4,313 in
+release 1.4, whose detector has fewer registers, and 2,177 at the top.
+Release 1.2 started with one tie for each pin and shared them only after
+placement.
 
 .. list-table:: Tie cells
    :header-rows: 1
@@ -584,15 +588,27 @@ after placement.
      - 1.00
      - 1,379
      - 1.58
+   * - acq_corr
+     - 1.4
+     - 550
+     - 7.84
+     - 608
+     - 7.09
    * - burwell_acq
      - 1.3
      - 283
      - 7.69
      - 418
      - 5.21
+   * - burwell_acq
+     - 1.4
+     - 283
+     - 7.69
+     - 418
+     - 5.21
 
-Release 1.3 holds each level to release 1.1's count of hold buffers
-(``make hold-cells``).
+Releases 1.3 and 1.4 hold each level to release 1.1's count of hold
+buffers (``make hold-cells``).
 
 =======  ========  ===========
 release  acq_corr  burwell_acq
@@ -600,6 +616,7 @@ release  acq_corr  burwell_acq
 1.1      334       482
 1.2      382       501
 1.3      284       445
+1.4      268       450
 =======  ========  ===========
 
 Most of the cells are needed as the design stands. The flops are the RTL's
@@ -630,6 +647,9 @@ Release 1.3 changed four causes.
   short.
 * The SRAM clocks lead their registers, which cut the hold buffers (see
   `Gate copies in the clock tree`_).
+
+Release 1.4 changed the detector's arithmetic (see `Detector arithmetic`_),
+which took 351 flops and 5,142 um² of logic out of the partition's start.
 
 Tie cells
 ^^^^^^^^^
@@ -673,7 +693,44 @@ mapping the partition die is 1,249,617 um², which misses the goal of
 1,240,000 um² by 0.78%. Mapping with an area goal saved only about 600 um²
 more of start area and cost 0.31 ns of setup slack, so it is not used.
 After these three attempts (shared ties, high-effort mapping and the area
-goal) the miss stays listed as pending.
+goal) release 1.3 listed the miss as pending. Release 1.4 meets the goal
+through the detector's arithmetic (see `Detector arithmetic`_).
+
+Detector arithmetic
+^^^^^^^^^^^^^^^^^^^
+
+The detector reads one word of each sum SRAM a cycle, four 16-bit stored
+sums each, and forms eight squares. Up to release 1.3 it split each square
+into three byte products and registered them (49 bits a square, 392 flops),
+then the 31-bit squares (248 flops), then the four 32-bit magnitudes. That
+start area, 652,079 um² on the partition's core, held no cause left but the
+RTL's own structure, so release 1.4 changes the detector's RTL after
+freeze, bit-exact and cycle-exact at the partition's pins.
+
+=====  ==================================================  ======
+stage  registers                                           flops
+=====  ==================================================  ======
+1      eight 31-bit squares (``corr_square``)              248
+2      four 32-bit magnitudes                              128
+3      two pair winners with their slots                   68
+4      the best cell (magnitude, bin)                      36
+5      the best cell again (``rank_*``)                    36
+=====  ==================================================  ======
+
+Each stage also carries the word's hypothesis, ok flags and sweep and dump
+flags. The first stage squares each stored sum whole. It starts at the SRAM
+wrappers' read registers and the dump's data registers, passes the sweep
+multiplexer, and had +0.730 ns at placement and +1.927 ns after the tree at
+the slow corner, with no credit for the SRAM clock lead. The squares take
+one stage where the byte products took two, so the rank stage holds the best
+cell one more cycle, and the pins see each result in the same cycle as
+before. The best cell is the narrowest point of the pipeline, so the delay
+costs 48 flops, against 144 for a delay of the magnitudes. The square is
+written as one signed product, which synthesis mapped into fewer cells than
+either the folded byte squares (144 product bits a square) or a folded
+whole square (136). The detector fell from 113,865 to 91,173 um² at
+synthesis and from 1,093 to 742 flops, and the partition's start area from
+652,079 to 624,358 um² (``runs/detector_area_1_4.rst``).
 
 Clock structure
 ---------------
@@ -697,10 +754,60 @@ spare                   1.4 ns  5.1 - (0.6 + 0.4 + 1.2 + 1.5)
 total, pin to farthest  5.1 ns  limit in both functional modes
 ======================  ======  =================================
 
-The skew limit of 0.6 ns across both levels is shared as 0.25 ns in a
-partition, 0.25 ns in the top and 0.1 ns between them. clk_samp and clk_sys
-have 2.7 ns of insertion and 0.5 ns of skew. clk_samp is further bounded at
-the input registers (see below), so its whole tree lies below 1.8 ns.
+clk_samp and clk_sys have 2.7 ns of insertion and 0.5 ns of skew. clk_samp
+is further bounded at the input registers (see below), so its whole tree
+lies below 1.8 ns.
+
+Clock skew
+^^^^^^^^^^
+
+The skew limit of 0.6 ns holds across both levels, from the earliest
+clk_core sink (an SRAM clock pin) to the latest register. Each level's share
+is the spread of its registers and the lead of its SRAM clock pins before
+its earliest register. An SRAM wants up to 0.41 ns of hold on its inputs at
+the fast corner, so its clock leaf is fed from higher up the tree
+(``flow/common/sram_clock.tcl``, ``SRAM_CLOCK_LEVELS``) to save hold
+buffers, and the lead moves in whole tree stages. The partition's lead also
+sets where the top's tree clocks the partition, because the tree builder
+balances a partition's clock pin by its timing view's latency, which is
+that of its earliest sink. A partition with less lead is clocked earlier
+against the top's registers, and its output paths to the top then need
+hold buffers.
+
+The leads were therefore chosen as a pair, the least whole stages that keep
+both levels' hold buffers within their goals (334 and 482) and the flat
+skew within the limit. These are the trials on release 1.4's outline, each
+routed to the end (hold buffers from ``make hold-cells``' count, flat skew
+from ``make clock-check`` at the slow corner):
+
+==============  ========  ==============  ==============  ==========
+partition lead  top lead  partition hold  top hold        flat skew
+==============  ========  ==============  ==============  ==========
+0               1         332             708             0.556 ns
+0               2         332             448             0.689 ns
+1               0         268             572             0.451 ns
+1               1         268             450             0.532 ns
+1               2         268             382             0.626 ns
+2               2         255             497             0.574 ns
+==============  ========  ==============  ==============  ==========
+
+Release 1.4 takes one stage at each level. Its shares at the slow corner,
+from the levels' final reports and the clock check of the release:
+
+=========  ===============  =========  =====
+level      register spread  SRAM lead  share
+=========  ===============  =========  =====
+partition  0.235 ns         0.198 ns   0.433
+top        0.210 ns         0.225 ns   0.435
+=========  ===============  =========  =====
+
+The two shares add up to 0.87 ns, more than the limit, while the flat skew
+is 0.532 ns. The partitions' registers (2.66 to 2.92 ns from the clk_fast
+pin) and the top's (2.58 to 2.79 ns) overlap, and so do the SRAM leads, so
+the sum of the shares overstates the skew. The flat skew measured on the
+routed top is the bound, and ``make clock-check`` holds it to 0.6 ns at both
+corners in both functional modes. No split of the 0.6 ns into level shares
+that add up was found with leads that meet the hold goals.
 
 Clock mux placement
 ^^^^^^^^^^^^^^^^^^^
@@ -1010,13 +1117,13 @@ trial built the tree on clk_core alone with copies of 6 registers within
 cells rose from 325 to 381. The SRAM clock then arrived later, while the
 SRAM inputs want up to 0.41 ns of hold at the fast corner, and most hold
 cells sit on the SRAM data inputs (242 of 325 in that trial). Release 1.3
-therefore feeds the leaf buffer of the SRAM clock pins from two stages
-higher in the tree (``flow/common/sram_clock.tcl``,
-``SRAM_CLOCK_LEVELS = 2``). The SRAM clock pins then arrive about 0.3 ns
-before their read registers at the slow corner and 0.13 ns before them at
-the fast corner, and hold cells fell to 284 in the partition and 445 at
-the top. A lead of four stages gained nothing more, because the longer
-wire took up the gain.
+therefore fed the leaf buffer of the SRAM clock pins from two stages
+higher in the tree (``flow/common/sram_clock.tcl``), and hold cells fell to
+284 in the partition and 445 at the top. Release 1.4 feeds it from one
+stage higher at both levels, for the reasons in `Clock skew`_. The tree
+builder now also pairs inverters, so where the stage passed inverts, the
+SRAMs' leaf is rebuilt as the opposite cell of the same drive, and the
+SRAMs keep the rising edge.
 
 The equivalence check compares the RTL with a netlist in which every copy
 is merged back. ``scripts/merge_gate_copies.py`` drops a copy when its

@@ -503,3 +503,55 @@ threads after it.
      - 139,723
      - 2,478 s + 400 s + 1,256 s
      - release_1_3.rst
+
+   * - 2026-12-23
+     - acq_corr
+     - release 1.4 detector with whole squares written as rows (4df45f9), placement on release 1.3's outline (start 639,268 um2, 51.95%; first stage +0.895 ns placed)
+     -
+     -
+     -
+     -
+     -
+     - 679,326 um2, 55%
+     -
+     - 20 s
+     - detector_area_1_4.rst
+
+   * - 2026-12-23
+     - acq_corr
+     - release 1.4 detector with the square as one product (835060a), placement on the outline derived for 4df45f9 (start 624,386 um2, 51.75%)
+     -
+     -
+     -
+     -
+     -
+     - 664,357 um2, 55%
+     -
+     - 20 s
+     - detector_area_1_4.rst
+
+   * - 2026-12-23
+     - both
+     - first layout of the 1.4 outline (1,365.12 x 876.96 um partitions, 3,140.64 x 2,426.76 um die), pins placed anew, no SRAM lead in the partition and one stage at the top: top hold buffers 708, flat clk_core skew 0.556 ns; global route overflow 915 on the first routes (release 1.3: 1,698) and 1 after the router's iterations
+     - +0.700 / +0.483
+     - 0
+     - +0.068 / +0.102
+     - 1 / not read
+     - 0
+     - 58% / 81%
+     - about 135,000
+     - about 2 min
+     - release_1_4.rst
+
+   * - 2026-12-23
+     - both
+     - SRAM clock lead trials on the 1.4 outline, partition and top lead 0/2, 1/0, 1/1, 1/2, 2/2 stages (hold buffers and flat skew in the plan's Clock skew section); one stage at each level taken
+     - +0.679 / +0.722
+     - 0
+     - +0.075 / +0.095
+     - 1 / not read
+     - 0
+     - 58% / 81%
+     - about 135,000
+     - 5 runs of about 4 min at 3 to 8 threads
+     - release_1_4.rst
