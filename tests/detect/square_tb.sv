@@ -10,6 +10,7 @@ module square_tb;
     localparam int RANDOM_PAIRS = 256;
     localparam int SHOWN_MISMATCHES = 10;
     localparam int RESULT_TIMEOUT = 64;
+    localparam int TIE_PAIRS = 6;
 
     int passed = 0;
     int failed = 0;
@@ -153,6 +154,58 @@ module square_tb;
         end
     endtask
 
+    // Run one search of a word with equal magnitudes in two slots, from
+    // different sums, and zeros elsewhere. The lower slot must win.
+    task automatic check_tie(input int low_slot, input int high_slot, input logic [7:0] hyp);
+        int waited;
+
+        @(negedge clk);
+        pass_start = 1'b1;
+        @(negedge clk);
+        pass_start = 1'b0;
+        cell_valid = 1'b1;
+        cell_hyp = hyp;
+        cell_end = 1'b1;
+        cell_final = 1'b1;
+        cell_data_i = 64'd0;
+        cell_data_q = 64'd0;
+        cell_data_i[16 * low_slot +: 16] = 16'sd3;
+        cell_data_q[16 * low_slot +: 16] = -16'sd4;
+        cell_data_i[16 * high_slot +: 16] = -16'sd5;
+        cell_data_q[16 * high_slot +: 16] = 16'sd0;
+        @(negedge clk);
+        cell_valid = 1'b0;
+        cell_end = 1'b0;
+        cell_final = 1'b0;
+        cell_data_i = 64'd0;
+        cell_data_q = 64'd0;
+
+        // Wait for the peak flag
+        waited = 0;
+        while (det_peak_valid !== 1'b1 && waited < RESULT_TIMEOUT) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (det_peak_valid !== 1'b1 || det_peak_mag !== 32'd25 || det_peak_bin !== 4'(low_slot)) begin
+            mismatch($sformatf("tie in slots %0d and %0d: valid %b peak %0d bin %0d, expected 25 in bin %0d",
+                               low_slot, high_slot, det_peak_valid, det_peak_mag, det_peak_bin, low_slot));
+        end else begin
+            passed++;
+        end
+    endtask
+
+    task automatic check_ties();
+        int tie_failed;
+
+        tie_failed = failed;
+        for (int low_slot = 0; low_slot < 4; low_slot++) begin
+            for (int high_slot = low_slot + 1; high_slot < 4; high_slot++) begin
+                check_tie(low_slot, high_slot, 8'(4 * low_slot + high_slot));
+            end
+        end
+        $display("ties: %0d slot pairs, %0d failed", TIE_PAIRS, failed - tie_failed);
+    endtask
+
     // Extreme pairs, each in every slot
     localparam int EXTREMES = 14;
     logic signed [15:0] extreme_i [EXTREMES] = '{-16'sd32768, 16'sd32767, -16'sd32768, 16'sd32767, 16'sd0, 16'sd1,
@@ -184,7 +237,7 @@ module square_tb;
 
     initial begin
         void'($urandom(1));
-        $display("checks planned: %0d", VALUES + 4 * EXTREMES + RANDOM_PAIRS);
+        $display("checks planned: %0d", VALUES + 4 * EXTREMES + RANDOM_PAIRS + TIE_PAIRS);
         $display("squares: %0d values through corr_square", VALUES);
         check_squares();
 
@@ -193,6 +246,7 @@ module square_tb;
         rst_n = 1'b1;
         repeat (2) @(negedge clk);
         check_pairs();
+        check_ties();
 
         if (failed != 0) $error("%0d checks failed", failed);
         $display("%0d passed, %0d failed", passed, failed);
