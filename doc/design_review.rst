@@ -280,8 +280,8 @@ the status column changes as results land.
      - partly met. The leads are one stage at each level, the least pair
        that keeps both hold counts within their goals and the flat skew
        within the limit, since the partition's lead also sets where the
-       top's tree clocks it. The flat skew is 0.532 ns. The shares, 0.433 ns
-       in the partition and 0.435 ns in the top, add up to 0.87 ns because
+       top's tree clocks it. The flat skew is 0.552 ns. The shares, 0.433 ns
+       in the partition and 0.459 ns in the top, add up to 0.89 ns because
        the levels' register windows overlap, so the flat figure remains the
        bound
    * - S1

@@ -66,26 +66,26 @@ array and periphery supplies connect to ``VDD`` inside the block.
 
 Your grid must feed every TopMetal2 stripe along its length, from above or
 from a ring at both ends. The static IR drop inside the block assumes this
-feed. At the workload's power of 130.3 mW (typical corner, all four
-partitions included; release 1.2 drew 132.6 mW) the drop is:
+feed. At the workload's power of 123.5 mW (typical corner, all four
+partitions included; release 1.3 drew 130.3 mW) the drop is:
 
 ===============  =======  =======  ===================================================
 level            VDD      VSS      feed
 ===============  =======  =======  ===================================================
-top              0.033%   0.034%   along every TopMetal2 stripe
-partition        0.035%   0.034%   only at the 322 vias a rail where the top's stripes
-                                   cross its TopMetal1 stripes (copy ``u_corr1``)
-sum              0.068%   0.068%   limit 3% per rail
+top              0.037%   0.033%   along every TopMetal2 stripe
+partition        0.030%   0.034%   only at the 322 VDD and 345 VSS vias where the
+                                   top's stripes cross its TopMetal1 stripes
+sum              0.067%   0.067%   limit 3% per rail
 ===============  =======  =======  ===================================================
 
-The figures come from the whole sign-off runs of release 1.3's
-``make signoff`` (``runs/release_1_3.rst``). They leave out your own
+The figures come from the whole sign-off runs of release 1.4's
+``make signoff`` (``runs/release_1_4.rst``). They leave out your own
 grid's drop up to the stripes.
 
 Most of the block's registers are clock gated, so its current follows its
-work. A partition copy draws 27.4 mW on the workload, and its clock gates
+work. A partition copy draws 25.8 mW on the workload, and its clock gates
 are open in under 2% of the cycles of a pass. The rest of the block (the
-top's cells and SRAMs) draws 20.9 mW. Expect short steps of current at each
+top's cells and SRAMs) draws 20.4 mW. Expect short steps of current at each
 pass end, when the shadow chains load and the dump runs, and during each
 detector sweep. Every gate is held open while ``scan_en`` is high, so in scan
 shift every register is clocked, as in release 1.1. The power of scan shift
@@ -114,21 +114,21 @@ sources must run during a switch, and clk_safe must run whenever the block
 is out of reset. A slot strobe that arrives while the switch runs is
 refused and reported.
 
-The mux was measured at gate level with the routed load of release 1.3
+The mux was measured at gate level with the routed load of release 1.4
 (``make mux-routed`` in the release's ``make signoff``), over 200 switches
 each way at random select times:
 
 =========================================  =====================  =====================
 figure                                     slow corner            fast corner
 =========================================  =====================  =====================
-duty distortion, clk_fast pin to clk_core  8.6 ps                 0.5 ps
-shortest high / low phase of clk_core      3.581 / 3.561 ns       3.572 / 3.570 ns
-switch to clk_safe, min / mean / max       34.1 / 44.3 / 55.3 ns  33.3 / 43.6 / 55.1 ns
-same, in clk_fast cycles                   4.77 / 6.20 / 7.75     4.66 / 6.11 / 7.72
-same, in clk_safe cycles                   2.09 / 2.72 / 3.40     2.04 / 2.68 / 3.38
-switch to clk_fast, min / mean / max       28.5 / 39.0 / 49.6 ns  28.0 / 38.6 / 50.1 ns
-same, in clk_fast cycles                   3.99 / 5.47 / 6.95     3.93 / 5.40 / 7.02
-same, in clk_safe cycles                   1.75 / 2.40 / 3.05     1.72 / 2.37 / 3.08
+duty distortion, clk_fast pin to clk_core  21.1 ps                5.9 ps
+shortest high / low phase of clk_core      3.592 / 3.550 ns       3.578 / 3.564 ns
+switch to clk_safe, min / mean / max       32.7 / 44.3 / 55.1 ns  33.1 / 44.2 / 55.2 ns
+same, in clk_fast cycles                   4.58 / 6.20 / 7.72     4.63 / 6.19 / 7.72
+same, in clk_safe cycles                   2.01 / 2.72 / 3.38     2.03 / 2.71 / 3.39
+switch to clk_fast, min / mean / max       30.2 / 39.3 / 50.4 ns  28.4 / 38.5 / 50.5 ns
+same, in clk_fast cycles                   4.22 / 5.51 / 7.05     3.98 / 5.40 / 7.07
+same, in clk_safe cycles                   1.85 / 2.42 / 3.09     1.75 / 2.37 / 3.10
 =========================================  =====================  =====================
 
 A switch is counted from the select change to the first rising edge of the
@@ -146,28 +146,28 @@ root. The block's path uses the distortion above, and the rest is yours:
 ===========  =====================  ===============================================
 corner       block's distortion     your share at the clk_fast pin
 ===========  =====================  ===============================================
-slow         8.6 ps                 62.4 ps, each phase at least 3.509 ns at the pin
-fast         0.5 ps                 70.5 ps, each phase at least 3.501 ns at the pin
+slow         21.1 ps                49.9 ps, each phase at least 3.521 ns at the pin
+fast         5.9 ps                 65.1 ps, each phase at least 3.506 ns at the pin
 ===========  =====================  ===============================================
 
 You must keep clk_fast's duty-cycle error at the pin within this share, pad
 and distribution included, at every corner. The block's figures hold for
 the drive that the SDC assumes at every input (``sg13g2_buf_4``) into the
-pin's wire of 129 fF and 432 ohm (the extracted load of release 1.3's
+pin's wire of 114 fF and 421 ohm (the extracted load of release 1.4's
 routed pin net). The path's distortion follows the edge at the first gate,
 because the wire runs about 950 um from the south edge up to the mux:
 
 =====================  ===========  ===========
 drive at clk_fast      slow         fast
 =====================  ===========  ===========
-``sg13g2_buf_1``       81.6 ps      42.9 ps
-``sg13g2_buf_4``       8.6 ps       0.5 ps
-``sg13g2_buf_16``      35.5 ps      14.5 ps
+``sg13g2_buf_1``       60.4 ps      33.6 ps
+``sg13g2_buf_4``       21.1 ps      5.9 ps
+``sg13g2_buf_16``      45.6 ps      18.7 ps
 =====================  ===========  ===========
 
 If your driver differs from ``sg13g2_buf_4``, take the block's share from
 this table or time the path with your driver, and subtract it from 71 ps.
-A driver as weak as ``sg13g2_buf_1`` leaves no share at the slow corner.
+A driver as weak as ``sg13g2_buf_1`` leaves 10.6 ps at the slow corner.
 The floorplan fixes the mux's cells as one column where the clk_fast wire
 enters the band, so these figures no longer depend on where the scan
 chains pull them, but the wire's capacitance depends on its routed

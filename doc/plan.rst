@@ -332,12 +332,13 @@ partition.
 Each level's drop is computed with the feed it has in use. The top is fed
 along every TopMetal2 strap, which is how the chip must feed it (see the
 integration notes). A partition is fed only where the top's TopMetal2
-straps cross its TopMetal1 stripes, at the 322 TopMetal1 to TopMetal2 vias
-of each rail over ``u_corr0`` or ``u_corr1`` (345 over each south copy).
+straps cross its TopMetal1 stripes, at 345 TopMetal1 to TopMetal2 vias of
+each rail over each copy, but 322 of VDD over the south copies.
 ``scripts/partition_sources.py`` maps those vias from the routed top into
-the partition's coordinates and takes the copy with the fewest feeds and the
-longest stripe to a feed (``u_corr1``, 56.5 um on VDD and 63.2 um on VSS),
-and the partition's sign-off reads them as its ``power.sources``.
+the partition's coordinates and takes, for each rail, the copy with the
+fewest feeds and the longest stripe to a feed (``u_corr3``, 60.7 um on VDD
+and 30.2 um on VSS), and the partition's sign-off reads them as its
+``power.sources``.
 
 Measured size
 ^^^^^^^^^^^^^
@@ -362,9 +363,9 @@ reason that the repair gave them.
      - 4,106
      - 260,833
      - 4,208
-     - 267,971
+     - 267,874
      - 20,632
-     - 1,311,301
+     - 1,311,205
    * - latches
      - 0
      - 0
@@ -403,38 +404,38 @@ reason that the repair gave them.
    * - antenna diodes
      - 10
      - 54
-     - 796
-     - 4,333
-     - 836
-     - 4,551
+     - 800
+     - 4,355
+     - 840
+     - 4,572
    * - repair buffers, setup
      - 851
      - 5,186
-     - 3,650
-     - 26,456
-     - 7,054
-     - 47,198
+     - 3,660
+     - 26,501
+     - 7,064
+     - 47,243
    * - repair buffers, hold
      - 268
      - 3,424
-     - 450
-     - 5,434
-     - 1,522
-     - 19,129
+     - 421
+     - 4,924
+     - 1,493
+     - 18,619
    * - repair buffers, fanout
      - 417
      - 3,115
-     - 418
-     - 3,137
-     - 2,086
-     - 15,598
+     - 436
+     - 3,290
+     - 2,104
+     - 15,751
    * - repair buffers, slew
      - 1,552
      - 11,806
-     - 368
-     - 4,592
-     - 6,576
-     - 51,817
+     - 363
+     - 4,445
+     - 6,571
+     - 51,670
    * - repair buffers, capacitance
      - 23
      - 169
@@ -446,9 +447,9 @@ reason that the repair gave them.
      - 190
      - 1,388
      - 166
-     - 1,517
+     - 1,513
      - 926
-     - 7,069
+     - 7,065
    * - repair buffers, band split
      - 0
      - 0
@@ -459,24 +460,24 @@ reason that the repair gave them.
    * - logic rebuilt by repair
      - 0
      - 0
-     - 317
-     - 3,041
-     - 317
-     - 3,041
+     - 312
+     - 2,952
+     - 312
+     - 2,952
    * - mapped logic
      - 17,813
      - 173,529
-     - 11,510
-     - 103,531
-     - 82,762
-     - 797,648
+     - 11,517
+     - 103,401
+     - 82,769
+     - 797,518
    * - standard cells
      - 27,754
      - 495,905
      - 23,976
-     - 459,637
+     - 458,880
      - 134,992
-     - 2,443,255
+     - 2,442,498
    * - SRAM macros
      - 2
      - 186,361
@@ -616,7 +617,7 @@ release  acq_corr  burwell_acq
 1.1      334       482
 1.2      382       501
 1.3      284       445
-1.4      268       450
+1.4      268       421
 =======  ========  ===========
 
 Most of the cells are needed as the design stands. The flops are the RTL's
@@ -791,20 +792,26 @@ partition lead  top lead  partition hold  top hold        flat skew
 2               2         255             497             0.574 ns
 ==============  ========  ==============  ==============  ==========
 
-Release 1.4 takes one stage at each level. Its shares at the slow corner,
-from the levels' final reports and the clock check of the release:
+Release 1.4 takes one stage at each level. With one stage of lead, three
+of the top's SRAM leaves came onto one tree net, which then drove 10 loads
+against the fanout limit of 8, so a leaf whose net above is full takes the
+nearest net of the same stage and polarity (``SRAM_CLOCK_FANOUT``). That
+changed the top's tree, and the release has 268 and 421 hold buffers and a
+flat skew of 0.552 ns. Its shares at the slow corner, from the levels'
+final reports:
 
-=========  ===============  =========  =====
+=========  ===============  =========  ========
 level      register spread  SRAM lead  share
-=========  ===============  =========  =====
-partition  0.235 ns         0.198 ns   0.433
-top        0.210 ns         0.225 ns   0.435
-=========  ===============  =========  =====
+=========  ===============  =========  ========
+partition  0.235 ns         0.198 ns   0.433 ns
+top        0.232 ns         0.227 ns   0.459 ns
+=========  ===============  =========  ========
 
-The two shares add up to 0.87 ns, more than the limit, while the flat skew
-is 0.532 ns. The partitions' registers (2.66 to 2.92 ns from the clk_fast
-pin) and the top's (2.58 to 2.79 ns) overlap, and so do the SRAM leads, so
-the sum of the shares overstates the skew. The flat skew measured on the
+The two shares add up to 0.89 ns, more than the limit, while the flat skew
+is 0.552 ns (``make clock-check``, from a top SRAM pin at 2.315 ns to a
+partition register at 2.866 ns). The partitions' registers (about 2.64 to
+2.87 ns from the clk_fast pin) and the top's (2.54 to 2.77 ns) overlap, and
+so do the SRAM leads, so the sum of the shares overstates the skew. The flat skew measured on the
 routed top is the bound, and ``make clock-check`` holds it to 0.6 ns at both
 corners in both functional modes. No split of the 0.6 ns into level shares
 that add up was found with leads that meet the hold goals.
@@ -833,8 +840,11 @@ to -30.7 ps of distortion at the root buffer in a trial on release 1.2's
 outline, and from -9.7 to -35.5 ps in a trial on release 1.3's layout, so
 release 1.3 has no ECO. The shortest clk_core phase must stay
 at least 3.535 ns at both corners with the SDC's pin drive. The mux check
-on the routed top (``make mux-routed`` in release 1.3's ``make signoff``,
-commit adb5a27) gives these figures, beside release 1.2's.
+on the routed top (``make mux-routed`` in release 1.4's ``make signoff``,
+commit 072ebfd) gives these figures, beside release 1.3's. The column and
+its cells are as in release 1.3, and the pin wire's load changed with the
+new outline and its routed neighbours (114 fF and 421 ohm, against 129 fF
+and 432 ohm).
 
 .. list-table::
    :header-rows: 1
@@ -843,23 +853,23 @@ commit adb5a27) gives these figures, beside release 1.2's.
      - distortion
      - distortion, buf_1 drive
      - shortest phase
-     - release 1.2 distortion
-     - release 1.2, buf_1 drive
-     - release 1.2 shortest phase
+     - release 1.3 distortion
+     - release 1.3, buf_1 drive
+     - release 1.3 shortest phase
    * - slow
+     - 21.1 ps
+     - 60.4 ps
+     - 3.550 ns
      - 8.6 ps
      - 81.6 ps
      - 3.561 ns
-     - 22.2 ps
-     - 189.9 ps
-     - 3.548 ns
    * - fast
+     - 5.9 ps
+     - 33.6 ps
+     - 3.564 ns
      - 0.5 ps
      - 42.9 ps
      - 3.570 ns
-     - 13.8 ps
-     - 95.5 ps
-     - 3.559 ns
 
 The buf_1 columns give the distortion when a ``sg13g2_buf_1`` drives the
 clk_fast pin in place of the SDC's driving cell.

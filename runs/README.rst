@@ -555,3 +555,29 @@ threads after it.
      - about 135,000
      - 5 runs of about 4 min at 3 to 8 threads
      - release_1_4.rst
+
+   * - 2026-12-23
+     - both
+     - release 1.4, first run from a clean checkout of ad2ee6e (SIGNOFF FAIL: record held to release 1.3's figures at both levels, and a clock tree net with 10 loads at the top after the SRAM lead); runs/signoff.csv renewed and the lead kept within the fanout limit
+     - +0.701 / +0.629
+     - 0
+     - +0.058 / +0.080
+     - 1 / not read
+     - 0
+     - 7,621,580 um2 die
+     - 134,992
+     - 2,086 s
+     - release_1_4.rst
+
+   * - 2026-12-23
+     - both
+     - release 1.4: make signoff from a clean checkout of 072ebfd (SIGNOFF PASS at both levels, own checks 14 of 14), then sign-off --release
+     - +0.701 / +0.649
+     - 0
+     - +0.058 / +0.080
+     - 1 / not read
+     - 0
+     - 7,621,580 um2 die
+     - 134,992
+     - 2,366 s + 464 s + 486 s + 554 s
+     - release_1_4.rst
