@@ -443,7 +443,8 @@ Every packet on the result stream has six words, and the sixth carries
      - events: bit 0 bad packet, bit 1 strobe refused, others zero
    * - 0
      - 7:0
-     - flags: bit 0 detected, bit 1 runner-up present, bit 2 reduced_power, others zero
+     - flags: bit 0 detected, bit 1 runner-up present, bit 2 reduced_power, bit 3 code
+       edge and bit 4 Doppler edge (see `Search edge flags`_), others zero
    * - 1
      - 31:16
      - passes run
@@ -477,6 +478,37 @@ next packet. When no search result is due, they go out in an event packet
 of status 1 with all other fields zero, as soon as the stream is free.
 A window refusal gives status 2, with the search number, ``W`` in word 5
 and the other fields zero.
+
+Search edge flags
+^^^^^^^^^^^^^^^^^
+
+Bits 3 and 4 of word 0 tell you that the global peak lies on the edge of the
+cells that the search covered, so that the true peak may lie outside them.
+They differ between the two routed databases of this design. Release 1.4
+leaves both bits zero. Release 1.5, which is release 1.4 with the search
+edge flag ECO, sets them in packets of status 0, whether or not the search
+detected, and keeps them zero in packets of status 1 and 2. The peak
+hypothesis ``hp`` and bin ``bp`` are those of word 1, and
+``N = min(256, P * S)`` is the number of hypotheses searched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - release 1.4
+     - release 1.5
+   * - 3
+     - code edge
+     - zero
+     - ``hp <= 1`` or ``hp >= N - 2``
+   * - 4
+     - Doppler edge
+     - zero
+     - ``bp`` is 0 or 15 in full_rate, 4 or 11 in reduced_power
+
+The reference model in ``model/`` gives release 1.4's packets. The model of
+release 1.5 is the one that the ECO's patches make.
 
 An engine reset while a packet is open on the result stream ends it with
 the abort word ``0xAF000000`` carrying ``res_last``, after the word already
