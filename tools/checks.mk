@@ -1,14 +1,14 @@
 # Flat timing and clock checks across the levels
 
 CHECK_THREADS ?= 4
-CHECK_BUILD := $(BUILD)/checks
+CHECK_BUILD := $(BUILD)/checks$(TOP_SUFFIX)
 CHECK_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # The checks read the final netlist and parasitics that the last layout
 # stage leaves, and fail when they are missing. They never start a layout.
 CHECK_ENV = env CHECK_TOP=burwell_acq CHECK_COPIES="u_corr0 u_corr1 u_corr2 u_corr3" \
-  CHECK_TOP_NETLIST=$(call RESULTS,burwell_acq)/6_final.v \
-  CHECK_TOP_SPEF=$(call RESULTS,burwell_acq)/6_final.spef \
+  CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+  CHECK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
   CHECK_PARTITION_NETLIST=$(call RESULTS,acq_corr)/6_final.v \
   CHECK_PARTITION_SPEF=$(call RESULTS,acq_corr)/6_final.spef \
   CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" \

@@ -1,7 +1,8 @@
 # Simulator commands for the partition unit test
 
 SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-UNIT_BUILD ?= $(SIM_ROOT)/build/unit
+SIM_BUILD := $(abspath $(BUILD))
+UNIT_BUILD ?= $(SIM_BUILD)/unit
 UNIT_CASES ?= $(SIM_ROOT)/tests/cases/corr
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -30,7 +31,7 @@ unit-lint:
 
 # Clock mux check, gate level with SDF at both corners, with phases and switch times
 
-MUX_BUILD ?= $(SIM_ROOT)/build/mux
+MUX_BUILD ?= $(SIM_BUILD)/mux$(TOP_SUFFIX)
 MUX_SEED ?= 1
 MUX_LIB_SLOW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MUX_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -47,12 +48,12 @@ MUX_SIM := poppy sim --threads 1 --seed $(MUX_SEED) -sdf_mtm max +no_notifier \
     --timescale-override 1ns/1ps --top tb_mux
 
 MUX_RUN = MUX_BUILD=$(MUX_BUILD) MUX_SEED=$(MUX_SEED) SYNTHESIZE="$(MUX_SYNTH)" SIMULATE="$(MUX_SIM)" \
-    $(SIM_ROOT)/tests/mux/run_mux.sh
+    SOURCE_TREE=$(TOP_SOURCES) $(SIM_ROOT)/tests/mux/run_mux.sh
 
 .PHONY: mux mux-bad
 
 mux:
-	$(MUX_RUN) rtl $(SIM_ROOT)/rtl/common/acq_clock_mux.sv
+	$(MUX_RUN) rtl $(TOP_SOURCES)/rtl/common/acq_clock_mux.sv
 
 # Each bad copy of the clock mux must fail a measurement. The three-stage
 # copy passes the duty and phase checks and fails on switch time alone.
@@ -67,14 +68,16 @@ mux-bad:
 
 # Four-state reset check, on the RTL and on the synthesized netlists
 
-RESET_BUILD ?= $(SIM_ROOT)/build/reset
+RESET_BUILD ?= $(SIM_BUILD)/reset$(TOP_SUFFIX)
 RESET_LEVELS ?= rtl netlist
 
 # Poppy starts every register and memory at X unless told otherwise, so no
 # initialization option is given. The netlists run untimed on the cell models.
 RESET_SIM := poppy sim --threads 2 --seed 1 --top reset_tb
+RESET_NETLISTS := $(abspath $(TOP_DIR))/synth.v $(SIM_BUILD)/acq_corr/synth.v
 RESET_RUN = RESET_BUILD=$(RESET_BUILD) SIMULATE="$(RESET_SIM)" RTL_OPTIONS="+define+FUNCTIONAL" \
-    NETLIST_OPTIONS="+define+FUNCTIONAL -nospecify" $(SIM_ROOT)/tests/reset/run_reset.sh
+    NETLIST_OPTIONS="+define+FUNCTIONAL -nospecify" DESIGN_JSON=$(TOP_DESIGN) RESET_NETLISTS="$(RESET_NETLISTS)" \
+    $(SIM_ROOT)/tests/reset/run_reset.sh
 
 .PHONY: reset-x reset-x-bad
 
@@ -91,24 +94,30 @@ reset-x:
 # at the first edge after release, so only the samples inside the reset see it.
 reset-x-bad:
 	@mkdir -p $(RESET_BUILD)/bad
-	@sed '0,/res_valid <= 1.b0;/{/res_valid <= 1.b0;/d}' $(SIM_ROOT)/rtl/top/acq_packet_port.sv \
+	@sed '0,/res_valid <= 1.b0;/{/res_valid <= 1.b0;/d}' $(TOP_SOURCES)/rtl/top/acq_packet_port.sv \
 	    > $(RESET_BUILD)/bad/acq_packet_port.sv
-	@[ $$(diff $(SIM_ROOT)/rtl/top/acq_packet_port.sv $(RESET_BUILD)/bad/acq_packet_port.sv | grep -c '^<') -eq 1 ] || \
+	@[ $$(diff $(TOP_SOURCES)/rtl/top/acq_packet_port.sv $(RESET_BUILD)/bad/acq_packet_port.sv | grep -c '^<') -eq 1 ] || \
 	    { echo "could not remove the reset of res_valid"; echo "0 passed, 1 failed"; exit 1; }
 	$(RESET_RUN) --expect-fail res_valid --replace $(RESET_BUILD)/bad/acq_packet_port.sv rtl
 
 # Scan shift through every chain of the routed netlists
 
-SCAN_BUILD ?= $(SIM_ROOT)/build/scan
+SCAN_BUILD ?= $(SIM_BUILD)/scan$(TOP_SUFFIX)
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SCAN_PARTITION_NETLIST := $(SIM_ROOT)/build/acq_corr/orfs/results/ihp-sg13g2/acq_corr/base/6_final.v
+SCAN_PARTITION_NETLIST := $(abspath $(call RESULTS,acq_corr))/6_final.v
+SCAN_TOP_NETLIST := $(abspath $(TOP_RESULTS))/6_final.v
 SCAN_BAD_CHAIN := 3
 PYTHON ?= python3
 
 # The routed netlists run untimed on the cell models from X. FUNCTIONAL
 # selects the SRAM model's untimed branch.
 SCAN_SIM := poppy sim --threads 3 --seed 1 +define+FUNCTIONAL -nospecify --top scan_tb
-SCAN_RUN = SCAN_BUILD=$(SCAN_BUILD) SIMULATE="$(SCAN_SIM)" PYTHON=$(PYTHON) $(SIM_ROOT)/tests/scan/run_scan.sh
+
+# The ECO keeps the release's scan chains, so both tops are traced against
+# the release's stitch reports.
+SCAN_RUN = SCAN_BUILD=$(SCAN_BUILD) SIMULATE="$(SCAN_SIM)" PYTHON=$(PYTHON) LEVEL_BUILD=$(SIM_BUILD) \
+    SCAN_PARTITION_NETLIST=$(SCAN_PARTITION_NETLIST) SCAN_TOP_NETLIST=$(SCAN_TOP_NETLIST) \
+    $(SIM_ROOT)/tests/scan/run_scan.sh
 
 .PHONY: scan-shift scan-shift-bad
 
@@ -125,7 +134,7 @@ scan-shift-bad:
 
 # Clock gate hold check on the RTL, and the table of enabled cycles
 
-GATE_BUILD ?= $(SIM_ROOT)/build/gates
+GATE_BUILD ?= $(SIM_BUILD)/gates$(TOP_SUFFIX)
 # The bad case drops the dump's run from the shadow chains' enable, so
 # they load and never shift.
 GATE_BAD_FILE ?= rtl/corr/acq_corr.sv
@@ -138,7 +147,7 @@ GATE_BAD_GATE ?= *.u_corr0.u_hold_shadow_0
 # sources adds an image of some tens of MB.
 GATE_SIM := poppy sim --threads 1 --build-threads 1 --seed 1 --top burwell_acq_tb
 GATE_RUN = GATE_BUILD=$(GATE_BUILD) GATE_JOBS=4 SIMULATE="$(GATE_SIM) --cache $(GATE_BUILD)/cache/$(1)" \
-    $(SIM_ROOT)/tests/gates/run_gates.sh
+    DESIGN_JSON=$(TOP_DESIGN) SOURCE_TREE=$(TOP_SOURCES) $(SIM_ROOT)/tests/gates/run_gates.sh
 
 .PHONY: gate-check gate-check-bad
 
@@ -154,10 +163,10 @@ gate-check-bad:
 
 # Capture after an idle gap, compared word by word with the model
 
-CAPTURE_BUILD ?= $(SIM_ROOT)/build/capture
+CAPTURE_BUILD ?= $(SIM_BUILD)/capture$(TOP_SUFFIX)
 CAPTURE_SIM := poppy sim --threads 2 --seed 1 --top capture_tb
 CAPTURE_RUN = CAPTURE_BUILD=$(CAPTURE_BUILD) SIMULATE="$(CAPTURE_SIM)" CAPTURE_OPTIONS="+define+FUNCTIONAL" \
-    $(SIM_ROOT)/tests/capture/run_capture.sh
+    DESIGN_JSON=$(TOP_DESIGN) $(SIM_ROOT)/tests/capture/run_capture.sh
 
 .PHONY: capture capture-bad
 
@@ -181,7 +190,7 @@ gate-check-test-enable:
 
 # Squarer over every 16-bit value, and magnitudes through the detector
 
-DETECT_BUILD ?= $(SIM_ROOT)/build/detect
+DETECT_BUILD ?= $(SIM_BUILD)/detect
 # The bad copy of the squarer is made by sed in DETECT_BUILD/bad, with the
 # product taken unsigned, so every negative sum squares wrong.
 DETECT_SQUARE_BAD_SED ?= /assign square/s/$$signed(value) \* $$signed(value)/value * value/

@@ -1,9 +1,9 @@
 # Hand-off views of the routed top
 
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(BUILD)/views$(TOP_SUFFIX)
 VIEWS_THREADS ?= 4
 VIEWS_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
-VIEWS_TOP := $(call RESULTS,burwell_acq)
+VIEWS_TOP := $(TOP_RESULTS)
 VIEWS_PARTITION := $(call RESULTS,acq_corr)
 VIEWS_MODES := full_rate reduced_power
 VIEWS_SDC_MODES := full_rate reduced_power scan_shift
@@ -22,7 +22,7 @@ VIEWS_PARTITION_LIB = $(BUILD)/acq_corr/acq_corr_$(if $(filter scan_shift,$(1)),
 # Routed results that the views read. The views depend on a list of their
 # sizes and times, never on the files themselves, so make starts no layout
 # from here.
-VIEWS_ROUTED := $(addprefix $(VIEWS_TOP)/6_final.,odb v spef gds) $(BUILD)/burwell_acq/final.def \
+VIEWS_ROUTED := $(addprefix $(VIEWS_TOP)/6_final.,odb v spef gds) $(TOP_DEF) \
   $(addprefix $(VIEWS_PARTITION)/6_final.,v spef) $(BUILD)/acq_corr/final.gds $(BUILD)/acq_corr/acq_corr.lef \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_PARTITION_LIB,$(mode),$(corner)))) \
   $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/acq_corr/acq_corr_$(corner).lib)
@@ -63,13 +63,18 @@ $(VIEWS_DIR)/burwell_acq.gds: $(VIEWS_DIR)/routed.txt scripts/merge_gds.py scrip
 $(VIEWS_DIR)/burwell_acq.lef: $(VIEWS_DIR)/routed.txt flow/common/views_lef.tcl scripts/check_views.py
 	env VIEWS_ODB=$(VIEWS_TOP)/6_final.odb VIEWS_LEF_OUT=$@.tmp VIEWS_KEEP_OUT=$(VIEWS_KEEP_OUT) \
 	  $(VIEWS_RUN) flow/common/views_lef.tcl > $(VIEWS_DIR)/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
-	$(PYTHON) scripts/check_views.py lef --lef $@.tmp --def $(BUILD)/burwell_acq/final.def --keep-out $(VIEWS_KEEP_OUT)
+	$(PYTHON) scripts/check_views.py lef --lef $@.tmp --def $(TOP_DEF) --keep-out $(VIEWS_KEEP_OUT)
 	mv $@.tmp $@
 
 # Hand-off constraints, each mode resolved on the routed top at the slow
-# corner, which fixes the reference register of every port budget
+# corner, which fixes the reference register of every port budget. The ECO's
+# top is timed with the release's constraints, which it fingerprints apart,
+# so that its views never write into the release's folder.
+VIEWS_CONSTRAINTS_burwell_acq := $(BUILD)/burwell_acq/constraints.sha256
+VIEWS_CONSTRAINTS_burwell_acq_eco := $(call STAMP,$(wildcard constraints/burwell_acq_*.sdc))
+
 define views_sdc_rule
-$(VIEWS_DIR)/sdc/burwell_acq_$(1).sdc: $(VIEWS_DIR)/routed.txt flow/common/views_sdc.tcl $(BUILD)/burwell_acq/constraints.sha256 $(SRAM_LIBS)
+$(VIEWS_DIR)/sdc/burwell_acq_$(1).sdc: $(VIEWS_DIR)/routed.txt flow/common/views_sdc.tcl $(VIEWS_CONSTRAINTS_$(TOP)) $(SRAM_LIBS)
 	@mkdir -p $$(dir $$@)
 	env VIEWS_ODB=$(VIEWS_TOP)/6_final.odb VIEWS_SPEF=$(VIEWS_TOP)/6_final.spef \
 	  VIEWS_LIBS="$(VIEWS_LIBS_slow) $(call VIEWS_PARTITION_LIB,$(1),slow)" \
@@ -98,12 +103,15 @@ $(foreach mode,$(VIEWS_SDC_MODES),$(eval $(call views_sdc_rule,$(mode))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_lib_rule,$(mode),$(corner)))))
 
 # Netlists and parasitics
+VIEWS_NETLIST_burwell_acq := $(VIEWS_TOP)/6_final.v
+VIEWS_NETLIST_acq_corr := $(VIEWS_PARTITION)/6_final.v
+
 # The kit has one set of extraction rules (rcx_patterns.rules) for every
 # corner, so the SPEF of each corner is the flow's one extraction under the
 # corner's name.
 $(VIEWS_DIR)/netlist/%.v: $(VIEWS_DIR)/routed.txt
 	@mkdir -p $(dir $@)
-	cp $(call RESULTS,$*)/6_final.v $@
+	cp $(VIEWS_NETLIST_$*) $@
 
 $(VIEWS_DIR)/spef/burwell_acq_%.spef $(VIEWS_DIR)/spef/acq_corr_%.spef: $(VIEWS_DIR)/routed.txt
 	@mkdir -p $(dir $@)
@@ -122,7 +130,7 @@ views: $(VIEWS_DIR)/burwell_acq.gds $(VIEWS_DIR)/burwell_acq.lef $(VIEWS_LIBS_OU
 
 # Pin order
 $(VIEWS_DIR)/pin_order.rst: $(VIEWS_DIR)/routed.txt scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py --def $(BUILD)/burwell_acq/final.def --source burwell_acq/final.def --out $@
+	$(PYTHON) scripts/pin_table.py --def $(TOP_DEF) --source $(TOP)/final.def --out $@
 
 .PHONY: pin-order
 pin-order: $(VIEWS_DIR)/pin_order.rst
@@ -180,7 +188,7 @@ check-views-bad: $(VIEWS_BAD_DIR)/burwell_acq_full_rate_fast.lib $(VIEWS_LIBS_OU
 	@! $(VIEWS_GDS_CHECK) --gds $(VIEWS_BAD_DIR)/burwell_acq.gds > $(VIEWS_BAD_DIR)/gds.log
 	@cat $(VIEWS_BAD_DIR)/gds.log
 	@grep -q "partition layout merged: FAIL" $(VIEWS_BAD_DIR)/gds.log || { echo "views check passed the emptied partition"; exit 1; }
-	@! $(PYTHON) scripts/check_views.py lef --lef $(VIEWS_BAD_DIR)/burwell_acq.lef --def $(BUILD)/burwell_acq/final.def \
+	@! $(PYTHON) scripts/check_views.py lef --lef $(VIEWS_BAD_DIR)/burwell_acq.lef --def $(TOP_DEF) \
 	  --keep-out $(VIEWS_KEEP_OUT) > $(VIEWS_BAD_DIR)/lef.log
 	@cat $(VIEWS_BAD_DIR)/lef.log
 	@grep -q "supply pins on TopMetal2: FAIL" $(VIEWS_BAD_DIR)/lef.log || { echo "views check passed the Metal5 supply pins"; exit 1; }
