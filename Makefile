@@ -39,10 +39,30 @@ PIN_DEPS_burwell_acq := doc/pin_order.rst
 # on which the ECO's move made the duty cycle worse, so the top has none.
 ECO_burwell_acq :=
 
+# Top database that the own checks and the hand-off views read. The ECO's top
+# keeps the design name burwell_acq in a folder of its own, with its patched
+# sources under src and their list in its design.json.
+TOP ?= burwell_acq
+TOPS := burwell_acq burwell_acq_eco
+ifeq ($(filter $(TOP),$(TOPS)),)
+$(error TOP must be one of $(TOPS), not '$(TOP)')
+endif
+TOP_SUFFIX := $(patsubst burwell_acq%,%,$(TOP))
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_RESULTS := $(TOP_DIR)/orfs/results/ihp-sg13g2/burwell_acq/base
+TOP_DEF := $(TOP_DIR)/final.def
+TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
+TOP_SOURCES_burwell_acq := $(CURDIR)
+TOP_SOURCES_burwell_acq_eco := $(abspath $(TOP_DIR))/src
+TOP_SOURCES := $(TOP_SOURCES_$(TOP))
+TOP_DESIGN := $(if $(TOP_SUFFIX),$(abspath $(TOP_DIR)),$(CURDIR))/design.json
+
 .PHONY: all
 all: place-acq_corr
 
 include tools/flow.mk
+-include tools/eco.mk
+-include eco/eco.mk
 -include tools/sim.mk
 
 .PHONY: clean-%
@@ -111,24 +131,31 @@ partition-sources: $(BUILD)/acq_corr/power_sources.toml
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing clock-check mux mux-routed reset-x \
   em-check check-routed-floorplan gate-check gate-check-bad capture capture-bad hold-cells
 
+OWN_LOG = $(BUILD)/own$(TOP_SUFFIX)_$(1).log
+
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
-	  then passed=$$((passed + 1)); echo "own check $$check: PASS"; \
-	  else failed=$$((failed + 1)); echo "own check $$check: FAIL, see $(BUILD)/own_$$check.log"; fi; \
+	  if $(MAKE) --no-print-directory $$check > $(call OWN_LOG,$$check) 2>&1; \
+	  then passed=$$((passed + 1)); echo "own check $$check on $(TOP): PASS"; \
+	  else failed=$$((failed + 1)); echo "own check $$check on $(TOP): FAIL, see $(call OWN_LOG,$$check)"; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "own checks on $(TOP): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Run the partition's sign-off to its verdict before the top's, whose levels
-# check reads it, then the own checks on the same layout
+# Run the partition's sign-off to its verdict before the tops', whose levels
+# check reads it, then the own checks on both tops. A failed ECO leaves its
+# top unsigned, because an older ECO database may still be in place.
 signoff: layout partition-sources pin-order
-	@status=0; \
+	@status=0; eco=0; \
+	$(MAKE) --no-print-directory eco || { status=1; eco=1; echo "sign-off: the ECO failed, its top is left out"; }; \
 	signoff run signoff/acq_corr.toml || status=1; \
 	signoff run signoff/burwell_acq.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory pin-order TOP=burwell_acq_eco || status=1; fi; \
+	if [ $$eco -eq 0 ]; then signoff run signoff/burwell_acq_eco.toml || status=1; fi; \
+	$(MAKE) --no-print-directory own-checks TOP=burwell_acq || status=1; \
+	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory own-checks TOP=burwell_acq_eco || status=1; fi; \
 	exit $$status
 
 # Continuous integration
@@ -146,18 +173,18 @@ TABLE_LIBS := $(KIT_LIB_SLOW) $(BUILD)/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_
 
 .PHONY: cell-table exception-table
 cell-table:
-	$(PYTHON) scripts/cell_table.py $(call RESULTS,burwell_acq)/6_final.def --top burwell_acq \
+	$(PYTHON) scripts/cell_table.py $(TOP_RESULTS)/6_final.def --top burwell_acq \
 	  --partition acq_corr=$(call RESULTS,acq_corr)/6_final.def \
 	  $(foreach lib,$(TABLE_LIBS) $(BUILD)/acq_corr/acq_corr_slow.lib,--liberty $(lib)) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --plan-cells burwell_acq=12000 --plan-cells acq_corr=18000 --plan-flops acq_corr=2700 --rst
 
 exception-table:
-	env EXCEPTION_LEVEL=burwell_acq EXCEPTION_OUT=$(abspath $(BUILD))/exceptions \
-	  EXCEPTION_NETLIST=$(call RESULTS,burwell_acq)/6_final.v \
+	env EXCEPTION_LEVEL=burwell_acq EXCEPTION_OUT=$(abspath $(BUILD))/exceptions$(TOP_SUFFIX) \
+	  EXCEPTION_NETLIST=$(TOP_RESULTS)/6_final.v \
 	  EXCEPTION_LIBERTY="$(TABLE_LIBS) $(BUILD)/acq_corr/acq_corr_slow.lib" \
 	  sta -no_init -no_splash -exit scripts/exception_table.tcl
-	env EXCEPTION_LEVEL=acq_corr EXCEPTION_OUT=$(abspath $(BUILD))/exceptions \
+	env EXCEPTION_LEVEL=acq_corr EXCEPTION_OUT=$(abspath $(BUILD))/exceptions$(TOP_SUFFIX) \
 	  EXCEPTION_NETLIST=$(call RESULTS,acq_corr)/6_final.v EXCEPTION_LIBERTY="$(TABLE_LIBS)" \
 	  sta -no_init -no_splash -exit scripts/exception_table.tcl
 
@@ -167,48 +194,56 @@ exception-table:
 # written again only when its database is newer. The databases are read as
 # files, never named as prerequisites, so that this table never starts a
 # layout stage.
+#
+# The ECO's top is classed in a folder of its own, together with the
+# partition it places. Its stages up to the route are release 1.4's, whose
+# routed database the ECO starts from, so their databases are read from the
+# release's folder.
+CLASS_DIR := $(if $(TOP_SUFFIX),$(BUILD)/classes$(TOP_SUFFIX),$(BUILD))
+CLASS_FINAL_acq_corr = $(call RESULTS,acq_corr)/6_final.def
+CLASS_FINAL_burwell_acq = $(TOP_RESULTS)/6_final.def
 CLASS_STAGES := 1_synth=1_synth.odb.def 2_1_floorplan=2_1_floorplan.odb.def 2_floorplan=2_floorplan.odb.def \
   3_1_place_gp_skip_io=3_1_place_gp_skip_io.odb.def 3_3_place_gp=3_3_place_gp.odb.def 3_place=3_place.odb.def
 CLASS_DATABASES := 4_1_cts 5_1_grt 5_2_route 5_route
 CLASS_THREADS := 4
 CLASS_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
 CLASS_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
-CLASS_ARGS_burwell_acq = --partition acq_corr=$(BUILD)/acq_corr/cell_classes.json
-CLASS_DEPS_burwell_acq = $(BUILD)/acq_corr/cell_classes.rst
+CLASS_ARGS_burwell_acq = --partition acq_corr=$(CLASS_DIR)/acq_corr/cell_classes.json
+CLASS_DEPS_burwell_acq = $(CLASS_DIR)/acq_corr/cell_classes.rst
 
 # Hold buffers at most as many as release 1.1 placed
 HOLD_LIMIT_acq_corr := 334
 HOLD_LIMIT_burwell_acq := 482
 
 define cell_classes_rules
-$(BUILD)/$(1)/cell_classes.rst: FORCE $(CLASS_DEPS_$(1))
-	@mkdir -p $(BUILD)/$(1)/stage_defs
+$(CLASS_DIR)/$(1)/cell_classes.rst: FORCE $(CLASS_DEPS_$(1))
+	@mkdir -p $(CLASS_DIR)/$(1)/stage_defs
 	@for stage in $(CLASS_DATABASES) $(CLASS_DATABASES_$(1)); do \
-	  database=$(call RESULTS,$(1))/$$$$stage.odb; def=$(BUILD)/$(1)/stage_defs/$$$$stage.def; \
+	  database=$(call RESULTS,$(1))/$$$$stage.odb; def=$(CLASS_DIR)/$(1)/stage_defs/$$$$stage.def; \
 	  test -f $$$$database || { echo "cell classes: $$$$database is missing"; exit 1; }; \
 	  if [ ! $$$$def -nt $$$$database ]; then \
 	    echo "stage DEF: $$$$def"; \
 	    env STAGE_ODB=$$$$database STAGE_DEF=$$$$def.tmp \
 	      $(PNR_TOOL) -no_init -no_splash -exit -threads $(CLASS_THREADS) flow/common/write_stage_def.tcl \
-	      > $(BUILD)/$(1)/stage_defs/$$$$stage.log 2>&1 || { tail -20 $(BUILD)/$(1)/stage_defs/$$$$stage.log; exit 1; }; \
+	      > $(CLASS_DIR)/$(1)/stage_defs/$$$$stage.log 2>&1 || { tail -20 $(CLASS_DIR)/$(1)/stage_defs/$$$$stage.log; exit 1; }; \
 	    mv $$$$def.tmp $$$$def; \
 	  fi; \
 	done
-	$(PYTHON) scripts/cell_classes.py $(call RESULTS,$(1))/6_final.def --level $(1) \
+	$(PYTHON) scripts/cell_classes.py $(CLASS_FINAL_$(1)) --level $(1) \
 	  $(foreach stage,$(CLASS_STAGES),--stage $(subst =,=$(call RESULTS,$(1))/,$(stage))) \
-	  $(foreach stage,$(CLASS_DATABASES) $(CLASS_DATABASES_$(1)),--stage $(stage)=$(BUILD)/$(1)/stage_defs/$(stage).def) \
+	  $(foreach stage,$(CLASS_DATABASES) $(CLASS_DATABASES_$(1)),--stage $(stage)=$(CLASS_DIR)/$(1)/stage_defs/$(stage).def) \
 	  --start $(call RESULTS,$(1))/2_1_floorplan.odb.def \
 	  $(foreach lib,$(TABLE_LIBS) $(CLASS_LIBS_$(1)),--liberty $(lib)) \
 	  $(foreach lef,$(STDCELL_LEF) $(SRAM_LEF) $(CLASS_LEFS_$(1)),--lef $(lef)) $(CLASS_ARGS_$(1)) \
-	  --max hold=$(HOLD_LIMIT_$(1)) --figures $(BUILD)/$(1)/cell_classes.json --out $$@
+	  --max hold=$(HOLD_LIMIT_$(1)) --figures $(CLASS_DIR)/$(1)/cell_classes.json --out $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call cell_classes_rules,$(level))))
 
 .PHONY: cell-classes
-cell-classes: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cell_classes.rst)
-	for file in $^; do cat $$file; echo; done > $(BUILD)/cell_classes.rst
-	@echo "cell classes: $(BUILD)/cell_classes.rst"
+cell-classes: $(foreach level,$(LEVELS),$(CLASS_DIR)/$(level)/cell_classes.rst)
+	for file in $^; do cat $$file; echo; done > $(CLASS_DIR)/cell_classes.rst
+	@echo "cell classes: $(CLASS_DIR)/cell_classes.rst"
 
 # The hold buffer count of each level against its limit
 .PHONY: hold-cells

@@ -1,18 +1,23 @@
 # Checks of the routed layout
 
-ROUTED_CHECK_BUILD := $(BUILD)/routed_check
+ROUTED_CHECK_BUILD := $(BUILD)/routed_check$(TOP_SUFFIX)
 ROUTED_LEFS := --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
 
 .PHONY: check-routed-floorplan check-routed-floorplan-bad
 
-# Floorplan targets on both routed levels
-check-routed-floorplan: $(BUILD)/acq_corr/final.def $(BUILD)/burwell_acq/final.def
+# Floorplan targets on both routed levels. The ECO's DEF is read as its own
+# rules left it and is no prerequisite, so that the check never starts the
+# ECO's layout.
+ROUTED_DEFS_burwell_acq := $(BUILD)/acq_corr/final.def $(BUILD)/burwell_acq/final.def
+ROUTED_DEFS_burwell_acq_eco :=
+
+check-routed-floorplan: $(ROUTED_DEFS_$(TOP))
 	@mkdir -p $(ROUTED_CHECK_BUILD)
 	@{ $(PYTHON) scripts/check_routed_floorplan.py --level partition --def $(BUILD)/acq_corr/final.def \
 	  --start $(call RESULTS,acq_corr)/2_1_floorplan.odb.def --config flow/acq_corr/config.mk \
 	  $(ROUTED_LEFS) --lef $(BUILD)/acq_corr/acq_corr.lef; echo $$? > $(ROUTED_CHECK_BUILD)/acq_corr.status; } \
 	  | tee $(ROUTED_CHECK_BUILD)/acq_corr.log
-	@{ $(PYTHON) scripts/check_routed_floorplan.py --level top --def $(BUILD)/burwell_acq/final.def \
+	@{ $(PYTHON) scripts/check_routed_floorplan.py --level top --def $(TOP_DEF) \
 	  --config flow/burwell_acq/config.mk $(ROUTED_LEFS) --lef $(BUILD)/acq_corr/acq_corr.lef; \
 	  echo $$? > $(ROUTED_CHECK_BUILD)/burwell_acq.status; } | tee $(ROUTED_CHECK_BUILD)/burwell_acq.log
 	@test "$$(cat $(ROUTED_CHECK_BUILD)/acq_corr.status $(ROUTED_CHECK_BUILD)/burwell_acq.status)" = "$$(printf '0\n0')"
@@ -46,19 +51,18 @@ check-routed-floorplan-bad:
 
 # DC electromigration of the supply grid, from the current files of the
 # sign-off IR check
-EM_BUILD := $(BUILD)/em
+EM_BUILD := $(BUILD)/em$(TOP_SUFFIX)
 EM_CURRENTS_acq_corr ?= $(BUILD)/signoff/acq_corr/ir
-EM_CURRENTS_burwell_acq ?= $(BUILD)/signoff/burwell_acq/ir
+EM_CURRENTS_burwell_acq ?= $(TOP_SIGNOFF)/ir
+EM_DEF_acq_corr := $(BUILD)/acq_corr/final.def
+EM_DEF_burwell_acq := $(TOP_DEF)
 
 .PHONY: em-check em-check-bad
 
 em-check:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  case $$level in acq_corr) currents=$(EM_CURRENTS_acq_corr) ;; *) currents=$(EM_CURRENTS_burwell_acq) ;; esac; \
-	  $(PYTHON) scripts/em_check.py --level $$level --currents $$currents --def $(BUILD)/$$level/final.def \
-	    --lef $(TECH_LEF) || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/em_check.py --level $(level) --currents $(EM_CURRENTS_$(level)) \
+	  --def $(EM_DEF_$(level)) --lef $(TECH_LEF) || status=1; ) \
 	exit $$status
 
 # Scale the partition's currents twentyfold, which the rails and the first

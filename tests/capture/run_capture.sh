@@ -12,6 +12,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${CAPTURE_BUILD:-$root/build/capture}
 simulate=${SIMULATE:?SIMULATE must hold the simulator command line}
 python=${PYTHON:-python3}
+design=${DESIGN_JSON:-$root/design.json}
 # FUNCTIONAL selects the SRAM model's untimed branch.
 options=${CAPTURE_OPTIONS:-+define+FUNCTIONAL}
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref
@@ -38,17 +39,29 @@ if ! "$python" "$root/tests/capture/gen_capture.py" "$build/vectors" > "$build/v
 fi
 tail -n 1 "$build/vectors.log"
 
-# Collect the RTL sources
+# Collect the RTL sources. Relative paths of the design list start at the
+# project root.
 sources=$("$python" -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-          "$root/design.json") || { echo "cannot read design.json"; echo "CAPTURE FAIL: no sources"; exit 1; }
+          "$design") || { echo "cannot read $design"; echo "CAPTURE FAIL: no sources"; exit 1; }
 files=()
 for source in $sources; do
-    files+=("$root/$source")
+    case $source in
+        /*) files+=("$source") ;;
+        *) files+=("$root/$source") ;;
+    esac
 done
 
 # Freeze the delay line outside a capture in a scratch copy of the sample input
 if [ $bad -eq 1 ]; then
-    original=$root/rtl/top/acq_sample_input.sv
+    original=""
+    for path in "${files[@]}"; do
+        [ "$(basename "$path")" = acq_sample_input.sv ] && original=$path
+    done
+    if [ -z "$original" ]; then
+        echo "$design lists no acq_sample_input.sv"
+        echo "CAPTURE FAIL: no bad copy"
+        exit 1
+    fi
     copy=$build/bad/acq_sample_input.sv
     perl -0pe 's/end else begin(\s+history_i\[0\] <= pin_i;)/end else if (capturing || capture_start) begin$1/' \
         "$original" > "$copy"

@@ -10,6 +10,8 @@ usage() {
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${GATE_BUILD:-$root/build/gates}
+design=${DESIGN_JSON:-$root/design.json}
+tree=${SOURCE_TREE:-$root}
 simulate=${SIMULATE:?SIMULATE must hold the simulator command line}
 parallel=${GATE_JOBS:-4}
 run_seconds=${GATE_RUN_SECONDS:-600}
@@ -41,50 +43,60 @@ read_list() {
 data = json.load(open(sys.argv[1]))
 for key in sys.argv[2:]:
     data = data[key]
-print("\n".join(data))' "$root/design.json" "$@"
+print("\n".join(data))' "$design" "$@"
 }
 
-mapfile -t design_files < <(read_list files) || fail_setup "cannot read design.json"
-mapfile -t bench_files < <(read_list bench files) || fail_setup "cannot read design.json"
-mapfile -t bench_runs < <(read_list bench plusargs) || fail_setup "cannot read design.json"
+mapfile -t design_files < <(read_list files) || fail_setup "cannot read $design"
+mapfile -t bench_files < <(read_list bench files) || fail_setup "cannot read $design"
+mapfile -t bench_runs < <(read_list bench plusargs) || fail_setup "cannot read $design"
 [ ${#design_files[@]} -gt 0 ] && [ ${#bench_files[@]} -gt 0 ] && [ ${#bench_runs[@]} -gt 0 ] || \
-    fail_setup "design.json lists no design files, bench files or bench runs"
+    fail_setup "$design lists no design files, bench files or bench runs"
 
-# Make the scratch copy for the bad mode
+# Relative paths of the design list start at the project root
+place() {
+    case $1 in
+        /*) echo "$1" ;;
+        *) echo "$root/$1" ;;
+    esac
+}
+
+# Make the scratch copy for the bad mode. The bad file is named within the
+# source tree, which holds rtl/ of the checked design.
 replaced=""
 copy=""
 if [ -n "$bad_file" ]; then
-    relative=${bad_file#"$root"/}
+    target=$(cd "$tree" && realpath -m "$bad_file") || fail_setup "no source tree $tree"
     for source in "${design_files[@]}"; do
-        [ "$source" = "$relative" ] && replaced=$source
+        [ "$(realpath -m "$(place "$source")")" = "$target" ] && replaced=$source
     done
-    [ -n "$replaced" ] || fail_setup "$bad_file is not a design file of design.json"
+    [ -n "$replaced" ] || fail_setup "$bad_file is not a design file of $design"
+    original=$(place "$replaced")
     mkdir -p "$build/bad"
     copy=$build/bad/$(basename "$replaced")
-    sed -e "$bad_sed" "$root/$replaced" > "$copy" || fail_setup "sed failed on $replaced"
+    sed -e "$bad_sed" "$original" > "$copy" || fail_setup "sed failed on $replaced"
 
     # Require one changed or removed line in one place
-    removed=$(diff "$root/$replaced" "$copy" | grep -c '^<')
-    added=$(diff "$root/$replaced" "$copy" | grep -c '^>')
-    hunks=$(diff "$root/$replaced" "$copy" | grep -c '^[0-9]')
+    removed=$(diff "$original" "$copy" | grep -c '^<')
+    added=$(diff "$original" "$copy" | grep -c '^>')
+    hunks=$(diff "$original" "$copy" | grep -c '^[0-9]')
     if [ "$removed" -ne 1 ] || [ "$added" -gt 1 ] || [ "$hunks" -ne 1 ]; then
-        diff "$root/$replaced" "$copy" | head -n 20
+        diff "$original" "$copy" | head -n 20
         fail_setup "the copy of $replaced must differ in exactly one line, not $removed removed and $added added"
     fi
     echo "bad copy of $replaced in $copy:"
-    diff "$root/$replaced" "$copy"
+    diff "$original" "$copy"
 fi
 
 # Collect the sources
 sources=()
 for source in "${bench_files[@]}"; do
-    sources+=("$root/$source")
+    sources+=("$(place "$source")")
 done
 for source in "${design_files[@]}"; do
     if [ "$source" = "$replaced" ]; then
         sources+=("$copy")
     else
-        sources+=("$root/$source")
+        sources+=("$(place "$source")")
     fi
 done
 checks=("$root"/tests/gates/*.sv)
@@ -178,8 +190,22 @@ judge_run() {
     return 1
 }
 
+# Options that every bench run of the list shares, such as the case folder
+# of a patched bench, go to the check's own runs as well, and stay out of
+# the run names
+shared=()
+read -r -a shared < <(python3 -c 'import sys
+runs = [set(run.split()) for run in sys.argv[1:]]
+print(" ".join(sorted(word for word in set.intersection(*runs) if not word.startswith("+test="))))' "${bench_runs[@]}")
+[ ${#shared[@]} -eq 0 ] || echo "options of every bench run: ${shared[*]}"
+
 run_name() {
-    echo "$*" | sed -e 's/+test=//g' -e 's/^+//' -e 's/[^A-Za-z0-9]\+/_/g' -e 's/_$//'
+    local words=() kept=() word
+    read -r -a words <<< "$*"
+    for word in "${words[@]}"; do
+        [[ " ${shared[*]} " == *" $word "* ]] || kept+=("$word")
+    done
+    echo "${kept[*]}" | sed -e 's/+test=//g' -e 's/^+//' -e 's/[^A-Za-z0-9]\+/_/g' -e 's/_$//'
 }
 
 figure() {
@@ -195,10 +221,10 @@ if [ -n "$bad_file" ]; then
 
     # Run the first one alone, so that a simulator with a compile cache
     # compiles once.
-    start_run "$(run_name "${bad_runs[0]}")" "${bad_runs[0]}"
+    start_run "$(run_name "${bad_runs[0]}")" "${bad_runs[0]}" "${shared[@]}"
     wait
     for plusarg in "${bad_runs[@]:1}"; do
-        queue_run "$(run_name "$plusarg")" "$plusarg"
+        queue_run "$(run_name "$plusarg")" "$plusarg" "${shared[@]}"
     done
     wait
 
@@ -234,22 +260,24 @@ fi
 
 # Find the power window in a run of its own, which also fills a compile cache
 echo "hold check on the RTL, ${#sources[@]} sources, logs in $logs"
-start_run workload_full_rate +test=workload +full_rate_only
+start_run workload_full_rate +test=workload +full_rate_only "${shared[@]}"
 wait
 from_ns=$(figure power_from_ns "$logs/workload_full_rate.log")
 to_ns=$(figure power_to_ns "$logs/workload_full_rate.log")
 window_run=()
 if [ -n "$from_ns" ] && [ -n "$to_ns" ]; then
     echo "power window $from_ns ns to $to_ns ns"
-    window_run=(workload_window +test=workload +full_rate_only +gate_from_ns="$from_ns" +gate_to_ns="$to_ns")
+    window_run=(workload_window +test=workload +full_rate_only +gate_from_ns="$from_ns" +gate_to_ns="$to_ns"
+                "${shared[@]}")
     queue_run "${window_run[@]}"
 else
     echo "the bench printed no power window"
 fi
 
-# Run the locked runs
+# Run the locked runs. An entry of the list may hold several options.
 for plusarg in "${bench_runs[@]}"; do
-    queue_run "$(run_name "$plusarg")" "$plusarg"
+    read -r -a words <<< "$plusarg"
+    queue_run "$(run_name "$plusarg")" "${words[@]}"
 done
 wait
 echo "simulation took $(seconds_since "$began") s with at most $parallel runs at once"

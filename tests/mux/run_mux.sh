@@ -5,6 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${MUX_BUILD:-$root/build/mux}
+tree=${SOURCE_TREE:-$root}
 synthesize=${SYNTHESIZE:?SYNTHESIZE must hold the synthesis command up to the netlist name}
 simulate=${SIMULATE:?SIMULATE must hold the simulator command line}
 timing=${TIMING:-sta -no_init -exit}
@@ -34,7 +35,7 @@ mux_source=${2:?$usage}
 work=$build/$name
 mkdir -p "$work"
 rm -f "$work/synth.v" "$work"/*.sdf
-sources="$mux_source $root/rtl/common/acq_scan_clock_mux.sv $root/tests/mux/mux_top.sv"
+sources="$mux_source $tree/rtl/common/acq_scan_clock_mux.sv $root/tests/mux/mux_top.sv"
 
 passed=0
 failed=0

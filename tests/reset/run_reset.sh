@@ -11,6 +11,8 @@ usage() {
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${RESET_BUILD:-$root/build/reset}
 simulate=${SIMULATE:?SIMULATE must hold the simulator command line}
+design=${DESIGN_JSON:-$root/design.json}
+netlists=${RESET_NETLISTS:-$root/build/burwell_acq/synth.v $root/build/acq_corr/synth.v}
 rtl_options=${RTL_OPTIONS:-}
 netlist_options=${NETLIST_OPTIONS:-}
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref
@@ -29,14 +31,18 @@ done
 [ $# -eq 1 ] || usage
 level=$1
 
-# Collect the sources of the level
+# Collect the sources of the level. Relative paths of the design list start
+# at the project root.
 case $level in
     rtl)
         sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-                  "$root/design.json") || { echo "cannot read design.json"; echo "0 passed, 1 failed"; exit 1; }
+                  "$design") || { echo "cannot read $design"; echo "0 passed, 1 failed"; exit 1; }
         files=()
         for source in $sources; do
-            path=$root/$source
+            case $source in
+                /*) path=$source ;;
+                *) path=$root/$source ;;
+            esac
             for replacement in "${replacements[@]}"; do
                 if [ "$(basename "$replacement")" = "$(basename "$source")" ]; then
                     echo "using $replacement in place of $source"
@@ -48,7 +54,7 @@ case $level in
         options=$rtl_options
         ;;
     netlist)
-        files=("$root/build/burwell_acq/synth.v" "$root/build/acq_corr/synth.v")
+        read -r -a files <<< "$netlists"
         options=$netlist_options
         ;;
     *)

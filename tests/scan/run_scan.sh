@@ -18,14 +18,15 @@ sram_model=$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 models=(-v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" -v "$cell_model"
         -v "$sram_model" -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
+levels=${LEVEL_BUILD:-$root/build}
 results() {
-    echo "$root/build/$1/orfs/results/ihp-sg13g2/$1/base"
+    echo "$levels/$1/orfs/results/ihp-sg13g2/$1/base"
 }
 stitch_log() {
-    echo "$root/build/$1/orfs/logs/ihp-sg13g2/$1/base/3_1_place_gp_skip_io.log"
+    echo "$levels/$1/orfs/logs/ihp-sg13g2/$1/base/3_1_place_gp_skip_io.log"
 }
-partition_netlist=$(results acq_corr)/6_final.v
-top_netlist=$(results burwell_acq)/6_final.v
+partition_netlist=${SCAN_PARTITION_NETLIST:-$(results acq_corr)/6_final.v}
+top_netlist=${SCAN_TOP_NETLIST:-$(results burwell_acq)/6_final.v}
 
 expect=""
 while [ $# -gt 1 ] && [ "${1#--}" != "$1" ]; do
