@@ -92,3 +92,25 @@ $(ECO_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 
 .PHONY: eco
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/synth_count.txt
+
+# Pictures of the ECO's routed top, and of the changed area with the new
+# cells and their nets highlighted
+ECO_AREA := 1470 890 2090 1240
+
+doc/images/burwell_acq_eco_routed.png: $(ECO_DIR)/final.def flow/common/save_image.tcl scripts/shrink_image.py
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_burwell_acq)" IMAGE_DEF=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(ECO_DIR))/routed.png IMAGE_WIDTH=900 \
+	  openroad -no_init -exit flow/common/save_image.tcl > $(ECO_DIR)/image_routed.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(ECO_DIR)/routed.png $@
+
+doc/images/burwell_acq_eco_change.png: $(ECO_DIR)/final.def flow/common/save_image.tcl scripts/shrink_image.py
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_burwell_acq)" IMAGE_AREA="$(ECO_AREA)" \
+	  IMAGE_NETS="eco_edge_*" IMAGE_CELLS="eco_edge_*" IMAGE_DEF=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(ECO_DIR))/change.png IMAGE_WIDTH=900 \
+	  openroad -no_init -gui -exit flow/common/save_image.tcl > $(ECO_DIR)/image_change.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(ECO_DIR)/change.png $@
+
+.PHONY: eco-images
+eco-images: doc/images/burwell_acq_eco_routed.png doc/images/burwell_acq_eco_change.png

@@ -130,7 +130,7 @@ views: $(VIEWS_DIR)/burwell_acq.gds $(VIEWS_DIR)/burwell_acq.lef $(VIEWS_LIBS_OU
 
 # Pin order
 $(VIEWS_DIR)/pin_order.rst: $(VIEWS_DIR)/routed.txt scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py --def $(TOP_DEF) --source $(TOP)/final.def --out $@
+	$(PYTHON) scripts/pin_table.py --def $(TOP_DEF) --source "the routed top's final.def" --out $@
 
 .PHONY: pin-order
 pin-order: $(VIEWS_DIR)/pin_order.rst
