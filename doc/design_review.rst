@@ -4,7 +4,8 @@ Burwell-ACQ design review
 Findings R1 to R16 come from the reviews of the plan, R12 to R14 from
 that of the release 1.2 plan, R15 and R16 from the release 1.3 review of
 area recovery and a smaller outline, R17 to R21 from the release 1.4 review
-of the detector's arithmetic, and S1 to S5 from a second review.
+of the detector's arithmetic, R22 to R26 from the release 1.5 review of the
+search-edge flag ECO, and S1 to S5 from a second review.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -284,6 +285,57 @@ the status column changes as results land.
        in the partition and 0.459 ns in the top, add up to 0.89 ns because
        the levels' register windows overlap, so the flat figure remains the
        bound
+   * - R22
+     - With the flow's ECO hook, the ECO's database becomes the top's final
+       database, so the top's own configuration reads it against the
+       unpatched RTL and the locked bench. Its rtl check fails on res_word
+       bits 3 and 4, and three locked cases fail (saturate_full reads
+       0xA000000B for 0xA0000003). The routed database that the hook reads
+       already holds fill.
+     - medium
+     - The ECO is a level of its own (``build/burwell_acq_eco``, its own
+       synthesis, DEF, GDS and sign-off name), started from a copy of
+       release 1.4's routed top before fill. ``make signoff`` runs three
+       configurations.
+     - ``make signoff`` of the release 1.5 commit
+     - met, see the release 1.5 run record
+   * - R23
+     - A configuration under a name other than the locked ones was thought
+       to fail the lock check.
+     - not a fault
+     - ``signoff/burwell_acq_eco.toml`` includes the top's locked limits
+       under a name of its own.
+     - the ECO's lock check in CI
+     - passes (35 locked files equal)
+   * - R24
+     - A refusal clears the passes run, so ``N`` is 0, and with ``hp`` and
+       the bin cleared both flags would be set: the refused header would
+       read 0xA2010018 for 0xA2010000.
+     - low
+     - The report's status is an input of both flags, which stay zero
+       unless the status is 0.
+     - case ``edge_reduced_high`` of the patched bench (a refused window,
+       0xA2030000), and ``make eco-unit-bad`` (status term dropped)
+     - met
+   * - R25
+     - ``P * S`` is at most 256 at 32 lanes in both rate modes, so a mutant
+       that removes the clamp to 256 survives every case.
+     - low
+     - The clamp is built only where the lane count lets the longest search
+       pass hypothesis 255 (36 and 40 lanes), and ``N`` is 9 bits.
+     - ``make eco-unit`` at 32, 36 and 40 lanes, and ``make eco-unit-bad``
+       (clamp removed at 36 and 40 lanes)
+     - met
+   * - R26
+     - If the interface document gave only the new bits, noburst would read
+       0xA0000012 by the document and 0xA0000002 by the committed model.
+     - low
+     - The interface document gives both bits for both databases, zero in
+       release 1.4's. The model and the tests change only through the ECO's
+       patches.
+     - the locked bench on release 1.4 and the patched bench on the ECO,
+       both in ``make signoff``
+     - met
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words
        are mixed into the last passes, or stored from address 0 and searched

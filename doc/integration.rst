@@ -320,6 +320,20 @@ the partition's cell to equal the partition's own GDS in a layout XOR on
 every layer. The merge also compares the result with the flow's GDS, cell
 by cell and in a flattened XOR.
 
+Release 1.5 database
+--------------------
+
+Release 1.5 is release 1.4 with the search-edge flag ECO, which sets bits 3
+and 4 of a result header (`Burwell-ACQ interface`_, section Search edge
+flags). Its outline, pins, pin order, supply stripes, clock tree and every
+placed cell of release 1.4 are unchanged, so the block drops into the same
+floorplan. ``make eco`` builds its database in ``build/burwell_acq_eco``,
+and ``make views TOP=burwell_acq_eco`` writes its views into
+``build/views_eco``, with the same file names as release 1.4's. Its LEF
+equals release 1.4's. Its Liberty views differ only in the timing of paths
+inside the block, since no port's logic changed. Take the views of the
+release that you integrate, and do not mix the two netlists.
+
 Open items
 ----------
 

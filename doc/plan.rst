@@ -1232,6 +1232,49 @@ integration notes.
 * a floorplan check of utilization, channels, keep-out, pin sides, macro
   orientation, routing layers and chain lengths
 
+Search-edge flag ECO
+--------------------
+
+Release 1.5 adds the code edge and the Doppler edge to bits 3 and 4 of a
+result header (interface, section Search edge flags). A peak whose
+exclusion zone of 2 hypotheses and 1 bin reaches past the searched cells
+may be the clipped side of the true peak, and the flags let the
+acquisition software re-centre the window or the Doppler seeds for the
+next slot. The change came after release 1.4 was signed off, so it is made
+as an ECO on release 1.4's routed top, and release 1.4 stays buildable
+from the same sources.
+
+The decision unit already holds every input of the flags in registers when
+it writes word 0: the report's status, the passes run ``P``, the report's
+rate mode, and the global peak's hypothesis and bin. The flags are compare
+logic in front of ``res_word`` bits 3 and 4, which carry data in words 1
+to 5, so the change adds no register, clock sink, scan cell or crossing.
+``N = min(256, P * S)`` needs 9 bits. With ``S`` of L/4 in full_rate and
+L/2 in reduced_power and the longest search of ``ceil(1024 / L)`` and
+``ceil(512 / L)`` passes, ``P * S`` is at most 256 at 32 lanes, so the
+clamp is built only at 36 and 40 lanes, where it acts. The status is an
+input of both flags, because a refusal clears ``P``, the hypothesis and the
+bin, which would otherwise set both.
+
+============================  ===========================================================================
+item                          where
+============================  ===========================================================================
+RTL, model and test patches   ``eco/edge_flags/``, applied to a copy by ``make eco-src``
+level                         ``build/burwell_acq_eco``, configuration ``signoff/burwell_acq_eco.toml``
+start                         release 1.4's routed top before fill (``5_2_route.odb``)
+netlist difference            ``scripts/eco_patch.py``, the decision unit only
+layout script                 ``flow/eco/apply_patch.tcl``
+cell goal                     57 cells of the synthesized difference and at most 10 for repair
+record                        ``runs/eco_edge_flags.rst``
+============================  ===========================================================================
+
+The ECO's configuration includes the top's locked limits, names the
+patched RTL, bench and synthesis, and holds a ``[frozen]`` table against
+the routed start: ports, pins, pin order, outline, clock tree and
+placement are kept, and the 7 released cells that the flags replace are
+listed as exceptions. ``make signoff`` runs the partition, release 1.4's top
+and the ECO's top, and the project's own checks on both tops.
+
 Hand-off
 --------
 

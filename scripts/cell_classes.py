@@ -14,6 +14,10 @@ from cell_table import clock_tree, connect, fail, figure, note, read_def, read_l
 cell_table.TITLE = 'cell classes'
 
 GATE_CELL = 'sg13g2_slgcp_1'
+
+# Cells of the search-edge flag ECO: its logic, and buffers that keep read
+# nets within the fanout limit
+ECO_PREFIX = 'eco_edge_'
 REPAIR_PREFIXES = {
     'rebuffer': 'setup',
     'split': 'setup',
@@ -134,6 +138,11 @@ def classify(design, masters, partitions, stage_of, first_label):
                 if gate_of(name, design, stage_of, first_label) is None:
                     fail(f"clock gate {plain} is neither in {first_label} nor a copy of a gate there")
                 kind = 'copies'
+        elif plain.startswith(ECO_PREFIX + 'fanout_'):
+            kind = 'repair'
+            reasons[name] = 'fanout'
+        elif plain.startswith(ECO_PREFIX):
+            kind = 'logic'
         elif plain.startswith('band_split_'):
             kind = 'repair'
             reasons[name] = 'band split'
