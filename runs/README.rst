@@ -581,3 +581,42 @@ threads after it.
      - 134,992
      - 2,366 s + 464 s + 486 s + 554 s
      - release_1_4.rst
+
+   * - 2026-12-23
+     - ECO top
+     - search-edge flag ECO trials on release 1.4's routed top (development build): other nets left free (+0.904 ns on the new paths in the flow, +0.548 ns at sign-off, 41 to 51 other nets moved by the router) against every other net held (no other net moved, -0.245 ns at sign-off); the free version kept
+     - +0.548
+     - 0
+     - +0.080
+     - not read
+     - 0
+     - 64 cells added, 7 removed
+     - 24,033 in the top
+     - about 30 s an ECO run
+     - eco_edge_flags.rst
+
+   * - 2026-12-23
+     - all three
+     - release 1.5, first run from a clean checkout of 48da4f3 (partition and release 1.4's top SIGNOFF PASS; ECO SIGNOFF FAIL on the pin table's first line, and its hold count stopped on the ECO's cell names); both fixed
+     - +0.701 / +0.649 / +0.548
+     - 0
+     - +0.058 / +0.080 / +0.080
+     - not read
+     - 0
+     - 7,621,580 um2 die
+     - 24,033 in the ECO's top
+     - 4,421 s
+     - release_1_5.rst
+
+   * - 2026-12-23
+     - all three
+     - release 1.5: make signoff from a clean checkout of 78ac1ac (SIGNOFF PASS for the partition, release 1.4's top and the ECO's top, own checks 14 of 14 on both tops), then sign-off --release on all three and the ECO's views
+     - +0.701 / +0.649 / +0.548
+     - 0
+     - +0.058 / +0.080 / +0.080
+     - not read
+     - 0
+     - 7,621,580 um2 die
+     - 24,033 in the ECO's top
+     - 4,597 s + 787 s + 1,017 s + 740 s + 638 s
+     - release_1_5.rst
