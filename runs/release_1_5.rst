@@ -119,7 +119,8 @@ Figures
 
 The CI dry run on a clean clone of commit 48da4f3 with an empty home folder
 passed 35 of 35 steps in 1,208 s while the first release run ran beside
-it.
+it, and on a clean clone of commit 62e4a66, which adds only records to the
+release commit, 35 of 35 steps in 813 s with nothing beside it.
 
 Not run
 -------
