@@ -25,6 +25,7 @@
     "rtl/top/acq_code_gen.sv",
     "rtl/top/acq_broadcast.sv",
     "rtl/top/acq_sequencer.sv",
+    "rtl/top/acq_edge_flags.sv",
     "rtl/top/burwell_acq.sv"
   ],
   "inc": [],

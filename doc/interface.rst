@@ -484,9 +484,7 @@ Search edge flags
 
 Bits 3 and 4 of word 0 tell you that the global peak lies on the edge of the
 cells that the search covered, so that the true peak may lie outside them.
-They differ between the two routed databases of this design. Release 1.4
-leaves both bits zero. Release 1.5, which is release 1.4 with the search
-edge flag ECO, sets them in packets of status 0, whether or not the search
+The engine sets them in packets of status 0, whether or not the search
 detected, and keeps them zero in packets of status 1 and 2. The peak
 hypothesis ``hp`` and bin ``bp`` are those of word 1, and
 ``N = min(256, P * S)`` is the number of hypotheses searched.
@@ -496,19 +494,18 @@ hypothesis ``hp`` and bin ``bp`` are those of word 1, and
 
    * - bit
      - flag
-     - release 1.4
-     - release 1.5
+     - set when
    * - 3
      - code edge
-     - zero
      - ``hp <= 1`` or ``hp >= N - 2``
    * - 4
      - Doppler edge
-     - zero
      - ``bp`` is 0 or 15 in full_rate, 4 or 11 in reduced_power
 
-The reference model in ``model/`` gives release 1.4's packets. The model of
-release 1.5 is the one that the ECO's patches make.
+The flags came in after the RTL freeze. Release 1.4 left both bits zero,
+and release 1.5 added them as a functional ECO on release 1.4's routed top.
+From release 1.6 they are part of the RTL and of the reference model in
+``model/``, and the result packets are bit-exact with release 1.5's.
 
 An engine reset while a packet is open on the result stream ends it with
 the abort word ``0xAF000000`` carrying ``res_last``, after the word already

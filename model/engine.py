@@ -3,13 +3,13 @@
 import numpy as np
 
 from .capture import STORE_WORDS, CODE_WORDS, capture_nibbles, pack_store
-from .search import MAX_WINDOW, global_search, predict, search_pass_count
+from .search import MAX_WINDOW, edge_flags, global_search, predict, search_pass_count
 
 POLY, CODE, THRESH, MODE, PLAYBACK, START = 1, 2, 3, 4, 5, 6
 
 STATUS_DONE, STATUS_EVENT, STATUS_REFUSED = 0, 1, 2
 EVENT_BAD_PACKET = 1
-FLAG_DETECTED, FLAG_RUNNER, FLAG_REDUCED = 1, 2, 4
+FLAG_DETECTED, FLAG_RUNNER, FLAG_REDUCED, FLAG_CODE_EDGE, FLAG_DOPPLER_EDGE = 1, 2, 4, 8, 16
 
 # Header bits that each type may set
 HEADER_FIELDS = {
@@ -191,6 +191,10 @@ class Engine:
         detected = peak[0] >= self.thr_peak and 16 * peak[0] >= self.thr_ratio * runner_mag
         flags = (FLAG_DETECTED if detected else 0) | (FLAG_RUNNER if runner else 0)
         flags |= FLAG_REDUCED if self.rate_mode else 0
+
+        # Flag a peak on the edge of the cells searched
+        code_edge, doppler_edge = edge_flags(self.lanes, self.rate_mode, passes, peak[1], peak[2])
+        flags |= (FLAG_CODE_EDGE if code_edge else 0) | (FLAG_DOPPLER_EDGE if doppler_edge else 0)
         self.searches.append({"number": number, "t": t, "window": window, "carrier": carrier,
                               "rate_mode": self.rate_mode, "passes": passes, "peak": peak,
                               "runner": runner, "detected": detected, "refused": False,

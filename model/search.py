@@ -89,6 +89,21 @@ def search_pass_count(lanes, rate_mode, pass_limit):
     return pass_limit if 0 < pass_limit < full else full
 
 
+def searched_hypotheses(lanes, rate_mode, pass_count):
+    return min(STORED_HYPOTHESES, pass_count * hypotheses_per_pass(lanes, rate_mode))
+
+
+def end_bins(rate_mode):
+    return partition_bins(rate_mode, 0)[0], partition_bins(rate_mode, PARTITIONS - 1)[-1]
+
+
+def edge_flags(lanes, rate_mode, pass_count, peak_hypothesis, peak_bin):
+    """Return (code edge, Doppler edge) of a completed search's global peak."""
+    count = searched_hypotheses(lanes, rate_mode, pass_count)
+    code_edge = peak_hypothesis <= 1 or peak_hypothesis >= count - 2
+    return code_edge, peak_bin in end_bins(rate_mode)
+
+
 def pass_hypotheses(lanes, rate_mode, passes):
     step = hypotheses_per_pass(lanes, rate_mode)
     return np.concatenate([np.arange(p * step, p * step + step) for p in passes])
@@ -183,8 +198,7 @@ def sram_images(sums):
 
 def detection_cells(sums):
     """Cells of the current search as flat arrays, hypothesis-major so that ties go to the lower one."""
-    limit = min(STORED_HYPOTHESES,
-                sums.setup.pass_count * hypotheses_per_pass(sums.setup.lanes, sums.setup.rate_mode))
+    limit = searched_hypotheses(sums.setup.lanes, sums.setup.rate_mode, sums.setup.pass_count)
     keep = sums.hypotheses < limit
     hypotheses = np.repeat(sums.hypotheses[keep], len(sums.bins))
     bins = np.tile(sums.bins, int(keep.sum()))

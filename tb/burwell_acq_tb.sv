@@ -255,6 +255,25 @@ module burwell_acq_tb;
         expected.push_back('{words: words, alternate: words, has_alternate: 1'b0, cut: 3'(count)});
     endfunction
 
+    // Form the edge flags of a header from its own packet, at 32 lanes. Only a completed search sets them.
+    function automatic logic [1:0] edge_flags(input packet_t words);
+        int searched;
+        int peak_hyp;
+        int peak_bin;
+        logic rate;
+        logic code_edge;
+        logic doppler_edge;
+        if (words[0][27:24] != 4'h0) return 2'b00;
+        rate = words[0][2];
+        searched = int'(words[1][23:16]) * (rate ? 16 : 8);
+        if (searched > 256) searched = 256;
+        peak_hyp = int'(words[1][7:0]);
+        peak_bin = int'(words[1][11:8]);
+        code_edge = peak_hyp <= 1 || peak_hyp >= searched - 2;
+        doppler_edge = rate ? peak_bin == 4 || peak_bin == 11 : peak_bin == 0 || peak_bin == 15;
+        return {doppler_edge, code_edge};
+    endfunction
+
     function automatic void finish_packet();
         expect_t entry;
         packets_seen++;
@@ -263,6 +282,11 @@ module burwell_acq_tb;
         res_last_rise = sys_rise;
         received.push_back(assembling);
         note($sformatf("result %s", show(assembling)));
+        if (assembling[0][4:3] != edge_flags(assembling)) begin
+            fail($sformatf("edge flags %b in result packet %s, its own fields give %b", assembling[0][4:3],
+                           show(assembling), edge_flags(assembling)));
+            return;
+        end
         if (expected.size() == 0) begin
             fail($sformatf("unexpected result packet %s", show(assembling)));
             return;
@@ -648,6 +672,7 @@ module burwell_acq_tb;
     // Read stream and case files
 
     logic [35:0] stream_lines[STREAM_LINES];
+    string case_folder = "tests/cases/top";
     cfg_word_t case_cfg[$];
     packet_t case_res[$];
     packet_t case_alt[$];
@@ -685,7 +710,7 @@ module burwell_acq_tb;
     function automatic void load_case(input string name);
         int count;
         string folder;
-        folder = {"tests/cases/top/", name, "/"};
+        folder = {case_folder, "/", name, "/"};
         count = read_stream({folder, "cfg.hex"});
         case_cfg.delete();
         for (int i = 0; i < count; i++) case_cfg.push_back({1'b0, stream_lines[i][32:0]});
@@ -695,7 +720,7 @@ module burwell_acq_tb;
 
     function automatic void load_samples(input string name);
         string folder;
-        folder = {"tests/cases/top/", name, "/"};
+        folder = {case_folder, "/", name, "/"};
         read_packets({folder, "res_alt.hex"}, case_alt);
         if (case_alt.size() != case_res.size()) fail({name, ": res.hex and res_alt.hex differ in length"});
         for (int i = 0; i < SAMPLE_LINES; i++) sample_lines[i] = 9'h100;
@@ -1053,6 +1078,7 @@ module burwell_acq_tb;
         result[3] = {16'h0, 4'h0, 4'(runner_bin), 8'(runner_hyp)};
         result[4] = runner;
         result[5] = {2'b00, 14'(window), 16'h0};
+        result[0][4:3] = edge_flags(result);
         return result;
     endfunction
 
@@ -1221,8 +1247,9 @@ module burwell_acq_tb;
     // Run: cases
 
     task automatic run_cases();
-        string names[10] = '{"boundary_full", "boundary_reduced", "early_energy", "malformed", "noburst",
-                             "reduced_after_full", "saturate_full", "short_after_long", "weak", "window_refused"};
+        string names[13] = '{"boundary_full", "boundary_reduced", "early_energy", "malformed", "noburst",
+                             "reduced_after_full", "saturate_full", "short_after_long", "weak", "window_refused",
+                             "edge_full", "edge_reduced_low", "edge_reduced_high"};
         power_up();
         foreach (names[i]) begin
             if (i != 0) begin
@@ -1818,9 +1845,11 @@ module burwell_acq_tb;
 
     initial begin
         string name;
+        string folder;
         int seed;
         if ($value$plusargs("test=%s", name)) test_name = name;
         if ($value$plusargs("seed=%d", seed)) random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+        if ($value$plusargs("cases=%s", folder)) case_folder = folder;
         if (random_state == 0) random_state = 32'h1;
         note("start");
         fork

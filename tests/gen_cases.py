@@ -226,6 +226,7 @@ def run_top(name, stream, planted):
     events = sum(1 for index in range(0, len(results), 6) if results[index][1] >> 24 == 0xA1)
     if events:
         print(f"top  {name:24s} event packets {events}", flush=True)
+    return engine.searches
 
 
 def noise_store(seed, chips, window):
@@ -328,6 +329,45 @@ def top_cases(chips, code):
         stream += item + spacer
     stream += start_packet()
     run_top("malformed", stream, ["h2 b4.6"])
+
+    edge_cases(chips, code)
+
+
+# Peak hypothesis and bin of each search, after the mode (rate, shift, pass limit). A pass limit of 1 at
+# full_rate searches 8 hypotheses, and 2 at reduced_power 32.
+EDGE_CASES = [
+    ("edge_full", (0, 2, 1), [(0, 1), (1, 15), (2, 0), (5, 14), (6, 14), (7, 0)]),
+    ("edge_reduced_low", (1, 2, 2), [(0, 5), (1, 11), (2, 4)]),
+    ("edge_reduced_high", (1, 2, 2), [(29, 10), (30, 4), (31, 11)]),
+]
+
+
+def edge_cases(chips, code):
+    # Plant an even and an odd hypothesis 101 apart, so that only one of them is searched at a time
+    window, d0, planted_bin = 3000, carrier_word(12500.0), 7
+    even, odd = 40, 141
+    store = store_from_input(*synthesize(214, chips, window, [(even, burst_increment(d0, planted_bin), 1.0),
+                                                               (odd, burst_increment(d0, planted_bin), 1.0)]))
+
+    for name, mode, cells in EDGE_CASES:
+        stream = playback_packet(store) + code_packet(code) + thresh_packet(1000000, 32) + mode_packet(*mode)
+        labels = []
+        for hypothesis, global_bin in cells:
+            # Move the window by whole chips and the carrier by whole bins
+            planted = odd if hypothesis % 2 else even
+            moved = window + (planted - hypothesis) // 2
+            carrier = (d0 + 2 * model.BIN_STEP * (planted_bin - global_bin)) & 0xFFFFFFFF
+            stream += poly_packet(*poly_for(moved), carrier, 0) + start_packet()
+            labels.append(f"h{hypothesis} b{global_bin}")
+
+        # End the high case with a refused window, whose cleared peak lies on both edges
+        if name == "edge_reduced_high":
+            stream += poly_packet(*poly_for(-40), d0, 0) + start_packet()
+            labels.append("refused")
+
+        searches = run_top(name, stream, labels)
+        for search, cell in zip(searches, cells):
+            assert search["peak"][1:] == cell, f"{name}: peak {search['peak']} is not on {cell}"
 
 
 def live_case(chips, code):

@@ -213,7 +213,8 @@ def test_strong_burst_is_found(chips):
     results = model.Engine().configure(stream)
     words = [data for _, data in results]
     assert len(words) == 6 and results[5][0] == 1
-    assert words[0] == 0xA0000003
+    # Hypothesis 7 is the last of the 8 searched, so the code edge (bit 3) is set
+    assert words[0] == 0xA000000B
     assert words[1] == 1 << 16 | 11 << 8 | 7
     assert words[5] == 1000 << 16
 
@@ -257,7 +258,8 @@ def test_window_refusal_and_numbering(chips):
         gen_cases.start_packet(),
     ))
     words = [data for _, data in results]
-    assert words[0] & ~3 == 0xA0000004 and words[5] == model.MAX_WINDOW << 16
+    # The peak of the one-pass reduced_power search lies on a code edge (bit 3)
+    assert words[0] & ~3 == 0xA000000C and words[5] == model.MAX_WINDOW << 16
     assert words[6] == 0xA2010000 and words[11] == (model.MAX_WINDOW + 1) << 16
     assert words[7:11] == [0, 0, 0, 0]
     assert [search["t"] for search in engine.searches] == [0, 1]

@@ -1,6 +1,8 @@
 // Global decision and result packets
 
-module acq_decision (
+module acq_decision #(
+    parameter int LANES = 32
+) (
     input  logic             clk_core,
     input  logic             rst_core_n,
 
@@ -112,6 +114,8 @@ module acq_decision (
     logic             writing_result;
     logic [2:0]       word_index;
     logic [31:0]      next_word;
+    logic             code_edge;
+    logic             doppler_edge;
     logic             start_result;
     logic             drop_result;
     logic             start_event;
@@ -590,6 +594,19 @@ module acq_decision (
         .gclk        (result_clk)
     );
 
+    // Flag a peak on the edge of the cells searched
+    acq_edge_flags #(
+        .LANES (LANES)
+    ) u_edge_flags (
+        .status       (report_status),
+        .rate_mode    (report_rate_mode),
+        .passes       (report_passes),
+        .peak_hyp     (det_gpeak_hyp),
+        .peak_bin     (det_gpeak_bin),
+        .code_edge    (code_edge),
+        .doppler_edge (doppler_edge)
+    );
+
     // Compose the words of a packet, all but the events zero in an event packet
     always_comb begin
         next_word = '0;
@@ -599,8 +616,8 @@ module acq_decision (
             end
         end else begin
             case (word_index)
-                3'd0: next_word = {4'hA, report_status, report_number, 6'd0, packet_events, 5'd0, report_rate_mode,
-                                   report_runner_found, report_detected};
+                3'd0: next_word = {4'hA, report_status, report_number, 6'd0, packet_events, 3'd0, doppler_edge,
+                                   code_edge, report_rate_mode, report_runner_found, report_detected};
                 3'd1: next_word = {8'd0, report_passes, 4'd0, det_gpeak_bin, det_gpeak_hyp};
                 3'd2: next_word = report_peak_mag;
                 3'd3: next_word = {20'd0, report_runner_bin, report_runner_hyp};
