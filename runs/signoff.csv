@@ -34,21 +34,3 @@ burwell_acq,setup_slack_ns,0.649116
 burwell_acq,synth_cells,17092
 burwell_acq,timed_endpoints,40276
 burwell_acq,wire_length_um,2.56579e+06
-burwell_acq_eco,bench_cycles,62958
-burwell_acq_eco,bench_latency_full_us,2345.66
-burwell_acq_eco,bench_latency_reduced_us,2678.74
-burwell_acq_eco,bench_power_from_ns,592304
-burwell_acq_eco,bench_power_to_ns,820324
-burwell_acq_eco,cell_area_um2,459450
-burwell_acq_eco,core_area_um2,7.17142e+06
-burwell_acq_eco,die_area_um2,7.62158e+06
-burwell_acq_eco,excepted_endpoints,9516
-burwell_acq_eco,exceptions,48
-burwell_acq_eco,hold_slack_ns,0.080043
-burwell_acq_eco,max_delays_ns,27
-burwell_acq_eco,period_ns,7.1428
-burwell_acq_eco,power_mw,123.458
-burwell_acq_eco,setup_slack_ns,0.547876
-burwell_acq_eco,synth_cells,17024
-burwell_acq_eco,timed_endpoints,40276
-burwell_acq_eco,wire_length_um,2.57602e+06

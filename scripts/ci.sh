@@ -41,14 +41,12 @@ checks=lock,design,bench,coverage,mutants
 step signoff-acq_corr signoff run signoff/acq_corr.toml --only $checks -j 12
 step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only $checks -j 12
 
-# Search-edge flag ECO: its patches on a copy, the patched model and cases,
-# the flag logic at every lane count, and its lock, design and bench
-step eco-src make eco-src
-step signoff-burwell_acq_eco signoff run signoff/burwell_acq_eco.toml --only lock,design,bench -j 12
-step eco-model make eco-model
-step eco-cases make eco-cases
-step eco-unit make eco-unit
-step eco-unit-bad make eco-unit-bad
+# Search edge flags at every lane count, their bad copies, and the top's
+# 256-hypothesis searches with the peak at the end of the code
+step edge-unit make edge-unit
+step edge-unit-bad make edge-unit-bad
+step bench-edge256 make bench-edge256
+step bench-edge256-bad make bench-edge256-bad
 
 # Partition unit test
 step unit make unit
@@ -82,9 +80,6 @@ step floorplan-bad make check-floorplan-bad
 # Constraints of every level before routing
 step early-acq_corr make early-acq_corr
 step early-burwell_acq make early-burwell_acq
-
-# The patched bench must fail on release 1.4's synthesized netlists
-step eco-bench-release make eco-bench-release
 
 # Four-state reset on the RTL and the synthesized netlists
 step reset-x make reset-x

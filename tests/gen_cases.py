@@ -207,10 +207,10 @@ def check_ties(peaks, runners):
         assert chosen == tied[0], f"partition tie {cells}"
 
 
-def run_top(name, stream, planted):
+def run_top(name, stream, planted, part="top"):
     engine = model.Engine()
     results = engine.configure(stream)
-    folder = CASES / "top" / name
+    folder = CASES / part / name
     folder.mkdir(parents=True)
     write_stream(folder / "cfg.hex", stream)
     write_stream(folder / "res.hex", results)
@@ -222,10 +222,10 @@ def run_top(name, stream, planted):
             text = (f"search {search['number']} t={search['t']} W={search['window']} "
                     f"P={search['passes']} rate={search['rate_mode']} peak {search['peak']} "
                     f"runner {search['runner']} detected {int(search['detected'])}")
-        print(f"top  {name:24s} planted {planted[search['number']]:20s} {text}", flush=True)
+        print(f"{part:4s} {name:24s} planted {planted[search['number']]:20s} {text}", flush=True)
     events = sum(1 for index in range(0, len(results), 6) if results[index][1] >> 24 == 0xA1)
     if events:
-        print(f"top  {name:24s} event packets {events}", flush=True)
+        print(f"{part:4s} {name:24s} event packets {events}", flush=True)
     return engine.searches
 
 
@@ -370,6 +370,40 @@ def edge_cases(chips, code):
             assert search["peak"][1:] == cell, f"{name}: peak {search['peak']} is not on {cell}"
 
 
+# Searches of 256 hypotheses, the most that the top's 32 lanes cover in either mode. Each search gives
+# its peak hypothesis and bin and the pass limit of its MODE packet, where 0 and every limit above the
+# full count run the full count.
+EDGE256_CASES = [
+    ("full_high", 0, [(253, 0, 0), (254, 9, 32), (255, 15, 200)]),
+    ("reduced_high", 1, [(253, 11, 0), (254, 6, 16), (255, 4, 99)]),
+]
+
+
+def edge256_cases(chips, code):
+    # Plant an even and an odd hypothesis 301 apart, so that a search of 256 sees only one of them
+    window, d0, planted_bin = 2600, carrier_word(-6200.0), 8
+    even, odd = 40, 341
+    store = store_from_input(*synthesize(215, chips, window, [(even, burst_increment(d0, planted_bin), 1.0),
+                                                               (odd, burst_increment(d0, planted_bin), 1.0)]))
+
+    for name, rate_mode, cells in EDGE256_CASES:
+        stream = playback_packet(store) + code_packet(code) + thresh_packet(1000000, 32)
+        labels = []
+        for hypothesis, global_bin, pass_limit in cells:
+            # Move the window by whole chips and the carrier by whole bins
+            planted = odd if hypothesis % 2 else even
+            moved = window + (planted - hypothesis) // 2
+            carrier = (d0 + 2 * model.BIN_STEP * (planted_bin - global_bin)) & 0xFFFFFFFF
+            stream += (mode_packet(rate_mode, 2, pass_limit) + poly_packet(*poly_for(moved), carrier, 0)
+                       + start_packet())
+            labels.append(f"h{hypothesis} b{global_bin}")
+
+        searches = run_top(name, stream, labels, "edge256")
+        for search, (hypothesis, global_bin, _) in zip(searches, cells):
+            assert search["peak"][1:] == (hypothesis, global_bin), f"{name}: peak {search['peak']}"
+            assert model.searched_hypotheses(32, rate_mode, search["passes"]) == 256, name
+
+
 def live_case(chips, code):
     window, d0 = 4321, carrier_word(31234.0)
     poly = poly_for(window) + (d0, 0)
@@ -399,7 +433,7 @@ def live_case(chips, code):
 
 def main():
     started = time.time()
-    for part in ("corr", "top"):
+    for part in ("corr", "top", "edge256"):
         shutil.rmtree(CASES / part, ignore_errors=True)
     rng = np.random.default_rng(20460)
     chips = rng.integers(0, 2, model.CODE_CHIPS)
@@ -410,6 +444,8 @@ def main():
     print("top cases", flush=True)
     top_cases(chips, code)
     live_case(chips, code)
+    print("256-hypothesis cases", flush=True)
+    edge256_cases(chips, code)
     print(f"done in {time.time() - started:.1f} s", flush=True)
 
 
