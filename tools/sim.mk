@@ -113,8 +113,7 @@ PYTHON ?= python3
 # selects the SRAM model's untimed branch.
 SCAN_SIM := poppy sim --threads 3 --seed 1 +define+FUNCTIONAL -nospecify --top scan_tb
 
-# The ECO keeps the release's scan chains, so both tops are traced against
-# the release's stitch reports.
+# Both levels are traced against their stitch reports
 SCAN_RUN = SCAN_BUILD=$(SCAN_BUILD) SIMULATE="$(SCAN_SIM)" PYTHON=$(PYTHON) LEVEL_BUILD=$(SIM_BUILD) \
     SCAN_PARTITION_NETLIST=$(SCAN_PARTITION_NETLIST) SCAN_TOP_NETLIST=$(SCAN_TOP_NETLIST) \
     $(SIM_ROOT)/tests/scan/run_scan.sh
@@ -226,3 +225,27 @@ detect-compare:
 # Change one line of a scratch copy of the detector. The pins must differ.
 detect-compare-bad:
 	$(DETECT_COMPARE_RUN) --bad '$(subst ','\'',$(DETECT_COMPARE_BAD_SED))'
+
+# Search edge flags alone at every lane count, over every input of a legal search
+EDGE_UNIT_SIM := poppy sim --threads 1 --seed 1 --top edge_flags_tb
+EDGE_UNIT_RUN = SIMULATE="$(EDGE_UNIT_SIM)" FLAGS_BUILD=$(SIM_BUILD)/edge_flags \
+    bash $(SIM_ROOT)/tests/edge_flags/run_flags.sh
+
+.PHONY: edge-unit edge-unit-bad
+
+edge-unit:
+	$(EDGE_UNIT_RUN) 32 36 40
+
+# Each bad copy must be caught. Without the clamp the flag logic is right at
+# 32 lanes, so that copy runs at 36 and 40 only.
+EDGE_BAD_NO_CLAMP := s/if (Clamp) begin : g_clamp/if (0) begin : g_clamp/
+EDGE_BAD_NO_STATUS := s/assign done = status == StatusDone;/assign done = 1'b1;/
+
+edge-unit-bad:
+	@passed=0; failed=0; \
+	if $(EDGE_UNIT_RUN) --bad no_clamp '$(EDGE_BAD_NO_CLAMP)' 36 40; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(EDGE_UNIT_RUN) --bad no_status '$(subst ','\'',$(EDGE_BAD_NO_STATUS))' 32 36 40; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "bad copies: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -67,11 +67,8 @@ $(VIEWS_DIR)/burwell_acq.lef: $(VIEWS_DIR)/routed.txt flow/common/views_lef.tcl 
 	mv $@.tmp $@
 
 # Hand-off constraints, each mode resolved on the routed top at the slow
-# corner, which fixes the reference register of every port budget. The ECO's
-# top is timed with the release's constraints, which it fingerprints apart,
-# so that its views never write into the release's folder.
+# corner, which fixes the reference register of every port budget
 VIEWS_CONSTRAINTS_burwell_acq := $(BUILD)/burwell_acq/constraints.sha256
-VIEWS_CONSTRAINTS_burwell_acq_eco := $(call STAMP,$(wildcard constraints/burwell_acq_*.sdc))
 
 define views_sdc_rule
 $(VIEWS_DIR)/sdc/burwell_acq_$(1).sdc: $(VIEWS_DIR)/routed.txt flow/common/views_sdc.tcl $(VIEWS_CONSTRAINTS_$(TOP)) $(SRAM_LIBS)
