@@ -39,11 +39,9 @@ PIN_DEPS_burwell_acq := doc/pin_order.rst
 # on which the ECO's move made the duty cycle worse, so the top has none.
 ECO_burwell_acq :=
 
-# Top database that the own checks and the hand-off views read. The ECO's top
-# keeps the design name burwell_acq in a folder of its own, with its patched
-# sources under src and their list in its design.json.
+# Top database that the own checks and the hand-off views read
 TOP ?= burwell_acq
-TOPS := burwell_acq burwell_acq_eco
+TOPS := burwell_acq
 ifeq ($(filter $(TOP),$(TOPS)),)
 $(error TOP must be one of $(TOPS), not '$(TOP)')
 endif
@@ -52,18 +50,15 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_RESULTS := $(TOP_DIR)/orfs/results/ihp-sg13g2/burwell_acq/base
 TOP_DEF := $(TOP_DIR)/final.def
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
-TOP_SOURCES_burwell_acq := $(CURDIR)
-TOP_SOURCES_burwell_acq_eco := $(abspath $(TOP_DIR))/src
-TOP_SOURCES := $(TOP_SOURCES_$(TOP))
-TOP_DESIGN := $(if $(TOP_SUFFIX),$(abspath $(TOP_DIR)),$(CURDIR))/design.json
+TOP_SOURCES := $(CURDIR)
+TOP_DESIGN := $(CURDIR)/design.json
 
 .PHONY: all
 all: place-acq_corr
 
 include tools/flow.mk
--include tools/eco.mk
--include eco/eco.mk
 -include tools/sim.mk
+-include tools/bench_edge256.mk
 
 .PHONY: clean-%
 clean-%:
@@ -75,7 +70,7 @@ FLOORPLAN_LEFS := --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
 .PHONY: check-floorplan-acq_corr
 check-floorplan-acq_corr: $(BUILD)/acq_corr/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $< \
-	  --start $(call RESULTS,acq_corr)/2_1_floorplan.odb.def \
+	  --start $(call RESULTS,acq_corr)/2_floorplan.odb.def \
 	  --config flow/acq_corr/config.mk $(FLOORPLAN_LEFS)
 
 .PHONY: check-floorplan-burwell_acq
@@ -144,18 +139,13 @@ own-checks:
 	echo "own checks on $(TOP): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Run the partition's sign-off to its verdict before the tops', whose levels
-# check reads it, then the own checks on both tops. A failed ECO leaves its
-# top unsigned, because an older ECO database may still be in place.
+# Run the partition's sign-off to its verdict before the top's, whose levels
+# check reads it, then the own checks
 signoff: layout partition-sources pin-order
-	@status=0; eco=0; \
-	$(MAKE) --no-print-directory eco || { status=1; eco=1; echo "sign-off: the ECO failed, its top is left out"; }; \
+	@status=0; \
 	signoff run signoff/acq_corr.toml || status=1; \
 	signoff run signoff/burwell_acq.toml || status=1; \
-	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory pin-order TOP=burwell_acq_eco || status=1; fi; \
-	if [ $$eco -eq 0 ]; then signoff run signoff/burwell_acq_eco.toml || status=1; fi; \
-	$(MAKE) --no-print-directory own-checks TOP=burwell_acq || status=1; \
-	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory own-checks TOP=burwell_acq_eco || status=1; fi; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -194,12 +184,7 @@ exception-table:
 # written again only when its database is newer. The databases are read as
 # files, never named as prerequisites, so that this table never starts a
 # layout stage.
-#
-# The ECO's top is classed in a folder of its own, together with the
-# partition it places. Its stages up to the route are release 1.4's, whose
-# routed database the ECO starts from, so their databases are read from the
-# release's folder.
-CLASS_DIR := $(if $(TOP_SUFFIX),$(BUILD)/classes$(TOP_SUFFIX),$(BUILD))
+CLASS_DIR := $(BUILD)
 CLASS_FINAL_acq_corr = $(call RESULTS,acq_corr)/6_final.def
 CLASS_FINAL_burwell_acq = $(TOP_RESULTS)/6_final.def
 CLASS_STAGES := 1_synth=1_synth.odb.def 2_1_floorplan=2_1_floorplan.odb.def 2_floorplan=2_floorplan.odb.def \
@@ -232,7 +217,7 @@ $(CLASS_DIR)/$(1)/cell_classes.rst: FORCE $(CLASS_DEPS_$(1))
 	$(PYTHON) scripts/cell_classes.py $(CLASS_FINAL_$(1)) --level $(1) \
 	  $(foreach stage,$(CLASS_STAGES),--stage $(subst =,=$(call RESULTS,$(1))/,$(stage))) \
 	  $(foreach stage,$(CLASS_DATABASES) $(CLASS_DATABASES_$(1)),--stage $(stage)=$(CLASS_DIR)/$(1)/stage_defs/$(stage).def) \
-	  --start $(call RESULTS,$(1))/2_1_floorplan.odb.def \
+	  --start $(call RESULTS,$(1))/2_floorplan.odb.def \
 	  $(foreach lib,$(TABLE_LIBS) $(CLASS_LIBS_$(1)),--liberty $(lib)) \
 	  $(foreach lef,$(STDCELL_LEF) $(SRAM_LEF) $(CLASS_LEFS_$(1)),--lef $(lef)) $(CLASS_ARGS_$(1)) \
 	  --max hold=$(HOLD_LIMIT_$(1)) --figures $(CLASS_DIR)/$(1)/cell_classes.json --out $$@

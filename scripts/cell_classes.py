@@ -15,9 +15,8 @@ cell_table.TITLE = 'cell classes'
 
 GATE_CELL = 'sg13g2_slgcp_1'
 
-# Cells of the search-edge flag ECO: its logic, and buffers that keep read
-# nets within the fanout limit
-ECO_PREFIX = 'eco_edge_'
+# Spare groups that the floorplan places
+SPARE_PREFIX = 'spare_'
 REPAIR_PREFIXES = {
     'rebuffer': 'setup',
     'split': 'setup',
@@ -47,8 +46,9 @@ CLASSES = (
     ('repair', 'repair buffers'),
     ('remap', 'logic rebuilt by repair'),
     ('logic', 'mapped logic'),
+    ('spares', 'spare cells'),
 )
-STANDARD = ('flops', 'latches', 'ties', 'clock', 'gates', 'copies', 'diodes', 'repair', 'remap', 'logic')
+STANDARD = ('flops', 'latches', 'ties', 'clock', 'gates', 'copies', 'diodes', 'repair', 'remap', 'logic', 'spares')
 APART = (('macros', 'SRAM macros'), ('partitions', 'partitions'), ('fill', 'fill and tap cells'))
 START_CLASSES = (
     ('macros', 'SRAM macros'),
@@ -57,6 +57,7 @@ START_CLASSES = (
     ('ties', 'tie cells'),
     ('gates', 'clock gates'),
     ('logic', 'logic'),
+    ('spares', 'spare cells'),
 )
 
 
@@ -123,6 +124,8 @@ def classify(design, masters, partitions, stage_of, first_label):
             kind = 'fill'
         elif master.block:
             kind = 'partitions' if master_name in partitions else 'macros'
+        elif plain.startswith(SPARE_PREFIX):
+            kind = 'spares'
         elif master.flop:
             kind = 'flops'
         elif master.latch:
@@ -138,11 +141,6 @@ def classify(design, masters, partitions, stage_of, first_label):
                 if gate_of(name, design, stage_of, first_label) is None:
                     fail(f"clock gate {plain} is neither in {first_label} nor a copy of a gate there")
                 kind = 'copies'
-        elif plain.startswith(ECO_PREFIX + 'fanout_'):
-            kind = 'repair'
-            reasons[name] = 'fanout'
-        elif plain.startswith(ECO_PREFIX):
-            kind = 'logic'
         elif plain.startswith('band_split_'):
             kind = 'repair'
             reasons[name] = 'band split'
@@ -234,6 +232,8 @@ def start_figures(path, masters, partitions, sites):
             continue
         if master.block:
             kind = 'partitions' if master_name in partitions else 'macros'
+        elif unescape(name).startswith(SPARE_PREFIX):
+            kind = 'spares'
         elif master.flop or master.latch:
             kind = 'flops'
         elif master.tie:

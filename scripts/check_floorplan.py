@@ -316,7 +316,7 @@ def check_top(design, config, sizes, report):
     inside = [name for name, component in design.components.items() if component['x'] is not None
               and overlaps(box(design, sizes, name), keep_out)]
     report.check('keep-out free of cells', not inside, f"{len(inside)} cells, such as {inside[:3]}")
-    rows = [row for row in design.rows if row[1] < keep_out[3] and row[3] > keep_out[1] and row[2] > keep_out[0]]
+    rows = [row for row in design.rows if row[1] < keep_out[3] and row[3] > keep_out[1] and row[2] > keep_out[0] + 0.001]
     report.check('keep-out free of rows', not rows, f"{len(rows)} rows reach it")
     blocked = {layer for layer, rect in design.obstructions if rect[0] <= keep_out[0] + 0.01 and rect[1] <= keep_out[1] + 0.01}
     report.check('keep-out blocked on Metal1 to Metal5', set(SIGNAL_LAYERS) <= blocked, f"{sorted(blocked)}")

@@ -41,7 +41,10 @@ def main():
     buffer_input = {}
     for cell, name, pins, _ in instances:
         if BUFFER_CELL.match(cell):
-            if 'A' not in pins or 'X' not in pins:
+            # A spare buffer drives nothing, so no net traces through it
+            if not pins.get('X') and name.startswith('spare_'):
+                continue
+            if not pins.get('A') or not pins.get('X'):
                 sys.exit(f"merge gate copies: buffer {name} without A or X")
             buffer_input[pins['X']] = pins['A']
 

@@ -37,3 +37,22 @@ def test_no_copy_refused(tmp_path):
     source.write_text(NETLIST.read_text().replace('u_cell_1', 'u_other'))
     result = run(source, tmp_path / 'merged.v')
     assert result.returncode != 0
+
+
+def test_open_spare_buffer_kept(tmp_path):
+    source = tmp_path / 'spare.v'
+    spare = '  sg13g2_buf_4 spare_0_buf_0 (.A(tie_low), .X());\nendmodule'
+    source.write_text(NETLIST.read_text().replace('endmodule', spare, 1))
+    target = tmp_path / 'merged.v'
+    result = run(source, target)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert 'spare_0_buf_0' in target.read_text()
+
+
+def test_open_buffer_refused(tmp_path):
+    source = tmp_path / 'open.v'
+    other = '  sg13g2_buf_4 u_open (.A(tie_low), .X());\nendmodule'
+    source.write_text(NETLIST.read_text().replace('endmodule', other, 1))
+    result = run(source, tmp_path / 'merged.v')
+    assert result.returncode != 0
+    assert 'without A or X' in result.stdout + result.stderr

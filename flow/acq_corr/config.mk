@@ -17,8 +17,8 @@ export ADDITIONAL_TYP_LIBS = $(KIT_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan
-export DIE_AREA = 0 0 1365.12 876.96
-export CORE_AREA = 4.8 3.78 1360.32 873.18
+export DIE_AREA = 0 0 1370.40 884.52
+export CORE_AREA = 4.8 3.78 1365.60 880.74
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/routing_layers.tcl
@@ -40,6 +40,14 @@ export READ_REGISTER_OFFSET = 10
 export READ_REGISTER_DEPTH = 15.12
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/acq_corr/pdn.tcl
+
+# Spare groups, at least 1% of the placed cells, each logic cell within
+# 200 um of one. The insertion aims at 165 um to leave room for the cells
+# that placement puts beyond the last place a group fits.
+export SPARE_LEVEL = partition
+export SPARE_MIN_GROUPS = 24
+export SPARE_REACH = 165
+export SPARE_CLOCKS = clk_core port:clk_core
 
 # Scan chains
 export SCAN_CHAINS = 10

@@ -18,8 +18,8 @@ export ADDITIONAL_TYP_LIBS = $(KIT_VIEWS)/$(SRAM)_typ_1p20V_25C.lib $(CORR)_typ.
 export CORNERS = slow fast
 
 # Floorplan: two rows of partitions with the band between, a 40 um margin
-export DIE_AREA = 0 0 3140.64 2426.76
-export CORE_AREA = 40.32 41.58 3100.32 2385.18
+export DIE_AREA = 0 0 3151.20 2441.88
+export CORE_AREA = 40.32 41.58 3110.88 2400.30
 export PARTITION_CHANNEL = 29.76
 export SOUTH_ROW_SHIFT = 300
 export KEEP_OUT = 300
@@ -45,6 +45,16 @@ export READ_REGISTER_DEPTH = 15.12
 export CLOCK_MUX_DEPTH = 75.6
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/burwell_acq/pdn.tcl
+
+# Spare groups, at least 2% of the placed cells, each logic cell within
+# 300 um of one. Groups in the sample strip take clk_samp, those in the
+# stream strip clk_sys, the rest clk_core.
+export SPARE_LEVEL = top
+export SPARE_MIN_GROUPS = 40
+export SPARE_REACH = 260
+export SPARE_OPEN_REGIONS = sample_strip
+export SPARE_CLOCKS = clk_core u_scan_mux_core.u_gate_out/Y clk_samp u_scan_mux_samp.u_gate_out/Y \
+  clk_sys u_scan_mux_sys.u_gate_out/Y
 
 # Scan chains. The clock mux's falling-edge flops and then the sequencer's
 # safe enable synchronizer form one run inside a core chain, behind a core

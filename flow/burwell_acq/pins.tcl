@@ -66,11 +66,27 @@ if {$placed != $signal_ports} {
 # Hold every signal pin where the released pin order puts it, so that a new
 # netlist moves no pin that the chip has already wired to. The constraints
 # above still give each pin its side for a first layout without a table.
+#
+# A new outline moves each edge's pins with the floorplan that they face, in
+# order and at the same pitch. The south pins follow the channel between the
+# south partitions, which moves by half the change of width, and the east
+# pins follow the die's east edge and the north row's lower edge, which moves
+# by half the change of height.
 if {[info exists ::env(PIN_ORDER)] && [file exists $::env(PIN_ORDER)]} {
   set table [open $::env(PIN_ORDER)]
+  set text [read $table]
+  close $table
+  if {![regexp {outline of\s+([0-9,.]+)\s+x\s+([0-9,.]+)\s+um} $text -> table_width table_height]} {
+    error "pin placement: $::env(PIN_ORDER) gives no outline"
+  }
+  set width_change [expr {[microns [$die xMax]] - [string map {, {}} $table_width]}]
+  set height_change [expr {[microns [$die yMax]] - [string map {, {}} $table_height]}]
+  set shifts [dict create W {0 0} S [list [expr {$width_change / 2}] 0] \
+    E [list $width_change [expr {$height_change / 2}]] N {0 0}]
+  puts [format "pin placement: the outline grew by %.2f x %.2f um since the pin order" $width_change $height_change]
   set rows {}
   set row {}
-  foreach line [split [read $table] "\n"] {
+  foreach line [split $text "\n"] {
     if {[regexp {^\s+\* - ``([^`]+)``} $line -> name]} {
       if {[llength $row] > 0} {
         lappend rows $row
@@ -80,7 +96,6 @@ if {[info exists ::env(PIN_ORDER)] && [file exists $::env(PIN_ORDER)]} {
       lappend row [string trim $value]
     }
   }
-  close $table
   if {[llength $row] > 0} {
     lappend rows $row
   }
@@ -96,7 +111,8 @@ if {[info exists ::env(PIN_ORDER)] && [file exists $::env(PIN_ORDER)]} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set width [microns [$layer getWidth]]
     set size [expr {[$layer getDirection] eq "VERTICAL" ? [list $width 0.72] : [list 0.72 $width]}]
-    place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size $size
+    lassign [dict get $shifts $side] dx dy
+    place_pin -pin_name $name -layer $layer_name -location [list [expr {$x + $dx}] [expr {$y + $dy}]] -pin_size $size
     incr fixed
   }
   if {$fixed != $signal_ports} {

@@ -145,8 +145,12 @@ dict for {master_name ties} $pools {
     set block_pins 0
     foreach load $group {
       if {[$load getNet] ne $net} {
+        # Spare cells are held from repair, which also bars a new connection
+        set held [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
         $load disconnect
         $load connect $net
+        [$load getInst] setDoNotTouch $held
       }
       if {[[[$load getInst] getMaster] isBlock]} {
         incr block_pins
