@@ -162,7 +162,7 @@ $(call RESULTS,$(1))/2_2_floorplan_macro.odb: $(call RESULTS,$(1))/2_1_floorplan
 	$(call ORFS,$(1)) do-2_2_floorplan_macro
 	$(call ORFS,$(1)) 2_2_floorplan_macro.odb.def
 
-$(call RESULTS,$(1))/2_3_floorplan_tapcell.odb: $(call RESULTS,$(1))/2_2_floorplan_macro.odb $$(call STAMP,flow/common/tapcell.tcl)
+$(call RESULTS,$(1))/2_3_floorplan_tapcell.odb: $(call RESULTS,$(1))/2_2_floorplan_macro.odb $$(call STAMP,flow/common/tapcell.tcl flow/common/spares.tcl flow/common/tie_share.tcl)
 	$(call ORFS,$(1)) do-2_3_floorplan_tapcell
 	$(call ORFS,$(1)) 2_3_floorplan_tapcell.odb.def
 
@@ -305,7 +305,7 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/common/save_image.tcl scripts
 
 # Clock mux group of the top, with its cells highlighted and the clock pins'
 # wires shown. Highlights need the GUI, which runs off screen.
-MUX_AREA := 1715 925 1785 995
+MUX_AREA := 1720 933 1790 1003
 MUX_CELLS := u_scan_mux_fast.* u_scan_mux_safe.* u_scan_mux_core.* u_clock_mux.* clk_core_root_buffer
 
 doc/images/burwell_acq_mux.png: flow/common/save_image.tcl scripts/shrink_image.py $(BUILD)/burwell_acq/final.def
