@@ -123,8 +123,9 @@ $(BUILD)/acq_corr/power_sources.toml: $(BUILD)/burwell_acq/final.def $(BUILD)/ac
 partition-sources: $(BUILD)/acq_corr/power_sources.toml
 
 # The project's own checks on the routed layout
-OWN_CHECKS := scan-shift scan-shift-bad flat-timing clock-check mux mux-routed reset-x \
-  em-check check-routed-floorplan gate-check gate-check-bad capture capture-bad hold-cells
+OWN_CHECKS := scan-shift scan-shift-bad flat-timing flat-timing-annotation-bad clock-check mux mux-routed \
+  reset-x em-check check-routed-floorplan gate-check gate-check-bad capture capture-bad hold-cells \
+  check-spares check-spares-bad
 
 OWN_LOG = $(BUILD)/own$(TOP_SUFFIX)_$(1).log
 
@@ -154,6 +155,7 @@ ci:
 	bash scripts/ci.sh
 -include tools/checks.mk
 -include flow/checks.mk
+-include flow/spares.mk
 -include tools/checks_layout.mk
 -include tools/views.mk
 

@@ -76,6 +76,8 @@ step place-acq_corr make place-acq_corr
 step equiv-acq_corr make equiv-acq_corr
 step floorplan-acq_corr make check-floorplan-acq_corr
 step floorplan-bad make check-floorplan-bad
+step spares-acq_corr make check-spares SPARE_STAGE=placed SPARE_LEVELS=acq_corr
+step spares-bad-acq_corr make check-spares-bad SPARE_STAGE=placed SPARE_LEVELS=acq_corr
 
 # Constraints of every level before routing
 step early-acq_corr make early-acq_corr

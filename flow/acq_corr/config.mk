@@ -49,10 +49,10 @@ export SPARE_MIN_GROUPS = 24
 export SPARE_REACH = 165
 export SPARE_CLOCKS = clk_core port:clk_core
 
-# Scan chains
+# Scan chains, stitched after global placement
 export SCAN_CHAINS = 10
 export SCAN_CHAIN_LIMIT = 500
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
 # Pins
 export PIN_CLUSTER_LENGTH = 300

@@ -56,15 +56,16 @@ export SPARE_OPEN_REGIONS = sample_strip
 export SPARE_CLOCKS = clk_core u_scan_mux_core.u_gate_out/Y clk_samp u_scan_mux_samp.u_gate_out/Y \
   clk_sys u_scan_mux_sys.u_gate_out/Y
 
-# Scan chains. The clock mux's falling-edge flops and then the sequencer's
-# safe enable synchronizer form one run inside a core chain, behind a core
-# flop and a lockup latch; the functional SDC names their scan inputs
+# Scan chains, stitched after global placement. The clock mux's falling-edge
+# flops and then the sequencer's safe enable synchronizer form one run inside
+# a core chain, behind a core flop and a lockup latch; the functional SDC
+# names their scan inputs
 export SCAN_CHAINS = 10
 export SCAN_CHAIN_LIMIT = 500
 export SCAN_GROUP = u_clock_mux.fast_stage1* u_clock_mux.fast_stage2* u_clock_mux.safe_stage1* u_clock_mux.safe_stage2* u_sequencer.u_safe_sync.stages*
 export SCAN_LOCKUP_CELL = sg13g2_dlhq_1
 export SCAN_GROUP_AFTER = u_sequencer.u_fast_sync.stages*1*
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/burwell_acq/pins.tcl

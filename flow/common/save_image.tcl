@@ -8,15 +8,19 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # Show cells, macros and pins; hide the grid and tracks. IMAGE_AREA, in um,
-# shows a part of the layout, with the wires of the nets in IMAGE_NETS alone
-# and the cells in IMAGE_CELLS highlighted.
+# shows a part of the layout. With IMAGE_AREA or IMAGE_CELLS, only the wires
+# of the nets in IMAGE_NETS are shown, and the cells in IMAGE_CELLS are
+# highlighted.
 set options {}
 if {[info exists ::env(IMAGE_AREA)]} {
-  lappend options -area $::env(IMAGE_AREA) -display_option {Nets/Signal false} -display_option {Nets/Clock false}
-  foreach net $::env(IMAGE_NETS) {
+  lappend options -area $::env(IMAGE_AREA)
+}
+if {[info exists ::env(IMAGE_AREA)] || [info exists ::env(IMAGE_CELLS)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  foreach net [expr {[info exists ::env(IMAGE_NETS)] ? $::env(IMAGE_NETS) : {}}] {
     select -type Net -name $net -highlight 0
   }
-  foreach cell $::env(IMAGE_CELLS) {
+  foreach cell [expr {[info exists ::env(IMAGE_CELLS)] ? $::env(IMAGE_CELLS) : {}}] {
     select -type Inst -name $cell -highlight 1
   }
 }

@@ -1,8 +1,8 @@
 # Scan chain stitch
 
-# Stitch the scan flops into chains by their places after the first global
-# placement. A chain holds flops of one clock domain only, since the functional
-# modes time every scan input whatever scan_en holds, and a chain across
+# Stitch the scan flops into chains by their places after global placement.
+# A chain holds flops of one clock domain only, since the functional modes
+# time every scan input whatever scan_en holds, and a chain across
 # domains would add paths between unrelated clocks. The chains are shared out
 # to the domains by size. Within a domain the flops are cut into vertical
 # strips of equal count, one chain a strip, and each chain snakes up one half
@@ -17,6 +17,11 @@
 # tree. A falling-edge flop behind a rising-edge one would take its bit in
 # the same cycle and always copy it, so a lockup latch, open while the
 # group's first clock is low, stands between them.
+
+# Hang the spare flops on their neighbours' clock first
+if {[info exists ::env(SPARE_LEVEL)]} {
+  source $::env(PROJECT_DIR)/flow/common/spare_clocks.tcl
+}
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)

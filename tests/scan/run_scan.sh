@@ -23,7 +23,7 @@ results() {
     echo "$levels/$1/orfs/results/ihp-sg13g2/$1/base"
 }
 stitch_log() {
-    echo "$levels/$1/orfs/logs/ihp-sg13g2/$1/base/3_1_place_gp_skip_io.log"
+    echo "$levels/$1/orfs/logs/ihp-sg13g2/$1/base/3_3_place_gp.log"
 }
 partition_netlist=${SCAN_PARTITION_NETLIST:-$(results acq_corr)/6_final.v}
 top_netlist=${SCAN_TOP_NETLIST:-$(results burwell_acq)/6_final.v}
