@@ -16,8 +16,8 @@ CHECK_ENV = env CHECK_TOP=burwell_acq CHECK_COPIES="u_corr0 u_corr1 u_corr2 u_co
   CHECK_LIBS_FAST="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib" \
   CHECK_THREADS=$(CHECK_THREADS)
 
-.PHONY: flat-timing clock-check flat-timing-bad clock-check-bad checks
-checks: flat-timing clock-check flat-timing-bad clock-check-bad
+.PHONY: flat-timing clock-check flat-timing-bad flat-timing-annotation-bad clock-check-bad checks
+checks: flat-timing clock-check flat-timing-bad flat-timing-annotation-bad clock-check-bad
 
 # Setup and hold in every mode at both corners
 flat-timing:
@@ -38,6 +38,21 @@ flat-timing-bad:
 	  test $$status -ne 0 || { echo "flat timing passed the cut period"; exit 1; }; \
 	  grep -q 'full_rate/slow/setup *FAIL' $(CHECK_BUILD)/flat_bad.log || { echo "setup did not fail on the cut period"; exit 1; }
 	@echo "flat timing: the cut period fails as it must"
+
+# Read one copy without its clock tree's parasitics, whose drivers the
+# annotation check must report. Only open spare outputs may go unannotated.
+CHECK_UNANNOTATED_SPEF := $(CHECK_BUILD)/bad/acq_corr_no_clock_nets.spef
+
+flat-timing-annotation-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	@$(PYTHON) scripts/spef_drop_nets.py --match '^clknet_' \
+	  $(call RESULTS,acq_corr)/6_final.spef $(CHECK_UNANNOTATED_SPEF)
+	@$(CHECK_ENV) CHECK_OUT=$(CHECK_BUILD)/flat_annotation_bad CHECK_CORNERS=slow CHECK_MODES=full_rate \
+	  CHECK_SPEF_u_corr0=$(CHECK_UNANNOTATED_SPEF) $(CHECK_RUN) scripts/flat_timing.tcl > $(CHECK_BUILD)/flat_annotation_bad.log 2>&1; \
+	  status=$$?; grep 'parasitics' $(CHECK_BUILD)/flat_annotation_bad.log | tail -1; \
+	  test $$status -ne 0 || { echo "flat timing passed a copy without clock parasitics"; exit 1; }; \
+	  grep -q 'full_rate/slow/parasitics *FAIL' $(CHECK_BUILD)/flat_annotation_bad.log || { echo "the annotation check did not fail"; exit 1; }
+	@echo "flat timing: the copy without clock parasitics fails as it must"
 
 # Scale the clock nets of one partition copy tenfold in R and C, which
 # insertion and skew must fail

@@ -170,7 +170,7 @@ $(call RESULTS,$(1))/2_floorplan.odb: $(call RESULTS,$(1))/2_3_floorplan_tapcell
 	$(call ORFS,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(call ORFS,$(1)) 2_floorplan.odb.def
 
-$(call RESULTS,$(1))/3_1_place_gp_skip_io.odb: $(call RESULTS,$(1))/2_floorplan.odb $$(call STAMP,flow/common/scan_stitch.tcl)
+$(call RESULTS,$(1))/3_1_place_gp_skip_io.odb: $(call RESULTS,$(1))/2_floorplan.odb
 	$(call ORFS,$(1)) do-3_1_place_gp_skip_io
 	$(call ORFS,$(1)) 3_1_place_gp_skip_io.odb.def
 
@@ -178,7 +178,7 @@ $(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_i
 	$(call ORFS,$(1)) do-3_2_place_iop
 	$(call ORFS,$(1)) 3_2_place_iop.odb.def
 
-$(call RESULTS,$(1))/3_3_place_gp.odb: $(call RESULTS,$(1))/3_2_place_iop.odb
+$(call RESULTS,$(1))/3_3_place_gp.odb: $(call RESULTS,$(1))/3_2_place_iop.odb $$(call STAMP,flow/common/scan_stitch.tcl flow/common/spare_clocks.tcl)
 	$(call ORFS,$(1)) do-3_3_place_gp
 	$(call ORFS,$(1)) 3_3_place_gp.odb.def
 
@@ -317,8 +317,17 @@ doc/images/burwell_acq_mux.png: flow/common/save_image.tcl scripts/shrink_image.
 	  openroad -no_init -gui -exit flow/common/save_image.tcl > $(BUILD)/burwell_acq/image_mux.log 2>&1
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/burwell_acq/mux.png $@
 
+# Each level with its spare groups highlighted
+doc/images/%_spares.png: $(BUILD)/%/final.def flow/common/save_image.tcl scripts/shrink_image.py
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_$*)" IMAGE_CELLS="spare_*" \
+	  IMAGE_AREA="$$(sed -n 's/^export DIE_AREA = //p' flow/$*/config.mk)" \
+	  IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(BUILD))/$*/spares.png IMAGE_WIDTH=900 \
+	  openroad -no_init -gui -exit flow/common/save_image.tcl > $(BUILD)/$*/image_spares.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(BUILD)/$*/spares.png $@
+
 .PHONY: images
-images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png doc/images/$(level)_spares.png) \
   doc/images/burwell_acq_mux.png
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
