@@ -284,5 +284,60 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Join the new latch to the supplies
+# Buffer the chain ports
+# The flow buffers the ports before global placement, ahead of this stitch,
+# so each scan_in and scan_out gets its buffer here, named and sized as the
+# flow's own port buffers are.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set last_number 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(?:input|output)(\d+)$} [$inst getName] -> number]} {
+    set last_number [expr {max($last_number, $number)}]
+  }
+}
+proc port_buffer {block master kind number bterm} {
+  set buffer [odb::dbInst_create $block $master $kind$number]
+  set output [odb::dbNet_create $block "net_$kind$number"]
+  set net [$bterm getNet]
+  if {$kind eq "input"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+  }
+  [$buffer findITerm X] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+proc port_buffered {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    return 0
+  }
+  return [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+}
+set ports [list input scan_en]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend ports input "scan_in\[$chain\]" output "scan_out\[$chain\]"
+}
+set buffered 0
+foreach {kind port} $ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan stitch: $port is not connected"
+  }
+  if {![port_buffered $bterm]} {
+    port_buffer $block $buffer_master $kind [incr last_number] $bterm
+    incr buffered
+  }
+}
+puts "scan stitch: $buffered chain ports buffered"
+
+# Join the new latch and buffers to the supplies
 global_connect
