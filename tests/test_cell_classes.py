@@ -99,8 +99,17 @@ def test_unknown_prefix(tmp_path):
 
 
 def test_cell_of_no_class(tmp_path):
-    final = edited(tmp_path, "    - spare_nand sg13g2_nand2_1 + PLACED ( 31000 7560 ) FS ;")
-    refused(run(tmp_path, final), "spare_nand (sg13g2_nand2_1) fits no class")
+    final = edited(tmp_path, "    - extra_nand sg13g2_nand2_1 + PLACED ( 31000 7560 ) FS ;")
+    refused(run(tmp_path, final), "extra_nand (sg13g2_nand2_1) fits no class")
+
+
+def test_spare_cell_classed(tmp_path):
+    final = edited(tmp_path, "    - spare_0_nand2_0 sg13g2_nand2_1 + FIXED ( 31000 7560 ) FS ;")
+    done = run(tmp_path, final)
+    assert done.returncode == 0, done.stderr
+    classes = done.tables["Cells of tiny by class"]
+    assert classes["spare cells"][1] == "1"
+    assert classes["mapped logic"][1:3] == ["2", "13"]
 
 
 def test_repair_name_on_logic(tmp_path):
