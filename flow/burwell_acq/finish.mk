@@ -52,6 +52,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
 export ROUTED_HOLD_MARGIN = 0.05
 export ROUTED_SETUP_MARGIN = 0.3
 
+# No sg13g2_buf_1 from the routed repair. A hold buffer of that size on the
+# 1,200 um wire from the band to a south scan_out pin read 304.8 fF at
+# sign-off against its 300 fF limit, under the limit at the flow's extraction.
+export ROUTED_DONT_USE = sg13g2_buf_1
+
 # Fill without decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/post_final_report.tcl

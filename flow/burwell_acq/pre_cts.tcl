@@ -65,9 +65,25 @@ set beside [[$block findInst u_scan_mux_fast.u_gate_scan] getBBox]
 $latch setLocation [$beside xMax] [$beside yMin]
 puts "clock roots: [$latch getName] beside u_scan_mux_fast.u_gate_scan"
 
-# Keep the buffer with the muxes and out of repair
+# Give the fast gate's enable pin a net of its own
+# The SDC holds that pin by case analysis in each mode. On the net that also
+# feeds the safe side's synchronizer, the crossing search takes the constant
+# for the whole net and finds none of the handshake's crossings.
+set fast_gate [$block findInst u_clock_mux.u_gate_fast]
+lassign [$fast_gate getLocation] enable_x enable_y
+set enable_buffer [insert_buffer -buffer_cell [get_lib_cells sg13g2_buf_1] \
+  -load_pins [get_pins u_clock_mux.u_gate_fast/B] \
+  -location [list [expr {double($enable_x) / $dbu}] [expr {double($enable_y) / $dbu}]] \
+  -buffer_name u_clock_mux.fast_enable_buffer -net_name u_clock_mux.fast_enable_gate]
+set enable_inst [$block findInst [get_full_name $enable_buffer]]
+$enable_inst rename u_clock_mux.fast_enable_buffer
+puts "clock roots: u_clock_mux.u_gate_fast/B behind [$enable_inst getName]"
+
+# Keep the buffers with the muxes and out of repair
 [$block findGroup clock_muxes] addInst $buffer_inst
+[$block findGroup clock_muxes] addInst $enable_inst
 $buffer_inst setDoNotTouch 1
+$enable_inst setDoNotTouch 1
 detailed_placement
 
 # Report where the buffer landed
