@@ -14,5 +14,12 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
   }
 }
 set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
+
+# Keep the weakest buffers out of this repair where a level asks. repair_design
+# runs here only on limits broken at the flow's nominal extraction, so a new
+# buffer on a long wire can end over its limit at sign-off's maximum RC.
+if {[info exists ::env(ROUTED_DONT_USE)]} {
+  set_dont_use $::env(ROUTED_DONT_USE)
+}
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args $design_args
