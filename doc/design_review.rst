@@ -5,7 +5,8 @@ Findings R1 to R16 come from the reviews of the plan, R12 to R14 from
 that of the release 1.2 plan, R15 and R16 from the release 1.3 review of
 area recovery and a smaller outline, R17 to R21 from the release 1.4 review
 of the detector's arithmetic, R22 to R26 from the release 1.5 review of the
-search-edge flag ECO, and S1 to S5 from a second review.
+search-edge flag ECO, R27 to R30 from the release 1.6 review of the flags in
+the RTL and the spare cells, and S1 to S5 from a second review.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -335,6 +336,60 @@ the status column changes as results land.
        patches.
      - the locked bench on release 1.4 and the patched bench on the ECO,
        both in ``make signoff``
+     - met
+   * - R27
+     - Once the locked bench and cases are release 1.5's patched ones, every
+       CI run on a head with release 1.4's bench fails the lock. The patched
+       bench fails on release 1.4's RTL, so a landing that brings the bench
+       without the RTL fails the bench. ``make signoff`` at release 1.5's
+       commit, built beside the new lock, fails the lock on the same file.
+     - medium
+     - The RTL, model, bench, cases, generator, the flag logic's unit test
+       and the interface document are folded in one commit, the first of
+       release 1.6. Releases up to 1.5 are rebuilt from their own commits
+       in a fresh clone with nothing beside it (README, section Earlier
+       releases).
+     - CI's lock, design and bench checks on the fold commit and at the
+       release commit
+     - met
+   * - R28
+     - A group is about 205 um² with 28 tied pins, which need about 4 more
+       tie cells at the fanout limit of 8. Had release 1.4 ended near the
+       646,937 um² that the die goal allows, the outline derived at 53%
+       with the spares would be 235 rows by 2,885 sites, about
+       1,249,000 um², and the goal would be missed.
+     - medium
+     - The start area is measured with the spares and their ties and
+       compared with release 1.4's 624,358 um². The outline is derived
+       again at 53% from the new start area (632,401 um² on the trial
+       outline, 1,212,146 um² of die), and the top's die grows to
+       7,694,852 um².
+     - the floorplan check of start utilization, and the die goals in the
+       release run
+     - met
+   * - R29
+     - One bad layout with a group removed and a spare output loaded fails
+       on the loaded output alone. Removing one of the extra groups over
+       the detector leaves every cell within 200 um of another group, so
+       the distance measure is never seen to fail.
+     - low
+     - Three bad layouts, one fault each: a group removed that is the only
+       one within reach of some cells, a spare output loaded, and a spare
+       flop left out of its chain.
+     - ``make check-spares-bad`` in ``make signoff``
+     - met
+   * - R30
+     - Groups in the stream strip and the sample input's strip would hang
+       their flop on clk_core. A metal-only fix there that needs a register
+       would move the flop's clock pin to the other tree in metal, an
+       unbalanced sink on a tree held to 0.5 ns of skew, and the spares
+       would pull clk_core branches into the west strip.
+     - low
+     - Each group's flop hangs on the free-running tree of its area:
+       clk_samp in the sample input's strip, clk_sys in the stream strip,
+       clk_core elsewhere and in the partition.
+     - the spare check's report of each flop's clock, and the clock check
+       on every tree
      - met
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words

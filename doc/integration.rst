@@ -20,12 +20,15 @@ gave them.
 Outline and keep-out
 --------------------
 
-The outline is 3,140.64 x 2,426.76 um (7.62 mm², 1.29:1), with the core
+The outline is 3,151.20 x 2,441.88 um (7.69 mm², 1.29:1), with the core
 40.32 um inside the west and east edges and 41.58 um inside the south and
-north edges. Release 1.4 made it 59.52 um narrower and 37.80 um lower than
-release 1.3's 3,200.16 x 2,464.56 um, so the pins, the LEF and the pin
-order have changed, and a chip floorplan made for release 1.3 must be
-redone. The north-east 300 x 300 um of the outline is kept free for
+north edges. Release 1.6 made it 10.56 um wider and 15.12 um taller than
+release 1.5's 3,140.64 x 2,426.76 um, since each partition copy grew to
+hold its spare cells. The south pins moved 5.28 um east, the east pins
+10.56 um east and 7.56 um north, and the west pins stayed, each edge's pins
+in the same order and at the same pitch. The LEF and the pin order have
+therefore changed, and a chip floorplan made for an earlier release must
+place the block again. The north-east 300 x 300 um of the outline is kept free for
 the chip's temperature and dose monitor. The block places no cells and no
 Metal1 to Metal5 shapes there. Its TopMetal2 supply stripes run across the
 keep-out, and the block's LEF obstructs TopMetal1 over the whole outline.
@@ -270,14 +273,18 @@ chains 10k to 10k + 9 run through copy ``u_corrk``.
 ==============  =================================================
 chains          flip-flops
 ==============  =================================================
-0 to 3, 5, 6    444 each (clk_core)
-4               450 (clk_core, with the clock mux's four
-                falling-edge stages behind a lockup latch)
-7               433 (clk_core)
-8               394 (clk_sys)
-9               259 (clk_samp)
-10 to 49        446, and 439 for the last chain of each copy
+0 to 3, 5, 6    448 each (clk_core)
+4               454 (clk_core, with the clock mux's four
+                falling-edge stages and the safe enable
+                synchronizer behind a lockup latch)
+7               442 (clk_core)
+8               398 (clk_sys)
+9               266 (clk_samp)
+10 to 49        415, and 410 for the last chain of each copy
 ==============  =================================================
+
+Every spare flop is in a chain of its own clock's domain, so the counts
+include them (40 in the top, 39 in each copy).
 
 To shift, hold ``scan_mode`` high, which puts scan_clk on every clock root
 and bypasses the reset synchronizers, hold both resets high, and raise
@@ -320,19 +327,59 @@ the partition's cell to equal the partition's own GDS in a layout XOR on
 every layer. The merge also compares the result with the flow's GDS, cell
 by cell and in a flattened XOR.
 
-Release 1.5 database
+Spare cells
+-----------
+
+Each level carries groups of spare cells for a later metal-only change.
+Once your base layers are frozen, a change to the block must keep them: it
+may wire spare cells in through the metal and via layers only, and it may
+not add, move, resize or remove a cell. A group is 13 cells on adjacent
+sites of one row, 54.24 um long:
+
+===========================================================  =====
+cells                                                        count
+===========================================================  =====
+``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``      2 each
+``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``   1 each
+``sg13g2_mux2_2``, ``sg13g2_xnor2_1``, ``sg13g2_buf_4``      1 each
+``sg13g2_sdfrbpq_1`` (scan flop with reset)                  1
+===========================================================  =====
+
+Instance names begin with ``spare_N_`` for group N. Every combinational
+input is tied low through a shared tie cell and every output is open. The
+flop's D is tied low, its ``RESET_B`` high, and its clock pin is a sink of
+the free-running tree of the logic around it. It sits in a scan chain, so
+a change that uses it must keep its ``SCD`` and ``Q`` in the chain or
+bypass it in metal.
+
+=========  ==================================================  ======  ===================  ========
+level      region                                              groups  names                flop clock
+=========  ==================================================  ======  ===================  ========
+partition  the logic core between the sums SRAMs, a grid with  39      ``spare_0`` to       clk_core
+           three groups along each SRAM's pin edge                     ``spare_38``
+top        sample input strip, west of ``u_corr2``             6       ``spare_0`` to       clk_samp
+                                                                       ``spare_5``
+top        band between the partition rows, with its SRAM      31      ``spare_6`` to       clk_core,
+           channels, over the decision unit (three), the               ``spare_36``         clk_sys for
+           clock mux group and sequencer (three)                                            ``spare_24``
+top        stream strip, east of ``u_corr1`` below the         3       ``spare_37`` to      clk_sys
+           keep-out                                                    ``spare_39``
+=========  ==================================================  ======  ===================  ========
+
+Every logic cell of the partition lies within 200 um of a group's centre,
+and every logic cell of the top within 300 um. `Burwell-ACQ spare groups`_
+lists each group's centre, row and clock, and the four copies carry the
+partition's groups in their own orientation.
+
+.. _Burwell-ACQ spare groups: spare_groups.html
+
+Release 1.6 database
 --------------------
 
-Release 1.5 is release 1.4 with the search-edge flag ECO, which sets bits 3
-and 4 of a result header (`Burwell-ACQ interface`_, section Search edge
-flags). Its outline, pins, pin order, supply stripes, clock tree and every
-placed cell of release 1.4 are unchanged, so the block drops into the same
-floorplan. ``make eco`` builds its database in ``build/burwell_acq_eco``,
-and ``make views TOP=burwell_acq_eco`` writes its views into
-``build/views_eco``, with the same file names as release 1.4's. Its LEF
-equals release 1.4's. Its Liberty views differ only in the timing of paths
-inside the block, since no port's logic changed. Take the views of the
-release that you integrate, and do not mix the two netlists.
+Release 1.6 is a new base-layer spin of both levels. It carries release
+1.5's search edge flags in the RTL, so its result packets equal release
+1.5's, and adds the spare cells. The outline, pins, LEF, supply stripes and
+every view have changed, so take all views from release 1.6 together.
 
 Open items
 ----------

@@ -260,27 +260,29 @@ SRAM that gave a core of 1,290 x 825 um at 53%. The outline is now sized
 from the area that a placement measures.
 
 The partition's start area is the area of its cells and SRAMs after one
-synthesis and global placement with shared tie cells (see `Tie cells`_).
+synthesis and global placement with shared tie cells (see `Tie cells`_),
+with the spare groups and their ties counted (see `Spare cells`_).
 Release 1.4's RTL, with the detector's smaller arithmetic, measured
-624,386 um² on a trial outline and 624,358 um² on its own, where it fills
-52.98% of the core. ``scripts/outline_size.py`` derives the outline: the
-core is 624,386 um² over 0.53 at release 1.2's core aspect ratio of 1.5628,
-its height rounded up to 230 rows of 3.78 um and its width to whole sites
-of 0.48 um, which gives 1,355.52 x 869.40 um (1,178,489 um²). The die adds
-a margin of 4.8 um on each side and one row at the top and bottom, so it is
-1,365.12 x 876.96 um, or 1,197,156 um², within the goal of 1,240,000 um².
-A start area up to 646,937 um² would have met the goal (234 rows by 2,875
-sites), and the derivation held back 1,000 um² for the re-measure on the
-new core, which moved the area by 24 to 41 um² in the trials
-(``runs/detector_area_1_4.rst``).
+624,358 um² without spares. With the spares placed on a trial outline it
+measured 632,401 um², and ``scripts/outline_size.py`` derives the outline
+from that figure: the core is 632,401 um² over 0.53 at release 1.2's core
+aspect ratio of 1.5628, its height rounded up to 232 rows of 3.78 um and
+its width to 2,835 sites of 0.48 um, which gives 1,360.80 x 876.96 um
+(1,193,367 um²). The die adds a margin of 4.8 um on each side and one row
+at the top and bottom, so it is 1,370.40 x 884.52 um, or 1,212,146 um²,
+within the goal of 1,240,000 um². A start area up to 646,937 um² would
+have met the goal (234 rows by 2,875 sites), and the derivation holds back
+1,000 um² for the re-measure on the new core. Re-measured there, the start
+area is 633,329 um², 53.07% of the core, since the spare insertion fitted
+4 more groups on the larger core (`Spare cells`_).
 
 The four partitions stand in two rows with the top's band between them.
 
-* Width: 40.32 + 300 + 2 x 1,365.12 + 29.76 + 40.32 = 3,140.64 um (margins,
+* Width: 40.32 + 300 + 2 x 1,370.40 + 29.76 + 40.32 = 3,151.20 um (margins,
   the 300 um shift of the south row, two partitions and their channel).
-* Height: 2 x 41.58 + 2 x 876.96 + 589.68 = 2,426.76 um (margins, two
+* Height: 2 x 41.58 + 2 x 884.52 + 589.68 = 2,441.88 um (margins, two
   partitions and the band).
-* Die: 7,621,580 um² at an aspect ratio of 1.29, within the goal of
+* Die: 7,694,852 um² at an aspect ratio of 1.29, within the goal of
   7,900,000 um².
 
 The band holds a stack of three SRAMs at each end (3 x 118.78 =
@@ -301,24 +303,32 @@ u_corr3  south-east  R180         north-west          459.7 um
 =======  ==========  ===========  ==================  ==================
 
 Every pin cluster sits at the corner of the partition's inner edge that
-faces the die centre. The distances are Manhattan from the die centre
-(1,570.32, 1,213.38) to each cluster corner. The keep-out takes the die's
+faces the die centre. The distances are Manhattan from the die centre to
+each cluster corner, on release 1.4's outline, 10.56 um narrower and
+15.12 um lower than release 1.6's. The keep-out takes the die's
 north-east 300 x 300 um and holds no cells and no Metal1 to Metal5. The
 north row ends 40.32 um short of it. The south row is shifted 300 um east,
-which leaves a 300 x 876.96 um strip at its west end for the sample input,
-and a 300 x 618.54 um strip east of ``u_corr1`` and below the keep-out for
+which leaves a 300 x 884.52 um strip at its west end for the sample input,
+and a 300 x 626.10 um strip east of ``u_corr1`` and below the keep-out for
 the stream ports.
+
+The release 1.6 outline moved the pins with the floorplan that each edge
+faces, in their order and at their pitch: the south pins 5.28 um east with
+the channel between the south partitions, the east pins 10.56 um east and
+7.56 um north with the die's edge and the north row's lower edge, and the
+west pins not at all. ``flow/burwell_acq/pins.tcl`` takes these shifts from
+the outline that the released pin order states.
 
 An SRAM blocks Metal1 to Metal4, so no SRAM may stand between a pin cluster
 and the die centre. The six band SRAMs therefore stand in two stacks of
 three at the band's ends. The west stack holds three store banks, and the
-east stack the other two and the code SRAM. The band is 3,060.00 um long
-inside the margin, and the stacks leave 3,060.00 - 2 x 784.48 = 1,491.04 um
+east stack the other two and the code SRAM. The band is 3,070.56 um long
+inside the margin, and the stacks leave 3,070.56 - 2 x 784.48 = 1,501.60 um
 between them for the top's logic, with the broadcast registers at the die
 centre. Inside a partition the I SRAM lies along the outer edge and the
 Q SRAM along the inner edge beside the pin cluster, both with their pins
-facing in, and the lanes and detector fill the 869.40 - 2 x 118.78 =
-631.84 um of core between them.
+facing in, and the lanes and detector fill the 876.96 - 2 x 118.78 =
+639.40 um of core between them.
 
 Partitions route Metal1 to Metal5 and carry their grid on Metal5
 (horizontal) and TopMetal1 (vertical), with Metal5 straps across the SRAMs'
@@ -332,12 +342,13 @@ partition.
 Each level's drop is computed with the feed it has in use. The top is fed
 along every TopMetal2 strap, which is how the chip must feed it (see the
 integration notes). A partition is fed only where the top's TopMetal2
-straps cross its TopMetal1 stripes, at 345 TopMetal1 to TopMetal2 vias of
-each rail over each copy, but 322 of VDD over the south copies.
+straps cross its TopMetal1 stripes. On release 1.6's outline these are
+345 TopMetal1 to TopMetal2 vias of each rail over each copy, but 322 of
+VSS over the north copies.
 ``scripts/partition_sources.py`` maps those vias from the routed top into
 the partition's coordinates and takes, for each rail, the copy with the
-fewest feeds and the longest stripe to a feed (``u_corr3``, 60.7 um on VDD
-and 30.2 um on VSS), and the partition's sign-off reads them as its
+fewest feeds and the longest stripe to a feed (``u_corr1``, 30.48 um on
+VDD and 57.80 um on VSS), and the partition's sign-off reads them as its
 ``power.sources``.
 
 Measured size
@@ -1178,8 +1189,10 @@ a chain), and the ``scan_in`` and ``scan_out`` ports carry 50 chains, 10 for
 the top and 10 for each partition copy. The mux's
 falling-edge flip-flops form one run inside a core chain, behind the core
 flip-flop nearest to them, so that every chain starts and ends on a
-rising-edge flip-flop of its own tree. Scan is inserted after synthesis.
-The ports stand in the RTL with their outputs tied low.
+rising-edge flip-flop of its own tree. Scan flip-flops are swapped in after
+the floorplan, and the chains are stitched by place after global placement,
+with a buffer at each chain port and at ``scan_en``. The ports stand in the
+RTL with their outputs tied low.
 
 Verification and measurement
 ----------------------------
@@ -1232,48 +1245,115 @@ integration notes.
 * a floorplan check of utilization, channels, keep-out, pin sides, macro
   orientation, routing layers and chain lengths
 
-Search-edge flag ECO
---------------------
+Search edge flags
+-----------------
 
-Release 1.5 adds the code edge and the Doppler edge to bits 3 and 4 of a
-result header (interface, section Search edge flags). A peak whose
-exclusion zone of 2 hypotheses and 1 bin reaches past the searched cells
-may be the clipped side of the true peak, and the flags let the
-acquisition software re-centre the window or the Doppler seeds for the
-next slot. The change came after release 1.4 was signed off, so it is made
-as an ECO on release 1.4's routed top, and release 1.4 stays buildable
-from the same sources.
+Bits 3 and 4 of a result header carry the code edge and the Doppler edge
+(interface, section Search edge flags). A peak whose exclusion zone of
+2 hypotheses and 1 bin reaches past the searched cells may be the clipped
+side of the true peak, and the flags let the acquisition software re-centre
+the window or the Doppler seeds for the next slot.
+
+The flags came after the RTL freeze. Release 1.5 added them to release
+1.4's routed top as a functional ECO, with the RTL, model and test changes
+held as patches. Release 1.6 is a base-layer spin, so the patches are now
+part of the RTL, the model, the testbench and the cases, and the result
+packets are bit-exact with release 1.5's. The RTL changed after freeze
+because release 1.5 changed the function. The partition's RTL is
+unchanged.
 
 The decision unit already holds every input of the flags in registers when
 it writes word 0: the report's status, the passes run ``P``, the report's
 rate mode, and the global peak's hypothesis and bin. The flags are compare
-logic in front of ``res_word`` bits 3 and 4, which carry data in words 1
-to 5, so the change adds no register, clock sink, scan cell or crossing.
-``N = min(256, P * S)`` needs 9 bits. With ``S`` of L/4 in full_rate and
-L/2 in reduced_power and the longest search of ``ceil(1024 / L)`` and
-``ceil(512 / L)`` passes, ``P * S`` is at most 256 at 32 lanes, so the
-clamp is built only at 36 and 40 lanes, where it acts. The status is an
-input of both flags, because a refusal clears ``P``, the hypothesis and the
-bin, which would otherwise set both.
+logic in ``acq_edge_flags`` in front of ``res_word`` bits 3 and 4, so they
+add no register, clock sink, scan cell or crossing. ``N = min(256, P * S)``
+needs 9 bits. With ``S`` of L/4 in full_rate and L/2 in reduced_power and
+the longest search of ``ceil(1024 / L)`` and ``ceil(512 / L)`` passes,
+``P * S`` is at most 256 at 32 lanes, so the clamp is built only at 36 and
+40 lanes, where it acts. The status is an input of both flags, because a
+refusal clears ``P``, the hypothesis and the bin, which would otherwise set
+both.
 
-============================  ===========================================================================
-item                          where
-============================  ===========================================================================
-RTL, model and test patches   ``eco/edge_flags/``, applied to a copy by ``make eco-src``
-level                         ``build/burwell_acq_eco``, configuration ``signoff/burwell_acq_eco.toml``
-start                         release 1.4's routed top before fill (``5_2_route.odb``)
-netlist difference            ``scripts/eco_patch.py``, the decision unit only
-layout script                 ``flow/eco/apply_patch.tcl``
-cell goal                     57 cells of the synthesized difference and at most 10 for repair
-record                        ``runs/eco_edge_flags.rst``
-============================  ===========================================================================
+The flag logic's unit test (``tests/edge_flags``) covers every input of a
+legal search at 32, 36 and 40 lanes. The top's testbench checks both flags
+in every packet, and ``tests/edge256`` runs searches of 256 hypotheses
+whose peaks lie on hypotheses 253 to 255, which take longer than the
+testbench gives a case.
 
-The ECO's configuration includes the top's locked limits, names the
-patched RTL, bench and synthesis, and holds a ``[frozen]`` table against
-the routed start: ports, pins, pin order, outline, clock tree and
-placement are kept, and the 7 released cells that the flags replace are
-listed as exceptions. ``make signoff`` runs the partition, release 1.4's top
-and the ECO's top, and the project's own checks on both tops.
+Spare cells
+-----------
+
+Once the chip's base layers are frozen, only metal changes are allowed, so
+each level carries spare cells that a metal-only ECO can wire in. A group
+is 13 cells on adjacent sites of one row, 54.24 um long and 205 um²:
+
+======================  =====  ===============================================
+cell                    count  use
+======================  =====  ===============================================
+``sg13g2_inv_2``        2      inversion, a delay
+``sg13g2_nand2_2``      2      AND-OR logic, with the inverters any gate
+``sg13g2_nor2_2``       2      OR-AND logic
+``sg13g2_a21oi_2``      1      an AND-OR term
+``sg13g2_a22oi_1``      1      a two-way select or compare term
+``sg13g2_o21ai_1``      1      an OR-AND term
+``sg13g2_mux2_2``       1      a select
+``sg13g2_xnor2_1``      1      a bit compare
+``sg13g2_buf_4``        1      a long wire or a fanout
+``sg13g2_sdfrbpq_1``    1      a register with reset, in a scan chain
+======================  =====  ===============================================
+
+The kinds cover what release 1.5's synthesized flag difference used, and
+each can be rebuilt from the others. Every input of a combinational spare
+is tied low through the level's shared tie nets, which hold 8 loads at
+most, and its output is left open. The flop's D is tied low and its reset
+high. Its clock pin is a sink of the free-running tree of the logic around
+it, never of a gated branch: clk_samp in the sample input's strip, clk_sys
+among the packet port's stream-side registers, and clk_core elsewhere and
+in the partition. The floorplan cannot see where that logic will lie (the
+packet port's clk_sys registers end up in the band, and the stream strip
+holds clk_core registers), so ``flow/common/spare_clocks.tcl`` moves each
+spare flop, after global placement, to the root that most of its 16 nearest
+flops run on, traced back through buffers, inverters and clock gates. The
+scan stitch then takes each spare flop into a chain of its own clock
+domain, so the chains shift through every spare, and they stay at 415
+(partition) and 454 (top) flops at most. A group's 28 tied pins need
+about 4 more tie cells, so a group takes about 235 um² with its ties.
+
+``flow/common/spares.tcl`` places the groups in the floorplan stage, after
+the rows are cut and before global placement, as fixed cells whose names
+begin with ``spare_``. A group may stand only where a square of its length
+around it is free rows, clear of blockages, macros, the keep-out, the
+SRAMs' read register strips, the clock mux group and every other group,
+which keeps groups out of channels narrower than a group. The script first
+places groups over the units that a metal change would touch first, found
+from the floorplan: in the partition three along each sums SRAM's pin edge,
+beyond its read register strip, where the detector and the accumulation
+control sit; in the top three at the partitions' output pins (the decision
+unit), three in the stream strip (the packet port's stream side) and three
+around the clock mux group (the sequencer and the muxes). It then places
+each further group at the free place farthest from every group so far,
+until the level has its least count and every free place lies within the
+reach.
+
+=========  ============  =====  ======  ===================================
+level      least groups  reach  groups  least share
+=========  ============  =====  ======  ===================================
+partition  24            165    39      1% of the placed cells, 200 um
+top        40            260    40      2% of the placed cells, 300 um
+=========  ============  =====  ======  ===================================
+
+The reach is shorter than the distance that every logic cell must keep to
+a group's centre, because cells also sit in the margin of half a group's
+length around the places where a group fits. ``scripts/check_spares.py``
+measures the count, the ties, the open outputs, each flop's chain and
+clock, and the distance of every logic cell to the nearest complete group
+on the routed levels (``make check-spares``), and must fail on three bad
+layouts with one fault each (``make check-spares-bad``).
+
+The spares are not in the RTL. Equivalence compares the functional mode
+with ``scan_en`` at 0, where a spare flop reaches only scan pins and the
+combinational spares reach nothing. LVS and the sign-off's crossings run
+with them in.
 
 Hand-off
 --------
