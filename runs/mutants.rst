@@ -207,3 +207,32 @@ capture during a clock switch in the ``switch`` run.
 The gate-level check of sign-off also passed at both levels with the new
 searches, from three random starts and from all ones, on the synthesized and
 the final netlists.
+
+Release 1.6
+-----------
+
+With the search edge flags in the RTL, the top's mutant run of release 1.6
+drew a new set. Five of its six survivors are those listed above under
+other numbers (``pass_cycle[12]``, ``best_dump_done``, ``search_arm``,
+``hyp < 256`` and the fields gate's test enable, which
+``make gate-check-test-enable`` catches). The sixth is new:
+
+.. code-block:: text
+
+   survivor 29 (all): rtl/top/acq_decision.sv:513: u_decision.ratio_bits[0] inverted (Yosys's $aldff, pin Q, bit 0 of 8)
+
+Survivor 29 inverts the output of bit 0 of ``ratio_bits``, the shift
+register that holds the ratio threshold in the decision unit's serial
+multiply. That bit is read only as it shifts up, so the multiply uses the
+threshold with bit 0 flipped, and the mutant is not equivalent. The
+detected flag changes only when 16 x peak / runner-up rounds down to an
+even N below 255 and the threshold is N or N + 1. The locked testbench runs
+every search at a ratio threshold of 32 or 0, and none of its searches has
+a peak between 2 and 2.0625 times its runner-up, so it never reaches that
+window. The case ``tests/cases/ratio/on_threshold`` searches one store
+twice at full_rate with the peak threshold at the peak, first at the
+highest ratio threshold that detects (80) and then at 81, and expects the
+detected flag to be 1 and then 0. ``make bench-ratio`` passes on the RTL in
+about 1 s, and ``make bench-ratio-bad`` catches the copy whose shifted read
+of bit 0 is inverted at the first packet. The sign-off's own mutant run
+reads only the locked testbench, so it still lists the survivor.

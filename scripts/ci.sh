@@ -48,6 +48,10 @@ step edge-unit-bad make edge-unit-bad
 step bench-edge256 make bench-edge256
 step bench-edge256-bad make bench-edge256-bad
 
+# Searches on the ratio threshold, and the multiply with bit 0 read inverted
+step bench-ratio make bench-ratio
+step bench-ratio-bad make bench-ratio-bad
+
 # Partition unit test
 step unit make unit
 

@@ -404,6 +404,28 @@ def edge256_cases(chips, code):
             assert model.searched_hypotheses(32, rate_mode, search["passes"]) == 256, name
 
 
+def ratio_cases(chips, code):
+    window, d0 = 5200, carrier_word(-3300.0)
+    poly = poly_for(window) + (d0, 0)
+    store = store_from_input(*synthesize(216, chips, window, [(3, burst_increment(d0, 10.4), 0.1)]))
+    mode = (0, 2, 1)
+
+    # Measure the peak and runner-up with both thresholds off
+    probe = model.Engine()
+    probe.configure(preamble(store, code, poly, (0, 0), mode) + start_packet())
+    peak, runner = probe.searches[0]["peak"][0], probe.searches[0]["runner"][0]
+    highest = 16 * peak // runner
+
+    # Search at the highest ratio threshold that detects and at the next one up, with the peak threshold at
+    # the peak. The highest must be even, so that the two thresholds differ in bit 0 alone.
+    assert highest % 2 == 0 and highest < 255, f"ratio threshold {highest}"
+    stream = (preamble(store, code, poly, (peak, highest), mode) + start_packet()
+              + thresh_packet(peak, highest + 1) + start_packet())
+    searches = run_top("on_threshold", stream, [f"h3 b10.4 ratio {highest}", f"h3 b10.4 ratio {highest + 1}"],
+                       "ratio")
+    assert [search["detected"] for search in searches] == [True, False], "ratio"
+
+
 def live_case(chips, code):
     window, d0 = 4321, carrier_word(31234.0)
     poly = poly_for(window) + (d0, 0)
@@ -433,7 +455,7 @@ def live_case(chips, code):
 
 def main():
     started = time.time()
-    for part in ("corr", "top", "edge256"):
+    for part in ("corr", "top", "edge256", "ratio"):
         shutil.rmtree(CASES / part, ignore_errors=True)
     rng = np.random.default_rng(20460)
     chips = rng.integers(0, 2, model.CODE_CHIPS)
@@ -446,6 +468,8 @@ def main():
     live_case(chips, code)
     print("256-hypothesis cases", flush=True)
     edge256_cases(chips, code)
+    print("ratio threshold cases", flush=True)
+    ratio_cases(chips, code)
     print(f"done in {time.time() - started:.1f} s", flush=True)
 
 

@@ -1,4 +1,4 @@
-// Top testbench for searches of 256 hypotheses
+// Top testbench for case folders of whole searches
 
 `timescale 1ns/1ps
 

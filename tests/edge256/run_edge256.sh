@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Searches of 256 hypotheses through the top
+# Case folders through the top
 
 set -u
 
 usage() {
-    echo "usage: $0 [--bad NAME SED_EXPRESSION] CASES_FOLDER"
+    echo "usage: $0 [--source RTL_FILE] [--bad NAME SED_EXPRESSION] CASES_FOLDER"
     exit 2
 }
 
@@ -17,7 +17,6 @@ build=${EDGE256_BUILD:-$root/build/edge256}
 parallel=${EDGE256_JOBS:-2}
 run_seconds=${EDGE256_RUN_SECONDS:-300}
 bench=$root/tests/edge256/edge256_tb.sv
-flags_source=rtl/top/acq_edge_flags.sv
 
 fail_setup() {
     echo "$1"
@@ -25,14 +24,26 @@ fail_setup() {
     exit 1
 }
 
+bad_source=rtl/top/acq_edge_flags.sv
 bad_name=""
 bad_sed=""
-if [ $# -gt 0 ] && [ "$1" = "--bad" ]; then
-    [ $# -ge 3 ] || usage
-    bad_name=$2
-    bad_sed=$3
-    shift 3
-fi
+while [ $# -gt 1 ]; do
+    case $1 in
+        --source)
+            bad_source=$2
+            shift 2
+            ;;
+        --bad)
+            [ $# -ge 3 ] || usage
+            bad_name=$2
+            bad_sed=$3
+            shift 3
+            ;;
+        *)
+            break
+            ;;
+    esac
+done
 [ $# -eq 1 ] || usage
 cases=$1
 cd "$root" || fail_setup "cannot enter $root"
@@ -57,28 +68,29 @@ for path in "${sources[@]}"; do
     [ -f "$path" ] || fail_setup "missing file $path"
 done
 
-# Swap in the bad copy of the flag logic, one line changed
+# Swap in the bad copy of one RTL file, one line changed
 logs=$build/good
 if [ -n "$bad_name" ]; then
+    [ -f "$bad_source" ] || fail_setup "missing file $bad_source"
     logs=$build/bad_$bad_name
     mkdir -p "$logs"
-    copy=$logs/acq_edge_flags.sv
-    sed -e "$bad_sed" "$flags_source" > "$copy" || fail_setup "sed failed on $flags_source"
-    removed=$(diff "$flags_source" "$copy" | grep -c '^<')
-    added=$(diff "$flags_source" "$copy" | grep -c '^>')
+    copy=$logs/$(basename "$bad_source")
+    sed -e "$bad_sed" "$bad_source" > "$copy" || fail_setup "sed failed on $bad_source"
+    removed=$(diff "$bad_source" "$copy" | grep -c '^<')
+    added=$(diff "$bad_source" "$copy" | grep -c '^>')
     if [ "$removed" -ne 1 ] || [ "$added" -ne 1 ]; then
         fail_setup "the bad copy $bad_name must differ in one line, not $removed removed and $added added"
     fi
     echo "bad copy $bad_name:"
-    diff "$flags_source" "$copy" | grep '^[<>]'
+    diff "$bad_source" "$copy" | grep '^[<>]'
     swapped=0
     for index in "${!sources[@]}"; do
-        if [ "${sources[$index]}" = "$flags_source" ]; then
+        if [ "${sources[$index]}" = "$bad_source" ]; then
             sources[$index]=$copy
             swapped=1
         fi
     done
-    [ $swapped -eq 1 ] || fail_setup "$design does not list $flags_source"
+    [ $swapped -eq 1 ] || fail_setup "$design does not list $bad_source"
 fi
 mkdir -p "$logs"
 
