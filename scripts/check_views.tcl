@@ -238,12 +238,14 @@ foreach statement $statements {
   eval $statement
 }
 
-# Check every driver is annotated
+# Check every driver is annotated, but the open outputs of spare cells
 if {$side eq "block"} {
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found 0 unannotated drivers} $annotation]} {
-    error "unannotated drivers in the routed block"
+  source [file join [file dirname [info script]] unannotated.tcl]
+  lassign [unannotated_drivers] missing spare_outputs
+  if {$missing < 0 || $missing != $spare_outputs} {
+    error "[expr {$missing - $spare_outputs}] unannotated drivers in the routed block"
   }
+  puts "views: every driver of the routed block annotated but $spare_outputs open spare outputs"
 }
 
 # Measure the clock arrival at every reference pin of either SDC

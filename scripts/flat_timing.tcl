@@ -129,24 +129,8 @@ foreach clock [all_clocks] {
 # Check every driver is annotated
 # A spare cell's output is left open, so it drives no wire and has nothing
 # to annotate. Such drivers are counted apart; any other one fails.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set missing -1
-set spare_outputs 0
-set listing 0
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found (\d+) unannotated drivers} $line -> found]} {
-    set missing $found
-    set listing 1
-  } elseif {[regexp {^Found} $line]} {
-    set listing 0
-  } elseif {$listing && [regexp {(^|/)spare_[^/]*/[^/]+$} [string trim $line]]} {
-    set pin [get_pins -quiet [string trim $line]]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
-      incr spare_outputs
-    }
-  }
-}
-puts [string map [list "\n " "\n  "] $annotation]
+source [file join [file dirname [info script]] unannotated.tcl]
+lassign [unannotated_drivers] missing spare_outputs
 if {$missing >= 0 && $missing == $spare_outputs} {
   lappend results [list $mode/$corner/parasitics PASS "every driver annotated but $spare_outputs open spare outputs"]
 } else {

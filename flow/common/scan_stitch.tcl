@@ -86,6 +86,38 @@ proc clock_root {inst} {
   return none
 }
 
+# Remove the cells that now drive nothing, back through buffers and
+# inverters to a net that still has loads
+proc drop_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        set next [[$driver findITerm A] getNet]
+      } elseif {![string match sg13g2_tie* $master]} {
+        return
+      }
+      puts "scan stitch: [$driver getName] ($master) drives nothing and is removed"
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Collect the group's flops, those of one pattern in name order
 set ::lockup_count 0
 set head {}
@@ -258,16 +290,8 @@ foreach entry $sizes {
     set out_port [$block findBTerm "scan_out\[$chain_index\]"]
     set tied [$out_port getNet]
     if {$tied ne "NULL"} {
-      foreach iterm [$tied getITerms] {
-        set driver [$iterm getInst]
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
       $out_port disconnect
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
-      }
+      drop_dead_drivers $tied
     }
     $out_port connect $previous
     puts "scan stitch: chain $chain_index has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
@@ -276,12 +300,22 @@ foreach entry $sizes {
 }
 
 # Wire scan enable to every scan flop; repair builds its tree
+# The placer's buffers of the enable's old tree are left driving nothing,
+# so they are removed.
 set enable [scan_net $block scan_en]
+set old_enables {}
 foreach inst [$block getInsts] {
   set sce [$inst findITerm SCE]
   if {$sce ne "NULL"} {
+    set old [$sce getNet]
+    if {$old ne "NULL" && $old ne $enable} {
+      dict set old_enables [$old getName] $old
+    }
     $sce connect $enable
   }
+}
+dict for {name net} $old_enables {
+  drop_dead_drivers $net
 }
 
 # Buffer the chain ports

@@ -1,0 +1,28 @@
+# Unannotated drivers
+
+# Count the drivers without parasitics, and among them the open outputs of
+# spare cells, which drive no wire and so have nothing to annotate. Returns
+# the two counts, or -1 for the first when the report has no count.
+proc unannotated_drivers {} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set missing -1
+  set spare_outputs 0
+  set listing 0
+  foreach line [split $annotation "\n"] {
+    set text [string trim $line]
+    if {[regexp {^Found (\d+) unannotated drivers} $text -> found]} {
+      set missing $found
+      set listing 1
+    } elseif {[regexp {^Found} $text]} {
+      set listing 0
+    } elseif {$listing && $text ne ""} {
+      set pin [get_pins -quiet $text]
+      if {[regexp {(^|/)spare_[^/]*/[^/]+$} $text] && $pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        incr spare_outputs
+      } else {
+        puts "unannotated driver: $text"
+      }
+    }
+  }
+  return [list $missing $spare_outputs]
+}
