@@ -17,7 +17,9 @@ proc unannotated_drivers {} {
       set listing 0
     } elseif {$listing && $text ne ""} {
       set pin [get_pins -quiet $text]
-      if {[regexp {(^|/)spare_[^/]*/[^/]+$} $text] && $pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+      # Some sessions give NULL for a pin without a net
+      set nets [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+      if {[regexp {(^|/)spare_[^/]*/[^/]+$} $text] && $pin ne "" && $nets in {"" NULL}} {
         incr spare_outputs
       } else {
         puts "unannotated driver: $text"
