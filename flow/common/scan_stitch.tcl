@@ -321,7 +321,8 @@ dict for {name net} $old_enables {
 # Buffer the chain ports
 # The flow buffers the ports before global placement, ahead of this stitch,
 # so each scan_in and scan_out gets its buffer here, named and sized as the
-# flow's own port buffers are.
+# flow's own port buffers are. scan_en keeps the flow's buffer: one more in
+# front of it cost the top about 240 hold buffers in a trial.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set last_number 0
 foreach inst [$block getInsts] {
@@ -331,7 +332,13 @@ foreach inst [$block getInsts] {
 }
 proc port_buffer {block master kind number bterm} {
   set buffer [odb::dbInst_create $block $master $kind$number]
-  set output [odb::dbNet_create $block "net_$kind$number"]
+  # An output port's net takes the port's name, or the netlist writes an
+  # assign statement for the port
+  set name "net_$kind$number"
+  if {$kind eq "output" && [$block findNet [$bterm getName]] eq "NULL"} {
+    set name [$bterm getName]
+  }
+  set output [odb::dbNet_create $block $name]
   set net [$bterm getNet]
   if {$kind eq "input"} {
     foreach iterm [$net getITerms] {
@@ -356,7 +363,7 @@ proc port_buffered {bterm} {
   }
   return [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]
 }
-set ports [list input scan_en]
+set ports {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend ports input "scan_in\[$chain\]" output "scan_out\[$chain\]"
 }
