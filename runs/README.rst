@@ -620,3 +620,42 @@ threads after it.
      - 24,033 in the ECO's top
      - 4,597 s + 787 s + 1,017 s + 740 s + 638 s
      - release_1_5.rst
+
+   * - 2026-12-23
+     - both
+     - release 1.6 sources, first layout with spare groups (clocks by floorplan area, stitch after the first placement): flow routed clean at both levels; the partition's sign-off passed but for record, the spare check failed 6 of the top's 40 spare flops on their clock, and clk_sys insertion read 2.789 ns against 2.7 ns
+     - +0.720 / +0.697 (flow)
+     - 0
+     - +0.085 / +0.092 (flow)
+     - not read
+     - 0
+     - 1,212,146 / 7,694,852 um2 die
+     - 28,317 / 24,783 with spares
+     - about 4 min a level
+     - spare_cells.rst
+
+   * - 2026-12-23
+     - top
+     - spare flops moved to their 16 nearest flops' root, first after the placement without pins (1 left off its neighbours' tree in the routed layout), then after the placement with pins and the stitch there (all on their tree); the partition's sign-off then found 12 unbuffered chain ports and the top's 2 failed handshake crossings and a 304.8 fF hold buffer
+     - +0.553 (flow)
+     - 0
+     - +0.106 (flow)
+     - not read
+     - 0
+     - 7,694,852 um2 die
+     - 24,973 with spares
+     - about 4 min a level
+     - spare_cells.rst
+
+   * - 2026-12-24
+     - top
+     - chain port buffers, a buffer on the fast mux gate's enable pin, no sg13g2_buf_1 in the routed repair, dead cells after the stitch removed: crossings, electrical and flat timing pass; hold buffer trials 741 (with a buffer in front of scan_en), 674 (also without the enable buffer), 502 (scan_en on the flow's buffer, kept), 571 (hold margin 0.08 ns)
+     - +0.591 (flow)
+     - 0
+     - +0.100 (flow)
+     - not read
+     - 0
+     - 7,694,852 um2 die
+     - 24,494 with spares
+     - about 4 min a trial
+     - spare_cells.rst

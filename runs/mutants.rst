@@ -236,3 +236,29 @@ detected flag to be 1 and then 0. ``make bench-ratio`` passes on the RTL in
 about 1 s, and ``make bench-ratio-bad`` catches the copy whose shifted read
 of bit 0 is inverted at the first packet. The sign-off's own mutant run
 reads only the locked testbench, so it still lists the survivor.
+
+The partition's run of release 1.6 left four survivors. Three are listed
+above (``det_peak_hyp[5]``, ``det_peak_valid`` and ``pass_start``). The
+fourth is new:
+
+.. code-block:: text
+
+   survivor 28 (all): rtl/corr/corr_dump.sv:104: u_dump.store stuck at 1 in 'store || read_request', in the logic of u_dump.sums_enable
+
+It holds ``sums_enable`` high on every cycle after reset, so both sums
+SRAMs of partition 0 stay enabled when the dump is not writing and the
+sweep is not reading. The wrapper drives the macro's read enable as the
+inverse of its write enable, so each extra enabled cycle is a read of the
+address held on the port, which leaves the memory unchanged and only
+reloads the macro's output. The peak search takes that output only three
+cycles after a sweep read, when both designs have just read the same
+address. A sweep starts only after the last dump of a search has reached
+the peak search, and the next search cannot dump before the result packet
+has been sent, so the mutant is equivalent at the top. This reason comes
+from the RTL and was not proved. The mutant ran through all 21 case folders
+with every packet matching (``top/live_full`` excepted, which the small
+testbench cannot drive and which fails alike on the RTL), and a probe on a
+dump write meeting a sweep read never fired there. No test was added. The
+mutant would change the partition's pins only if a sweep started on the
+first word of a dump, and its real cost is the power of two macros that
+are never idle.

@@ -4,33 +4,33 @@ acq_corr,bench_latency_full_us,2345.66
 acq_corr,bench_latency_reduced_us,2678.74
 acq_corr,bench_power_from_ns,592304
 acq_corr,bench_power_to_ns,820324
-acq_corr,cell_area_um2,495905
-acq_corr,core_area_um2,1.17849e+06
-acq_corr,die_area_um2,1.19716e+06
+acq_corr,cell_area_um2,506557
+acq_corr,core_area_um2,1.19337e+06
+acq_corr,die_area_um2,1.21215e+06
 acq_corr,excepted_endpoints,0
 acq_corr,exceptions,3
-acq_corr,hold_slack_ns,0.057642
+acq_corr,hold_slack_ns,0.06209
 acq_corr,period_ns,7.1428
-acq_corr,power_mw,25.7596
-acq_corr,setup_slack_ns,0.701028
+acq_corr,power_mw,27.095
+acq_corr,setup_slack_ns,0.69947
 acq_corr,synth_cells,22966
-acq_corr,timed_endpoints,27735
-acq_corr,wire_length_um,1.13909e+06
+acq_corr,timed_endpoints,27783
+acq_corr,wire_length_um,1.08427e+06
 burwell_acq,bench_cycles,62958
 burwell_acq,bench_latency_full_us,2345.66
 burwell_acq,bench_latency_reduced_us,2678.74
 burwell_acq,bench_power_from_ns,592304
 burwell_acq,bench_power_to_ns,820324
-burwell_acq,cell_area_um2,458880
-burwell_acq,core_area_um2,7.17142e+06
-burwell_acq,die_area_um2,7.62158e+06
+burwell_acq,cell_area_um2,469215
+burwell_acq,core_area_um2,7.24259e+06
+burwell_acq,die_area_um2,7.69485e+06
 burwell_acq,excepted_endpoints,9516
 burwell_acq,exceptions,48
-burwell_acq,hold_slack_ns,0.079998
+burwell_acq,hold_slack_ns,0.043035
 burwell_acq,max_delays_ns,27
 burwell_acq,period_ns,7.1428
-burwell_acq,power_mw,123.456
-burwell_acq,setup_slack_ns,0.649116
-burwell_acq,synth_cells,17092
-burwell_acq,timed_endpoints,40276
-burwell_acq,wire_length_um,2.56579e+06
+burwell_acq,power_mw,129.709
+burwell_acq,setup_slack_ns,0.551867
+burwell_acq,synth_cells,17251
+burwell_acq,timed_endpoints,40392
+burwell_acq,wire_length_um,2.30869e+06
