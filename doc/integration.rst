@@ -69,26 +69,27 @@ array and periphery supplies connect to ``VDD`` inside the block.
 
 Your grid must feed every TopMetal2 stripe along its length, from above or
 from a ring at both ends. The static IR drop inside the block assumes this
-feed. At the workload's power of 123.5 mW (typical corner, all four
-partitions included; release 1.3 drew 130.3 mW) the drop is:
+feed. At the workload's power of 129.7 mW (typical corner, all four
+partitions included; release 1.5 drew 123.5 mW) the drop is:
 
 ===============  =======  =======  ===================================================
 level            VDD      VSS      feed
 ===============  =======  =======  ===================================================
-top              0.037%   0.033%   along every TopMetal2 stripe
-partition        0.030%   0.034%   only at the 322 VDD and 345 VSS vias where the
+top              0.036%   0.047%   along every TopMetal2 stripe
+partition        0.036%   0.029%   only at the 345 VDD and 322 VSS vias where the
                                    top's stripes cross its TopMetal1 stripes
-sum              0.067%   0.067%   limit 3% per rail
+sum              0.072%   0.076%   limit 3% per rail
 ===============  =======  =======  ===================================================
 
-The figures come from the whole sign-off runs of release 1.4's
-``make signoff`` (``runs/release_1_4.rst``). They leave out your own
+The figures come from the whole sign-off runs of release 1.6's
+``make signoff`` (``runs/release_1_6.rst``). They leave out your own
 grid's drop up to the stripes.
 
 Most of the block's registers are clock gated, so its current follows its
-work. A partition copy draws 25.8 mW on the workload, and its clock gates
+work. A partition copy draws 27.1 mW on the workload, and its clock gates
 are open in under 2% of the cycles of a pass. The rest of the block (the
-top's cells and SRAMs) draws 20.4 mW. Expect short steps of current at each
+top's cells and SRAMs) draws 21.3 mW. The spare flops are clocked on every
+edge and add about 1.3 mW to each copy. Expect short steps of current at each
 pass end, when the shadow chains load and the dump runs, and during each
 detector sweep. Every gate is held open while ``scan_en`` is high, so in scan
 shift every register is clocked, as in release 1.1. The power of scan shift
@@ -117,21 +118,21 @@ sources must run during a switch, and clk_safe must run whenever the block
 is out of reset. A slot strobe that arrives while the switch runs is
 refused and reported.
 
-The mux was measured at gate level with the routed load of release 1.4
+The mux was measured at gate level with the routed load of release 1.6
 (``make mux-routed`` in the release's ``make signoff``), over 200 switches
 each way at random select times:
 
 =========================================  =====================  =====================
 figure                                     slow corner            fast corner
 =========================================  =====================  =====================
-duty distortion, clk_fast pin to clk_core  21.1 ps                5.9 ps
-shortest high / low phase of clk_core      3.592 / 3.550 ns       3.578 / 3.564 ns
-switch to clk_safe, min / mean / max       32.7 / 44.3 / 55.1 ns  33.1 / 44.2 / 55.2 ns
-same, in clk_fast cycles                   4.58 / 6.20 / 7.72     4.63 / 6.19 / 7.72
-same, in clk_safe cycles                   2.01 / 2.72 / 3.38     2.03 / 2.71 / 3.39
-switch to clk_fast, min / mean / max       30.2 / 39.3 / 50.4 ns  28.4 / 38.5 / 50.5 ns
-same, in clk_fast cycles                   4.22 / 5.51 / 7.05     3.98 / 5.40 / 7.07
-same, in clk_safe cycles                   1.85 / 2.42 / 3.09     1.75 / 2.37 / 3.10
+duty distortion, clk_fast pin to clk_core  9.5 ps                 1.2 ps
+shortest high / low phase of clk_core      3.580 / 3.562 ns       3.571 / 3.571 ns
+switch to clk_safe, min / mean / max       34.0 / 44.3 / 55.3 ns  32.6 / 44.2 / 55.2 ns
+same, in clk_fast cycles                   4.76 / 6.20 / 7.74     4.57 / 6.19 / 7.72
+same, in clk_safe cycles                   2.09 / 2.72 / 3.40     2.00 / 2.71 / 3.39
+switch to clk_fast, min / mean / max       28.5 / 39.1 / 49.7 ns  28.4 / 38.5 / 50.5 ns
+same, in clk_fast cycles                   3.99 / 5.47 / 6.95     3.98 / 5.40 / 7.07
+same, in clk_safe cycles                   1.75 / 2.40 / 3.05     1.75 / 2.37 / 3.10
 =========================================  =====================  =====================
 
 A switch is counted from the select change to the first rising edge of the
