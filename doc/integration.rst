@@ -380,7 +380,11 @@ Release 1.6 database
 Release 1.6 is a new base-layer spin of both levels. It carries release
 1.5's search edge flags in the RTL, so its result packets equal release
 1.5's, and adds the spare cells. The outline, pins, LEF, supply stripes and
-every view have changed, so take all views from release 1.6 together.
+every view have changed, so take all views from release 1.6 together. The
+views of the release run passed ``make check-views``: the GDS and LEF
+checks, and every Liberty view within 0.0508 ns of the routed block at
+each corner (``runs/release_1_6.rst``). The top carries 502 hold buffers
+against the project's goal of 482; this costs area and power only.
 
 Open items
 ----------

@@ -659,3 +659,16 @@ threads after it.
      - 24,494 with spares
      - about 4 min a trial
      - spare_cells.rst
+
+   * - 2026-12-24
+     - both
+     - release 1.6: make signoff from a clean checkout of 9dcfb19 (SIGNOFF PASS for the partition and the top, own checks 16 of 17, the top's hold buffers 502 against 482 failed), then sign-off --release on both and the hand-off views
+     - +0.699 / +0.552
+     - 0
+     - +0.062 / +0.043
+     - not read
+     - 0
+     - 1,212,146 / 7,694,852 um2 die
+     - 28,349 / 24,494 with spares
+     - 2,726 s + 1,698 s + 1,349 s + 605 s
+     - release_1_6.rst
