@@ -39,9 +39,11 @@ PIN_DEPS_burwell_acq := doc/pin_order.rst
 # on which the ECO's move made the duty cycle worse, so the top has none.
 ECO_burwell_acq :=
 
-# Top database that the own checks and the hand-off views read
+# Top database that the own checks and the hand-off views read. The ECO's top
+# keeps the design name burwell_acq in a folder of its own, with its patched
+# sources under src and their list in its design.json.
 TOP ?= burwell_acq
-TOPS := burwell_acq
+TOPS := burwell_acq burwell_acq_eco
 ifeq ($(filter $(TOP),$(TOPS)),)
 $(error TOP must be one of $(TOPS), not '$(TOP)')
 endif
@@ -50,13 +52,17 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_RESULTS := $(TOP_DIR)/orfs/results/ihp-sg13g2/burwell_acq/base
 TOP_DEF := $(TOP_DIR)/final.def
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
-TOP_SOURCES := $(CURDIR)
-TOP_DESIGN := $(CURDIR)/design.json
+TOP_SOURCES_burwell_acq := $(CURDIR)
+TOP_SOURCES_burwell_acq_eco := $(abspath $(TOP_DIR))/src
+TOP_SOURCES := $(TOP_SOURCES_$(TOP))
+TOP_DESIGN := $(if $(TOP_SUFFIX),$(abspath $(TOP_DIR)),$(CURDIR))/design.json
 
 .PHONY: all
 all: place-acq_corr
 
 include tools/flow.mk
+-include tools/eco.mk
+-include eco/eco.mk
 -include tools/sim.mk
 -include tools/bench_edge256.mk
 
@@ -140,13 +146,37 @@ own-checks:
 	echo "own checks on $(TOP): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Run the partition's sign-off to its verdict before the top's, whose levels
-# check reads it, then the own checks
-signoff: layout partition-sources pin-order
-	@status=0; \
+# Rebuild release 1.6 at its thread count and the ECO on its routed top.
+# Run the partition's sign-off to its verdict before the tops', whose levels
+# check reads it, then the own checks on both tops and the ECO's checks. A
+# failed ECO leaves its top unsigned, because an older ECO database may
+# still be in place.
+ECO_CHECK_TARGETS := release-checksums-bad eco-net-diff eco-net-diff-bad eco-masks eco-masks-bad \
+  views-lef-equal views-lef-equal-bad
+
+.PHONY: eco-checks
+eco-checks:
+	@passed=0; failed=0; \
+	for check in $(ECO_CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/eco_$$check.log 2>&1; \
+	  then passed=$$((passed + 1)); echo "ECO check $$check: PASS"; \
+	  else failed=$$((failed + 1)); echo "ECO check $$check: FAIL, see $(BUILD)/eco_$$check.log"; fi; \
+	done; \
+	echo "ECO checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff:
+	$(MAKE) --no-print-directory layout THREADS=$(RELEASE_THREADS)
+	$(MAKE) --no-print-directory partition-sources pin-order
+	@status=0; eco=0; \
+	$(MAKE) --no-print-directory eco || { status=1; eco=1; echo "sign-off: the ECO failed, its top is left out"; }; \
 	signoff run signoff/acq_corr.toml || status=1; \
 	signoff run signoff/burwell_acq.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory pin-order TOP=burwell_acq_eco || status=1; fi; \
+	if [ $$eco -eq 0 ]; then signoff run signoff/burwell_acq_eco.toml || status=1; fi; \
+	$(MAKE) --no-print-directory own-checks TOP=burwell_acq || status=1; \
+	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory own-checks TOP=burwell_acq_eco || status=1; fi; \
+	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory eco-checks || status=1; fi; \
 	exit $$status
 
 # Continuous integration
@@ -158,6 +188,7 @@ ci:
 -include flow/spares.mk
 -include tools/checks_layout.mk
 -include tools/views.mk
+-include flow/eco_checks.mk
 
 # Cell counts and exception endpoints of the routed levels
 KIT_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -186,7 +217,12 @@ exception-table:
 # written again only when its database is newer. The databases are read as
 # files, never named as prerequisites, so that this table never starts a
 # layout stage.
-CLASS_DIR := $(BUILD)
+#
+# The ECO's top is classed in a folder of its own, together with the
+# partition it places. Its stages up to the route are release 1.6's, whose
+# routed database the ECO starts from, so their databases are read from the
+# release's folder.
+CLASS_DIR := $(if $(TOP_SUFFIX),$(BUILD)/classes$(TOP_SUFFIX),$(BUILD))
 CLASS_FINAL_acq_corr = $(call RESULTS,acq_corr)/6_final.def
 CLASS_FINAL_burwell_acq = $(TOP_RESULTS)/6_final.def
 CLASS_STAGES := 1_synth=1_synth.odb.def 2_1_floorplan=2_1_floorplan.odb.def 2_floorplan=2_floorplan.odb.def \

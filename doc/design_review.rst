@@ -6,7 +6,8 @@ that of the release 1.2 plan, R15 and R16 from the release 1.3 review of
 area recovery and a smaller outline, R17 to R21 from the release 1.4 review
 of the detector's arithmetic, R22 to R26 from the release 1.5 review of the
 search-edge flag ECO, R27 to R30 from the release 1.6 review of the flags in
-the RTL and the spare cells, and S1 to S5 from a second review.
+the RTL and the spare cells, R31 to R35 from the release 1.7 review of the
+metal-only ECO, and S1 to S5 from a second review.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -390,6 +391,76 @@ the status column changes as results land.
        clk_core elsewhere and in the partition.
      - the spare check's report of each flop's clock, and the clock check
        on every tree
+     - met
+   * - R31
+     - Routed databases are not committed, so make rebuilds release 1.6
+       before the ECO. A router change or a run at another thread count
+       moves one repair buffer, the ECO finds its spares by query and wires
+       them where the rebuild put them, and the frozen start and the mask
+       list's 1.6 GDS are that same rebuild, so every check passes on masks
+       that do not fit the wafers.
+     - high
+     - Before the ECO, make compares the rebuilt partition and top DEFs
+       and GDS with the checksums of release 1.6's release run, committed
+       as ``eco/release_1_6.sha256``, and stops on any difference. The GDS
+       checksum zeroes only the library and structure dates. ``make
+       signoff`` rebuilds release 1.6 at its 8 threads, and the ECO's
+       steps run at 8 threads too.
+     - ``make release-checksums`` ahead of the ECO stage, and
+       ``release-checksums-bad`` (one changed DEF line stops it)
+     - met
+   * - R32
+     - Bit 5 of the result word carries hypothesis, magnitude and
+       runner-up bits in words 1 to 4. An OR of the flag gated by the
+       status alone turns a peak at hypothesis 0x12 into 0x32 in word 1
+       after a reset with no THRESH.
+     - medium
+     - The added term holds the word register's load enable, word 0 of a
+       result packet with status 0 and the flag. The layout already holds
+       the load enable and the word-0 condition as nets, which the mapping
+       finds by their values, so the term takes 4 spare cells and the
+       register's set logic 2 more.
+     - the new cases with peak hypotheses whose bit 5 is clear and set,
+       and equivalence of the ECO top with the patched synthesis
+     - met
+   * - R33
+     - Metal1 to Metal5 allow a cumulative antenna ratio of 200 without
+       diffusion, about 226 um of Metal2 on a spare input of 0.2262 um² of
+       gate, and the top's worst cell lies 282.7 um from its group. A diode
+       is a new cell and a jump to Metal4 changes a frozen layer.
+     - medium
+     - The patch uses the group with a free-running flop nearest to the
+       commit net and the group nearest to the word register, so the only
+       long new connection is the flag, driven by the spare flop. The
+       changed nets are routed on Metal2 and Metal3 with no antenna cure,
+       and the router's antenna check must report none.
+     - the antenna check of the ECO top's sign-off
+     - met
+   * - R34
+     - A tie net that loses a pin must lose its stub too, or the freed
+       input stays shorted to the tie. The frozen check counts rerouted
+       nets but does not name them, and its clock tree item compares cells,
+       places and sinks, not wires, so a clock leaf rerouted on Metal2
+       would pass. The plan's layer list also left out Via3.
+     - low
+     - A tie net changes only where a pin leaves it. Via3 is among the
+       frozen layers. ``scripts/eco_net_diff.py`` lists every net whose
+       wiring differs between the start and the ECO's DEF and fails on a
+       clock net.
+     - ``make eco-net-diff`` and ``eco-net-diff-bad`` (one clock net's
+       segment moved) in ``make signoff``, and LVS of the ECO top
+     - met
+   * - R35
+     - With the reset ``thr_ratio`` of 32 a search detects only when its
+       peak is at least twice its runner-up (1,000 against 600 gives
+       16,000 < 19,200), so not every search detects. A THRESH packet open
+       when a capture is accepted does complete while the search is busy.
+     - low
+     - The plan states both rules as the interface document gives them.
+       The flag stays right because the search starts after that packet
+       ends.
+     - the new cases with a THRESH packet open at a capture and with reset
+       thresholds and a peak under twice its runner-up
      - met
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words

@@ -444,7 +444,8 @@ Every packet on the result stream has six words, and the sixth carries
    * - 0
      - 7:0
      - flags: bit 0 detected, bit 1 runner-up present, bit 2 reduced_power, bit 3 code
-       edge and bit 4 Doppler edge (see `Search edge flags`_), others zero
+       edge and bit 4 Doppler edge (see `Search edge flags`_), bit 5 default thresholds
+       from release 1.7 (see `Default thresholds flag`_), others zero
    * - 1
      - 31:16
      - passes run
@@ -511,6 +512,42 @@ An engine reset while a packet is open on the result stream ends it with
 the abort word ``0xAF000000`` carrying ``res_last``, after the word already
 offered has been taken. A packet that ends before its sixth word with this
 word was cut by a reset.
+
+Default thresholds flag
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Bit 5 of word 0 tells you that the search ran on the reset thresholds
+(``thr_peak`` 0 and ``thr_ratio`` 32), because no well-formed THRESH packet
+has been applied since ``rst_n`` was last released. At these values a search
+detects only when its peak is at least twice its runner-up, so a peak of
+1,000 against a runner-up of 600 is not detected (16,000 < 19,200). The
+engine sets the bit in packets of status 0, whether or not the search
+detected, and keeps it zero in packets of status 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - bit 5 in packets of status 0
+   * - the release of ``rst_n``
+     - set
+   * - a well-formed THRESH packet
+     - clear until the next engine reset
+   * - a malformed THRESH packet (wrong length, a reserved header bit set,
+       ended early by ``cfg_last``), or one cut by ``sys_rst_n``
+     - unchanged
+   * - ``sys_rst_n`` alone
+     - unchanged
+
+A THRESH packet that is open when a capture is accepted ends before the
+search starts (see `Order of events`_), so the bit describes the thresholds
+that the search applied.
+
+Release 1.6 leaves bit 5 zero. Release 1.7 adds the flag as a metal-only
+functional ECO on release 1.6's routed top. Its RTL, reference model,
+testbench and cases are held as patches in ``eco/default_thresh/``, which
+the build applies to a copy of release 1.6's sources, and the guide Default
+thresholds ECO beside them tells you how to apply and check them.
 
 Order of events
 ---------------

@@ -1355,6 +1355,66 @@ with ``scan_en`` at 0, where a spare flop reaches only scan pins and the
 combinational spares reach nothing. LVS and the sign-off's crossings run
 with them in.
 
+Default-threshold flag (release 1.7)
+------------------------------------
+
+An unplanned engine reset (a watchdog or a single-event protection reset
+of the receiver) returns the configuration to its reset values. ``thr_peak``
+then reads 0, so a search detects whenever its peak is at least twice its
+runner-up (the reset ``thr_ratio`` of 32), and the software cannot tell
+such a result from one under its own thresholds. Bit 5 of word 0, default
+thresholds, tells it (interface, section Default thresholds flag). The state is one
+register on clk_core, ``thr_applied``, cleared by the engine reset as
+``thr_peak`` is and set by the THRESH commit that writes ``thr_peak``. The
+decision unit loads its inverse into bit 5 of word 0 for status 0. Bit 5 of
+the word register carries data in words 1 to 4, so the added term holds the
+register's load enable and the word-0 condition of a result packet with
+status 0 as well as the flag.
+
+Release 1.6's base layers are frozen, so release 1.7 makes the change on
+release 1.6's spare cells as a metal-only ECO of the top. The partition is
+unchanged. As in release 1.5, the RTL, model, testbench and cases of the
+head stay release 1.6's, so make rebuilds release 1.6, and the changes are
+patches in ``eco/default_thresh`` that make applies to a copy.
+
+The ECO works on release 1.6's final routed top, with fill in place, after
+its DEF and GDS and the partition's have matched the release run's
+checksums. ``scripts/eco_spare_map.py`` finds the literals of the new term
+in the routed netlist by their values over random patterns of the
+registers, and maps the term by hand onto two groups:
+
+=====================  =======================================================
+group                  cells
+=====================  =======================================================
+register group         the flop (D to the set logic, reset to the engine reset
+                       net of its area), an inverter and an ``o21ai`` for
+                       ``thr_applied | commit``
+term group             a ``nor2``, two ``nand2`` and an inverter that OR the
+                       set term into bit 5's next state
+=====================  =======================================================
+
+The register group is the complete group with a flop on clk_core's
+free-running tree nearest to the commit and reset nets, and the term group
+the one nearest to ``res_word[5]``. The flop keeps its clock pin, scan
+connections and chain position. Unused inputs stay tied and outputs open.
+The layout script (``flow/eco/apply_spares.tcl``) holds every other net,
+connects the spares, and routes the changed nets on Metal2 and Metal3, so
+that the wiring from Via3 up is unchanged. No cell is added, removed,
+moved or resized. No diode can be added, so the antenna check must pass
+without a cure. Hold repair would use spare buffers or inverter pairs of a
+neighbouring group, or wire.
+
+The ECO has its own level (``build/burwell_acq_eco``) and sign-off
+configuration (``signoff/burwell_acq_eco.toml``) with the top's locked
+limits, the patched synthesis as its netlist, and a frozen table whose
+start is release 1.6's final routed top and which keeps the ports, pins,
+pin order, outline, clock tree, base layers and every layer from Via3 up.
+Its goals allow no added, removed, moved or resized cell and at most 30
+rerouted nets. ``scripts/eco_net_diff.py`` names the nets whose wiring
+differs and fails on a clock net, and ``scripts/eco_masks.py`` compares
+release 1.6's and 1.7's merged GDS layer by layer and must name only
+Metal1 to Metal3 and Via1 to Via2.
+
 Hand-off
 --------
 

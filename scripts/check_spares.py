@@ -39,6 +39,8 @@ OTHER_MOST = 12
 CHAINS = 10
 SCAN_ENABLE = 'scan_en'
 EXPECTED_ROOTS = {'sample strip': 'clk_samp', 'stream strip': 'clk_sys'}
+CHAIN_PINS = ('SCD',)
+CHAIN_CELLS = re.compile(r'sg13g2_(buf|dlygate|inv|dlh)')
 TITLE = 'spares'
 
 
@@ -201,7 +203,12 @@ class Layout:
             self.nets[name] = [(unescape(component), pin) for component, pin in connection.findall(head)]
         if count != len(self.nets):
             self.problems.append(f"NETS {count} but {len(self.nets)} entries")
-        self.net_of = {pin: net for net, pins in self.nets.items() for pin in pins}
+        self.net_of = {}
+        for net, pins in self.nets.items():
+            for pin in pins:
+                if pin in self.net_of:
+                    self.problems.append(f"{pin[0]}/{pin[1]} on {self.net_of[pin]} and {net}")
+                self.net_of[pin] = net
 
 
 class Report:
@@ -220,6 +227,10 @@ class Report:
     @property
     def failed(self):
         return sum(not ok for ok in self.results.values())
+
+
+def pin_count(count):
+    return f"{count} pin{'' if count == 1 else 's'}"
 
 
 def examples(items, number=3):
@@ -262,6 +273,8 @@ class Level:
                       if self.master(name) and self.master(name).standard and component['x'] is not None]
         self.spares = [name for name in self.cells if name.startswith('spare_')]
         self.spare_set = set(self.spares)
+        self.used = {}
+        self.listing = False
         self.regions = self.find_regions()
         self.root_cache = {}
 
@@ -430,26 +443,53 @@ def check_groups(level, report):
     return groups, complete
 
 
-def combinational(groups):
+def combinational(groups, level=None):
+    """Combinational spares, without the used ones when a level is given."""
     for number, cells in sorted(groups.items()):
         for kind, name in cells.items():
-            if kind != 'flop':
+            if kind != 'flop' and not (level and name in level.used):
                 yield name
+
+
+def unlisted(level):
+    return ', not listed as used' if level.listing else ''
+
+
+def on_tie(level, net, wanted):
+    master, pin = level.driver_master(net) if net else (None, None)
+    return bool(master) and master.name == wanted and TIE_OUTPUTS[wanted] == pin
+
+
+def chain_extra_loads(level, name):
+    """Loads of a flop's Q other than scan inputs, ports and the chain's buffers."""
+    net = level.layout.net_of.get((name, 'Q'))
+    extra = []
+    for component, pin in level.layout.nets.get(net, ()):
+        if (component, pin) == (name, 'Q') or component == 'PIN' or pin in CHAIN_PINS:
+            continue
+        master = level.master(component)
+        chain_cell = master and component not in level.spare_set and (
+            master.single_input and CHAIN_CELLS.match(master.name)
+            or master.name.startswith('sg13g2_dlh') and pin == 'D')
+        if not chain_cell:
+            extra.append(f'{component} {pin}')
+    return net, extra
 
 
 def check_ties(level, groups, report):
     faults = []
-    for name in combinational(groups):
+    inputs = 0
+    for name in combinational(groups, level):
         for pin in level.master(name).inputs:
+            inputs += 1
             net = level.layout.net_of.get((name, pin))
-            master, driver_pin = level.driver_master(net) if net else (None, None)
             if net is None:
-                faults.append(f'{name}/{pin} is unconnected')
-            elif not master or TIE_OUTPUTS.get(master.name) != driver_pin:
-                faults.append(f'{name}/{pin} is on {net}, driven by {level.driver.get(net, ("nothing",))[0]}')
+                faults.append(f'{name}/{pin} is unconnected{unlisted(level)}')
+            elif not on_tie(level, net, 'sg13g2_tielo'):
+                faults.append(f'{name}/{pin} is on {net}, driven by {level.driver.get(net, ("nothing",))[0]}'
+                              f'{unlisted(level)}')
     report.check('tied inputs', not faults and groups,
-                 f"{sum(len(level.master(name).inputs) for name in combinational(groups))} inputs, "
-                 f"{len(faults)} not on a tie net{examples(faults)}")
+                 f"{inputs} inputs, {len(faults)} not tied low{examples(faults)}")
 
     # Fanout of every tie net of the level
     fanout = {}
@@ -467,14 +507,14 @@ def check_ties(level, groups, report):
 def check_outputs(level, groups, report):
     faults = []
     outputs = 0
-    for name in combinational(groups):
+    for name in combinational(groups, level):
         for pin in level.master(name).outputs:
             outputs += 1
             net = level.layout.net_of.get((name, pin))
             others = [f'{component} {other}' for component, other in level.layout.nets.get(net, ())
                       if (component, other) != (name, pin)]
             if others:
-                faults.append(f'{name}/{pin} on {net} with {", ".join(others[:2])}')
+                faults.append(f'{name}/{pin} on {net} with {", ".join(others[:2])}{unlisted(level)}')
     report.check('open outputs', not faults and outputs,
                  f"{outputs} outputs, {len(faults)} loaded{examples(faults)}")
 
@@ -485,18 +525,124 @@ def check_flop_pins(level, groups, report):
     if SCAN_ENABLE not in level.layout.pins:
         faults.append(f'the level has no {SCAN_ENABLE} port')
     for name in flops:
-        for pin, wanted in (('D', 'sg13g2_tielo'), ('RESET_B', 'sg13g2_tiehi')):
-            net = level.layout.net_of.get((name, pin))
-            master, driver_pin = level.driver_master(net) if net else (None, None)
-            if not master or master.name != wanted or TIE_OUTPUTS[wanted] != driver_pin:
-                faults.append(f'{name}/{pin} on {net}, not a {wanted} net')
+        # Check the unused state of an unlisted flop
+        if name not in level.used:
+            for pin, wanted in (('D', 'sg13g2_tielo'), ('RESET_B', 'sg13g2_tiehi')):
+                net = level.layout.net_of.get((name, pin))
+                if not on_tie(level, net, wanted):
+                    faults.append(f'{name}/{pin} on {net}, not a {wanted} net{unlisted(level)}')
+            net, extra = chain_extra_loads(level, name)
+            if extra:
+                faults.append(f'{name}/Q on {net} with {", ".join(extra[:2])}{unlisted(level)}')
         # The repair buffers scan_en with inverter pairs as well as buffers
         source, inverted = level.trace_buffers(level.layout.net_of.get((name, 'SCE')))
         if source != f'PIN {SCAN_ENABLE}' or inverted:
             faults.append(f"{name}/SCE from {source}{' inverted' if inverted else ''}, not {SCAN_ENABLE}")
     report.check('flop pins', flops and not faults,
-                 f"{len(flops)} flops, D tied low, RESET_B tied high, SCE from {SCAN_ENABLE}: "
+                 f"{len(flops)} flops, {len([name for name in flops if name in level.used])} used, "
+                 f"D tied low, RESET_B tied high, Q on the chain alone, SCE from {SCAN_ENABLE}: "
                  f"{len(faults)} faults{examples(faults)}")
+
+
+def read_used(path):
+    """Used spares of a list with one INSTANCE and an optional role on a line."""
+    used = {}
+    faults = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split('#', 1)[0].split(None, 1)
+        if not words:
+            continue
+        name = unescape(words[0])
+        if name in used:
+            faults.append(f'{name} listed twice, again on line {number}')
+        used[name] = words[1].strip() if len(words) > 1 else ''
+    return used, faults
+
+
+def changes(level, name, kind):
+    """Connections of a spare that differ from an unused one."""
+    found = []
+    master = level.master(name)
+    if kind == 'flop':
+        for pin, wanted in (('D', 'sg13g2_tielo'), ('RESET_B', 'sg13g2_tiehi')):
+            net = level.layout.net_of.get((name, pin))
+            if not on_tie(level, net, wanted):
+                found.append(f'{pin} on {net}' if net else f'{pin} open')
+        net, extra = chain_extra_loads(level, name)
+        if extra:
+            found.append(f'Q drives {pin_count(len(extra))} beside the chain')
+        return found
+    for pin in master.inputs:
+        net = level.layout.net_of.get((name, pin))
+        if not on_tie(level, net, 'sg13g2_tielo'):
+            found.append(f'{pin} on {net}' if net else f'{pin} open')
+    for pin in master.outputs:
+        net = level.layout.net_of.get((name, pin))
+        loads = len(level.layout.nets.get(net, ())) - 1 if net else 0
+        if loads > 0:
+            found.append(f'{pin} drives {pin_count(loads)}')
+    return found
+
+
+def check_used(level, groups, used, list_faults, report):
+    """Listed spares: each a spare that the change wired in, with no open input or shared output."""
+    member = {name: (number, kind) for number, cells in groups.items() for kind, name in cells.items()}
+    faults = list(list_faults) + ([] if used else ['the list names no spare'])
+    wired = 0
+    for name, role in used.items():
+        if name not in level.layout.components:
+            faults.append(f'{name} is not in the layout')
+            continue
+        if name not in member:
+            faults.append(f'{name} is no spare cell of a group')
+            continue
+        number, kind = member[name]
+        found = changes(level, name, kind)
+        if not found:
+            faults.append(f'{name} is listed but keeps every unused connection')
+        else:
+            wired += 1
+        master = level.master(name)
+        for pin in master.inputs:
+            net = level.layout.net_of.get((name, pin))
+            if net is None:
+                faults.append(f'{name}/{pin} is unconnected')
+            elif net not in level.driver:
+                faults.append(f'{name}/{pin} is on {net}, which nothing drives')
+        for pin in master.outputs:
+            net = level.layout.net_of.get((name, pin))
+            driver = level.driver.get(net)
+            if net and driver and driver != (name, pin):
+                faults.append(f'{name}/{pin} shares {net} with {driver[0]} {driver[1]}')
+            elif net:
+                others = [item for item in level.layout.nets[net] if item != (name, pin)
+                          and (item[0] == 'PIN' and level.layout.pins[item[1]]['direction'] == 'INPUT'
+                               or item[0] != 'PIN' and item[1] in level.master(item[0]).outputs)]
+                if others:
+                    faults.append(f'{name}/{pin} shares {net} with {others[0][0]} {others[0][1]}')
+        report.say(f"{TITLE}: used {name}, group {number}, {', '.join(found) or 'no change'}"
+                   f"{': ' + role if role else ''}")
+    report.check('used spares', not faults,
+                 f"{len(used)} listed, {wired} wired in, {len(faults)} faults{examples(faults)}")
+
+
+def usage(level, groups, centres):
+    """Spare cells used and left in each region, in the order of the group numbers."""
+    regions = {}
+    for number, cells in sorted(groups.items()):
+        x, y = centres.get(number) or group_centre(level, cells)
+        counts = regions.setdefault(level.region(x, y), collections.Counter())
+        counts['groups'] += 1
+        counts['cells'] += len(cells)
+        counts['used'] += sum(name in level.used for name in cells.values())
+        counts['flops left'] += 'flop' in cells and cells['flop'] not in level.used
+    rows = [('region', 'groups', 'spare cells', 'used', 'left', 'flops left')]
+    for region, counts in regions.items():
+        rows.append((region, counts['groups'], counts['cells'], counts['used'],
+                     counts['cells'] - counts['used'], counts['flops left']))
+    total = [sum(row[index] for row in rows[1:]) for index in range(1, 6)]
+    rows.append(('all', *total))
+    return rows
 
 
 def check_chains(level, groups, report):
@@ -744,6 +890,11 @@ def make_bad(level, kind, groups, complete, coverage, cells_total, share, report
     removed = set()
     nets = {}
     added = []
+
+    # Take each fault to an unused spare, so that the used ones keep their wiring
+    free = {number: cells for number, cells in complete.items() if not set(cells.values()) & set(level.used)}
+    if not free:
+        raise ValueError("every complete group holds a used spare")
     if kind == 'group':
         logic, distance, numbers, radius = coverage
         if distance is None:
@@ -751,7 +902,8 @@ def make_bad(level, kind, groups, complete, coverage, cells_total, share, report
         within = distance <= radius
         sole = within.sum(axis=1) == 1
         spares_left = len(level.spares) - len(GROUP_CELLS)
-        candidates = collections.Counter(numbers[index] for index in within[sole].argmax(axis=1))
+        candidates = collections.Counter(numbers[index] for index in within[sole].argmax(axis=1)
+                                         if numbers[index] in free)
         if not candidates:
             raise ValueError("no group is the only complete one within reach of any logic cell")
         if spares_left / (cells_total - len(GROUP_CELLS)) < share:
@@ -765,7 +917,7 @@ def make_bad(level, kind, groups, complete, coverage, cells_total, share, report
             if name in removed:
                 nets.setdefault(net, list(layout.nets[net]))
     elif kind == 'load':
-        number = min(complete)
+        number = min(free)
         spare = complete[number]['nand2_0']
         output = level.master(spare).outputs[0]
         x, y = level.centre(spare)
@@ -795,12 +947,12 @@ def make_bad(level, kind, groups, complete, coverage, cells_total, share, report
         else:
             added.append((f'{spare}_load', [(spare, output), (name, pin)]))
     elif kind == 'chain':
-        number = min(complete)
+        number = min(free)
         flop = complete[number]['flop']
         report.say(f"{TITLE}: bad case: take {flop} out of its chain")
         nets = bypass(layout, flop, nets)
     elif kind == 'clock':
-        number = min(complete)
+        number = min(free)
         flop = complete[number]['flop']
         x, y = level.centre(flop)
         gated = None
@@ -818,6 +970,26 @@ def make_bad(level, kind, groups, complete, coverage, cells_total, share, report
         report.say(f"{TITLE}: bad case: move {flop}/CLK from {clock} onto the gated branch {gated}")
         nets[clock] = [item for item in layout.nets[clock] if item != (flop, 'CLK')]
         nets[gated] = layout.nets[gated] + [(flop, 'CLK')]
+    elif kind == 'unlisted':
+        number = min(free)
+        spare = complete[number]['nand2_0']
+        tie = layout.net_of.get((spare, 'A'))
+        x, y = level.centre(spare)
+        victim = None
+        for name in sorted(level.cells, key=lambda name: sum(abs(a - b) for a, b in zip(level.centre(name), (x, y)))):
+            master = level.master(name)
+            if name in level.spare_set or master.physical or master.flop or master.name in CLOCK_GATES \
+                    or master.name in TIE_OUTPUTS or len(master.outputs) != 1:
+                continue
+            net = layout.net_of.get((name, master.outputs[0]))
+            if net and not any(other in ('CLK', 'SCD', 'SCE', 'GATE') for _, other in layout.nets[net]):
+                victim = net
+                break
+        if tie is None or victim is None:
+            raise ValueError(f"no logic net near {spare} to wire its input A to")
+        report.say(f"{TITLE}: bad case: move {spare}/A from {tie} onto {victim}, and leave it off the used list")
+        nets[tie] = [item for item in layout.nets[tie] if item != (spare, 'A')]
+        nets[victim] = layout.nets[victim] + [(spare, 'A')]
     Path(path).write_text(edit_layout(layout, removed, nets, added))
     report.say(f"{TITLE}: bad case {kind} written to {path}")
 
@@ -834,7 +1006,11 @@ def main():
     parser.add_argument('--image', help='PNG of the distance map')
     parser.add_argument('--table', help='reStructuredText table of the groups')
     parser.add_argument('--out', help='report file')
-    parser.add_argument('--make-bad', choices=('group', 'load', 'chain', 'clock'), help='write a layout with this fault')
+    parser.add_argument('--used', help='spares that a metal change wired in, an INSTANCE and its role on each line; '
+                        'every listed spare must differ from an unused one, and every other spare must not')
+    parser.add_argument('--usage', help='reStructuredText table of the spares used and left in each region')
+    parser.add_argument('--make-bad', choices=('group', 'load', 'chain', 'clock', 'unlisted'),
+                        help='write a layout with this fault')
     parser.add_argument('--bad-def', help='where --make-bad writes')
     args = parser.parse_args()
     if args.make_bad and not args.bad_def:
@@ -853,11 +1029,16 @@ def main():
         for path in args.lef:
             report.say(f"{TITLE}: {path}: {read_lef(path, masters)} macros")
         clock_names = read_clock_names(args.config, args.clock)
+        used, list_faults = read_used(args.used) if args.used else ({}, [])
+        if args.used:
+            report.say(f"{TITLE}: {args.used}: {len(used)} used spares listed")
         layout = Layout(args.layout)
     except (OSError, ValueError, UnicodeDecodeError) as error:
         report.check('read', False, str(error))
         finish(report, args, started)
     level = Level(layout, masters, args.level)
+    level.used = used
+    level.listing = bool(args.used)
     problems = layout.problems + [f'no LEF for {name}' for name in level.missing] + \
         [f'{name} is not placed' for name in level.unplaced]
     report.check('read', not problems and args.lef,
@@ -868,6 +1049,8 @@ def main():
 
     # Check the groups and their connections
     groups, complete = check_groups(level, report)
+    if args.used:
+        check_used(level, groups, used, list_faults, report)
     check_ties(level, groups, report)
     check_outputs(level, groups, report)
     check_flop_pins(level, groups, report)
@@ -889,6 +1072,14 @@ def main():
     if args.image:
         draw_map(level, logic, distance, numbers, centres, radius, args.image)
         report.say(f"{TITLE}: distance map {args.image}")
+
+    # Spares used and left by region
+    rows = usage(level, groups, centres)
+    for region, number, cells, spent, left, flops in rows[1:]:
+        report.say(f"{TITLE}: {region}: {number} groups, {cells} spares, {spent} used, {left} left, {flops} flops left")
+    if args.usage:
+        Path(args.usage).write_text(rst_table(f'Spare use of {layout.design}', rows) + '\n')
+        report.say(f"{TITLE}: use table {args.usage}")
 
     if args.make_bad:
         try:

@@ -245,7 +245,7 @@ if {$side eq "block"} {
   if {$missing < 0 || $missing != $spare_outputs} {
     error "[expr {$missing - $spare_outputs}] unannotated drivers in the routed block"
   }
-  puts "views: every driver of the routed block annotated but $spare_outputs open spare outputs"
+  puts "views: every driver of the routed block annotated but $spare_outputs open spare or unloaded tie outputs"
 }
 
 # Measure the clock arrival at every reference pin of either SDC

@@ -41,6 +41,13 @@ checks=lock,design,bench,coverage,mutants
 step signoff-acq_corr signoff run signoff/acq_corr.toml --only $checks -j 12
 step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only $checks -j 12
 
+# Default-threshold flag ECO: its patches on a copy, and the patched model,
+# cases and testbench
+step eco-src make eco-src
+step signoff-burwell_acq_eco signoff run signoff/burwell_acq_eco.toml --only lock,design,bench -j 12
+step eco-model make eco-model
+step eco-cases make eco-cases
+
 # Search edge flags at every lane count, their bad copies, and the top's
 # 256-hypothesis searches with the peak at the end of the code
 step edge-unit make edge-unit
@@ -86,6 +93,10 @@ step spares-bad-acq_corr make check-spares-bad SPARE_STAGE=placed SPARE_LEVELS=a
 # Constraints of every level before routing
 step early-acq_corr make early-acq_corr
 step early-burwell_acq make early-burwell_acq
+
+# The patched testbench on release 1.6's synthesized netlists, which must
+# fail on bit 5 alone
+step eco-bench-release make eco-bench-release
 
 # Four-state reset on the RTL and the synthesized netlists
 step reset-x make reset-x

@@ -132,7 +132,7 @@ foreach clock [all_clocks] {
 source [file join [file dirname [info script]] unannotated.tcl]
 lassign [unannotated_drivers] missing spare_outputs
 if {$missing >= 0 && $missing == $spare_outputs} {
-  lappend results [list $mode/$corner/parasitics PASS "every driver annotated but $spare_outputs open spare outputs"]
+  lappend results [list $mode/$corner/parasitics PASS "every driver annotated but $spare_outputs open spare or unloaded tie outputs"]
 } else {
   lappend results [list $mode/$corner/parasitics FAIL "[expr {$missing - $spare_outputs}] unannotated drivers in the flat design"]
 }
@@ -182,6 +182,35 @@ foreach {check delay} {setup max hold min} {
   }
   set file [open $out_dir/${mode}_${corner}_$check.rpt w]
   puts $file $report
+  close $file
+}
+
+# Time the endpoints that CHECK_ENDPOINTS names, such as an ECO's new
+# register inputs
+if {[info exists ::env(CHECK_ENDPOINTS)]} {
+  set file [open $out_dir/${mode}_${corner}_endpoints.rpt w]
+  foreach name $::env(CHECK_ENDPOINTS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend results [list $mode/$corner/endpoint/$name FAIL "no such pin"]
+      continue
+    }
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -to $pin -path_delay $delay]
+      if {[llength $paths] == 0} {
+        lappend results [list $mode/$corner/$check/$name FAIL "no timed path"]
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      set from [get_full_name [get_property [lindex $paths 0] startpoint]]
+      lappend results [list $mode/$corner/$check/$name [expr {$slack < 0 ? "FAIL" : "PASS"}] \
+        [format "%+.3f ns from %s" $slack $from]]
+      with_output_to_variable report {
+        report_checks -to $pin -path_delay $delay -fields {slew cap fanout} -digits 3
+      }
+      puts $file $report
+    }
+  }
   close $file
 }
 

@@ -24,6 +24,10 @@ if {[info exists ::env(IMAGE_AREA)] || [info exists ::env(IMAGE_CELLS)]} {
     select -type Inst -name $cell -highlight 1
   }
 }
+# Hide more layers where IMAGE_HIDE lists their display controls
+foreach control [expr {[info exists ::env(IMAGE_HIDE)] ? $::env(IMAGE_HIDE) : {}}] {
+  lappend options -display_option [list $control false]
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
