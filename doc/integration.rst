@@ -386,6 +386,44 @@ checks, and every Liberty view within 0.0508 ns of the routed block at
 each corner (``runs/release_1_6.rst``). The top carries 502 hold buffers
 against the project's goal of 482; this costs area and power only.
 
+Release 1.7 database
+--------------------
+
+Release 1.7 is a metal-only ECO of release 1.6's top. It sets bit 5 of
+result word 0, default thresholds, in packets of status 0 until a
+well-formed THRESH packet has been applied after ``rst_n`` (interface,
+section Default thresholds flag). The partition, its views and every base
+layer of the top are release 1.6's. Only Metal1 to Metal3 and Via1 to Via2
+of the top change, so you take release 1.7's top GDS for those masks and
+keep release 1.6's for all others.
+
+The ECO's hand-off views are built with ``make views TOP=burwell_acq_eco``
+into ``build/views_eco``: the GDS, the netlist, the SPEF, Liberty of
+full_rate and reduced_power at each corner, and the LEF, which equals
+release 1.6's top LEF (``make views-lef-equal``). The mask list
+(``build/burwell_acq_eco/mask_list.txt``, ``make eco-masks``) names the
+layers whose shapes differ between the two merged GDS files.
+
+The ECO uses 7 of the top's 520 spare cells, in two groups of the band
+region about 405 um apart. ``spare_23`` gives its flop, an inverter and an
+``o21ai`` to the flag register, and ``spare_31`` a ``nor2``, both ``nand2``
+cells and an inverter to the term of bit 5. Every other spare keeps its
+ties and open output, and the partition's are all unused.
+
+=========  ========================  ======  ===========  ====  ====  ==========
+level      region                    groups  spare cells  used  left  flops left
+=========  ========================  ======  ===========  ====  ====  ==========
+partition  core                      39      507          0     507   39
+top        sample strip              6       78           0     78    6
+top        band and channels         31      403          7     396   30
+top        stream strip              3       39           0     39    3
+=========  ========================  ======  ===========  ====  ====  ==========
+
+``doc/spare_use.rst``, which ``make spare-use-table TOP=burwell_acq_eco``
+writes from the spare check, holds the same table, and
+``doc/spare_groups.rst`` gives each group's place. The cells that the ECO
+used are listed with their role in ``build/burwell_acq_eco/spares_used.txt``.
+
 Open items
 ----------
 

@@ -262,3 +262,39 @@ dump write meeting a sweep read never fired there. No test was added. The
 mutant would change the partition's pins only if a sweep started on the
 first word of a dump, and its real cost is the power of two macros that
 are never idle.
+
+Release 1.7
+-----------
+
+The ECO's sign-off runs the mutants on the patched RTL with the patched
+testbench, which adds the ``default_thresh`` run. In the development build
+it caught 26 of 30 over all modules and 17 of 20 in control logic, above
+both bars. Six of its seven survivors are listed above under other
+numbers (``pass_cycle[12]``, the fields gate's test enable, ``ratio_bits[0]``,
+``best_dump_done``, ``search_arm`` and ``hyp < 256``). The seventh is new:
+
+.. code-block:: text
+
+   survivor 10 (all): rtl/common/acq_sram.sv:19: '!write' stuck at 1, in the logic of u_sample_store.u_bank0.macro_data
+
+It holds the macro's read enable high, so every write is also a read, and
+the kit's model then drives the written word on ``A_DOUT`` (a
+write-through). The wrapper takes ``A_DOUT`` into ``read_data`` on every
+edge and relies on the macro holding its output until the next read, so
+``read_data`` then changes after a write. The locked testbench does not
+see the change, so none of the read data that it checks is held across a
+write; whether the rest of the design ever is was not analysed. The mutant
+is not equivalent for the wrapper as written, so it got a test of its own:
+``tests/sram/sram_tb.sv`` reads each of 16 words, writes two others, idles
+with the macro disabled, and expects ``read_data`` to hold the word read.
+``make sram-unit`` passes on the wrapper (48 checks) and ``make
+sram-unit-bad`` catches the copy with the read enable tied high (32 of the
+48 checks fail). Both run in CI. The sign-off's mutant run reads only the
+bench of its configuration, so it still lists the survivor.
+
+No mutant of that run fell in the new logic. The patched testbench's new
+run was also seen to catch seven one-line changes of it made by hand: the
+status term left out of bit 5, the flag set by any data word
+(``make eco-bench-bad``), the flag reset to 1, an OR in place of the AND,
+the commit without the data take, the flag inverted and the status
+compare inverted.

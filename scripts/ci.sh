@@ -45,8 +45,12 @@ step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only $checks -j 
 # cases and testbench
 step eco-src make eco-src
 step signoff-burwell_acq_eco signoff run signoff/burwell_acq_eco.toml --only lock,design,bench -j 12
+step eco-src-bad make eco-src-bad
 step eco-model make eco-model
+step eco-model-bad make eco-model-bad
 step eco-cases make eco-cases
+step eco-cases-bad make eco-cases-bad
+step eco-bench-bad make eco-bench-bad
 
 # Search edge flags at every lane count, their bad copies, and the top's
 # 256-hypothesis searches with the peak at the end of the code
@@ -61,6 +65,10 @@ step bench-ratio-bad make bench-ratio-bad
 
 # Partition unit test
 step unit make unit
+
+# SRAM wrapper's read data held over writes, and a read enable held high
+step sram-unit make sram-unit
+step sram-unit-bad make sram-unit-bad
 
 # Clock gate hold checks in every locked bench run, and a dropped enable term
 step gate-check make gate-check
@@ -97,6 +105,7 @@ step early-burwell_acq make early-burwell_acq
 # The patched testbench on release 1.6's synthesized netlists, which must
 # fail on bit 5 alone
 step eco-bench-release make eco-bench-release
+step eco-bench-release-bad make eco-bench-release-bad
 
 # Four-state reset on the RTL and the synthesized netlists
 step reset-x make reset-x

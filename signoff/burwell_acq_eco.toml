@@ -155,7 +155,7 @@ reason = "scan flops and chains are added after synthesis, and scan_mode and sca
 
 # Power window: the workload's full_rate searches alone, at the signed-off period
 [power]
-workload = "test=workload +full_rate_only"
+workload = "test=workload,cases=top +full_rate_only"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
