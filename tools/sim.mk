@@ -250,3 +250,18 @@ edge-unit-bad:
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "bad copies: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# SRAM wrapper: read data held over writes and idle cycles, with a bad copy
+# whose read enable stays high, which makes every write a write-through
+SRAM_UNIT_SIM := poppy sim --threads 1 --seed 1 +define+FUNCTIONAL --top sram_tb
+SRAM_UNIT_RUN = SIMULATE="$(SRAM_UNIT_SIM)" SRAM_MODELS=$(SRAM_MODELS) SRAM_BUILD=$(abspath $(BUILD))/sram \
+    bash tests/sram/run_sram.sh
+SRAM_BAD_READ_ENABLE := s/\.A_REN       (!write),/.A_REN       (1'b1),/
+
+.PHONY: sram-unit sram-unit-bad
+
+sram-unit:
+	$(SRAM_UNIT_RUN)
+
+sram-unit-bad:
+	$(SRAM_UNIT_RUN) --bad read_enable "$(SRAM_BAD_READ_ENABLE)"
