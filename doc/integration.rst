@@ -402,7 +402,10 @@ into ``build/views_eco``: the GDS, the netlist, the SPEF, Liberty of
 full_rate and reduced_power at each corner, and the LEF, which equals
 release 1.6's top LEF (``make views-lef-equal``). The mask list
 (``build/burwell_acq_eco/mask_list.txt``, ``make eco-masks``) names the
-layers whose shapes differ between the two merged GDS files.
+layers whose shapes differ between the two merged GDS files. The release
+run's views of the ECO top passed ``make check-views TOP=burwell_acq_eco``:
+the GDS checks, and every Liberty view within 0.0508 ns of the routed block
+at each corner (``runs/release_1_7.rst``).
 
 The ECO uses 7 of the top's 520 spare cells, in two groups of the band
 region about 405 um apart. ``spare_23`` gives its flop, an inverter and an

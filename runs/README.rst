@@ -672,3 +672,30 @@ threads after it.
      - 28,349 / 24,494 with spares
      - 2,726 s + 1,698 s + 1,349 s + 605 s
      - release_1_6.rst
+
+   * - 2026-12-24
+     - top
+     - default-threshold flag ECO on release 1.6's final routed top in the development build (99893b5 and 70ad17a): 7 spares of 2 groups wired in, 17 nets rerouted on Metal2 and Metal3, 0 cells added, removed, moved or resized; sign-off of the ECO top passed but for the power check, which named the release's workload run, mended and run again
+     - +0.552
+     - 0
+     - +0.043
+     - not read
+     - 0
+     - 7,694,852 um2 die
+     - 24,494 with spares
+     - 20 s ECO, 2,576 s sign-off
+     - metal_eco.rst
+
+   * - 2026-12-24
+     - all
+     - release 1.7: make signoff from a clean checkout of 7803b72 (release 1.6 rebuilt and matched to its checksums, the ECO, SIGNOFF PASS for the partition, release 1.6's top and the ECO top, own checks 16 of 17 on each top with the hold buffers 502 against 482 failed, ECO checks 7 of 7), then sign-off --release on all three and the hand-off views of both tops
+     - +0.699 / +0.552
+     - 0
+     - +0.062 / +0.043
+     - not read
+     - 0
+     - 1,212,146 / 7,694,852 um2 die
+     - 28,349 / 24,494 with spares
+     - 5,955 s + 842 s + 1,132 s + 956 s + 481 s + 478 s
+     - release_1_7.rst
+
