@@ -433,7 +433,8 @@ the status column changes as results land.
        commit net and the group nearest to the word register, so the only
        long new connection is the flag, driven by the spare flop. The
        changed nets are routed on Metal2 and Metal3 with no antenna cure,
-       and the router's antenna check must report none.
+       and the sign-off's antenna check judges them (the router's own check,
+       which the ECO's report gives, found none).
      - the antenna check of the ECO top's sign-off
      - met
    * - R34

@@ -89,7 +89,8 @@ foreach {name pin net_name} $eco_connections {
 global_route -end_incremental
 
 # Route the changed nets alone. No diode may be added, so the router's
-# antenna cure is left out and the antenna check below must find nothing.
+# antenna cure is left out. The count below goes to the ECO's report, and
+# the sign-off's antenna check judges the result.
 detailed_route {*}$::env(ECO_ROUTE_ARGS) -verbose 1
 foreach name $eco_spares {
   [eco_instance $block $name] setDoNotTouch 1
