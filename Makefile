@@ -39,11 +39,11 @@ PIN_DEPS_burwell_acq := doc/pin_order.rst
 # on which the ECO's move made the duty cycle worse, so the top has none.
 ECO_burwell_acq :=
 
-# Top database that the own checks and the hand-off views read. The ECO's top
-# keeps the design name burwell_acq in a folder of its own, with its patched
-# sources under src and their list in its design.json.
+# Top database that the own checks and the hand-off views read. A later
+# change of the routed top, kept in a folder of its own, would be another
+# entry of TOPS.
 TOP ?= burwell_acq
-TOPS := burwell_acq burwell_acq_eco
+TOPS := burwell_acq
 ifeq ($(filter $(TOP),$(TOPS)),)
 $(error TOP must be one of $(TOPS), not '$(TOP)')
 endif
@@ -53,7 +53,6 @@ TOP_RESULTS := $(TOP_DIR)/orfs/results/ihp-sg13g2/burwell_acq/base
 TOP_DEF := $(TOP_DIR)/final.def
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
 TOP_SOURCES_burwell_acq := $(CURDIR)
-TOP_SOURCES_burwell_acq_eco := $(abspath $(TOP_DIR))/src
 TOP_SOURCES := $(TOP_SOURCES_$(TOP))
 TOP_DESIGN := $(if $(TOP_SUFFIX),$(abspath $(TOP_DIR)),$(CURDIR))/design.json
 
@@ -61,8 +60,6 @@ TOP_DESIGN := $(if $(TOP_SUFFIX),$(abspath $(TOP_DIR)),$(CURDIR))/design.json
 all: place-acq_corr
 
 include tools/flow.mk
--include tools/eco.mk
--include eco/eco.mk
 -include tools/sim.mk
 -include tools/bench_edge256.mk
 
@@ -146,38 +143,46 @@ own-checks:
 	echo "own checks on $(TOP): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Rebuild release 1.6 at its thread count and the ECO on its routed top.
-# Run the partition's sign-off to its verdict before the tops', whose levels
-# check reads it, then the own checks on both tops and the ECO's checks. A
-# failed ECO leaves its top unsigned, because an older ECO database may
-# still be in place.
-ECO_CHECK_TARGETS := release-checksums-bad eco-net-diff eco-net-diff-bad eco-masks eco-masks-bad \
-  views-lef-equal views-lef-equal-bad
-
-.PHONY: eco-checks
-eco-checks:
-	@passed=0; failed=0; \
-	for check in $(ECO_CHECK_TARGETS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/eco_$$check.log 2>&1; \
-	  then passed=$$((passed + 1)); echo "ECO check $$check: PASS"; \
-	  else failed=$$((failed + 1)); echo "ECO check $$check: FAIL, see $(BUILD)/eco_$$check.log"; fi; \
-	done; \
-	echo "ECO checks: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+# Layout at the release's thread count, at which it repeats exactly. Run the
+# partition's sign-off to its verdict before the top's, whose levels check
+# reads it, then the own checks on the top and the release checksums' bad
+# case.
+RELEASE_THREADS := 8
 
 signoff:
 	$(MAKE) --no-print-directory layout THREADS=$(RELEASE_THREADS)
 	$(MAKE) --no-print-directory partition-sources pin-order
-	@status=0; eco=0; \
-	$(MAKE) --no-print-directory eco || { status=1; eco=1; echo "sign-off: the ECO failed, its top is left out"; }; \
+	@status=0; \
 	signoff run signoff/acq_corr.toml || status=1; \
 	signoff run signoff/burwell_acq.toml || status=1; \
-	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory pin-order TOP=burwell_acq_eco || status=1; fi; \
-	if [ $$eco -eq 0 ]; then signoff run signoff/burwell_acq_eco.toml || status=1; fi; \
-	$(MAKE) --no-print-directory own-checks TOP=burwell_acq || status=1; \
-	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory own-checks TOP=burwell_acq_eco || status=1; fi; \
-	if [ $$eco -eq 0 ]; then $(MAKE) --no-print-directory eco-checks || status=1; fi; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory release-checksums-bad || status=1; \
 	exit $$status
+
+# Generate the cases again with the model, in a scratch copy, and compare
+# them with the committed ones. The bad case changes bit 5 of one expected
+# word in a copy of the committed cases, which the comparison must catch.
+CASES_BUILD := $(BUILD)/cases
+CASES_COMPARE = diff -r $(1) $(CASES_BUILD)/copy/tests/cases > $(CASES_BUILD)/$(2).diff
+
+.PHONY: cases cases-bad
+cases:
+	@rm -rf $(CASES_BUILD) && mkdir -p $(CASES_BUILD)/copy
+	@cp -R model tests $(CASES_BUILD)/copy/
+	@find $(CASES_BUILD)/copy -name __pycache__ -prune -exec rm -rf {} +
+	@cd $(CASES_BUILD)/copy && $(PYTHON) tests/gen_cases.py > ../gen_cases.log 2>&1 \
+	  || { tail -20 $(CASES_BUILD)/gen_cases.log; exit 1; }
+	@$(call CASES_COMPARE,tests/cases,cases) || { head -20 $(CASES_BUILD)/cases.diff; echo "cases: the generator's cases differ"; exit 1; }
+	@echo "cases: $$(find tests/cases -type f | wc -l) files equal the generator's"
+
+cases-bad: cases
+	@rm -rf $(CASES_BUILD)/bad && cp -R tests/cases $(CASES_BUILD)/bad
+	@sed -i '2s/^0a0000023$$/0a0000003/' $(CASES_BUILD)/bad/top/thresh_default_full/res.hex
+	@! cmp -s tests/cases/top/thresh_default_full/res.hex $(CASES_BUILD)/bad/top/thresh_default_full/res.hex \
+	  || { echo "cases-bad: sed changed nothing"; exit 1; }
+	@! $(call CASES_COMPARE,$(CASES_BUILD)/bad,bad) || { echo "cases-bad: the changed case passed"; exit 1; }
+	@grep '^diff\|^[<>]' $(CASES_BUILD)/bad.diff
+	@echo "cases-bad: the changed case is caught"
 
 # Continuous integration
 .PHONY: ci
@@ -188,7 +193,7 @@ ci:
 -include flow/spares.mk
 -include tools/checks_layout.mk
 -include tools/views.mk
--include flow/eco_checks.mk
+-include flow/release.mk
 
 # Cell counts and exception endpoints of the routed levels
 KIT_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -217,11 +222,6 @@ exception-table:
 # written again only when its database is newer. The databases are read as
 # files, never named as prerequisites, so that this table never starts a
 # layout stage.
-#
-# The ECO's top is classed in a folder of its own, together with the
-# partition it places. Its stages up to the route are release 1.6's, whose
-# routed database the ECO starts from, so their databases are read from the
-# release's folder.
 CLASS_DIR := $(if $(TOP_SUFFIX),$(BUILD)/classes$(TOP_SUFFIX),$(BUILD))
 CLASS_FINAL_acq_corr = $(call RESULTS,acq_corr)/6_final.def
 CLASS_FINAL_burwell_acq = $(TOP_RESULTS)/6_final.def

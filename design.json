@@ -86,7 +86,8 @@
       "+test=switch",
       "+test=resets",
       "+test=packets",
-      "+test=search"
+      "+test=search",
+      "+test=default_thresh"
     ]
   },
   "spec": "doc/interface.rst",

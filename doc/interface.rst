@@ -445,7 +445,7 @@ Every packet on the result stream has six words, and the sixth carries
      - 7:0
      - flags: bit 0 detected, bit 1 runner-up present, bit 2 reduced_power, bit 3 code
        edge and bit 4 Doppler edge (see `Search edge flags`_), bit 5 default thresholds
-       from release 1.7 (see `Default thresholds flag`_), others zero
+       from release 1.7 on (see `Default thresholds flag`_), others zero
    * - 1
      - 31:16
      - passes run
@@ -543,11 +543,9 @@ A THRESH packet that is open when a capture is accepted ends before the
 search starts (see `Order of events`_), so the bit describes the thresholds
 that the search applied.
 
-Release 1.6 leaves bit 5 zero. Release 1.7 adds the flag as a metal-only
-functional ECO on release 1.6's routed top. Its RTL, reference model,
-testbench and cases are held as patches in ``eco/default_thresh/``, which
-the build applies to a copy of release 1.6's sources, and the guide Default
-thresholds ECO beside them tells you how to apply and check them.
+Release 1.6 leaves bit 5 zero. Release 1.7 added the flag to release 1.6's
+routed top as a metal-only change, and from release 1.8 it is in the RTL.
+The result packets of releases 1.7 and 1.8 are the same, bit 5 included.
 
 Order of events
 ---------------

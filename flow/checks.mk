@@ -5,11 +5,8 @@ ROUTED_LEFS := --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
 
 .PHONY: check-routed-floorplan check-routed-floorplan-bad
 
-# Floorplan targets on both routed levels. The ECO's DEF is read as its own
-# rules left it and is no prerequisite, so that the check never starts the
-# ECO's layout.
+# Floorplan targets on both routed levels
 ROUTED_DEFS_burwell_acq := $(BUILD)/acq_corr/final.def $(BUILD)/burwell_acq/final.def
-ROUTED_DEFS_burwell_acq_eco :=
 
 check-routed-floorplan: $(ROUTED_DEFS_$(TOP))
 	@mkdir -p $(ROUTED_CHECK_BUILD)

@@ -9,15 +9,12 @@ SPARE_BUILD := $(BUILD)/spares$(TOP_SUFFIX)
 SPARE_DEF = $(if $(filter burwell_acq.final,$(1).$(SPARE_STAGE)),$(TOP_DEF),$(BUILD)/$(1)/$(SPARE_STAGE).def)
 SPARE_FAULTS := group load chain clock
 
-# The ECO's DEFs are read as its rules left them and are no prerequisites,
-# so that the check never starts the ECO's layout
 SPARE_DEPS_burwell_acq = $(foreach level,$(SPARE_LEVELS),$(call SPARE_DEF,$(level)))
-SPARE_DEPS_burwell_acq_eco :=
 
-# Spares that the ECO wires in, as its script lists them. The list belongs to
-# the routed top alone, and adds a layout with an unlisted spare input off
-# its tie net to the bad cases.
-SPARE_USED_burwell_acq_eco := $(TOP_DIR)/spares_used.txt
+# Spares that a metal-only change wires in, as a list in SPARE_USED_<top>.
+# The list belongs to the routed top alone, and adds a layout with an
+# unlisted spare input off its tie net to the bad cases. Every spare of
+# this release is unused, so no top sets one.
 SPARE_USED = $(if $(filter burwell_acq.final,$(1).$(SPARE_STAGE)),$(SPARE_USED_$(TOP)))
 SPARE_LEVEL_FAULTS = $(SPARE_FAULTS) $(if $(call SPARE_USED,$(1)),unlisted)
 

@@ -10,6 +10,10 @@ POLY, CODE, THRESH, MODE, PLAYBACK, START = 1, 2, 3, 4, 5, 6
 STATUS_DONE, STATUS_EVENT, STATUS_REFUSED = 0, 1, 2
 EVENT_BAD_PACKET = 1
 FLAG_DETECTED, FLAG_RUNNER, FLAG_REDUCED, FLAG_CODE_EDGE, FLAG_DOPPLER_EDGE = 1, 2, 4, 8, 16
+FLAG_DEFAULT_THRESH = 32
+
+# Stream entries other than words: a pulse of rst_n or of sys_rst_n alone
+ENGINE_RESET, PORT_RESET = 2, 3
 
 # Header bits that each type may set
 HEADER_FIELDS = {
@@ -58,9 +62,12 @@ class Engine:
         self.lanes = lanes
         self.code = np.zeros(CODE_WORDS, dtype=np.uint64)
         self.store = np.zeros(STORE_WORDS, dtype=np.uint64)
+        self.results = []
+        self.searches = []
         self.reset()
 
     def reset(self):
+        """Registers after rst_n. The SRAMs and the record of results are kept."""
         self.poly = [0, 0, 0, 0, 0]
         self.epoch_count = 0
         self.thr_peak = 0
@@ -70,24 +77,52 @@ class Engine:
         self.pass_limit = 0
         self.search_number = 0
         self.events = 0
-        self.results = []
-        self.searches = []
+        self.thresholds_applied = False
+        self.open_words = []
+        self.capture_waits = False
+
+    def port_reset(self):
+        """sys_rst_n alone: the parser drops the open packet, and every register keeps its value."""
+        self.open_words = []
 
     # Stream entry points
 
     def configure(self, stream):
-        """Apply (last, data) configuration words and return the result words they cause."""
+        """Apply (last, data) configuration words and return the result words they cause.
+
+        A packet may stay open at the end of a call and go on in the next. An entry of ENGINE_RESET or
+        PORT_RESET in place of last stands for a pulse of that reset.
+        """
         start = len(self.results)
-        for packet in split_packets(stream):
-            self.packet(packet)
+        for last, data in stream:
+            if last == ENGINE_RESET:
+                self.reset()
+                continue
+            if last == PORT_RESET:
+                self.port_reset()
+                continue
+            self.open_words.append(data)
+            if last:
+                words, self.open_words = self.open_words, []
+                self.packet(words)
+
+                # Start the search of a capture that waited for this packet's end
+                if self.capture_waits:
+                    self.capture_waits = False
+                    self.search()
         return self.results[start:]
 
     def capture(self, x_i, x_q):
-        """Store a live capture (parts from x[-5]) and run its search."""
+        """Store a live capture (parts from x[-5]) and run its search, after the open packet if one is."""
         start = len(self.results)
+        if self.open_words and self.open_words[0] >> 24 == PLAYBACK:
+            raise ValueError("a capture during a PLAYBACK packet is refused, which the model leaves out")
         words = pack_store(capture_nibbles(x_i, x_q))
         self.store[:STORE_WORDS - 1] = words[:STORE_WORDS - 1]
-        self.search()
+        if self.open_words:
+            self.capture_waits = True
+        else:
+            self.search()
         return self.results[start:]
 
     # Packet parser
@@ -140,6 +175,7 @@ class Engine:
             return False
         self.thr_peak = data[0]
         self.thr_ratio = data[1] & 0xFF
+        self.thresholds_applied = True
         return True
 
     def mode_packet(self, fields, data):
@@ -195,6 +231,7 @@ class Engine:
         # Flag a peak on the edge of the cells searched
         code_edge, doppler_edge = edge_flags(self.lanes, self.rate_mode, passes, peak[1], peak[2])
         flags |= (FLAG_CODE_EDGE if code_edge else 0) | (FLAG_DOPPLER_EDGE if doppler_edge else 0)
+        flags |= 0 if self.thresholds_applied else FLAG_DEFAULT_THRESH
         self.searches.append({"number": number, "t": t, "window": window, "carrier": carrier,
                               "rate_mode": self.rate_mode, "passes": passes, "peak": peak,
                               "runner": runner, "detected": detected, "refused": False,

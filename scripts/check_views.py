@@ -2,7 +2,6 @@
 """Hand-off GDS and abstract checks"""
 
 import argparse
-import difflib
 import re
 import struct
 import sys
@@ -289,49 +288,6 @@ def check_lef(args):
     return all(results)
 
 
-def lef_body(path):
-    """Lines of an abstract after its leading comment lines, which carry the writer and its date."""
-    lines = Path(path).read_text().splitlines()
-    skipped = 0
-    while skipped < len(lines) and lines[skipped].lstrip().startswith("#"):
-        skipped += 1
-    body = lines[skipped:]
-    if not any(line.startswith("MACRO ") for line in body) or not body or body[-1].strip() != "END LIBRARY":
-        raise ValueError(f"{path} holds no MACRO or does not end with END LIBRARY")
-    return body, skipped
-
-
-def lef_place(lines, index):
-    """Pin or section of an abstract that a line lies in."""
-    for line in reversed(lines[:index + 1]):
-        found = re.match(r"^  (PIN \S+|OBS)\s*$", line) or re.match(r"^(MACRO \S+)", line)
-        if found:
-            return found.group(1)
-    return "header"
-
-
-def check_lef_equal(args):
-    body, skipped = lef_body(args.lef)
-    reference, reference_skipped = lef_body(args.reference)
-    print(f"views check: {skipped} and {reference_skipped} leading comment lines ignored")
-    differences = []
-    matcher = difflib.SequenceMatcher(None, reference, body, autojunk=False)
-    for kind, first, last, other_first, other_last in matcher.get_opcodes():
-        if kind == "equal":
-            continue
-        place = lef_place(reference, first) if first < len(reference) else lef_place(body, other_first)
-        differences.append(f"{place}: {other_last - other_first} lines from line {other_first + skipped + 1} "
-                           f"for {last - first} from reference line {first + reference_skipped + 1}")
-        for line in reference[first:last][:2]:
-            print(f"views check:   - {line.strip()}")
-        for line in body[other_first:other_last][:2]:
-            print(f"views check:   + {line.strip()}")
-    places = sorted({entry.split(":")[0] for entry in differences})
-    return report("abstract equal to the reference", not differences,
-                  f"{len(body)} lines" if not differences else
-                  f"{len(differences)} differing runs in {', '.join(places[:5])}; {'; '.join(differences[:3])}")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -346,14 +302,10 @@ def main():
     lef.add_argument("--lef", required=True)
     lef.add_argument("--def", dest="def_file", required=True)
     lef.add_argument("--keep-out", type=float, required=True)
-    equal = commands.add_parser("lef-equal", help="abstract against a reference, but for the leading comment lines")
-    equal.add_argument("--lef", required=True)
-    equal.add_argument("--reference", required=True)
     args = parser.parse_args()
 
-    print(f"views check: {args.command} of {args.gds if args.command == 'gds' else args.lef}"
-          f"{' against ' + args.reference if args.command == 'lef-equal' else ''}")
-    checks = {"gds": check_gds, "lef": check_lef, "lef-equal": check_lef_equal}
+    print(f"views check: {args.command} of {args.gds if args.command == 'gds' else args.lef}")
+    checks = {"gds": check_gds, "lef": check_lef}
     try:
         passed = checks[args.command](args)
     except (OSError, RuntimeError, AttributeError, IndexError, ValueError) as error:

@@ -23,8 +23,12 @@ step() {
   fi
 }
 
-# Reference model self-checks
-step model python3 -m pytest -q tests/test_model.py
+# Reference model self-checks, with the default thresholds flag
+step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/default_thresh/test_default_thresh.py
+
+# The cases generated again by the model, and one changed expected word
+step cases make cases
+step cases-bad make cases-bad
 
 # Record checks of the hand-off GDS on small synthetic files
 step views-gds python3 -m pytest -q tests/test_views_gds.py
@@ -40,17 +44,6 @@ step unit-area python3 -m pytest -q -p no:cacheprovider tests/test_unit_area.py
 checks=lock,design,bench,coverage,mutants
 step signoff-acq_corr signoff run signoff/acq_corr.toml --only $checks -j 12
 step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only $checks -j 12
-
-# Default-threshold flag ECO: its patches on a copy, and the patched model,
-# cases and testbench
-step eco-src make eco-src
-step signoff-burwell_acq_eco signoff run signoff/burwell_acq_eco.toml --only lock,design,bench -j 12
-step eco-src-bad make eco-src-bad
-step eco-model make eco-model
-step eco-model-bad make eco-model-bad
-step eco-cases make eco-cases
-step eco-cases-bad make eco-cases-bad
-step eco-bench-bad make eco-bench-bad
 
 # Search edge flags at every lane count, their bad copies, and the top's
 # 256-hypothesis searches with the peak at the end of the code
@@ -101,11 +94,6 @@ step spares-bad-acq_corr make check-spares-bad SPARE_STAGE=placed SPARE_LEVELS=a
 # Constraints of every level before routing
 step early-acq_corr make early-acq_corr
 step early-burwell_acq make early-burwell_acq
-
-# The patched testbench on release 1.6's synthesized netlists, which must
-# fail on bit 5 alone
-step eco-bench-release make eco-bench-release
-step eco-bench-release-bad make eco-bench-release-bad
 
 # Four-state reset on the RTL and the synthesized netlists
 step reset-x make reset-x

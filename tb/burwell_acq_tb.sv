@@ -274,6 +274,19 @@ module burwell_acq_tb;
         return {doppler_edge, code_edge};
     endfunction
 
+    // Count result packets whose default thresholds bit alone is wrong. The run goes on past them and fails at
+    // its end, so that a netlist without the flag shows every such packet.
+    int default_set = 0;
+    int default_missed_set = 0;
+    int default_missed_clear = 0;
+
+    function automatic bit default_bit_alone(input packet_t words, input expect_t entry);
+        packet_t flipped;
+        flipped = words;
+        flipped[0][5] = !flipped[0][5];
+        return flipped == entry.words || (entry.has_alternate && flipped == entry.alternate);
+    endfunction
+
     function automatic void finish_packet();
         expect_t entry;
         packets_seen++;
@@ -292,10 +305,16 @@ module burwell_acq_tb;
             return;
         end
         entry = expected.pop_front();
+        if (entry.words[0][5]) default_set++;
         if (entry.cut != 0) begin
             fail($sformatf("packet %s ran whole, expected the abort word after %0d words", show(assembling), entry.cut));
         end else if (assembling != entry.words && !(entry.has_alternate && assembling == entry.alternate)) begin
-            if (entry.has_alternate) begin
+            if (default_bit_alone(assembling, entry)) begin
+                if (assembling[0][5]) default_missed_clear++;
+                else default_missed_set++;
+                note($sformatf("default thresholds bit %b in result packet %s, all else as expected", assembling[0][5],
+                               show(assembling)));
+            end else if (entry.has_alternate) begin
                 fail($sformatf("result packet %s, expected %s or %s", show(assembling), show(entry.words),
                                show(entry.alternate)));
             end else begin
@@ -677,12 +696,22 @@ module burwell_acq_tb;
     packet_t case_res[$];
     packet_t case_alt[$];
 
+    // A line whose first digit is 2 pulses rst_n, and 3 sys_rst_n alone, once the given count of result
+    // packets has come. It goes before the case word at position.
+    typedef struct packed {
+        logic        port;
+        logic [31:0] position;
+        logic [31:0] results;
+    } reset_step_t;
+
+    reset_step_t case_resets[$];
+
     function automatic int read_stream(input string path);
         int count;
         for (int i = 0; i < STREAM_LINES; i++) stream_lines[i] = '1;
         $readmemh(path, stream_lines);
         count = 0;
-        while (count < STREAM_LINES && stream_lines[count][35:33] == 3'b000) count++;
+        while (count < STREAM_LINES && stream_lines[count][35:34] == 2'b00) count++;
         if (count == 0) fail({"no words read from ", path});
         return count;
     endfunction
@@ -697,6 +726,7 @@ module burwell_acq_tb;
         words = '0;
         for (int i = 0; i < count; i++) begin
             words[place] = stream_lines[i][31:0];
+            if (stream_lines[i][33]) fail($sformatf("%s line %0d is a reset, not a result word", path, i + 1));
             if (stream_lines[i][32] != (place == 5)) fail($sformatf("%s line %0d breaks the six-word packets", path, i + 1));
             place++;
             if (place == 6) begin
@@ -713,18 +743,26 @@ module burwell_acq_tb;
         folder = {case_folder, "/", name, "/"};
         count = read_stream({folder, "cfg.hex"});
         case_cfg.delete();
-        for (int i = 0; i < count; i++) case_cfg.push_back({1'b0, stream_lines[i][32:0]});
+        case_resets.delete();
+        for (int i = 0; i < count; i++) begin
+            if (stream_lines[i][33]) begin
+                case_resets.push_back({stream_lines[i][32], 32'(case_cfg.size()), stream_lines[i][31:0]});
+            end else begin
+                case_cfg.push_back({1'b0, stream_lines[i][32:0]});
+            end
+        end
         read_packets({folder, "res.hex"}, case_res);
-        note($sformatf("case %s: %0d configuration words, %0d result packets", name, count, case_res.size()));
+        note($sformatf("case %s: %0d configuration words, %0d resets, %0d result packets", name, case_cfg.size(),
+                       case_resets.size(), case_res.size()));
     endfunction
 
-    function automatic void load_samples(input string name);
+    function automatic void load_samples(input string name, input string samples);
         string folder;
         folder = {case_folder, "/", name, "/"};
         read_packets({folder, "res_alt.hex"}, case_alt);
         if (case_alt.size() != case_res.size()) fail({name, ": res.hex and res_alt.hex differ in length"});
         for (int i = 0; i < SAMPLE_LINES; i++) sample_lines[i] = 9'h100;
-        $readmemh({folder, "samp.hex"}, sample_lines);
+        $readmemh({case_folder, "/", samples, "/samp.hex"}, sample_lines);
         sample_count = 0;
         while (sample_count < SAMPLE_LINES && !sample_lines[sample_count][8]) sample_count++;
         if (sample_count < 17 + CAPTURE_INPUTS) fail($sformatf("%s: samp.hex holds %0d samples", name, sample_count));
@@ -843,7 +881,7 @@ module burwell_acq_tb;
         logic [63:0] strong_code[256];
         strong_code = code_image;
         load_case("live_full");
-        load_samples("live_full");
+        load_samples("live_full", "live_full");
         take_setup(case_cfg, live_setup, live_poly, live_thresh);
         if (code_image != strong_code) fail("live_full does not share the code of the strong cases");
         live_res = case_res[0];
@@ -1257,11 +1295,90 @@ module burwell_acq_tb;
                 note("both resets pulsed");
             end
             load_case(names[i]);
+            if (case_resets.size() != 0) fail({names[i], " pulses a reset, which this run does not play"});
             send_words(case_cfg);
             foreach (case_res[j]) expect_packet(case_res[j]);
             wait_results(1500.0, names[i]);
             note({names[i], " matches"});
         end
+    endtask
+
+    // Run: default thresholds
+
+    localparam real CASE_US = 1500.0;
+
+    task automatic wait_packets(input int count, input realtime limit, input string what);
+        settle();
+        while (packets_seen < count) begin
+            settle();
+            if ($realtime > limit) begin
+                fail($sformatf("%s: %0d result packets of %0d came", what, packets_seen, count));
+                break;
+            end
+        end
+    endtask
+
+    // Play a case with its reset pulses. Before each pulse every word ahead of it must be taken and every
+    // packet ahead of it must have come.
+    task automatic play_case(input string name);
+        realtime limit;
+        int base;
+        int first;
+        limit = $realtime + CASE_US * 1000.0;
+        base = packets_seen;
+        first = 0;
+        foreach (case_res[j]) expect_packet(case_res[j]);
+        foreach (case_resets[k]) begin
+            for (int i = first; i < int'(case_resets[k].position); i++) send_word(case_cfg[i].data, case_cfg[i].last, 1'b0);
+            first = int'(case_resets[k].position);
+            wait_packets(base + int'(case_resets[k].results), limit, name);
+            wait_sent(20.0);
+            wait_us(1.0);
+            if (case_resets[k].port) sys_reset(6, 1'b0);
+            else engine_reset(6);
+            wait_ready(2.0);
+        end
+        for (int i = first; i < case_cfg.size(); i++) send_word(case_cfg[i].data, case_cfg[i].last, 1'b0);
+        wait_results((limit - $realtime) / 1000.0, name);
+    endtask
+
+    // Hold the case's last word, which ends a THRESH packet, until the live capture has ended. The search
+    // must wait for it and apply its thresholds.
+    task automatic open_thresh_capture(input string name);
+        int base;
+        load_case(name);
+        load_samples(name, "live_full");
+        base = packets_seen;
+        for (int i = 0; i + 1 < case_cfg.size(); i++) send_word(case_cfg[i].data, case_cfg[i].last, 1'b0);
+        wait_sent(100.0);
+        wait_us(3.0);
+        cfg_hold = 1'b1;
+        send_word(case_cfg[case_cfg.size() - 1].data, case_cfg[case_cfg.size() - 1].last, 1'b0);
+        aligned_capture(1);
+        expect_either(case_res[0], case_alt[0]);
+        wait_us(1100.0);
+        if (packets_seen != base) fail("the search ran before the open THRESH packet ended");
+        cfg_hold = 1'b0;
+        note("open THRESH packet ended");
+        wait_results(200.0, name);
+    endtask
+
+    task automatic run_default_thresh();
+        string names[3] = '{"thresh_default_full", "thresh_default_reduced", "thresh_malformed"};
+        power_up();
+        foreach (names[i]) begin
+            if (i != 0) begin
+                both_resets(6);
+                note("both resets pulsed");
+            end
+            load_case(names[i]);
+            play_case(names[i]);
+            note({names[i], " done"});
+        end
+        both_resets(6);
+        note("both resets pulsed");
+        open_thresh_capture("thresh_open_capture");
+        note("thresh_open_capture done");
     endtask
 
     // Run: live
@@ -1873,12 +1990,17 @@ module burwell_acq_tb;
             "resets": run_resets();
             "packets": run_packets();
             "search": run_search();
+            "default_thresh": run_default_thresh();
             default: fail({"unknown test ", test_name});
         endcase
         wait_us(5.0);
         if (failures == 0 && expected.size() != 0) fail($sformatf("%0d expected packets never came", expected.size()));
         if (failures == 0 && cfg_taken + cfg_flushed + longint'(cfg_queue.size()) != cfg_pushed) begin
             fail($sformatf("%0d words sent, %0d taken and %0d dropped by the SoC reset", cfg_pushed, cfg_taken, cfg_flushed));
+        end
+        if (failures == 0 && default_missed_set + default_missed_clear != 0) begin
+            fail($sformatf("default thresholds bit wrong in %0d of the %0d result packets that expect it set, and in %0d that expect it clear",
+                           default_missed_set, default_set, default_missed_clear));
         end
         if (failures == 0) begin
             note($sformatf("%0d packets, %0d aborted, %0d configuration words taken", packets_seen, aborts_seen, cfg_taken));

@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 import model  # noqa: E402
-from model.engine import CODE, MODE, PLAYBACK, POLY, START, THRESH  # noqa: E402
+from model.engine import CODE, ENGINE_RESET, MODE, PLAYBACK, POLY, PORT_RESET, START, THRESH  # noqa: E402
 from model.search import signed32  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -117,6 +117,14 @@ def start_packet():
     return packet(START)
 
 
+def engine_reset():
+    return [(ENGINE_RESET, 0)]
+
+
+def port_reset():
+    return [(PORT_RESET, 0)]
+
+
 def poly_for(window, rate=0.0, accel=0.0):
     """Polynomial words whose window is `window` at t = 0 and moves `rate` chips a search."""
     c0 = ((window + 64) << 16) + 0x2A31
@@ -209,12 +217,18 @@ def check_ties(peaks, runners):
 
 def run_top(name, stream, planted, part="top"):
     engine = model.Engine()
-    results = engine.configure(stream)
+    results, written = [], []
+    for entry in stream:
+        # Give each reset the count of result packets before it, which the bench waits for
+        if entry[0] in (ENGINE_RESET, PORT_RESET):
+            entry = (entry[0], len(results) // 6)
+        results += engine.configure([entry])
+        written.append(entry)
     folder = CASES / part / name
     folder.mkdir(parents=True)
-    write_stream(folder / "cfg.hex", stream)
+    write_stream(folder / "cfg.hex", written)
     write_stream(folder / "res.hex", results)
-    for search in engine.searches:
+    for search, label in zip(engine.searches, planted):
         if search["refused"]:
             text = f"search {search['number']} t={search['t']} W={search['window']} refused"
         else:
@@ -222,7 +236,7 @@ def run_top(name, stream, planted, part="top"):
             text = (f"search {search['number']} t={search['t']} W={search['window']} "
                     f"P={search['passes']} rate={search['rate_mode']} peak {search['peak']} "
                     f"runner {search['runner']} detected {int(search['detected'])}")
-        print(f"{part:4s} {name:24s} planted {planted[search['number']]:20s} {text}", flush=True)
+        print(f"{part:4s} {name:24s} planted {label:20s} {text}", flush=True)
     events = sum(1 for index in range(0, len(results), 6) if results[index][1] >> 24 == 0xA1)
     if events:
         print(f"{part:4s} {name:24s} event packets {events}", flush=True)
@@ -451,6 +465,89 @@ def live_case(chips, code):
     write_stream(folder / "res.hex", results[0])
     write_stream(folder / "res_alt.hex", results[1])
     write_lines(folder / "samp.hex", [f"{i & 0xF:x}{q & 0xF:x}" for i, q in zip(x_i, x_q)])
+    return x_i, x_q
+
+
+# Default thresholds flag
+
+def default_thresh_cases(chips, code, live_samples):
+    # Plant an even and an odd hypothesis 101 apart, as in the edge cases, so that a window puts one of them
+    # on any wanted hypothesis and leaves the other out of the search
+    window, d0, planted_bin = 3400, carrier_word(-7700.0), 7
+    even, odd = 44, 145
+    store = store_from_input(*synthesize(217, chips, window, [(even, burst_increment(d0, planted_bin), 1.0),
+                                                               (odd, burst_increment(d0, planted_bin), 1.0)]))
+
+    def poly_at(hypothesis):
+        planted = odd if hypothesis % 2 else even
+        return poly_packet(*poly_for(window + (planted - hypothesis) // 2), d0, 0)
+
+    # Full rate. Peak hypothesis 0x12 with the flag set, a noise window that the reset ratio threshold
+    # refuses, a refused window, 0x25 after a THRESH, and 0x12 again after rst_n.
+    quiet = poly_packet(*poly_for(window + 200), d0, 0)
+    stream = (playback_packet(store) + code_packet(code) + poly_at(0x12) + mode_packet(0, 2, 3) + start_packet()
+              + quiet + mode_packet(0, 2, 1) + start_packet()
+              + poly_packet(*poly_for(-40), d0, 0) + start_packet()
+              + thresh_packet(1000000, 32) + poly_at(0x25) + mode_packet(0, 2, 5) + start_packet()
+              + engine_reset() + poly_at(0x12) + mode_packet(0, 2, 3) + start_packet())
+    searches = run_top("thresh_default_full", stream, ["h18", "none", "refused", "h37", "h18"])
+    strong, noise, refused, applied, after_reset = searches
+    assert refused["refused"] and not noise["detected"]
+    for search, hypothesis in ((strong, 0x12), (applied, 0x25), (after_reset, 0x12)):
+        assert search["detected"] and search["peak"][1] == hypothesis, "thresh_default_full"
+    assert 16 * noise["peak"][0] < 32 * noise["runner"][0], "noise search under twice its runner-up"
+
+    # Reduced power. 0x12 with the flag set, then a THRESH, then sys_rst_n alone, which keeps it clear.
+    stream = (playback_packet(store) + code_packet(code) + poly_at(0x12) + mode_packet(1, 2, 2) + start_packet()
+              + thresh_packet(1000000, 32) + poly_at(9) + mode_packet(1, 2, 1) + start_packet()
+              + port_reset() + start_packet())
+    searches = run_top("thresh_default_reduced", stream, ["h18", "h9", "h9"])
+    assert [search["peak"][1] for search in searches] == [0x12, 9, 9]
+
+    # Malformed THRESH packets of each kind, each with a peak threshold that would end every detection, then a
+    # well-formed one with the reset values
+    never = 0xFFFFFFFF
+    # Header only, ended early by cfg_last, a word too long, a reserved header bit, cut by sys_rst_n
+    bad = [
+        packet(THRESH),
+        packet(THRESH, 0, [never]),
+        packet(THRESH, 0, [never, 255, 0]),
+        packet(THRESH, 0x000100, [never, 255]),
+        packet(THRESH, 0, [never, 255])[:2] + port_reset(),
+    ]
+    stream = playback_packet(store) + code_packet(code) + poly_at(5) + mode_packet(0, 2, 1) + start_packet()
+    for item in bad:
+        stream += item + start_packet()
+    stream += thresh_packet(0, 32) + start_packet()
+    labels = ["h5"] * (len(bad) + 2)
+    searches = run_top("thresh_malformed", stream, labels)
+    assert all(search["detected"] and search["peak"][1] == 5 for search in searches), "malformed THRESH"
+
+    # A THRESH packet open when the live capture is accepted. It ends before the search, whose peak threshold
+    # then refuses the detection.
+    x_i, x_q = live_samples
+    poly = poly_for(4321) + (carrier_word(31234.0), 0)
+    stream = (code_packet(code) + poly_packet(*poly) + mode_packet(0, 2, 1) + thresh_packet(never, 32))
+    results = []
+    for shift in (0, 1):
+        engine = model.Engine()
+        engine.configure(stream[:-1])
+        first = PRE_SAMPLES + shift - 5
+        assert not engine.capture(x_i[first:first + model.CAPTURE_INPUTS + 5],
+                                  x_q[first:first + model.CAPTURE_INPUTS + 5]), "search before the THRESH end"
+        results.append(engine.configure(stream[-1:]))
+        search = engine.searches[0]
+        assert not search["detected"], "open THRESH"
+        print(f"top  {'thresh_open_capture x0+' + str(shift):24s} planted {'h4 b9.3':20s} W={search['window']} "
+              f"peak {search['peak']} runner {search['runner']} detected {int(search['detected'])}",
+              flush=True)
+
+    # The bench plays the samples of live_full
+    folder = CASES / "top" / "thresh_open_capture"
+    folder.mkdir(parents=True)
+    write_stream(folder / "cfg.hex", stream)
+    write_stream(folder / "res.hex", results[0])
+    write_stream(folder / "res_alt.hex", results[1])
 
 
 def main():
@@ -465,7 +562,8 @@ def main():
     corr_cases(chips, code)
     print("top cases", flush=True)
     top_cases(chips, code)
-    live_case(chips, code)
+    live_samples = live_case(chips, code)
+    default_thresh_cases(chips, code, live_samples)
     print("256-hypothesis cases", flush=True)
     edge256_cases(chips, code)
     print("ratio threshold cases", flush=True)

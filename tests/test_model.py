@@ -258,8 +258,10 @@ def test_window_refusal_and_numbering(chips):
         gen_cases.start_packet(),
     ))
     words = [data for _, data in results]
-    # The peak of the one-pass reduced_power search lies on a code edge (bit 3)
-    assert words[0] & ~3 == 0xA000000C and words[5] == model.MAX_WINDOW << 16
+    # The peak of the one-pass reduced_power search lies on a code edge (bit 3),
+    # and no THRESH packet came before it, so the default thresholds flag (bit 5)
+    # is set
+    assert words[0] & ~3 == 0xA000002C and words[5] == model.MAX_WINDOW << 16
     assert words[6] == 0xA2010000 and words[11] == (model.MAX_WINDOW + 1) << 16
     assert words[7:11] == [0, 0, 0, 0]
     assert [search["t"] for search in engine.searches] == [0, 1]
@@ -315,7 +317,10 @@ def test_partition_cases_match_model():
 
 
 def test_top_cases_match_model():
-    folders = sorted(path for path in (CASES / "top").iterdir() if path.is_dir())
+    # The default thresholds cases pulse resets between their packets, and
+    # tests/default_thresh/test_default_thresh.py compares them
+    folders = sorted(path for path in (CASES / "top").iterdir()
+                     if path.is_dir() and not path.name.startswith("thresh_"))
     assert len(folders) >= 14, "top cases missing, run tests/gen_cases.py"
     for folder in folders:
         print(f"top case {folder.name}")

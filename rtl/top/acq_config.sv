@@ -22,6 +22,7 @@ module acq_config (
     output logic [15:0] epoch_count,
     output logic [31:0] thr_peak,
     output logic [7:0]  thr_ratio,
+    output logic        thr_applied,   // a well-formed THRESH applied since rst_n
     output logic        rate_mode,
     output logic [2:0]  store_shift,
     output logic [7:0]  pass_limit,
@@ -111,6 +112,7 @@ module acq_config (
     logic [31:0] poly_d1_next;
     logic [31:0] thr_peak_next;
     logic [7:0]  thr_ratio_next;
+    logic        thr_applied_next;
     logic        rate_mode_next;
     logic [2:0]  store_shift_next;
     logic [7:0]  pass_limit_next;
@@ -371,6 +373,7 @@ module acq_config (
         poly_d1_next = poly_d1;
         thr_peak_next = thr_peak;
         thr_ratio_next = thr_ratio;
+        thr_applied_next = thr_applied;
         rate_mode_next = rate_mode;
         store_shift_next = store_shift;
         pass_limit_next = pass_limit;
@@ -384,6 +387,7 @@ module acq_config (
         if (data_take && thresh_commit) begin
             thr_peak_next = shadow[0];
             thr_ratio_next = word_data[7:0];
+            thr_applied_next = 1'b1;
         end
         if (header_take && !claim_bad && (kind == KindMode)) begin
             rate_mode_next = word_data[0];
@@ -401,6 +405,7 @@ module acq_config (
             poly_d1 <= '0;
             thr_peak <= '0;
             thr_ratio <= 8'd32;
+            thr_applied <= 1'b0;
             rate_mode <= 1'b1;
             store_shift <= 3'd2;
             pass_limit <= '0;
@@ -412,6 +417,7 @@ module acq_config (
             poly_d1 <= poly_d1_next;
             thr_peak <= thr_peak_next;
             thr_ratio <= thr_ratio_next;
+            thr_applied <= thr_applied_next;
             rate_mode <= rate_mode_next;
             store_shift <= store_shift_next;
             pass_limit <= pass_limit_next;

@@ -28,6 +28,7 @@ module acq_decision #(
     input  logic             bad_packet,
     input  logic [31:0]      thr_peak,
     input  logic [7:0]       thr_ratio,
+    input  logic             thr_applied,
     output logic             result_done,
 
     output logic [31:0]      res_word,
@@ -616,8 +617,9 @@ module acq_decision #(
             end
         end else begin
             case (word_index)
-                3'd0: next_word = {4'hA, report_status, report_number, 6'd0, packet_events, 3'd0, doppler_edge,
-                                   code_edge, report_rate_mode, report_runner_found, report_detected};
+                3'd0: next_word = {4'hA, report_status, report_number, 6'd0, packet_events, 2'd0,
+                                   !thr_applied && report_status == StatusDone, doppler_edge, code_edge,
+                                   report_rate_mode, report_runner_found, report_detected};
                 3'd1: next_word = {8'd0, report_passes, 4'd0, det_gpeak_bin, det_gpeak_hyp};
                 3'd2: next_word = report_peak_mag;
                 3'd3: next_word = {20'd0, report_runner_bin, report_runner_hyp};

@@ -68,6 +68,7 @@ module burwell_acq (
     logic [15:0] epoch_count;
     logic [31:0] thr_peak;
     logic [7:0]  thr_ratio;
+    logic        thr_applied;
     logic        rate_mode;
     logic [2:0]  store_shift;
     logic [7:0]  pass_limit;
@@ -262,6 +263,7 @@ module burwell_acq (
         .epoch_count(epoch_count),
         .thr_peak(thr_peak),
         .thr_ratio(thr_ratio),
+        .thr_applied(thr_applied),
         .rate_mode(rate_mode),
         .store_shift(store_shift),
         .pass_limit(pass_limit),
@@ -301,6 +303,7 @@ module burwell_acq (
         .bad_packet(bad_packet),
         .thr_peak(thr_peak),
         .thr_ratio(thr_ratio),
+        .thr_applied(thr_applied),
         .result_done(result_done),
         .res_word(res_word),
         .res_word_last(res_word_last),

@@ -1,19 +1,19 @@
 // Top clock gate checks
 
 // Parser registers and settings
-bind acq_config acq_gate_hold #(.WIDTH(559)) u_hold_config (
+bind acq_config acq_gate_hold #(.WIDTH(560)) u_hold_config (
     .clk(clk_core), .enable(config_enable), .test_enable(scan_en),
     .live('1),
     .d({word_index_next, high_half_next, low_half_next, code_pointer_next, play_pointer_next,
         shadow_next[0], shadow_next[1], shadow_next[2], shadow_next[3],
         code_address_next, code_write_data_next, play_address_next, play_write_data_next,
         poly_c0_next, poly_c1_next, poly_c2_next, poly_d0_next, poly_d1_next,
-        thr_peak_next, thr_ratio_next, rate_mode_next, store_shift_next, pass_limit_next, epoch_count_next}),
+        thr_peak_next, thr_ratio_next, thr_applied_next, rate_mode_next, store_shift_next, pass_limit_next, epoch_count_next}),
     .q({word_index, high_half, low_half, code_pointer, play_pointer,
         shadow[0], shadow[1], shadow[2], shadow[3],
         code_address, code_write_data, play_address, play_write_data,
         poly_c0, poly_c1, poly_c2, poly_d0, poly_d1,
-        thr_peak, thr_ratio, rate_mode, store_shift, pass_limit, epoch_count}));
+        thr_peak, thr_ratio, thr_applied, rate_mode, store_shift, pass_limit, epoch_count}));
 
 // Prediction, its multiplier and results
 bind acq_predict acq_gate_hold #(.WIDTH(680)) u_hold_predict (
