@@ -16,9 +16,6 @@ CHECK_ENV = env CHECK_TOP=burwell_acq CHECK_COPIES="u_corr0 u_corr1 u_corr2 u_co
   CHECK_LIBS_FAST="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib" \
   CHECK_THREADS=$(CHECK_THREADS) $(CHECK_ENDPOINTS_$(TOP))
 
-# The ECO's top is also timed at the data pins that its mapping rewired
-CHECK_ENDPOINTS_burwell_acq_eco = CHECK_ENDPOINTS="$$(sed -n 's/^  {\([^}]*\)} D .*/\1\/D/p' $(TOP_DIR)/mapping.tcl | sed 's/[][]/\\&/g')"
-
 .PHONY: flat-timing clock-check flat-timing-bad flat-timing-annotation-bad clock-check-bad checks
 checks: flat-timing clock-check flat-timing-bad flat-timing-annotation-bad clock-check-bad
 

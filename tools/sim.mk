@@ -113,8 +113,7 @@ PYTHON ?= python3
 # selects the SRAM model's untimed branch.
 SCAN_SIM := poppy sim --threads 3 --seed 1 +define+FUNCTIONAL -nospecify --top scan_tb
 
-# The ECO keeps the release's scan chains, so both tops are traced against
-# the release's stitch reports.
+# The chains are traced against the release's stitch reports.
 SCAN_RUN = SCAN_BUILD=$(SCAN_BUILD) SIMULATE="$(SCAN_SIM)" PYTHON=$(PYTHON) LEVEL_BUILD=$(SIM_BUILD) \
     SCAN_PARTITION_NETLIST=$(SCAN_PARTITION_NETLIST) SCAN_TOP_NETLIST=$(SCAN_TOP_NETLIST) \
     $(SIM_ROOT)/tests/scan/run_scan.sh

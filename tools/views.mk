@@ -67,11 +67,8 @@ $(VIEWS_DIR)/burwell_acq.lef: $(VIEWS_DIR)/routed.txt flow/common/views_lef.tcl 
 	mv $@.tmp $@
 
 # Hand-off constraints, each mode resolved on the routed top at the slow
-# corner, which fixes the reference register of every port budget. The ECO's
-# top is timed with the release's constraints, which it fingerprints apart,
-# so that its views never write into the release's folder.
+# corner, which fixes the reference register of every port budget
 VIEWS_CONSTRAINTS_burwell_acq := $(BUILD)/burwell_acq/constraints.sha256
-VIEWS_CONSTRAINTS_burwell_acq_eco := $(call STAMP,$(wildcard constraints/burwell_acq_*.sdc))
 
 define views_sdc_rule
 $(VIEWS_DIR)/sdc/burwell_acq_$(1).sdc: $(VIEWS_DIR)/routed.txt flow/common/views_sdc.tcl $(VIEWS_CONSTRAINTS_$(TOP)) $(SRAM_LIBS)
@@ -211,34 +208,3 @@ check-views-gds-bad: $(VIEWS_BAD_DIR)/burwell_acq_twice.gds
 	@cat $(VIEWS_BAD_DIR)/gds_twice.log
 	@grep -q "structure names defined once: FAIL" $(VIEWS_BAD_DIR)/gds_twice.log || { echo "views check passed the cell defined twice"; exit 1; }
 	@echo "views check: the GDS with a cell defined twice fails as it must"
-
-# The ECO's abstract against the release's
-# A metal-only change must leave the top's abstract as the release wrote it.
-# Only the leading comment lines are ignored, because they carry the writer
-# and its date. Either abstract is written first, under its own TOP, if it is
-# missing or older than its routed results, so the targets run from any TOP.
-VIEWS_RELEASE_LEF := $(BUILD)/views/burwell_acq.lef
-VIEWS_ECO_LEF := $(BUILD)/views_eco/burwell_acq.lef
-VIEWS_MOVED_PIN := cfg_data[0]
-VIEWS_MOVED_LEF := $(BUILD)/views_eco/bad/burwell_acq_moved_pin.lef
-
-.PHONY: views-lef-equal views-lef-equal-bad
-
-views-lef-equal:
-	@$(MAKE) --no-print-directory TOP=burwell_acq $(VIEWS_RELEASE_LEF)
-	@$(MAKE) --no-print-directory TOP=burwell_acq_eco $(VIEWS_ECO_LEF)
-	$(PYTHON) scripts/check_views.py lef-equal --lef $(VIEWS_ECO_LEF) --reference $(VIEWS_RELEASE_LEF)
-
-# Move the first shape of one pin by 0.96 um in a copy, which must fail
-views-lef-equal-bad:
-	@$(MAKE) --no-print-directory TOP=burwell_acq_eco $(VIEWS_ECO_LEF)
-	@mkdir -p $(dir $(VIEWS_MOVED_LEF))
-	awk -v pin='$(VIEWS_MOVED_PIN)' '/^  PIN / { name = $$2 } \
-	  name == pin && /^ +RECT/ && !moved { printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.96, $$4, $$5 + 0.96; moved = 1; next } \
-	  { print } END { if (!moved) exit 1 }' $(VIEWS_ECO_LEF) > $(VIEWS_MOVED_LEF)
-	@! $(PYTHON) scripts/check_views.py lef-equal --lef $(VIEWS_MOVED_LEF) --reference $(VIEWS_ECO_LEF) \
-	  > $(dir $(VIEWS_MOVED_LEF))lef_equal.log
-	@cat $(dir $(VIEWS_MOVED_LEF))lef_equal.log
-	@grep "abstract equal to the reference: FAIL" $(dir $(VIEWS_MOVED_LEF))lef_equal.log | grep -qF "PIN $(VIEWS_MOVED_PIN)" || \
-	  { echo "views check passed the abstract with $(VIEWS_MOVED_PIN) moved"; exit 1; }
-	@echo "views check: the abstract with $(VIEWS_MOVED_PIN) moved fails as it must"
