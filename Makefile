@@ -62,6 +62,7 @@ all: place-acq_corr
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/bench_edge256.mk
+-include tools/scan_power.mk
 
 .PHONY: clean-%
 clean-%:
@@ -128,7 +129,7 @@ partition-sources: $(BUILD)/acq_corr/power_sources.toml
 # The project's own checks on the routed layout
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing flat-timing-annotation-bad clock-check mux mux-routed \
   reset-x em-check check-routed-floorplan gate-check gate-check-bad capture capture-bad hold-cells \
-  check-spares check-spares-bad
+  check-spares check-spares-bad scan-power scan-power-bad
 
 OWN_LOG = $(BUILD)/own$(TOP_SUFFIX)_$(1).log
 
@@ -146,7 +147,7 @@ own-checks:
 # Layout at the release's thread count, at which it repeats exactly. Run the
 # partition's sign-off to its verdict before the top's, whose levels check
 # reads it, then the own checks on the top and the release checksums' bad
-# case.
+# case, with the hold buffers counted by cause.
 RELEASE_THREADS := 8
 
 signoff:
@@ -156,6 +157,7 @@ signoff:
 	signoff run signoff/acq_corr.toml || status=1; \
 	signoff run signoff/burwell_acq.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory hold-causes hold-causes-bad || status=1; \
 	$(MAKE) --no-print-directory release-checksums-bad || status=1; \
 	exit $$status
 
@@ -271,6 +273,56 @@ cell-classes: $(foreach level,$(LEVELS),$(CLASS_DIR)/$(level)/cell_classes.rst)
 # The hold buffer count of each level against its limit
 .PHONY: hold-cells
 hold-cells: cell-classes
+
+# Hold buffers of each routed level by the mode, corner, endpoint group and
+# clock branches that need them, and the scan_clk offsets of clk_samp's
+# registers at the top. Each level is read as its repair read it, the top
+# with the partition's timing view at each corner. The routed files are read
+# without being prerequisites, so that this never starts a layout stage.
+HOLD_CAUSES_DIR := $(BUILD)/hold_causes
+HOLD_CAUSES_THREADS := 4
+HOLD_CAUSES_LIBS_SLOW_acq_corr := $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+HOLD_CAUSES_LIBS_FAST_acq_corr := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BUILD)/kit/$(SRAM)_fast_1p32V_m55C.lib
+HOLD_CAUSES_LIBS_SLOW_burwell_acq = $(HOLD_CAUSES_LIBS_SLOW_acq_corr) $(BUILD)/acq_corr/acq_corr_slow.lib
+HOLD_CAUSES_LIBS_FAST_burwell_acq = $(HOLD_CAUSES_LIBS_FAST_acq_corr) $(BUILD)/acq_corr/acq_corr_fast.lib
+HOLD_CAUSES_LEFS_acq_corr := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
+HOLD_CAUSES_LEFS_burwell_acq = $(HOLD_CAUSES_LEFS_acq_corr) $(BUILD)/acq_corr/acq_corr.lef
+HOLD_CAUSES_ARGS_burwell_acq := --offsets
+
+.PHONY: hold-causes
+hold-causes:
+	@mkdir -p $(HOLD_CAUSES_DIR)
+	@$(MAKE) --no-print-directory cell-classes > $(HOLD_CAUSES_DIR)/cell_classes.log 2>&1 || true
+	@for level in $(LEVELS); do \
+	  results=$(BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base; \
+	  case $$level in \
+	    acq_corr) lefs="$(HOLD_CAUSES_LEFS_acq_corr)"; slow="$(HOLD_CAUSES_LIBS_SLOW_acq_corr)"; \
+	      fast="$(HOLD_CAUSES_LIBS_FAST_acq_corr)"; args="$(HOLD_CAUSES_ARGS_acq_corr)";; \
+	    *) lefs="$(HOLD_CAUSES_LEFS_burwell_acq)"; slow="$(HOLD_CAUSES_LIBS_SLOW_burwell_acq)"; \
+	      fast="$(HOLD_CAUSES_LIBS_FAST_burwell_acq)"; args="$(HOLD_CAUSES_ARGS_burwell_acq)";; \
+	  esac; \
+	  env HOLD_OUT=$(HOLD_CAUSES_DIR)/$$level HOLD_TOP=$$level HOLD_LEFS="$$lefs" \
+	    HOLD_LIBS_SLOW="$$slow" HOLD_LIBS_FAST="$$fast" HOLD_NETLISTS=$$results/6_final.v \
+	    HOLD_SPEF=$$results/6_final.spef HOLD_THREADS=$(HOLD_CAUSES_THREADS) \
+	    $(PNR_TOOL) -no_init -no_splash -exit scripts/hold_causes.tcl || exit 1; \
+	  expect=$$($(PYTHON) -c "import json; print(json.load(open('$(CLASS_DIR)/'+'$$level'+'/cell_classes.json'))['reason_counts']['hold'])") || exit 1; \
+	  $(PYTHON) scripts/hold_causes.py --folder $(HOLD_CAUSES_DIR)/$$level --level $$level $$args \
+	    --expect $$expect --out $(HOLD_CAUSES_DIR)/$$level.rst > $(HOLD_CAUSES_DIR)/$$level.log || { cat $(HOLD_CAUSES_DIR)/$$level.log; exit 1; }; \
+	  tail -1 $(HOLD_CAUSES_DIR)/$$level.log; \
+	done
+
+# The count must fail when the chains hold one buffer fewer than the cell
+# classes report
+.PHONY: hold-causes-bad
+hold-causes-bad:
+	@expect=$$($(PYTHON) -c "import json; print(json.load(open('$(CLASS_DIR)/burwell_acq/cell_classes.json'))['reason_counts']['hold'] + 1)") || exit 1; \
+	if $(PYTHON) scripts/hold_causes.py --folder $(HOLD_CAUSES_DIR)/burwell_acq --level burwell_acq --expect $$expect \
+	    --out $(HOLD_CAUSES_DIR)/bad.rst > $(HOLD_CAUSES_DIR)/bad.log; then \
+	  echo "hold causes: passed a count one buffer off"; exit 1; \
+	fi; \
+	grep -q "hold causes: FAIL, .* hold buffers in the chains, $$expect in the cell classes" $(HOLD_CAUSES_DIR)/bad.log \
+	  || { cat $(HOLD_CAUSES_DIR)/bad.log; echo "hold causes: the bad count failed for another reason"; exit 1; }; \
+	echo "hold causes: a count one buffer off fails, as it must"
 
 # The detector's first stage, from the SRAM wrappers' read registers and the
 # dump's data registers, at placement and after the tree, at the slow corner

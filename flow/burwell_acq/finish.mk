@@ -12,6 +12,12 @@ export CTS_CLOCK_NETS = clk_core_tree clk_samp_root clk_sys_root
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/burwell_acq_scan_shift.sdc
+# Scan-leg delays of the test muxes, ahead of the trees. In scan_shift on
+# the first routed run of release 1.8, clk_sys's registers took scan_clk
+# 0.843 ns (slow) and 0.329 ns (fast) before clk_core's mean, and clk_samp's
+# 0.482 and 0.207 ns; dlygate4sd3_1 gives about 0.65 and 0.30 ns on this
+# load, and dlygate4sd2_1 about 0.35 and 0.17 ns (runs/hold_buffers_1_8.rst).
+export SCAN_LEG_DELAYS = u_scan_mux_sys sg13g2_dlygate4sd3_1 u_scan_mux_samp sg13g2_dlygate4sd2_1
 export CTS_CHECK_TCL = $(PROJECT_DIR)/flow/burwell_acq/partition_clock.tcl
 export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/acq_corr/reports/final.txt
 export CTS_PARTITION_OFFSET = 0.25

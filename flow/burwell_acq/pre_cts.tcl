@@ -84,6 +84,36 @@ puts "clock roots: u_clock_mux.u_gate_fast/B behind [$enable_inst getName]"
 [$block findGroup clock_muxes] addInst $enable_inst
 $buffer_inst setDoNotTouch 1
 $enable_inst setDoNotTouch 1
+
+# Delay scan_clk on the scan legs of the test muxes whose trees are short
+# In scan_shift every root takes scan_clk, and nothing balances the roots'
+# trees against each other. clk_sys's and clk_samp's trees are shallower than
+# clk_core's, so their registers take scan_clk earlier, and every scan
+# capture path from them into clk_core, and every scan output from clk_sys,
+# needs hold buffers. A delay cell ahead of the mux's scan gate moves the
+# whole tree in scan mode alone: functional clocks do not pass that gate.
+# Each cell is sized from the measured offsets at the fast and the slow
+# corner, where a delay cell slows about as much as the trees do.
+foreach {mux cell} $::env(SCAN_LEG_DELAYS) {
+  set gate [$block findInst $mux.u_gate_scan]
+  if {$gate eq "NULL"} {
+    error "scan leg delay: no gate $mux.u_gate_scan"
+  }
+  lassign [$gate getLocation] leg_x leg_y
+  set delay [insert_buffer -buffer_cell [get_lib_cells $cell] -load_pins [get_pins $mux.u_gate_scan/A] \
+    -location [list [expr {double($leg_x) / $dbu}] [expr {double($leg_y) / $dbu}]] \
+    -buffer_name $mux.scan_delay -net_name $mux.scan_clk_delayed]
+  set delay_inst [$block findInst [get_full_name $delay]]
+  $delay_inst rename $mux.scan_delay
+  [[$delay_inst findITerm X] getNet] rename $mux.scan_clk_delayed
+  set region "no region"
+  if {[$gate getGroup] ne "NULL"} {
+    set region [[$gate getGroup] getName]
+    [$gate getGroup] addInst $delay_inst
+  }
+  $delay_inst setDoNotTouch 1
+  puts "scan leg delay: $cell ahead of $mux.u_gate_scan/A, in $region"
+}
 detailed_placement
 
 # Report where the buffer landed
