@@ -7,7 +7,8 @@ area recovery and a smaller outline, R17 to R21 from the release 1.4 review
 of the detector's arithmetic, R22 to R26 from the release 1.5 review of the
 search-edge flag ECO, R27 to R30 from the release 1.6 review of the flags in
 the RTL and the spare cells, R31 to R35 from the release 1.7 review of the
-metal-only ECO, and S1 to S5 from a second review.
+metal-only ECO, R36 to R39 from the release 1.8 review of the next base,
+and S1 to S5 from a second review.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -462,6 +463,57 @@ the status column changes as results land.
        ends.
      - the new cases with a THRESH packet open at a capture and with reset
        thresholds and a peak under twice its runner-up
+     - met
+   * - R36
+     - The fold, landed alone, fails CI and ``make signoff``. The ECO's
+       patched-copy step applies the flag patches to a head that already
+       holds them and stops, its model, cases and bench runs fail with it,
+       and the bench run that expects release 1.6's netlist to fail now
+       passes.
+     - high
+     - The landing that folds the flag also retires the ECO's patches,
+       configuration, checksum manifest, make and CI steps and its level in
+       ``make signoff``, with the tool-specific make includes in a
+       tools-only commit. Release 1.7's commit keeps them.
+     - CI 40 of 40 on the fold (5bc1ec8, 809 s) and on the release commit,
+       and ``make signoff`` of the release with two levels
+       (``runs/release_1_8.rst``)
+     - met
+   * - R37
+     - A scan-leg delay sized at the fast corner can take clk_samp's port
+       registers past the scan port skew limit of 1.2 ns at the slow
+       corner (0.866 ns in release 1.6), since a delay cell slows about 2.3
+       times from the fast to the slow corner.
+     - medium
+     - The offsets of clk_samp's launch, capture and port registers from
+       clk_core's and from the scan_clk mean were measured at both corners
+       first. Both roots' offsets grow from fast to slow as a delay cell
+       does, and each delay was sized from both corners. An attempt counts
+       only with the port skew and hold passing at both corners.
+     - ``make hold-causes`` offset tables, the sign-off's port skew (0.284
+       ns at the slow corner) and hold checks (``runs/hold_buffers_1_8.rst``,
+       ``runs/release_1_8.rst``)
+     - met
+   * - R38
+     - The kit's extra DRC rules have run in ``make signoff`` since release
+       1.4, and release 1.4 gave each level's register spread and SRAM lead,
+       so a record that calls them new claims what is not so.
+     - low
+     - Only scan shift power and its IR drop are new figures. The spread and
+       lead are restated for the new base, and the extra rules run in
+       ``make signoff`` as before.
+     - the wording of ``runs/release_1_8.rst``
+     - met
+   * - R39
+     - The folded flag register keeps a comment that it runs on free-running
+       clk_core for the metal ECO's spare flops, while ``thr_peak``, which
+       the same commit writes, is on the gated ``config_clk``.
+     - low
+     - ``thr_applied`` is an ordinary register on ``config_clk`` beside
+       ``thr_peak``. The gate's enable (state not at the header) is open at
+       the commit, and the config gate's hold assertion covers it.
+     - the locked bench bit-exact on RTL and netlists, ``make gate-check``,
+       and equivalence in the release run
      - met
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words

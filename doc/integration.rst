@@ -295,6 +295,18 @@ flip-flops shifts in N cycles. For capture, lower ``scan_en`` with
 ``scan_mode`` still high. In the functional modes ``scan_mode`` and
 ``scan_en`` must be low.
 
+The scan_shift SDC also covers capture. The kit's scan flop checks setup
+and hold on D whatever its scan enable holds, so the scan_shift analysis
+times every functional D path at scan_clk with every root on scan_clk,
+which is the capture cycle with ``scan_mode`` high and ``scan_en`` low. A
+capture cycle differs from shift in one way that the analysis does not
+model. With ``scan_en`` low the clock gates follow their functional enables,
+so a gated register captures only if its enable is true in that cycle,
+while the analysis times its D path as if its gate were open. In scan mode
+the test muxes of clk_sys and clk_samp take scan_clk through a delay cell,
+which keeps those roots' registers within 0.26 ns of clk_core's at the
+slow corner. Functional clocks do not pass it.
+
 Hand-off views
 --------------
 

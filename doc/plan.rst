@@ -1415,6 +1415,53 @@ differs and fails on a clock net, and ``scripts/eco_masks.py`` compares
 release 1.6's and 1.7's merged GDS layer by layer and must name only
 Metal1 to Metal3 and Via1 to Via2.
 
+Release 1.8 base
+----------------
+
+Release 1.8 is a new base-layer spin. The flag of release 1.7 is now in the
+RTL, the model, the testbench and the cases, so every result packet equals
+release 1.7's, bit 5 included. ``thr_applied`` is an ordinary register of
+the configuration unit on ``config_clk``, beside ``thr_peak``, which the
+same THRESH commit writes. The release 1.7 patch had put it on the
+free-running tree only because its spare flop hung there. The gate's enable
+is open at the commit, so the results do not change. The RTL changed after
+freeze because release 1.7 changed the function. The partition's RTL, and
+its routed database, are release 1.6's. The spares that release 1.7 used
+are spares again, and every group is unused.
+
+Scan capture and the root offsets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kit's scan flop checks setup and hold on D whatever ``SCE`` holds, so
+the scan_shift analysis times every functional D path at scan_clk with
+every root on scan_clk. That is the capture cycle of a scan test
+(``scan_mode`` high, ``scan_en`` low), and the hold buffers on those paths
+are needed for capture. The flow's shift scenes leave ``scan_en`` free so
+that the gated registers are timed too.
+
+Nothing balances the five roots' trees against each other in scan mode.
+On the first routed run of this base, clk_sys's registers took scan_clk
+0.843 ns (slow corner) and 0.329 ns (fast) before clk_core's mean, and
+clk_samp's 0.482 and 0.207 ns. Their capture paths into clk_core and
+clk_sys's result pins then needed 233 of the top's 522 hold buffers. Both
+offsets grow from the fast to the slow corner about as a delay cell does,
+so ``flow/burwell_acq/pre_cts.tcl`` puts a delay cell on the scan leg of
+each of these roots' test muxes, ahead of the tree:
+
+==================  =========================  ==============================
+root                cell                       delay on this load, slow / fast
+==================  =========================  ==============================
+``u_scan_mux_sys``  ``sg13g2_dlygate4sd3_1``   about 0.65 / 0.30 ns
+``u_scan_mux_samp`` ``sg13g2_dlygate4sd2_1``   about 0.35 / 0.17 ns
+==================  =========================  ==============================
+
+Functional clocks do not pass the scan gate, so the functional trees,
+their insertion and the west pins' budgets are unchanged. The scan port
+skew is a limit of the specification (1.2 ns), and the delays bring it
+from 0.866 ns to 0.284 ns at the slow corner. The top's hold buffers fell
+to 333. ``runs/hold_buffers_1_8.rst`` has the counts by cause and the
+attempt that was not kept.
+
 Hand-off
 --------
 

@@ -699,3 +699,41 @@ threads after it.
      - 5,955 s + 842 s + 1,132 s + 956 s + 481 s + 478 s
      - release_1_7.rst
 
+   * - 2026-12-24
+     - both
+     - release 1.8 first routed run, the flag folded into the RTL (5bc1ec8): partition DEF equal to release 1.6's, top hold buffers 522 against 482, counted by cause with make hold-causes
+     - +0.532 (top)
+     - 0
+     - +0.091 (top)
+     - not read
+     - 0
+     - 7,694,852 um2 die
+     - 24,740 with spares
+     - not timed
+     - hold_buffers_1_8.rst
+
+   * - 2026-12-24
+     - top
+     - release 1.8 hold attempt 1: sg13g2_dlygate4sd3_1 on the scan leg of u_scan_mux_sys and sg13g2_dlygate4sd2_1 on u_scan_mux_samp, from the tree on; hold buffers 333, scan port skew 0.284 ns slow, sign-off slack 75 of 75 and clocks 21 of 21; kept
+     - +0.547
+     - 0
+     - +0.052
+     - not read
+     - 0
+     - 7,694,852 um2 die
+     - 24,551 with spares
+     - not timed
+     - hold_buffers_1_8.rst
+
+   * - 2026-12-24
+     - top
+     - release 1.8 hold attempt 2: sg13g2_dlygate4sd3_1 on both scan legs; clk_samp transfer chains gone but hold buffers 375, more into the SRAMs in full_rate; not kept
+     - +0.521
+     - 0
+     - +0.083
+     - not read
+     - 0
+     - 7,694,852 um2 die
+     - 24,596 with spares
+     - not timed
+     - hold_buffers_1_8.rst
