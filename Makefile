@@ -34,10 +34,9 @@ MACRO_VIEWS_burwell_acq = $(foreach corner,slow fast typ,$(BUILD)/acq_corr/acq_c
 # The top's pins stay where the released pin order puts them
 PIN_DEPS_burwell_acq := doc/pin_order.rst
 
-# Releases 1.1 and 1.2 took the clock mux ECO on the routed top before its
-# final stage. The floorplan now fixes the clock mux's cells as one group,
-# on which the ECO's move made the duty cycle worse, so the top has none.
-ECO_burwell_acq :=
+# The routed top takes a slew ECO before its final stage. Releases 1.1 and
+# 1.2 took a clock mux ECO there instead.
+ECO_burwell_acq := flow/burwell_acq/slew_eco.tcl
 
 # Top database that the own checks and the hand-off views read. A later
 # change of the routed top, kept in a folder of its own, would be another
@@ -230,6 +229,7 @@ CLASS_FINAL_burwell_acq = $(TOP_RESULTS)/6_final.def
 CLASS_STAGES := 1_synth=1_synth.odb.def 2_1_floorplan=2_1_floorplan.odb.def 2_floorplan=2_floorplan.odb.def \
   3_1_place_gp_skip_io=3_1_place_gp_skip_io.odb.def 3_3_place_gp=3_3_place_gp.odb.def 3_place=3_place.odb.def
 CLASS_DATABASES := 4_1_cts 5_1_grt 5_2_route 5_route
+CLASS_DATABASES_burwell_acq := 5_4_eco
 CLASS_THREADS := 4
 CLASS_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
 CLASS_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef

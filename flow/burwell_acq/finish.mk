@@ -63,6 +63,12 @@ export ROUTED_SETUP_MARGIN = 0.3
 # sign-off against its 300 fF limit, under the limit at the flow's extraction.
 export ROUTED_DONT_USE = sg13g2_buf_1
 
+# Buffer, on the routed top, every net whose extracted slew comes within 20%
+# of the kit's limit of 2.5074 ns (flow/burwell_acq/slew_eco.tcl)
+export SLEW_ECO_LIMIT = 2.5074
+export SLEW_ECO_MARGIN = 20
+export SLEW_ECO_BUFFER = sg13g2_buf_4
+
 # Fill without decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/post_final_report.tcl
