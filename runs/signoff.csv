@@ -21,34 +21,16 @@ burwell_acq,bench_latency_full_us,2345.66
 burwell_acq,bench_latency_reduced_us,2678.74
 burwell_acq,bench_power_from_ns,592304
 burwell_acq,bench_power_to_ns,820324
-burwell_acq,cell_area_um2,469215
+burwell_acq,cell_area_um2,468193
 burwell_acq,core_area_um2,7.24259e+06
 burwell_acq,die_area_um2,7.69485e+06
-burwell_acq,excepted_endpoints,9516
+burwell_acq,excepted_endpoints,9500
 burwell_acq,exceptions,48
-burwell_acq,hold_slack_ns,0.043035
+burwell_acq,hold_slack_ns,0.065877
 burwell_acq,max_delays_ns,27
 burwell_acq,period_ns,7.1428
-burwell_acq,power_mw,129.709
-burwell_acq,setup_slack_ns,0.551867
-burwell_acq,synth_cells,17251
-burwell_acq,timed_endpoints,40392
-burwell_acq,wire_length_um,2.30869e+06
-burwell_acq_eco,bench_cycles,62958
-burwell_acq_eco,bench_latency_full_us,2345.66
-burwell_acq_eco,bench_latency_reduced_us,2678.74
-burwell_acq_eco,bench_power_from_ns,592304
-burwell_acq_eco,bench_power_to_ns,820324
-burwell_acq_eco,cell_area_um2,469215
-burwell_acq_eco,core_area_um2,7.24259e+06
-burwell_acq_eco,die_area_um2,7.69485e+06
-burwell_acq_eco,excepted_endpoints,9518
-burwell_acq_eco,exceptions,48
-burwell_acq_eco,hold_slack_ns,0.043035
-burwell_acq_eco,max_delays_ns,27
-burwell_acq_eco,period_ns,7.1428
-burwell_acq_eco,power_mw,129.709
-burwell_acq_eco,setup_slack_ns,0.551867
-burwell_acq_eco,synth_cells,17173
-burwell_acq_eco,timed_endpoints,40398
-burwell_acq_eco,wire_length_um,2.30936e+06
+burwell_acq,power_mw,128.992
+burwell_acq,setup_slack_ns,0.496883
+burwell_acq,synth_cells,17292
+burwell_acq,timed_endpoints,40374
+burwell_acq,wire_length_um,2.30076e+06
