@@ -475,8 +475,8 @@ the status column changes as results land.
        configuration, checksum manifest, make and CI steps and its level in
        ``make signoff``, with the tool-specific make includes in a
        tools-only commit. Release 1.7's commit keeps them.
-     - CI 40 of 40 on the fold (5bc1ec8, 809 s) and on the release commit,
-       and ``make signoff`` of the release with two levels
+     - CI 40 of 40 on the fold (5bc1ec8, 809 s) and on 1df4371, and
+       ``make signoff`` of the release with two levels
        (``runs/release_1_8.rst``)
      - met
    * - R37

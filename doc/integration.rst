@@ -439,6 +439,37 @@ writes from the spare check, holds the same table, and
 ``doc/spare_groups.rst`` gives each group's place. The cells that the ECO
 used are listed with their role in ``build/burwell_acq_eco/spares_used.txt``.
 
+Release 1.8 database
+--------------------
+
+Release 1.8 is a new base-layer spin of both levels. The default thresholds
+flag of release 1.7 is part of its RTL, so its result packets equal release
+1.7's, bit 5 included, and the seven spares that release 1.7 used are
+spares again. Every spare of both levels is unused:
+
+=========  ========================  ======  ===========  ====  ==========
+level      region                    groups  spare cells  used  flops
+=========  ========================  ======  ===========  ====  ==========
+partition  core                      39      507          0     39
+top        sample strip              6       78           0     6
+top        band and channels         31      403          0     31
+top        stream strip              3       39           0     3
+=========  ========================  ======  ===========  ====  ==========
+
+``doc/spare_use.rst`` (``make spare-use-table``) holds the same table from
+the spare check of the release run, and ``doc/spare_groups.rst`` gives
+each group's place. The partition's layout is release 1.6's, byte for byte,
+and so are its views. The top's outline, pins, pin order, LEF and supply
+stripes are release 1.6's, and its cells and wires are new, so take the
+top's GDS, netlist, SPEF, Liberty and SDC from release 1.8 together.
+
+In scan mode the test muxes of clk_sys and clk_samp now take scan_clk
+through a delay cell each, which brings those roots' registers near
+clk_core's and the scan port skew down (see Scan). The full checksums of
+the release run's DEFs and GDS are in ``release/release_1_8.sha256``, so
+that a metal-only change can start from exactly this tape-out
+(``make release-checksums``).
+
 Open items
 ----------
 

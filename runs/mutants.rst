@@ -298,3 +298,17 @@ status term left out of bit 5, the flag set by any data word
 (``make eco-bench-bad``), the flag reset to 1, an OR in place of the AND,
 the commit without the data take, the flag inverted and the status
 compare inverted.
+
+Release 1.8
+-----------
+
+With the flag folded into the RTL, the sign-off's mutant runs of release
+1.8's ``make signoff`` drew new sets from the new netlists. The top caught
+27 of 30 over all modules and 17 of 20 in control logic, and the partition
+28 of 30 and 18 of 20, above both bars at both levels. Every survivor is
+one listed above under another number: ``pass_cycle[12]``, the fields
+gate's test enable (``make gate-check-test-enable``), ``ratio_bits[0]``
+(``make bench-ratio``), ``best_dump_done``, ``search_arm`` and
+``hyp < 256`` in the top, and ``det_peak_hyp[5]``,
+``store || read_request``, ``det_peak_valid`` and ``pass_start`` in the
+partition. No mutant fell in ``thr_applied`` or its term in bit 5.
