@@ -69,20 +69,20 @@ array and periphery supplies connect to ``VDD`` inside the block.
 
 Your grid must feed every TopMetal2 stripe along its length, from above or
 from a ring at both ends. The static IR drop inside the block assumes this
-feed. At the workload's power of 129.7 mW (typical corner, all four
-partitions included; release 1.5 drew 123.5 mW) the drop is:
+feed. At the workload's power of 129.0 mW (typical corner, all four
+partitions included) the drop is:
 
 ===============  =======  =======  ===================================================
 level            VDD      VSS      feed
 ===============  =======  =======  ===================================================
-top              0.036%   0.047%   along every TopMetal2 stripe
+top              0.036%   0.039%   along every TopMetal2 stripe
 partition        0.036%   0.029%   only at the 345 VDD and 322 VSS vias where the
                                    top's stripes cross its TopMetal1 stripes
-sum              0.072%   0.076%   limit 3% per rail
+sum              0.072%   0.068%   limit 3% per rail
 ===============  =======  =======  ===================================================
 
-The figures come from the whole sign-off runs of release 1.6's
-``make signoff`` (``runs/release_1_6.rst``). They leave out your own
+The figures come from the whole sign-off runs of release 1.8's
+``make signoff`` (``runs/release_1_8.rst``). They leave out your own
 grid's drop up to the stripes.
 
 Most of the block's registers are clock gated, so its current follows its
@@ -92,8 +92,11 @@ top's cells and SRAMs) draws 21.3 mW. The spare flops are clocked on every
 edge and add about 1.3 mW to each copy. Expect short steps of current at each
 pass end, when the shadow chains load and the dump runs, and during each
 detector sweep. Every gate is held open while ``scan_en`` is high, so in scan
-shift every register is clocked, as in release 1.1. The power of scan shift
-was not measured.
+shift every register is clocked. Scan shift at 25 MHz draws 12.56 mW a
+partition copy and 67.13 mW for the block at the typical corner, on the
+scan shift simulation's activity, with a static drop of 0.059% on each rail
+at the top and 0.034% (VDD) and 0.036% (VSS) in the partition
+(``make scan-power`` in the release run).
 
 Clocks
 ------
