@@ -740,7 +740,7 @@ threads after it.
 
    * - 2026-12-24
      - both
-     - release 1.8: make signoff from a clean checkout of c0c337a (SIGNOFF PASS for the partition and the top, own checks 19 of 19, hold buffers 256 and 333, slew ECO of 2 nets), sign-off --release on the partition, and the hand-off views with their checks
+     - release 1.8: make signoff from a clean checkout of c0c337a (SIGNOFF PASS for the partition and the top, own checks 19 of 19, hold buffers 256 and 333, slew ECO of 2 nets), sign-off --release on both, and the hand-off views with their checks
      - +0.699 / +0.497
      - 0
      - +0.062 / +0.066
@@ -748,5 +748,5 @@ threads after it.
      - 0
      - 1,212,146 / 7,694,852 um2 die
      - 28,349 / 24,553 with spares
-     - 3,211 s + 973 s + 672 s
+     - 3,211 s + 973 s + 800 s + 672 s
      - release_1_8.rst

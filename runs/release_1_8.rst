@@ -31,8 +31,8 @@ Verdicts
     release checksums: the bad case fails on burwell_acq.def as it must
   signoff run signoff/acq_corr.toml --release (same clone), 973 s
     SIGNOFF PASS acq_corr: 31 passed; not applicable: frozen, levels, faults
-  signoff run signoff/burwell_acq.toml --release (same clone)
-    no verdict yet when this record was committed (the run was still in its DRC)
+  signoff run signoff/burwell_acq.toml --release (same clone), 800 s, beside the own checks
+    SIGNOFF PASS burwell_acq: 32 passed; not applicable: frozen, faults
   make views check-views check-views-bad check-views-gds-bad, 672 s, exit 0
     check-views: GDS 6 of 6, LEF 11 of 11, timing views 6 of 6 (worst 0.0558 ns at scan_in[9], tolerance 0.075)
     check-views-bad and check-views-gds-bad: the bad views fail as they must
@@ -162,9 +162,7 @@ levels are ``doc/images/acq_corr_routed.png`` and
 Not run or weak
 ---------------
 
-The top's ``--release`` run had not ended when this record was committed,
-so release 1.8 rests on ``make signoff``'s SIGNOFF PASS at both levels and
-the partition's ``--release`` PASS. The ``--release`` runs leave the kit's extra DRC rules out, as the sign-off
+The ``--release`` runs leave the kit's extra DRC rules out, as the sign-off
 command does above 10,000 cells; ``make signoff`` ran them. No run checked
 density, and the strict antenna deck was not run on the top's GDS. The
 flat clk_core skew (0.560 ns) has less margin than release 1.7's, and the
