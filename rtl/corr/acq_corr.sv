@@ -1,7 +1,17 @@
 // Correlator partition
 
+// Lane count of a partition, 32 unless the product's design file sets it
+`ifndef ACQ_LANES
+`define ACQ_LANES 32
+`endif
+// Scan chains of a partition, 10 unless the product's design file sets it
+`ifndef ACQ_CHAINS
+`define ACQ_CHAINS 10
+`endif
+
 module acq_corr #(
-    parameter int LANES = 32
+    parameter int LANES = `ACQ_LANES,
+    parameter int CHAINS = `ACQ_CHAINS
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
@@ -31,9 +41,9 @@ module acq_corr #(
     output logic [3:0]  det_runner_bin,
     input  logic        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [9:0]  scan_in,
+    input  logic [CHAINS-1:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [9:0]  scan_out
+    output logic [CHAINS-1:0] scan_out
 );
 
     localparam int GroupLanes = LANES / 4;
@@ -91,7 +101,7 @@ module acq_corr #(
     logic               cell_end;
     logic               cell_final;
 
-    assign scan_out = 10'd0;
+    assign scan_out = '0;
 
     // Register the inputs at the pins
     always_ff @(posedge clk_core or negedge rst_core_n) begin

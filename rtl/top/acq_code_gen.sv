@@ -1,6 +1,13 @@
 // Code replica generator
 
-module acq_code_gen (
+// Lane count of a partition, 32 unless the product's design file sets it
+`ifndef ACQ_LANES
+`define ACQ_LANES 32
+`endif
+
+module acq_code_gen #(
+    parameter int LANES = `ACQ_LANES
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        code_write,
@@ -41,12 +48,18 @@ module acq_code_gen (
         .read_data(ram_read_data)
     );
 
+    // Chips from one pass to the next: a pass covers L/4 hypotheses of half
+    // a chip in full_rate and L/2 of half a chip in reduced_power (4 and 8
+    // at 32 lanes)
+    localparam int FullRateChips = LANES / 8;
+    localparam int ReducedChips = LANES / 4;
+
     // Find the first chip of the pass, W + floor(p*S/2)
     always_comb begin
         if (rate_mode) begin
-            pass_offset = {5'd0, pass_index, 3'd0};
+            pass_offset = 14'(pass_index) * 14'(ReducedChips);
         end else begin
-            pass_offset = {6'd0, pass_index, 2'd0};
+            pass_offset = 14'(pass_index) * 14'(FullRateChips);
         end
     end
 

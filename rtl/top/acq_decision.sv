@@ -1,7 +1,12 @@
 // Global decision and result packets
 
+// Lane count of a partition, 32 unless the product's design file sets it
+`ifndef ACQ_LANES
+`define ACQ_LANES 32
+`endif
+
 module acq_decision #(
-    parameter int LANES = 32
+    parameter int LANES = `ACQ_LANES
 ) (
     input  logic             clk_core,
     input  logic             rst_core_n,

@@ -1,6 +1,13 @@
 // Search sequencer
 
-module acq_sequencer (
+// Lane count of a partition, 32 unless the product's design file sets it
+`ifndef ACQ_LANES
+`define ACQ_LANES 32
+`endif
+
+module acq_sequencer #(
+    parameter int LANES = `ACQ_LANES
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        active_fast,
@@ -72,6 +79,11 @@ module acq_sequencer (
     logic [7:0]  passes;
     logic [13:0] pass_cycle;
 
+    // Passes of a full search: 1,024 lane slots in full_rate and 512 in
+    // reduced_power, L lanes a pass (32 and 16 at 32 lanes)
+    localparam int FullRatePasses = (1024 + LANES - 1) / LANES;
+    localparam int ReducedPasses = (512 + LANES - 1) / LANES;
+
     // Bring the active source into clk_core
     acq_sync u_fast_sync (
         .clk(clk),
@@ -133,7 +145,7 @@ module acq_sequencer (
 
     // Count the passes
     always_comb begin
-        full_passes = select_safe ? 8'd16 : 8'd32;
+        full_passes = select_safe ? 8'(ReducedPasses) : 8'(FullRatePasses);
         if ((pass_limit != 8'd0) && (pass_limit < full_passes)) begin
             passes = pass_limit;
         end else begin

@@ -1,5 +1,13 @@
 // Burwell-ACQ top level
 
+// Scan chains of a partition, 10 unless the product's design file sets it
+`ifndef ACQ_CHAINS
+`define ACQ_CHAINS 10
+`endif
+
+// Chain ports: the top's own 10 chains, then each partition's in turn
+`define ACQ_SCAN_PORTS (10 + 4 * `ACQ_CHAINS)
+
 module burwell_acq (
     input  logic        clk_fast,
     input  logic        clk_safe,
@@ -23,10 +31,13 @@ module burwell_acq (
     input  logic        scan_en,
     // The top's own chain inputs, bits 9:0, are connected at scan insertion.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [49:0] scan_in,
+    input  logic [`ACQ_SCAN_PORTS-1:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [49:0] scan_out
+    output logic [`ACQ_SCAN_PORTS-1:0] scan_out
 );
+
+    localparam int TopChains = 10;
+    localparam int CorrChains = `ACQ_CHAINS;
 
     // Clocks and resets
     logic        clk_fast_root;
@@ -480,8 +491,8 @@ module burwell_acq (
         .det_runner_hyp(det_runner_hyp[0]),
         .det_runner_bin(det_runner_bin[0]),
         .scan_en(scan_en),
-        .scan_in(scan_in[19:10]),
-        .scan_out(scan_out[19:10])
+        .scan_in(scan_in[TopChains + 0 * CorrChains +: CorrChains]),
+        .scan_out(scan_out[TopChains + 0 * CorrChains +: CorrChains])
     );
 
     acq_corr u_corr1 (
@@ -512,8 +523,8 @@ module burwell_acq (
         .det_runner_hyp(det_runner_hyp[1]),
         .det_runner_bin(det_runner_bin[1]),
         .scan_en(scan_en),
-        .scan_in(scan_in[29:20]),
-        .scan_out(scan_out[29:20])
+        .scan_in(scan_in[TopChains + 1 * CorrChains +: CorrChains]),
+        .scan_out(scan_out[TopChains + 1 * CorrChains +: CorrChains])
     );
 
     acq_corr u_corr2 (
@@ -544,8 +555,8 @@ module burwell_acq (
         .det_runner_hyp(det_runner_hyp[2]),
         .det_runner_bin(det_runner_bin[2]),
         .scan_en(scan_en),
-        .scan_in(scan_in[39:30]),
-        .scan_out(scan_out[39:30])
+        .scan_in(scan_in[TopChains + 2 * CorrChains +: CorrChains]),
+        .scan_out(scan_out[TopChains + 2 * CorrChains +: CorrChains])
     );
 
     acq_corr u_corr3 (
@@ -576,11 +587,11 @@ module burwell_acq (
         .det_runner_hyp(det_runner_hyp[3]),
         .det_runner_bin(det_runner_bin[3]),
         .scan_en(scan_en),
-        .scan_in(scan_in[49:40]),
-        .scan_out(scan_out[49:40])
+        .scan_in(scan_in[TopChains + 3 * CorrChains +: CorrChains]),
+        .scan_out(scan_out[TopChains + 3 * CorrChains +: CorrChains])
     );
 
     // Tie off the top chains until scan insertion
-    assign scan_out[9:0] = 10'd0;
+    assign scan_out[TopChains-1:0] = '0;
 
 endmodule
