@@ -37,6 +37,11 @@ BUILD_REAL = $(realpath $(BUILD))
 
 RESULTS = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
+# Module of a level, which a derivative level shares with the product it
+# derives from, and a level's flow file, its own where it has one
+MODULE = $(or $(MODULE_$(1)),$(1))
+FLOW_FILE = $(firstword $(wildcard flow/$(1)/$(2)) flow/$(call MODULE,$(1))/$(2))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
@@ -77,19 +82,20 @@ synth-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth_count.txt
 # timestamp alone redoes nothing and every real edit redoes what reads them
 $(BUILD)/$(1)/sources.sha256: FORCE
 	@mkdir -p $(BUILD)/$(1)
-	@sha256sum $$(RTL_$(1)) $$(wildcard constraints/$(1)_*.sdc) > $$@.tmp
+	@{ sha256sum $$(RTL_$(1)) $$(wildcard constraints/$(call MODULE,$(1))_*.sdc); \
+	  $$(if $$(DEFINES_$(1)),echo 'defines: $$(DEFINES_$(1))';) } > $$@.tmp
 	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "sources of $(1) changed"; fi
 
 $(BUILD)/$(1)/constraints.sha256: FORCE
 	@mkdir -p $(BUILD)/$(1)
-	@sha256sum $$(wildcard constraints/$(1)_*.sdc) > $$@.tmp
+	@sha256sum $$(wildcard constraints/$(call MODULE,$(1))_*.sdc) > $$@.tmp
 	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "constraints of $(1) changed"; fi
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/sources.sha256 $$(call STAMP,tools/synth.tcl) $(SRAM_LIB_SLOW) $$(MACRO_LEFS_$(1))
 	@mkdir -p $(BUILD)/$(1)
 	@echo "synthesis: $(1)"
 	@rm -rf $(BUILD)/$(1)/stages
-	env SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_THREADS=$(THREADS) \
+	env SYNTH_TOP=$(call MODULE,$(1)) SYNTH_DEFINES="$$(DEFINES_$(1))" SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_THREADS=$(THREADS) \
 	  STDCELL_LIB=$(STDCELL_LIB_SLOW) MACRO_LIBS="$(SRAM_LIB_SLOW) $$(MACRO_LIBS_$(1))" \
 	  TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(SRAM_LEF) $$(MACRO_LEFS_$(1))" \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$$(BLACKBOX_$(1))" \
@@ -100,7 +106,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/sources.sha256 $$(call STAMP,tools/synth.tc
 	@grep -E '^(Error|Warning)' $(BUILD)/$(1)/synth.log | sort | uniq -c | sort -rn | head -20 || true
 
 $(BUILD)/$(1)/synth_count.txt: $(BUILD)/$(1)/synth.v scripts/count_cells.py $$(COUNT_DEPS_$(1))
-	$(PYTHON) scripts/count_cells.py --netlist $$< --top $(1) \
+	$(PYTHON) scripts/count_cells.py --netlist $$< --top $(call MODULE,$(1)) \
 	  --liberty $(STDCELL_LIB_SLOW) --liberty $(SRAM_LIB_SLOW) $$(COUNT_ARGS_$(1)) | tee $$@
 endef
 
@@ -125,7 +131,7 @@ $(call RESULTS,$(1))/5_4_eco.odb: $(call RESULTS,$(1))/5_route.odb \
 	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_ODB=$(abspath $(call RESULTS,$(1)))/5_4_eco.tmp.odb ECO_DIR=$(abspath $(BUILD))/$(1)/eco \
 	  ECO_REPORT=$(abspath $(BUILD))/$(1)/eco/eco.txt ECO_START_DEF=$(abspath $(BUILD))/$(1)/eco_start.def \
-	  ECO_SAFE_SDC=$(CURDIR)/constraints/$(1)_reduced_power.sdc
+	  ECO_SAFE_SDC=$(CURDIR)/constraints/$(call MODULE,$(1))_reduced_power.sdc
 	test -f $(call RESULTS,$(1))/5_4_eco.tmp.odb
 	mv $(call RESULTS,$(1))/5_4_eco.tmp.odb $$@
 
@@ -148,7 +154,7 @@ $(call RESULTS,$(1))/1_2_yosys.sdc: $(BUILD)/$(1)/constraints.sha256
 	@mkdir -p $$(dir $$@)
 	cp $$(SDC_$(1)) $$@
 
-$(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc $$(call STAMP,flow/$(1)/config.mk) $(SRAM_LIBS) \
+$(call RESULTS,$(1))/1_synth.odb: $(call RESULTS,$(1))/1_2_yosys.v $(call RESULTS,$(1))/1_2_yosys.sdc $$(call STAMP,$$(sort flow/$(1)/config.mk $(call FLOW_FILE,$(1),config.mk))) $(SRAM_LIBS) \
   $$(MACRO_VIEWS_$(1))
 	$(call ORFS,$(1)) do-1_synth
 	$(call ORFS,$(1)) 1_synth.odb.def
@@ -158,7 +164,7 @@ $(call RESULTS,$(1))/2_1_floorplan.odb: $(call RESULTS,$(1))/1_synth.odb \
 	$(call ORFS,$(1)) do-2_1_floorplan
 	$(call ORFS,$(1)) 2_1_floorplan.odb.def
 
-$(call RESULTS,$(1))/2_2_floorplan_macro.odb: $(call RESULTS,$(1))/2_1_floorplan.odb $$(call STAMP,flow/$(1)/macros.tcl)
+$(call RESULTS,$(1))/2_2_floorplan_macro.odb: $(call RESULTS,$(1))/2_1_floorplan.odb $$(call STAMP,$(call FLOW_FILE,$(1),macros.tcl))
 	$(call ORFS,$(1)) do-2_2_floorplan_macro
 	$(call ORFS,$(1)) 2_2_floorplan_macro.odb.def
 
@@ -166,7 +172,7 @@ $(call RESULTS,$(1))/2_3_floorplan_tapcell.odb: $(call RESULTS,$(1))/2_2_floorpl
 	$(call ORFS,$(1)) do-2_3_floorplan_tapcell
 	$(call ORFS,$(1)) 2_3_floorplan_tapcell.odb.def
 
-$(call RESULTS,$(1))/2_floorplan.odb: $(call RESULTS,$(1))/2_3_floorplan_tapcell.odb $$(call STAMP,flow/$(1)/pdn.tcl)
+$(call RESULTS,$(1))/2_floorplan.odb: $(call RESULTS,$(1))/2_3_floorplan_tapcell.odb $$(call STAMP,$(call FLOW_FILE,$(1),pdn.tcl))
 	$(call ORFS,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(call ORFS,$(1)) 2_floorplan.odb.def
 
@@ -174,7 +180,7 @@ $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb: $(call RESULTS,$(1))/2_floorplan.
 	$(call ORFS,$(1)) do-3_1_place_gp_skip_io
 	$(call ORFS,$(1)) 3_1_place_gp_skip_io.odb.def
 
-$(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb $$(call STAMP,flow/$(1)/pins.tcl $$(PIN_DEPS_$(1)))
+$(call RESULTS,$(1))/3_2_place_iop.odb: $(call RESULTS,$(1))/3_1_place_gp_skip_io.odb $$(call STAMP,$(call FLOW_FILE,$(1),pins.tcl) $$(PIN_DEPS_$(1)))
 	$(call ORFS,$(1)) do-3_2_place_iop
 	$(call ORFS,$(1)) 3_2_place_iop.odb.def
 
@@ -200,12 +206,13 @@ $(BUILD)/$(1)/check_%.txt: $$(call STAMP,flow/common/check_place.tcl) $(call RES
 
 # Clock tree, with timing repaired after the constraints are read again
 $(call RESULTS,$(1))/4_cts.odb: $(call RESULTS,$(1))/3_place.odb \
-  $$(call STAMP,flow/$(1)/finish.mk flow/common/post_cts.tcl flow/common/sram_clock.tcl flow/common/modes.tcl $$(filter-out $(ECO_$(1)),$$(wildcard flow/$(1)/*.tcl)))
+  $$(call STAMP,$$(sort $(call FLOW_FILE,$(1),finish.mk) $$(wildcard flow/$(1)/finish.mk)) flow/common/post_cts.tcl flow/common/sram_clock.tcl flow/common/modes.tcl \
+    $$(filter-out $(ECO_$(1)),$$(sort $$(wildcard flow/$(1)/*.tcl flow/$(call MODULE,$(1))/*.tcl))))
 	$(call ORFS,$(1)) do-4_1_cts do-4_cts CTS_ARGS='$$(CTS_TOOL_ARGS)'
 
 # Global route, its repair and antenna diodes
 $(call RESULTS,$(1))/5_1_grt.odb: $(call RESULTS,$(1))/4_cts.odb \
-  $$(call STAMP,flow/common/global_route.tcl flow/common/post_global_route.tcl $$(wildcard flow/$(1)/pre_global_route.tcl))
+  $$(call STAMP,flow/common/global_route.tcl flow/common/post_global_route.tcl $$(sort $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(call MODULE,$(1))/pre_global_route.tcl)))
 	$(call ORFS,$(1)) do-5_1_grt
 
 # Detailed route, repair on extracted parasitics, and fill cells
@@ -241,20 +248,20 @@ final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
 # views come from each mode's SDC without set_driving_cell, which would count
 # the port's driver into every arc and names the slow library. The first
 # mode's views are the level's own.
-$(BUILD)/$(1)/$(1).lef: $(call RESULTS,$(1))/6_final.odb $$(call STAMP,flow/common/mode_sdc.tcl) $(BUILD)/$(1)/constraints.sha256
+$(BUILD)/$(1)/$(call MODULE,$(1)).lef: $(call RESULTS,$(1))/6_final.odb $$(call STAMP,flow/common/mode_sdc.tcl) $(BUILD)/$(1)/constraints.sha256
 	cp $(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/6_9_abstract.odb
 	cp $(call RESULTS,$(1))/6_final.spef $(call RESULTS,$(1))/6_9_abstract.spef
 	$$(foreach mode,$$(VIEW_MODES_$(1)),\
 	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=mode_sdc_$$(mode) \
-	    MODE_SDC=$(CURDIR)/constraints/$(1)_$$(mode).sdc MODE_SDC_OUT=$(abspath $(call RESULTS,$(1)))/6_9_$$(mode).sdc && \
+	    MODE_SDC=$(CURDIR)/constraints/$(call MODULE,$(1))_$$(mode).sdc MODE_SDC_OUT=$(abspath $(call RESULTS,$(1)))/6_9_$$(mode).sdc && \
 	  sed '/^set_driving_cell/d' $(call RESULTS,$(1))/6_9_$$(mode).sdc > $(call RESULTS,$(1))/6_9_abstract.sdc && \
 	  $$(foreach corner,slow fast typ,$(call ORFS,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_9_abstract CORNERS=$$(corner) && \
-	    cp $(call RESULTS,$(1))/$(1)_$$(corner).lib $(BUILD)/$(1)/$(1)_$$(mode)_$$(corner).lib && ) true && ) true
-	$$(foreach corner,slow fast typ,cp $(BUILD)/$(1)/$(1)_$$(firstword $$(VIEW_MODES_$(1)))_$$(corner).lib $(BUILD)/$(1)/$(1)_$$(corner).lib && ) true
-	cp $(call RESULTS,$(1))/$(1).lef $$@
+	    cp $(call RESULTS,$(1))/$(call MODULE,$(1))_$$(corner).lib $(BUILD)/$(1)/$(call MODULE,$(1))_$$(mode)_$$(corner).lib && ) true && ) true
+	$$(foreach corner,slow fast typ,cp $(BUILD)/$(1)/$(call MODULE,$(1))_$$(firstword $$(VIEW_MODES_$(1)))_$$(corner).lib $(BUILD)/$(1)/$(call MODULE,$(1))_$$(corner).lib && ) true
+	cp $(call RESULTS,$(1))/$(call MODULE,$(1)).lef $$@
 
 .PHONY: abstract-$(1)
-abstract-$(1): $(BUILD)/$(1)/$(1).lef
+abstract-$(1): $(BUILD)/$(1)/$(call MODULE,$(1)).lef
 
 .PHONY: place-$(1)
 place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/check_gp.txt $(BUILD)/$(1)/check_placed.txt
@@ -271,13 +278,13 @@ $(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/sources.
 	mkdir -p $(BUILD)/$(1)/equiv/in
 	$(call ORFS,$(1)) 3_place.odb.v
 	$(PYTHON) scripts/remove_ports.py $(call RESULTS,$(1))/3_place.odb.v $(BUILD)/$(1)/equiv/ports.v \
-	  --top $(1) $$(foreach port,$$(EQUIV_REMOVE_$(1)),--port $$(port))
+	  --top $(call MODULE,$(1)) $$(foreach port,$$(EQUIV_REMOVE_$(1)),--port $$(port))
 	$(PYTHON) scripts/merge_gate_copies.py $(BUILD)/$(1)/equiv/ports.v $(BUILD)/$(1)/equiv/in/net.v
-	$(SYNTH_TOOL) ref --top $(1) --lib $(STDCELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	$(SYNTH_TOOL) ref --top $(call MODULE,$(1)) $$(foreach define,$$(DEFINES_$(1)),-D $$(define)) --lib $(STDCELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
 	  $$(foreach port,$$(EQUIV_REMOVE_$(1)),--remove-port $$(port)) \
 	  --findings $(BUILD)/$(1)/equiv/in/ref.found -o $(BUILD)/$(1)/equiv/in/ref.v $$(RTL_$(1))
 	cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
-	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|'$(STDCELL_LIB_SLOW)', '$(abspath $(SRAM_LIB_SLOW))'|" \
+	sed -e 's|@TOP@|$(call MODULE,$(1))|' -e "s|@LIBS@|'$(STDCELL_LIB_SLOW)', '$(abspath $(SRAM_LIB_SLOW))'|" \
 	  -e "s|@CLOCKS@|$$(EQUIV_CLOCKS_$(1))|" -e "s|@CONSTANTS@|$$(EQUIV_CONSTANTS_$(1))|" \
 	  -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml.in > $(BUILD)/$(1)/equiv/job.yaml
 	cd $$(BUILD_REAL)/$(1)/equiv && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \

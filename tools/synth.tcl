@@ -36,6 +36,9 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend rtl_args -parameter $parameter
 }
+foreach define $::env(SYNTH_DEFINES) {
+  lappend rtl_args -define $define
+}
 read_rtl {*}$rtl_args {*}$::env(SYNTH_FILES)
 
 # Read constraints
