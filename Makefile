@@ -2,7 +2,19 @@
 
 THREADS ?= 6
 BUILD ?= build
-LEVELS := acq_corr burwell_acq
+
+# Levels of the 32-lane product, then of its 40-lane derivative. The
+# derivative's levels build the same modules from the same sources, with the
+# defines of their design files, into folders of their own.
+LEVELS := acq_corr burwell_acq acq_corr_l40 burwell_acq_l40
+MODULE_acq_corr_l40 := acq_corr
+MODULE_burwell_acq_l40 := burwell_acq
+DESIGN_acq_corr := designs/acq_corr.json
+DESIGN_burwell_acq := design.json
+DESIGN_acq_corr_l40 := designs/acq_corr_l40.json
+DESIGN_burwell_acq_l40 := designs/burwell_acq_l40.json
+$(foreach level,$(LEVELS),$(eval DEFINES_$(level) := $(shell python3 scripts/design_defines.py $(DESIGN_$(level)) || echo FAILED)))
+$(foreach level,$(LEVELS),$(if $(filter FAILED,$(DEFINES_$(level))),$(error the defines of $(DESIGN_$(level)) can't be read)))
 
 # RTL of each level
 RTL_acq_corr := rtl/common/acq_clock_gate.sv rtl/common/acq_sram.sv $(sort $(wildcard rtl/corr/*.sv))
@@ -24,12 +36,30 @@ COUNT_DEPS_burwell_acq := $(BUILD)/acq_corr/synth.v
 
 # Timing views of the correlator, one set for each functional mode
 VIEW_MODES_acq_corr := full_rate reduced_power
+VIEW_MODES_acq_corr_l40 := $(VIEW_MODES_acq_corr)
+
+# The derivative's levels take the product's sources and constraints, and
+# its top takes the derivative's correlator
+RTL_acq_corr_l40 := $(RTL_acq_corr)
+RTL_burwell_acq_l40 := $(RTL_burwell_acq)
+SDC_acq_corr_l40 := $(SDC_acq_corr)
+SDC_burwell_acq_l40 := $(SDC_burwell_acq)
+EQUIV_CLOCKS_acq_corr_l40 := $(EQUIV_CLOCKS_acq_corr)
+EQUIV_CONSTANTS_acq_corr_l40 := $(EQUIV_CONSTANTS_acq_corr)
+EQUIV_REMOVE_acq_corr_l40 := $(EQUIV_REMOVE_acq_corr)
+BLACKBOX_burwell_acq_l40 := acq_corr
+COUNT_ARGS_burwell_acq_l40 := --block acq_corr=$(BUILD)/acq_corr_l40/synth.v
+COUNT_DEPS_burwell_acq_l40 := $(BUILD)/acq_corr_l40/synth.v
 
 # The top reads the routed correlator's abstract and merges its GDS
 MACRO_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
 MACRO_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
 GDS_DEPS_burwell_acq = $(BUILD)/acq_corr/final.gds
 MACRO_VIEWS_burwell_acq = $(foreach corner,slow fast typ,$(BUILD)/acq_corr/acq_corr_$(corner).lib)
+MACRO_LIBS_burwell_acq_l40 = $(BUILD)/acq_corr_l40/acq_corr_slow.lib
+MACRO_LEFS_burwell_acq_l40 = $(BUILD)/acq_corr_l40/acq_corr.lef
+GDS_DEPS_burwell_acq_l40 = $(BUILD)/acq_corr_l40/final.gds
+MACRO_VIEWS_burwell_acq_l40 = $(foreach corner,slow fast typ,$(BUILD)/acq_corr_l40/acq_corr_$(corner).lib)
 
 # The top's pins stay where the released pin order puts them
 PIN_DEPS_burwell_acq := doc/pin_order.rst
@@ -38,22 +68,26 @@ PIN_DEPS_burwell_acq := doc/pin_order.rst
 # 1.2 took a clock mux ECO there instead.
 ECO_burwell_acq := flow/burwell_acq/slew_eco.tcl
 
-# Top database that the own checks and the hand-off views read. A later
-# change of the routed top, kept in a folder of its own, would be another
-# entry of TOPS.
+# Top database that the own checks and the hand-off views read, one of the
+# products' tops, and the partition level whose views its sign-off
+# configuration names
 TOP ?= burwell_acq
-TOPS := burwell_acq
+TOPS := burwell_acq burwell_acq_l40
 ifeq ($(filter $(TOP),$(TOPS)),)
 $(error TOP must be one of $(TOPS), not '$(TOP)')
 endif
+PARTITION := $(shell python3 scripts/level_partition.py signoff/$(TOP).toml || echo FAILED)
+ifeq ($(filter $(PARTITION),$(LEVELS)),)
+$(error signoff/$(TOP).toml names no partition level: '$(PARTITION)')
+endif
+PARTITION_DIR := $(BUILD)/$(PARTITION)
 TOP_SUFFIX := $(patsubst burwell_acq%,%,$(TOP))
 TOP_DIR := $(BUILD)/$(TOP)
-TOP_RESULTS := $(TOP_DIR)/orfs/results/ihp-sg13g2/burwell_acq/base
+TOP_RESULTS := $(TOP_DIR)/orfs/results/ihp-sg13g2/$(TOP)/base
 TOP_DEF := $(TOP_DIR)/final.def
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
-TOP_SOURCES_burwell_acq := $(CURDIR)
-TOP_SOURCES := $(TOP_SOURCES_$(TOP))
-TOP_DESIGN := $(if $(TOP_SUFFIX),$(abspath $(TOP_DIR)),$(CURDIR))/design.json
+TOP_SOURCES := $(CURDIR)
+TOP_DESIGN := $(CURDIR)/$(DESIGN_$(TOP))
 
 .PHONY: all
 all: place-acq_corr

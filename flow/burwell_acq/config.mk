@@ -9,7 +9,8 @@ export SDC_FILE = $(LEVEL_SDC)
 
 # Band SRAMs and the hardened correlator, the Liberty from the build
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
-CORR = $(BUILD_DIR)/acq_corr/acq_corr
+PARTITION_BUILD = $(BUILD_DIR)/acq_corr
+CORR = $(PARTITION_BUILD)/acq_corr
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(CORR).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(KIT_VIEWS)/$(SRAM)_slow_1p08V_125C.lib $(CORR)_slow.lib

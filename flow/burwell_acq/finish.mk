@@ -19,7 +19,7 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/burwell_acq_scan_shift.sdc
 # load, and dlygate4sd2_1 about 0.35 and 0.17 ns (runs/hold_buffers_1_8.rst).
 export SCAN_LEG_DELAYS = u_scan_mux_sys sg13g2_dlygate4sd3_1 u_scan_mux_samp sg13g2_dlygate4sd2_1
 export CTS_CHECK_TCL = $(PROJECT_DIR)/flow/burwell_acq/partition_clock.tcl
-export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/acq_corr/reports/final.txt
+export PARTITION_CLOCK_REPORT = $(PARTITION_BUILD)/reports/final.txt
 export CTS_PARTITION_OFFSET = 0.25
 
 # Feed the SRAMs' clock buffer from one stage higher up the tree, since an
@@ -74,4 +74,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/post_final_report.tcl
 
 # Merge the routed partition into the GDS
-export ADDITIONAL_GDS += $(BUILD_DIR)/acq_corr/final.gds
+export ADDITIONAL_GDS += $(PARTITION_BUILD)/final.gds
