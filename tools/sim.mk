@@ -74,9 +74,10 @@ RESET_LEVELS ?= rtl netlist
 # Poppy starts every register and memory at X unless told otherwise, so no
 # initialization option is given. The netlists run untimed on the cell models.
 RESET_SIM := poppy sim --threads 2 --seed 1 --top reset_tb
-RESET_NETLISTS := $(abspath $(TOP_DIR))/synth.v $(SIM_BUILD)/acq_corr/synth.v
-RESET_RUN = RESET_BUILD=$(RESET_BUILD) SIMULATE="$(RESET_SIM)" RTL_OPTIONS="+define+FUNCTIONAL" \
-    NETLIST_OPTIONS="+define+FUNCTIONAL -nospecify" DESIGN_JSON=$(TOP_DESIGN) RESET_NETLISTS="$(RESET_NETLISTS)" \
+RESET_NETLISTS = $(abspath $(TOP_DIR))/synth.v $(abspath $(PARTITION_DIR))/synth.v
+RESET_DEFINES = $(foreach define,$(DEFINES_$(TOP)),-D $(define))
+RESET_RUN = RESET_BUILD=$(RESET_BUILD) SIMULATE="$(RESET_SIM)" RTL_OPTIONS="+define+FUNCTIONAL $(RESET_DEFINES)" \
+    NETLIST_OPTIONS="+define+FUNCTIONAL -nospecify $(RESET_DEFINES)" DESIGN_JSON=$(TOP_DESIGN) RESET_NETLISTS="$(RESET_NETLISTS)" \
     $(SIM_ROOT)/tests/reset/run_reset.sh
 
 .PHONY: reset-x reset-x-bad
@@ -104,7 +105,7 @@ reset-x-bad:
 
 SCAN_BUILD ?= $(SIM_BUILD)/scan$(TOP_SUFFIX)
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SCAN_PARTITION_NETLIST := $(abspath $(call RESULTS,acq_corr))/6_final.v
+SCAN_PARTITION_NETLIST := $(abspath $(call RESULTS,$(PARTITION)))/6_final.v
 SCAN_TOP_NETLIST := $(abspath $(TOP_RESULTS))/6_final.v
 SCAN_BAD_CHAIN := 3
 PYTHON ?= python3
@@ -113,9 +114,16 @@ PYTHON ?= python3
 # selects the SRAM model's untimed branch.
 SCAN_SIM := poppy sim --threads 3 --seed 1 +define+FUNCTIONAL -nospecify --top scan_tb
 
+# Levels of the chosen top, their chain counts, and the defines that the
+# bench takes its chain count from
+SCAN_LEVELS_ENV = SCAN_PARTITION_LEVEL=$(PARTITION) SCAN_TOP_LEVEL=$(TOP) \
+    SCAN_PARTITION_CELL=$(PARTITION_CELL) SCAN_TOP_CELL=$(TOP_CELL) \
+    SCAN_PARTITION_CHAINS=$(PARTITION_CHAINS) SCAN_TOP_CHAINS=$(TOP_CHAINS) SCAN_COPIES="$(PARTITION_COPIES)" \
+    SCAN_PARTITION_DEFINES="$(DEFINES_$(PARTITION))" SCAN_TOP_DEFINES="$(DEFINES_$(TOP))"
+
 # The chains are traced against the release's stitch reports.
 SCAN_RUN = SCAN_BUILD=$(SCAN_BUILD) SIMULATE="$(SCAN_SIM)" PYTHON=$(PYTHON) LEVEL_BUILD=$(SIM_BUILD) \
-    SCAN_PARTITION_NETLIST=$(SCAN_PARTITION_NETLIST) SCAN_TOP_NETLIST=$(SCAN_TOP_NETLIST) \
+    SCAN_PARTITION_NETLIST=$(SCAN_PARTITION_NETLIST) SCAN_TOP_NETLIST=$(SCAN_TOP_NETLIST) $(SCAN_LEVELS_ENV) \
     $(SIM_ROOT)/tests/scan/run_scan.sh
 
 .PHONY: scan-shift scan-shift-bad
@@ -125,11 +133,11 @@ scan-shift:
 
 # Open the scan input of one flop of a partition chain in a scratch copy
 scan-shift-bad:
-	$(PYTHON) $(SIM_ROOT)/tests/scan/break_chain.py $(SCAN_PARTITION_NETLIST) $(SCAN_BUILD)/bad/acq_corr.v \
-	    --chain $(SCAN_BAD_CHAIN) --position 200 \
+	$(PYTHON) $(SIM_ROOT)/tests/scan/break_chain.py $(SCAN_PARTITION_NETLIST) $(SCAN_BUILD)/bad/$(PARTITION).v \
+	    --top $(PARTITION_CELL) --chains $(PARTITION_CHAINS) --chain $(SCAN_BAD_CHAIN) --position 200 \
 	    --cells $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    --cells $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-	$(SCAN_RUN) --expect-fail $(SCAN_BAD_CHAIN) --partition-netlist $(SCAN_BUILD)/bad/acq_corr.v partition
+	$(SCAN_RUN) --expect-fail $(SCAN_BAD_CHAIN) --partition-netlist $(SCAN_BUILD)/bad/$(PARTITION).v partition
 
 # Clock gate hold check on the RTL, and the table of enabled cycles
 
@@ -146,7 +154,7 @@ GATE_BAD_GATE ?= *.u_corr0.u_hold_shadow_0
 # sources adds an image of some tens of MB.
 GATE_SIM := poppy sim --threads 1 --build-threads 1 --seed 1 --top burwell_acq_tb
 GATE_RUN = GATE_BUILD=$(GATE_BUILD) GATE_JOBS=4 SIMULATE="$(GATE_SIM) --cache $(GATE_BUILD)/cache/$(1)" \
-    DESIGN_JSON=$(TOP_DESIGN) SOURCE_TREE=$(TOP_SOURCES) $(SIM_ROOT)/tests/gates/run_gates.sh
+    DESIGN_JSON=$(TOP_DESIGN) GATE_DEFINES="$(DEFINES_$(TOP))" SOURCE_TREE=$(TOP_SOURCES) $(SIM_ROOT)/tests/gates/run_gates.sh
 
 .PHONY: gate-check gate-check-bad
 
@@ -164,7 +172,8 @@ gate-check-bad:
 
 CAPTURE_BUILD ?= $(SIM_BUILD)/capture$(TOP_SUFFIX)
 CAPTURE_SIM := poppy sim --threads 2 --seed 1 --top capture_tb
-CAPTURE_RUN = CAPTURE_BUILD=$(CAPTURE_BUILD) SIMULATE="$(CAPTURE_SIM)" CAPTURE_OPTIONS="+define+FUNCTIONAL" \
+CAPTURE_RUN = CAPTURE_BUILD=$(CAPTURE_BUILD) SIMULATE="$(CAPTURE_SIM)" \
+    CAPTURE_OPTIONS="+define+FUNCTIONAL $(foreach define,$(DEFINES_$(TOP)),-D $(define))" \
     DESIGN_JSON=$(TOP_DESIGN) $(SIM_ROOT)/tests/capture/run_capture.sh
 
 .PHONY: capture capture-bad
