@@ -2,6 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Lane and chain counts of a partition, and the case folder, unless the design file sets them
+`ifndef ACQ_LANES
+`define ACQ_LANES 32
+`endif
+`ifndef ACQ_CHAINS
+`define ACQ_CHAINS 10
+`endif
+`ifndef ACQ_CASES
+`define ACQ_CASES "tests/cases/top"
+`endif
+
 module burwell_acq_tb;
 
     localparam real SAFE_PERIOD = 16.2919;
@@ -14,6 +25,12 @@ module burwell_acq_tb;
     localparam logic [31:0] ABORT_WORD = 32'hAF00_0000;
     localparam logic [7:0] BAD_PACKET = 8'h01;
     localparam logic [7:0] STROBE_REFUSED = 8'h02;
+
+    // pass plan
+    localparam int LANES = `ACQ_LANES;
+    localparam int FULL_PASSES = (1024 + LANES - 1) / LANES;
+    localparam int REDUCED_PASSES = (512 + LANES - 1) / LANES;
+    localparam int SCAN_PORTS = 10 + 4 * `ACQ_CHAINS;
 
     // packet types
     localparam logic [7:0] POLY = 8'h01;
@@ -44,8 +61,8 @@ module burwell_acq_tb;
     logic slot_strobe = 1'b0;
     logic scan_mode = 1'b0;
     logic scan_en = 1'b0;
-    logic [49:0] scan_in = 50'h0;
-    logic [49:0] scan_out;
+    logic [SCAN_PORTS-1:0] scan_in = '0;
+    logic [SCAN_PORTS-1:0] scan_out;
 
     burwell_acq dut (
         .clk_fast(clk_fast),
@@ -255,7 +272,15 @@ module burwell_acq_tb;
         expected.push_back('{words: words, alternate: words, has_alternate: 1'b0, cut: 3'(count)});
     endfunction
 
-    // Form the edge flags of a header from its own packet, at 32 lanes. Only a completed search sets them.
+    function automatic int full_count(input logic rate);
+        return rate ? REDUCED_PASSES : FULL_PASSES;
+    endfunction
+
+    function automatic int pass_hypotheses(input logic rate);
+        return rate ? LANES / 2 : LANES / 4;
+    endfunction
+
+    // Form the edge flags of a header from its own packet. Only a completed search sets them.
     function automatic logic [1:0] edge_flags(input packet_t words);
         int searched;
         int peak_hyp;
@@ -265,7 +290,7 @@ module burwell_acq_tb;
         logic doppler_edge;
         if (words[0][27:24] != 4'h0) return 2'b00;
         rate = words[0][2];
-        searched = int'(words[1][23:16]) * (rate ? 16 : 8);
+        searched = int'(words[1][23:16]) * pass_hypotheses(rate);
         if (searched > 256) searched = 256;
         peak_hyp = int'(words[1][7:0]);
         peak_bin = int'(words[1][11:8]);
@@ -691,7 +716,7 @@ module burwell_acq_tb;
     // Read stream and case files
 
     logic [35:0] stream_lines[STREAM_LINES];
-    string case_folder = "tests/cases/top";
+    string case_folder = `ACQ_CASES;
     cfg_word_t case_cfg[$];
     packet_t case_res[$];
     packet_t case_alt[$];
@@ -1052,8 +1077,8 @@ module burwell_acq_tb;
         end
 
         // correlate every cell of the search
-        per_pass = rate ? 16 : 8;
-        passes = rate ? 16 : 32;
+        per_pass = pass_hypotheses(rate);
+        passes = full_count(rate);
         if (pass_limit != 0 && int'(pass_limit) < passes) passes = int'(pass_limit);
         hypotheses = passes * per_pass < 256 ? passes * per_pass : 256;
         first_bin = rate ? 4 : 0;
@@ -1260,7 +1285,8 @@ module burwell_acq_tb;
             load_strong_store();
             timed_search(1'b0, 1, full_one);
             timed_search(1'b0, 2, full_two);
-            $display("FIGURE latency_full_us %0.3f", (real'(full_one) + 31.0 * real'(full_two - full_one)) * SYS_PERIOD / 1000.0);
+            $display("FIGURE latency_full_us %0.3f",
+                     (real'(full_one) + real'(FULL_PASSES - 1) * real'(full_two - full_one)) * SYS_PERIOD / 1000.0);
             if (full_two <= full_one) fail("a second pass took no time");
             return;
         end
@@ -1274,8 +1300,9 @@ module burwell_acq_tb;
         timed_search(1'b0, 2, full_two);
 
         // extend to a full search by the pass interval
-        full_us = (real'(full_one) + 31.0 * real'(full_two - full_one)) * SYS_PERIOD / 1000.0;
-        reduced_us = (real'(reduced_one) + 15.0 * real'(reduced_two - reduced_one)) * SYS_PERIOD / 1000.0;
+        full_us = (real'(full_one) + real'(FULL_PASSES - 1) * real'(full_two - full_one)) * SYS_PERIOD / 1000.0;
+        reduced_us = (real'(reduced_one) + real'(REDUCED_PASSES - 1) * real'(reduced_two - reduced_one)) * SYS_PERIOD
+                     / 1000.0;
         $display("FIGURE latency_full_us %0.3f", full_us);
         $display("FIGURE latency_reduced_us %0.3f", reduced_us);
         $display("FIGURE cycles %0d", longint'(core_cycles));
@@ -1466,9 +1493,9 @@ module burwell_acq_tb;
         real reduced_two;
         real full_step;
         real reduced_step;
-        real full_32;
-        real full_16;
-        real reduced_16;
+        real full_all;
+        real full_at_reduced;
+        real reduced_all;
         timed_capture(1'b1, 1, reduced_one);
         timed_capture(1'b1, 2, reduced_two);
         timed_capture(1'b0, 1, full_one);
@@ -1477,22 +1504,22 @@ module burwell_acq_tb;
 
         full_step = full_two - full_one;
         reduced_step = reduced_two - reduced_one;
-        full_32 = full_one + 31.0 * full_step;
-        full_16 = full_one + 15.0 * full_step;
-        reduced_16 = reduced_one + 15.0 * reduced_step;
+        full_all = full_one + real'(FULL_PASSES - 1) * full_step;
+        full_at_reduced = full_one + real'(REDUCED_PASSES - 1) * full_step;
+        reduced_all = reduced_one + real'(REDUCED_PASSES - 1) * reduced_step;
         $display("deadline full_rate 1 pass %0.3f us (SRAM model)", full_one);
         $display("deadline full_rate 2 passes %0.3f us (SRAM model)", full_two);
         $display("deadline full_rate pass interval %0.3f us", full_step);
-        $display("deadline full_rate 32 passes %0.3f us, margin %0.3f us (SRAM model)", full_32,
-                 DEADLINE_US - full_32);
-        $display("deadline full_rate 16 passes %0.3f us, margin %0.3f us (SRAM model)", full_16,
-                 DEADLINE_US - full_16);
+        $display("deadline full_rate %0d passes %0.3f us, margin %0.3f us (SRAM model)", FULL_PASSES, full_all,
+                 DEADLINE_US - full_all);
+        $display("deadline full_rate %0d passes %0.3f us, margin %0.3f us (SRAM model)", REDUCED_PASSES,
+                 full_at_reduced, DEADLINE_US - full_at_reduced);
         $display("deadline reduced_power 1 pass %0.3f us (SRAM model)", reduced_one);
         $display("deadline reduced_power 2 passes %0.3f us (SRAM model)", reduced_two);
         $display("deadline reduced_power pass interval %0.3f us", reduced_step);
-        $display("deadline reduced_power 16 passes %0.3f us, margin %0.3f us (SRAM model)", reduced_16,
-                 DEADLINE_US - reduced_16);
-        if (full_32 >= DEADLINE_US || reduced_16 >= DEADLINE_US) fail("a full search misses the deadline");
+        $display("deadline reduced_power %0d passes %0.3f us, margin %0.3f us (SRAM model)", REDUCED_PASSES,
+                 reduced_all, DEADLINE_US - reduced_all);
+        if (full_all >= DEADLINE_US || reduced_all >= DEADLINE_US) fail("a full search misses the deadline");
     endtask
 
     // Run: clock switch
@@ -1757,6 +1784,8 @@ module burwell_acq_tb;
         int unsigned peak;
         int unsigned runner;
         int ratio;
+        int last_lane;
+        int far_hyp;
 
         // check the bench's search against the vector files first
         check_model("saturate_full");
@@ -1765,7 +1794,8 @@ module burwell_acq_tb;
         check_model("weak");
         power_up();
 
-        // search the early energy store over 8 passes with shift 3, which reaches hypothesis 63 in every bin
+        // search the early energy store over 8 passes with shift 3, which reaches hypothesis 63 in every bin at
+        // 32 lanes and 79 at 40
         load_case("early_energy");
         take_setup(case_cfg, setup, poly, thresh);
         send_words(setup);
@@ -1784,13 +1814,18 @@ module burwell_acq_tb;
         model_check_search(1'b1, 8'd4, 3'd1, poly, thresh);
 
         // Put the peak on the last lane of bin 3, then on the last two lanes of bin 1, whose sums shift
-        // through the same shadow register.
-        model_check_search(1'b0, 8'd1, 3'd2, moved_poly(poly, -1, 6), thresh);
-        model_check_search(1'b0, 8'd1, 3'd2, moved_poly(poly, -1, 10), thresh);
+        // through the same shadow register. The strong peak lies on hypothesis 5, and a chip less of window
+        // moves it up by two.
+        last_lane = (5 - (LANES / 4 - 1)) / 2;
+        model_check_search(1'b0, 8'd1, 3'd2, moved_poly(poly, last_lane, 6), thresh);
+        model_check_search(1'b0, 8'd1, 3'd2, moved_poly(poly, last_lane, 10), thresh);
 
         // Put the peak on bin 15 over 8 passes, so the runner-up is bin 12 of the last partition and the
-        // sweep must honour its limit of 64 hypotheses.
-        model_check_search(1'b0, 8'd8, 3'd2, moved_poly(poly, 0, -17), thresh);
+        // sweep must honour its limit of 8 passes' hypotheses. The peak lies at or past that limit less 63,
+        // so that a limit without its bit 6 loses it: hypothesis 5 at 32 lanes and 17 at 40.
+        far_hyp = 2 * LANES - 63 > 5 ? 2 * LANES - 63 : 5;
+        far_hyp += 1 - far_hyp % 2;
+        model_check_search(1'b0, 8'd8, 3'd2, moved_poly(poly, (5 - far_hyp) / 2, -17), thresh);
 
         // set both thresholds exactly at the weak store's peak and ratio, then one above each
         load_case("weak");
@@ -1956,6 +1991,82 @@ module burwell_acq_tb;
         wait_results(1100.0 + search_timeout(1'b0, 1), "intended capture");
     endtask
 
+    // Run: full count
+
+    // A pass takes 10,254 clk_core cycles, as release 1.8 measured it.
+    localparam real PASS_CYCLES = 10254.0;
+
+    // Play a case of three searches on one store, of one pass, two passes and the full count, and time each
+    // from its START word to its last result word. The full search must end within one pass interval of the
+    // figure that the two short ones give.
+    task automatic full_count_case(input string name);
+        longint cycles[$];
+        int first;
+        int passes;
+        logic rate;
+        packet_t result;
+        real scaled_us;
+        real measured_us;
+        real pass_us;
+        load_case(name);
+        if (case_resets.size() != 0) fail({name, " pulses a reset, which this run does not play"});
+        if (case_res.size() != 3) fail({name, " should hold three results"});
+        rate = case_res[2][0][2];
+
+        // check the passes that the case expects, one, two and the full count
+        for (int k = 0; k < 3; k++) begin
+            passes = k == 2 ? full_count(rate) : k + 1;
+            if (int'(case_res[k][1][31:16]) != passes) begin
+                fail($sformatf("full search case %s: search %0d runs %0d passes, not %0d", name, k,
+                               case_res[k][1][31:16], passes));
+            end
+        end
+
+        // send each search's packets, then its START word marked
+        first = 0;
+        foreach (case_cfg[i]) begin
+            if (case_cfg[i].data[31:24] == START && case_cfg[i].last && (i == 0 || case_cfg[i - 1].last)) begin
+                if (cycles.size() == 3) fail({name, " holds more than three START packets"});
+                result = case_res[cycles.size()];
+                for (int j = first; j < i; j++) send_word(case_cfg[j].data, case_cfg[j].last, 1'b0);
+                wait_sent(400.0);
+                wait_us(3.0);
+                send_word(case_cfg[i].data, 1'b1, 1'b1);
+                expect_packet(result);
+                wait_results(search_timeout(rate, int'(result[1][31:16])), name);
+                cycles.push_back(res_last_cycle - mark_cycle);
+                note($sformatf("%s search of %0d passes: %0d clk_sys cycles, %0.3f us", rate ? "reduced_power" :
+                               "full_rate", result[1][31:16], cycles[$], real'(cycles[$]) * SYS_PERIOD / 1000.0));
+                first = i + 1;
+            end
+        end
+        if (cycles.size() != 3) fail($sformatf("%s holds %0d START packets, not three", name, cycles.size()));
+
+        // check the passes run, then the latency against the figure scaled from one and two passes
+        passes = int'(received[received.size() - 1][1][31:16]);
+        if (passes != full_count(rate)) begin
+            fail($sformatf("full search ran %0d passes, not %0d", passes, full_count(rate)));
+        end
+        scaled_us = (real'(cycles[0]) + real'(passes - 1) * real'(cycles[1] - cycles[0])) * SYS_PERIOD / 1000.0;
+        measured_us = real'(cycles[2]) * SYS_PERIOD / 1000.0;
+        pass_us = PASS_CYCLES * core_period(rate) / 1000.0;
+        $display("full count %s %0d passes %0.3f us, scaled %0.3f us, apart %0.3f us, pass interval %0.3f us",
+                 rate ? "reduced_power" : "full_rate", passes, measured_us, scaled_us, measured_us - scaled_us,
+                 pass_us);
+        if (measured_us - scaled_us > pass_us || scaled_us - measured_us > pass_us) begin
+            fail($sformatf("full search took %0.3f us, more than a pass interval from the scaled %0.3f us",
+                           measured_us, scaled_us));
+        end
+    endtask
+
+    task automatic run_full_count();
+        power_up();
+        full_count_case("full_count_full");
+        both_resets(6);
+        note("both resets pulsed");
+        full_count_case("full_count_reduced");
+    endtask
+
     // Select the run and start the watchdog
 
     real watchdog_us = 8000.0;
@@ -1991,6 +2102,7 @@ module burwell_acq_tb;
             "packets": run_packets();
             "search": run_search();
             "default_thresh": run_default_thresh();
+            "full_count": run_full_count();
             default: fail({"unknown test ", test_name});
         endcase
         wait_us(5.0);

@@ -316,25 +316,55 @@ def test_partition_cases_match_model():
         assert result["sums_q"] == read_hex(folder / "sums_q.hex")
 
 
-def test_top_cases_match_model():
+@pytest.mark.parametrize("part, lanes", [("top", 32), ("top_l40", 40)])
+def test_top_cases_match_model(part, lanes):
     # The default thresholds cases pulse resets between their packets, and
     # tests/default_thresh/test_default_thresh.py compares them
-    folders = sorted(path for path in (CASES / "top").iterdir()
+    folders = sorted(path for path in (CASES / part).iterdir()
                      if path.is_dir() and not path.name.startswith("thresh_"))
-    assert len(folders) >= 14, "top cases missing, run tests/gen_cases.py"
+    assert len(folders) >= 14, f"{part} cases missing, run tests/gen_cases.py --lanes {lanes}"
     for folder in folders:
-        print(f"top case {folder.name}")
-        engine = model.Engine()
+        print(f"{part} case {folder.name} at {lanes} lanes")
+        engine = model.Engine(lanes)
         results = engine.configure(read_stream(folder / "cfg.hex"))
         if (folder / "samp.hex").exists():
             samples = [int(line, 16) for line in hex_lines(folder / "samp.hex")]
             parts = np.array([[value >> 4, value & 0xF] for value in samples], dtype=np.int64)
             parts = np.where(parts > 7, parts - 16, parts)
             for name, first in (("res.hex", 11), ("res_alt.hex", 12)):
-                engine = model.Engine()
+                engine = model.Engine(lanes)
                 engine.configure(read_stream(folder / "cfg.hex"))
                 window = slice(first, first + model.CAPTURE_INPUTS + 5)
                 results = engine.capture(parts[window, 0], parts[window, 1])
                 assert results == read_stream(folder / name)
         else:
             assert results == read_stream(folder / "res.hex")
+
+
+def test_derivative_covers_product_cases():
+    product = {path.name for path in (CASES / "top").iterdir() if path.is_dir()}
+    derivative = {path.name for path in (CASES / "top_l40").iterdir() if path.is_dir()}
+    assert derivative - product == {"full_count_full", "full_count_reduced"}
+    assert product <= derivative
+
+
+@pytest.mark.parametrize("name, rate_mode", [("full_count_full", 0), ("full_count_reduced", 1)])
+def test_full_count_cases(name, rate_mode):
+    # One pass, two passes, then the full count with the peak at the top of the stored range
+    words = [data for _, data in read_stream(CASES / "top_l40" / name / "res.hex")]
+    headers, places = words[0::6], words[1::6]
+    assert len(headers) == 3 and all(header >> 24 == 0xA0 for header in headers)
+    assert all(header >> 2 & 1 == rate_mode for header in headers)
+    full = 13 if rate_mode else 26
+    assert model.full_pass_count(40, rate_mode) == full
+    assert [place >> 16 for place in places] == [1, 2, full]
+    assert 250 <= places[2] & 0xFF <= 255 and headers[2] & 1
+    assert model.searched_hypotheses(40, rate_mode, places[2] >> 16) == 256
+
+
+def test_edge_cells_follow_lanes():
+    full = gen_cases.edge_cells(40, (0, 2, 1), [(0, 1), (-3, 14), (-1, 0)])
+    reduced = gen_cases.edge_cells(40, (1, 2, 2), [(-3, 10), (-1, 11)])
+    assert full == [(0, 1), (7, 14), (9, 0)]
+    assert reduced == [(37, 10), (39, 11)]
+    assert gen_cases.edge_cells(32, (1, 2, 2), [(-1, 11)]) == [(31, 11)]

@@ -14,7 +14,7 @@ import gen_cases  # noqa: E402
 import model  # noqa: E402
 from model.engine import ENGINE_RESET, FLAG_DEFAULT_THRESH, FLAG_DETECTED, PORT_RESET, THRESH  # noqa: E402
 
-CASES = ROOT / "tests" / "cases" / "top"
+CASES = ROOT / "tests" / "cases"
 WINDOW = 1000
 
 
@@ -153,32 +153,34 @@ def read_stream(path):
     return [(int(line[0], 16), int(line[1:], 16)) for line in hex_lines(path)]
 
 
-def test_cases_match_model():
-    names = sorted(path.name for path in CASES.glob("thresh_*"))
+@pytest.mark.parametrize("part, lanes", [("top", 32), ("top_l40", 40)])
+def test_cases_match_model(part, lanes):
+    cases = CASES / part
+    names = sorted(path.name for path in cases.glob("thresh_*"))
     assert names == ["thresh_default_full", "thresh_default_reduced", "thresh_malformed", "thresh_open_capture"]
     for name in names[:3]:
-        print(f"case {name}")
-        stream = read_stream(CASES / name / "cfg.hex")
-        engine = model.Engine()
+        print(f"case {name} at {lanes} lanes")
+        stream = read_stream(cases / name / "cfg.hex")
+        engine = model.Engine(lanes)
         results = []
         for entry in stream:
             # Each reset line holds the count of packets before it
             if entry[0] in (ENGINE_RESET, PORT_RESET):
                 assert entry[1] == len(results) // 6, name
             results += engine.configure([entry])
-        assert results == read_stream(CASES / name / "res.hex")
+        assert results == read_stream(cases / name / "res.hex")
         assert any(data & FLAG_DEFAULT_THRESH for _, data in results[::6]), name
 
     # The capture case plays the samples of live_full with the THRESH packet's last word held back
     print("case thresh_open_capture")
-    stream = read_stream(CASES / "thresh_open_capture" / "cfg.hex")
+    stream = read_stream(cases / "thresh_open_capture" / "cfg.hex")
     assert stream[-1] == (1, 32)
-    samples = [int(line, 16) for line in hex_lines(CASES / "live_full" / "samp.hex")]
+    samples = [int(line, 16) for line in hex_lines(cases / "live_full" / "samp.hex")]
     parts = np.array([[value >> 4, value & 0xF] for value in samples], dtype=np.int64)
     parts = np.where(parts > 7, parts - 16, parts)
     for name, first in (("res.hex", 11), ("res_alt.hex", 12)):
-        engine = model.Engine()
+        engine = model.Engine(lanes)
         engine.configure(stream[:-1])
         window = slice(first, first + model.CAPTURE_INPUTS + 5)
         assert engine.capture(parts[window, 0], parts[window, 1]) == []
-        assert engine.configure(stream[-1:]) == read_stream(CASES / "thresh_open_capture" / name)
+        assert engine.configure(stream[-1:]) == read_stream(cases / "thresh_open_capture" / name)

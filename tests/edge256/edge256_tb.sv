@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Lane and chain counts of a partition, unless the design file sets them
+`ifndef ACQ_LANES
+`define ACQ_LANES 32
+`endif
+`ifndef ACQ_CHAINS
+`define ACQ_CHAINS 10
+`endif
+
 module edge256_tb;
 
     localparam real FAST_PERIOD = 7.1428;
@@ -10,9 +18,11 @@ module edge256_tb;
     localparam real SYS_PERIOD = 20.0;
     localparam real SCAN_PERIOD = 40.0;
     localparam int STREAM_LINES = 16384;
-    localparam int LANES = 32;
+    localparam int LANES = `ACQ_LANES;
+    localparam int SCAN_PORTS = 10 + 4 * `ACQ_CHAINS;
 
-    // A full search takes about 2,350 us in full_rate and 2,700 us in reduced_power.
+    // A full search takes about 2,350 us in full_rate and 2,700 us in reduced_power at 32 lanes, and
+    // 1,910 us and 2,180 us at 40.
     localparam real PACKET_WAIT_US = 3500.0;
 
     logic clk_fast = 1'b0;
@@ -29,7 +39,7 @@ module edge256_tb;
     logic [31:0] res_data;
     logic res_valid;
     logic res_last;
-    logic [49:0] scan_out;
+    logic [SCAN_PORTS-1:0] scan_out;
 
     burwell_acq dut (
         .clk_fast(clk_fast),
@@ -52,7 +62,7 @@ module edge256_tb;
         .slot_strobe(1'b0),
         .scan_mode(1'b0),
         .scan_en(1'b0),
-        .scan_in(50'h0),
+        .scan_in('0),
         .scan_out(scan_out)
     );
 
@@ -125,7 +135,8 @@ module edge256_tb;
             if (stream_lines[i][32] != (i % 6 == 5)) fail($sformatf("res.hex line %0d breaks the packets", i + 1));
             if (i % 6 == 5) expected.push_back(words);
         end
-        note($sformatf("%0d configuration words, %0d result packets", cfg_words.size(), expected.size()));
+        note($sformatf("%0d configuration words, %0d result packets, %0d lanes", cfg_words.size(), expected.size(),
+                       LANES));
     endfunction
 
     // Configuration sender

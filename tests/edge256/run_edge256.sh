@@ -11,6 +11,7 @@ usage() {
 root=$(cd "$(dirname "$0")/../.." && pwd)
 simulate=${SIMULATE:?SIMULATE must hold the simulator command line}
 options=${SIM_OPTIONS:-}
+define_option=${DEFINE_OPTION:-}
 libraries=${LIBRARIES:-}
 design=${DESIGN_JSON:-$root/design.json}
 build=${EDGE256_BUILD:-$root/build/edge256}
@@ -68,6 +69,15 @@ for path in "${sources[@]}"; do
     [ -f "$path" ] || fail_setup "missing file $path"
 done
 
+# Read the design's defines, each given to the simulator behind DEFINE_OPTION
+defines=$(python3 "$root/scripts/design_defines.py" "$design") || fail_setup "cannot read the defines of $design"
+define_words=()
+for define in $defines; do
+    [ -n "$define_option" ] || fail_setup "$design sets $define, and DEFINE_OPTION is not given"
+    define_words+=("$define_option$define")
+done
+echo "design $design${defines:+, defines $(echo $defines)}"
+
 # Swap in the bad copy of one RTL file, one line changed
 logs=$build/good
 if [ -n "$bad_name" ]; then
@@ -106,8 +116,8 @@ start_case() {
     (
         begin=$(date +%s%N)
         # shellcheck disable=SC2086
-        timeout --kill-after=10 "$run_seconds" $simulate $options $libraries "$bench" "${sources[@]}" \
-            "+case=$cases/$name" < /dev/null > "$logs/$name.log" 2>&1
+        timeout --kill-after=10 "$run_seconds" $simulate $options "${define_words[@]}" $libraries "$bench" \
+            "${sources[@]}" "+case=$cases/$name" < /dev/null > "$logs/$name.log" 2>&1
         status=$?
         echo "$status" > "$logs/$name.status"
         echo "case $name finished in $(seconds_since "$begin") s, exit status $status"
