@@ -63,6 +63,7 @@ MACRO_VIEWS_burwell_acq_l40 = $(foreach corner,slow fast typ,$(BUILD)/acq_corr_l
 
 # The top's pins stay where the released pin order puts them
 PIN_DEPS_burwell_acq := doc/pin_order.rst
+PIN_DEPS_burwell_acq_l40 := $(wildcard doc/pin_order_l40.rst)
 
 # The routed top takes a slew ECO before its final stage. Releases 1.1 and
 # 1.2 took a clock mux ECO there instead.
@@ -96,6 +97,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/bench_edge256.mk
 -include tools/scan_power.mk
+-include tools/search_energy.mk
 
 .PHONY: clean-%
 clean-%:
@@ -104,16 +106,18 @@ clean-%:
 # Floorplan and scan targets of the placed partition
 FLOORPLAN_LEFS := --lef $(STDCELL_LEF) --lef $(SRAM_LEF)
 
-.PHONY: check-floorplan-acq_corr
-check-floorplan-acq_corr: $(BUILD)/acq_corr/placed.def
-	$(PYTHON) scripts/check_floorplan.py --level partition --def $< \
-	  --start $(call RESULTS,acq_corr)/2_floorplan.odb.def \
-	  --config flow/acq_corr/config.mk $(FLOORPLAN_LEFS)
+PARTITION_LEVELS := acq_corr acq_corr_l40
+TOP_LEVELS := burwell_acq burwell_acq_l40
 
-.PHONY: check-floorplan-burwell_acq
-check-floorplan-burwell_acq: $(BUILD)/burwell_acq/placed.def
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level))
+$(foreach level,$(PARTITION_LEVELS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $< \
+	  --start $(call RESULTS,$*)/2_floorplan.odb.def \
+	  --config flow/$*/config.mk $(FLOORPLAN_LEFS)
+
+$(foreach level,$(TOP_LEVELS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level top --def $< \
-	  --config flow/burwell_acq/config.mk $(FLOORPLAN_LEFS) --lef $(BUILD)/acq_corr/acq_corr.lef
+	  --config flow/$*/config.mk $(FLOORPLAN_LEFS) $(foreach lef,$(MACRO_LEFS_$*),--lef $(lef))
 
 # The same check must fail on a floorplan that breaks the targets
 BAD_FLOORPLAN := tests/cases/floorplan/bad_partition
@@ -131,13 +135,19 @@ check-floorplan-bad:
 	done
 	@echo "floorplan check: the bad case fails as it must"
 
-# Sign-off checks before layout
-.PHONY: early-acq_corr early-burwell_acq
+# Sign-off checks before layout, the derivative's on its synthesized netlists
+.PHONY: early-acq_corr early-burwell_acq early-acq_corr_l40 early-burwell_acq_l40
 early-acq_corr: $(BUILD)/acq_corr/placed.def
 	signoff run signoff/acq_corr.toml --early $<
 
 early-burwell_acq: $(BUILD)/burwell_acq/synth.v
 	signoff run signoff/burwell_acq.toml --early $<
+
+early-acq_corr_l40: $(BUILD)/acq_corr_l40/synth.v
+	signoff run signoff/acq_corr_l40.toml --early $< --out $(BUILD)/signoff/early_acq_corr_l40
+
+early-burwell_acq_l40: $(BUILD)/burwell_acq_l40/synth.v
+	signoff run signoff/burwell_acq_l40.toml --early $< --out $(BUILD)/signoff/early_burwell_acq_l40
 
 # Layout of every level to GDS, then sign-off of each, the partition first,
 # since the top's check of its levels reads the partition's run. This takes
@@ -147,24 +157,44 @@ layout:
 	$(MAKE) place-acq_corr check-floorplan-acq_corr equiv-acq_corr
 	$(MAKE) final-acq_corr abstract-acq_corr
 	$(MAKE) place-burwell_acq check-floorplan-burwell_acq check-floorplan-bad
-	$(MAKE) final-burwell_acq images
+	$(MAKE) final-burwell_acq
+	$(MAKE) place-acq_corr_l40 check-floorplan-acq_corr_l40 equiv-acq_corr_l40
+	$(MAKE) final-acq_corr_l40 abstract-acq_corr_l40
+	$(MAKE) place-burwell_acq_l40 check-floorplan-burwell_acq_l40
+	$(MAKE) final-burwell_acq_l40 images
 
 # The partition's supply feed points are where the top's TopMetal2 straps
-# cross its TopMetal1 pins. Sign-off holds the committed copy equal to this
-# one.
-$(BUILD)/acq_corr/power_sources.toml: $(BUILD)/burwell_acq/final.def $(BUILD)/acq_corr/acq_corr.lef scripts/partition_sources.py
-	$(PYTHON) scripts/partition_sources.py --def $(BUILD)/burwell_acq/final.def \
-	  --lef $(BUILD)/acq_corr/acq_corr.lef --macro acq_corr --out $@
+# cross its TopMetal1 pins, written into the folder of the partition that
+# the top places (build/acq_corr_l40 for TOP=burwell_acq_l40). Sign-off holds
+# the committed copy equal to this one. The routed files are read without
+# being prerequisites, so that this never starts a layout stage.
+$(PARTITION_DIR)/power_sources.toml: FORCE scripts/partition_sources.py
+	$(PYTHON) scripts/partition_sources.py --def $(TOP_DEF) --lef $(PARTITION_DIR)/$(call MODULE,$(PARTITION)).lef \
+	  --macro $(call MODULE,$(PARTITION)) --copies 4 --out $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "partition sources: $@ changed"; fi
 
 .PHONY: partition-sources
-partition-sources: $(BUILD)/acq_corr/power_sources.toml
+partition-sources: $(PARTITION_DIR)/power_sources.toml
 
 # The project's own checks on the routed layout
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing flat-timing-annotation-bad clock-check mux mux-routed \
   reset-x em-check check-routed-floorplan gate-check gate-check-bad capture capture-bad hold-cells \
-  check-spares check-spares-bad scan-power scan-power-bad
+  check-spares check-spares-bad scan-power scan-power-bad partition-clock partition-clock-bad
 
 OWN_LOG = $(BUILD)/own$(TOP_SUFFIX)_$(1).log
+
+# Levels that the own checks read, the top's partition and the top, with
+# their modules. The copies keep the names the top's RTL gives them.
+OWN_LEVELS := $(PARTITION) $(TOP)
+PARTITION_CELL := $(call MODULE,$(PARTITION))
+TOP_CELL := $(call MODULE,$(TOP))
+PARTITION_COPIES := u_corr0 u_corr1 u_corr2 u_corr3
+
+# Scan chains of the partition, from its defines (10 where they set none, as
+# in the RTL), and of the top: its own 10, then each copy's
+PARTITION_CHAINS := $(or $(patsubst ACQ_CHAINS=%,%,$(filter ACQ_CHAINS=%,$(DEFINES_$(PARTITION)))),10)
+TOP_OWN_CHAINS := 10
+TOP_CHAINS := $(shell expr $(TOP_OWN_CHAINS) + $(words $(PARTITION_COPIES)) \* $(PARTITION_CHAINS))
 
 .PHONY: own-checks
 own-checks:
@@ -177,38 +207,58 @@ own-checks:
 	echo "own checks on $(TOP): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Layout at the release's thread count, at which it repeats exactly. Run the
-# partition's sign-off to its verdict before the top's, whose levels check
-# reads it, then the own checks on the top and the release checksums' bad
-# case, with the hold buffers counted by cause.
+# Layout at the release's thread count, at which it repeats exactly. Each
+# partition's sign-off runs to its verdict before its top's, whose levels
+# check reads it, then the own checks and the hold causes on each top. The
+# 32-lane netlists are compared with release 1.8's first: while they are
+# equal, the 32-lane DEFs and GDS must match release 1.8's checksums.
 RELEASE_THREADS := 8
+SIGNOFF_CONFIGS := acq_corr burwell_acq acq_corr_l40 burwell_acq_l40
 
 signoff:
 	$(MAKE) --no-print-directory layout THREADS=$(RELEASE_THREADS)
-	$(MAKE) --no-print-directory partition-sources pin-order
+	for top in $(TOPS); do $(MAKE) --no-print-directory partition-sources pin-order TOP=$$top || exit 1; done
 	@status=0; \
-	signoff run signoff/acq_corr.toml || status=1; \
-	signoff run signoff/burwell_acq.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory hold-causes hold-causes-bad || status=1; \
+	$(MAKE) --no-print-directory netlists-1_8 || status=1; \
+	$(MAKE) --no-print-directory bench-full-count-l40 || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
+	for top in $(TOPS); do \
+	  $(MAKE) --no-print-directory own-checks TOP=$$top || status=1; \
+	  $(MAKE) --no-print-directory hold-causes hold-causes-bad TOP=$$top || status=1; \
+	done; \
+	$(MAKE) --no-print-directory release-checksums TOP=burwell_acq || status=1; \
 	$(MAKE) --no-print-directory release-checksums-bad || status=1; \
 	exit $$status
 
-# Generate the cases again with the model, in a scratch copy, and compare
-# them with the committed ones. The bad case changes bit 5 of one expected
-# word in a copy of the committed cases, which the comparison must catch.
+# The 32-lane product's synthesized netlists against release 1.8's, whose
+# checksums were taken from that release's build
+NETLISTS_1_8 := release/release_1_8_netlists.sha256
+
+.PHONY: netlists-1_8
+netlists-1_8:
+	$(PYTHON) scripts/release_checksums.py --check $(NETLISTS_1_8) \
+	  $(foreach level,acq_corr burwell_acq,--file $(level).synth.v=$(BUILD)/$(level)/synth.v)
+
+# Generate the cases again with the model at both lane counts, in a scratch
+# copy, and compare them with the committed ones. Each bad case changes one
+# expected word in a copy of the committed cases, which the comparison must
+# catch: bit 5 of a 32-lane header, and the passes run of a 40-lane full search.
 CASES_BUILD := $(BUILD)/cases
 CASES_COMPARE = diff -r $(1) $(CASES_BUILD)/copy/tests/cases > $(CASES_BUILD)/$(2).diff
+CASES_LANES := 32 40
+CASES_BAD_40 := top_l40/full_count_full/res.hex
 
 .PHONY: cases cases-bad
 cases:
 	@rm -rf $(CASES_BUILD) && mkdir -p $(CASES_BUILD)/copy
 	@cp -R model tests $(CASES_BUILD)/copy/
 	@find $(CASES_BUILD)/copy -name __pycache__ -prune -exec rm -rf {} +
-	@cd $(CASES_BUILD)/copy && $(PYTHON) tests/gen_cases.py > ../gen_cases.log 2>&1 \
-	  || { tail -20 $(CASES_BUILD)/gen_cases.log; exit 1; }
+	@cd $(CASES_BUILD)/copy && for lanes in $(CASES_LANES); do \
+	  echo "cases: generating at $$lanes lanes"; \
+	  $(PYTHON) tests/gen_cases.py --lanes $$lanes >> ../gen_cases.log 2>&1 || { tail -20 ../gen_cases.log; exit 1; }; \
+	done
 	@$(call CASES_COMPARE,tests/cases,cases) || { head -20 $(CASES_BUILD)/cases.diff; echo "cases: the generator's cases differ"; exit 1; }
-	@echo "cases: $$(find tests/cases -type f | wc -l) files equal the generator's"
+	@echo "cases: $$(find tests/cases -type f | wc -l) files equal the generator's (lanes $(CASES_LANES))"
 
 cases-bad: cases
 	@rm -rf $(CASES_BUILD)/bad && cp -R tests/cases $(CASES_BUILD)/bad
@@ -218,6 +268,13 @@ cases-bad: cases
 	@! $(call CASES_COMPARE,$(CASES_BUILD)/bad,bad) || { echo "cases-bad: the changed case passed"; exit 1; }
 	@grep '^diff\|^[<>]' $(CASES_BUILD)/bad.diff
 	@echo "cases-bad: the changed case is caught"
+	@rm -rf $(CASES_BUILD)/bad_l40 && cp -R tests/cases $(CASES_BUILD)/bad_l40
+	@sed -i '15s/^0001a0dfa$$/0001b0dfa/' $(CASES_BUILD)/bad_l40/$(CASES_BAD_40)
+	@! cmp -s tests/cases/$(CASES_BAD_40) $(CASES_BUILD)/bad_l40/$(CASES_BAD_40) \
+	  || { echo "cases-bad: sed changed nothing at 40 lanes"; exit 1; }
+	@! $(call CASES_COMPARE,$(CASES_BUILD)/bad_l40,bad_l40) || { echo "cases-bad: the changed 40-lane case passed"; exit 1; }
+	@grep '^diff\|^[<>]' $(CASES_BUILD)/bad_l40.diff
+	@echo "cases-bad: the changed 40-lane case is caught"
 
 # Continuous integration
 .PHONY: ci
@@ -235,20 +292,21 @@ KIT_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 TABLE_LIBS := $(KIT_LIB_SLOW) $(BUILD)/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: cell-table exception-table
+# The plan's estimates are those of the product's modules.
 cell-table:
-	$(PYTHON) scripts/cell_table.py $(TOP_RESULTS)/6_final.def --top burwell_acq \
-	  --partition acq_corr=$(call RESULTS,acq_corr)/6_final.def \
-	  $(foreach lib,$(TABLE_LIBS) $(BUILD)/acq_corr/acq_corr_slow.lib,--liberty $(lib)) \
+	$(PYTHON) scripts/cell_table.py $(TOP_RESULTS)/6_final.def --top $(TOP_CELL) \
+	  --partition $(PARTITION_CELL)=$(call RESULTS,$(PARTITION))/6_final.def \
+	  $(foreach lib,$(TABLE_LIBS) $(PARTITION_DIR)/$(PARTITION_CELL)_slow.lib,--liberty $(lib)) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --plan-cells burwell_acq=12000 --plan-cells acq_corr=18000 --plan-flops acq_corr=2700 --rst
 
 exception-table:
-	env EXCEPTION_LEVEL=burwell_acq EXCEPTION_OUT=$(abspath $(BUILD))/exceptions$(TOP_SUFFIX) \
+	env EXCEPTION_LEVEL=$(TOP_CELL) EXCEPTION_OUT=$(abspath $(BUILD))/exceptions$(TOP_SUFFIX) \
 	  EXCEPTION_NETLIST=$(TOP_RESULTS)/6_final.v \
-	  EXCEPTION_LIBERTY="$(TABLE_LIBS) $(BUILD)/acq_corr/acq_corr_slow.lib" \
+	  EXCEPTION_LIBERTY="$(TABLE_LIBS) $(PARTITION_DIR)/$(PARTITION_CELL)_slow.lib" \
 	  sta -no_init -no_splash -exit scripts/exception_table.tcl
-	env EXCEPTION_LEVEL=acq_corr EXCEPTION_OUT=$(abspath $(BUILD))/exceptions$(TOP_SUFFIX) \
-	  EXCEPTION_NETLIST=$(call RESULTS,acq_corr)/6_final.v EXCEPTION_LIBERTY="$(TABLE_LIBS)" \
+	env EXCEPTION_LEVEL=$(PARTITION_CELL) EXCEPTION_OUT=$(abspath $(BUILD))/exceptions$(TOP_SUFFIX) \
+	  EXCEPTION_NETLIST=$(call RESULTS,$(PARTITION))/6_final.v EXCEPTION_LIBERTY="$(TABLE_LIBS)" \
 	  sta -no_init -no_splash -exit scripts/exception_table.tcl
 
 # Cells of each level by class and by the stage that first has them. The
@@ -258,26 +316,26 @@ exception-table:
 # files, never named as prerequisites, so that this table never starts a
 # layout stage.
 CLASS_DIR := $(if $(TOP_SUFFIX),$(BUILD)/classes$(TOP_SUFFIX),$(BUILD))
-CLASS_FINAL_acq_corr = $(call RESULTS,acq_corr)/6_final.def
-CLASS_FINAL_burwell_acq = $(TOP_RESULTS)/6_final.def
 CLASS_STAGES := 1_synth=1_synth.odb.def 2_1_floorplan=2_1_floorplan.odb.def 2_floorplan=2_floorplan.odb.def \
   3_1_place_gp_skip_io=3_1_place_gp_skip_io.odb.def 3_3_place_gp=3_3_place_gp.odb.def 3_place=3_place.odb.def
 CLASS_DATABASES := 4_1_cts 5_1_grt 5_2_route 5_route
-CLASS_DATABASES_burwell_acq := 5_4_eco
 CLASS_THREADS := 4
-CLASS_LIBS_burwell_acq = $(BUILD)/acq_corr/acq_corr_slow.lib
-CLASS_LEFS_burwell_acq = $(BUILD)/acq_corr/acq_corr.lef
-CLASS_ARGS_burwell_acq = --partition acq_corr=$(CLASS_DIR)/acq_corr/cell_classes.json
-CLASS_DEPS_burwell_acq = $(CLASS_DIR)/acq_corr/cell_classes.rst
+CLASS_LIBS_$(TOP) = $(PARTITION_DIR)/$(PARTITION_CELL)_slow.lib
+CLASS_LEFS_$(TOP) = $(PARTITION_DIR)/$(PARTITION_CELL).lef
+CLASS_ARGS_$(TOP) = --partition $(PARTITION_CELL)=$(CLASS_DIR)/$(PARTITION)/cell_classes.json
+CLASS_DEPS_$(TOP) = $(CLASS_DIR)/$(PARTITION)/cell_classes.rst
 
-# Hold buffers at most as many as release 1.1 placed
+# Hold buffers at most as many as release 1.1 placed. The derivative's
+# levels take the product's limits.
 HOLD_LIMIT_acq_corr := 334
 HOLD_LIMIT_burwell_acq := 482
+HOLD_LIMIT_acq_corr_l40 := 334
+HOLD_LIMIT_burwell_acq_l40 := 482
 
 define cell_classes_rules
 $(CLASS_DIR)/$(1)/cell_classes.rst: FORCE $(CLASS_DEPS_$(1))
 	@mkdir -p $(CLASS_DIR)/$(1)/stage_defs
-	@for stage in $(CLASS_DATABASES) $(CLASS_DATABASES_$(1)); do \
+	@for stage in $(CLASS_DATABASES) $(if $(ECO_$(1)),5_4_eco); do \
 	  database=$(call RESULTS,$(1))/$$$$stage.odb; def=$(CLASS_DIR)/$(1)/stage_defs/$$$$stage.def; \
 	  test -f $$$$database || { echo "cell classes: $$$$database is missing"; exit 1; }; \
 	  if [ ! $$$$def -nt $$$$database ]; then \
@@ -288,9 +346,9 @@ $(CLASS_DIR)/$(1)/cell_classes.rst: FORCE $(CLASS_DEPS_$(1))
 	    mv $$$$def.tmp $$$$def; \
 	  fi; \
 	done
-	$(PYTHON) scripts/cell_classes.py $(CLASS_FINAL_$(1)) --level $(1) \
+	$(PYTHON) scripts/cell_classes.py $(call RESULTS,$(1))/6_final.def --level $(1) \
 	  $(foreach stage,$(CLASS_STAGES),--stage $(subst =,=$(call RESULTS,$(1))/,$(stage))) \
-	  $(foreach stage,$(CLASS_DATABASES) $(CLASS_DATABASES_$(1)),--stage $(stage)=$(CLASS_DIR)/$(1)/stage_defs/$(stage).def) \
+	  $(foreach stage,$(CLASS_DATABASES) $(if $(ECO_$(1)),5_4_eco),--stage $(stage)=$(CLASS_DIR)/$(1)/stage_defs/$(stage).def) \
 	  --start $(call RESULTS,$(1))/2_floorplan.odb.def \
 	  $(foreach lib,$(TABLE_LIBS) $(CLASS_LIBS_$(1)),--liberty $(lib)) \
 	  $(foreach lef,$(STDCELL_LEF) $(SRAM_LEF) $(CLASS_LEFS_$(1)),--lef $(lef)) $(CLASS_ARGS_$(1)) \
@@ -300,7 +358,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call cell_classes_rules,$(level))))
 
 .PHONY: cell-classes
-cell-classes: $(foreach level,$(LEVELS),$(CLASS_DIR)/$(level)/cell_classes.rst)
+cell-classes: $(foreach level,$(OWN_LEVELS),$(CLASS_DIR)/$(level)/cell_classes.rst)
 	for file in $^; do cat $$file; echo; done > $(CLASS_DIR)/cell_classes.rst
 	@echo "cell classes: $(CLASS_DIR)/cell_classes.rst"
 
@@ -313,44 +371,36 @@ hold-cells: cell-classes
 # registers at the top. Each level is read as its repair read it, the top
 # with the partition's timing view at each corner. The routed files are read
 # without being prerequisites, so that this never starts a layout stage.
-HOLD_CAUSES_DIR := $(BUILD)/hold_causes
+HOLD_CAUSES_DIR := $(BUILD)/hold_causes$(TOP_SUFFIX)
 HOLD_CAUSES_THREADS := 4
-HOLD_CAUSES_LIBS_SLOW_acq_corr := $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-HOLD_CAUSES_LIBS_FAST_acq_corr := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BUILD)/kit/$(SRAM)_fast_1p32V_m55C.lib
-HOLD_CAUSES_LIBS_SLOW_burwell_acq = $(HOLD_CAUSES_LIBS_SLOW_acq_corr) $(BUILD)/acq_corr/acq_corr_slow.lib
-HOLD_CAUSES_LIBS_FAST_burwell_acq = $(HOLD_CAUSES_LIBS_FAST_acq_corr) $(BUILD)/acq_corr/acq_corr_fast.lib
-HOLD_CAUSES_LEFS_acq_corr := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
-HOLD_CAUSES_LEFS_burwell_acq = $(HOLD_CAUSES_LEFS_acq_corr) $(BUILD)/acq_corr/acq_corr.lef
-HOLD_CAUSES_ARGS_burwell_acq := --offsets
+HOLD_CAUSES_LIBS_SLOW_$(PARTITION) := $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+HOLD_CAUSES_LIBS_FAST_$(PARTITION) := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BUILD)/kit/$(SRAM)_fast_1p32V_m55C.lib
+HOLD_CAUSES_LIBS_SLOW_$(TOP) = $(HOLD_CAUSES_LIBS_SLOW_$(PARTITION)) $(PARTITION_DIR)/$(PARTITION_CELL)_slow.lib
+HOLD_CAUSES_LIBS_FAST_$(TOP) = $(HOLD_CAUSES_LIBS_FAST_$(PARTITION)) $(PARTITION_DIR)/$(PARTITION_CELL)_fast.lib
+HOLD_CAUSES_LEFS_$(PARTITION) := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
+HOLD_CAUSES_LEFS_$(TOP) = $(HOLD_CAUSES_LEFS_$(PARTITION)) $(PARTITION_DIR)/$(PARTITION_CELL).lef
+HOLD_CAUSES_ARGS_$(TOP) := --offsets
 
 .PHONY: hold-causes
 hold-causes:
 	@mkdir -p $(HOLD_CAUSES_DIR)
 	@$(MAKE) --no-print-directory cell-classes > $(HOLD_CAUSES_DIR)/cell_classes.log 2>&1 || true
-	@for level in $(LEVELS); do \
-	  results=$(BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base; \
-	  case $$level in \
-	    acq_corr) lefs="$(HOLD_CAUSES_LEFS_acq_corr)"; slow="$(HOLD_CAUSES_LIBS_SLOW_acq_corr)"; \
-	      fast="$(HOLD_CAUSES_LIBS_FAST_acq_corr)"; args="$(HOLD_CAUSES_ARGS_acq_corr)";; \
-	    *) lefs="$(HOLD_CAUSES_LEFS_burwell_acq)"; slow="$(HOLD_CAUSES_LIBS_SLOW_burwell_acq)"; \
-	      fast="$(HOLD_CAUSES_LIBS_FAST_burwell_acq)"; args="$(HOLD_CAUSES_ARGS_burwell_acq)";; \
-	  esac; \
-	  env HOLD_OUT=$(HOLD_CAUSES_DIR)/$$level HOLD_TOP=$$level HOLD_LEFS="$$lefs" \
-	    HOLD_LIBS_SLOW="$$slow" HOLD_LIBS_FAST="$$fast" HOLD_NETLISTS=$$results/6_final.v \
-	    HOLD_SPEF=$$results/6_final.spef HOLD_THREADS=$(HOLD_CAUSES_THREADS) \
-	    $(PNR_TOOL) -no_init -no_splash -exit scripts/hold_causes.tcl || exit 1; \
-	  expect=$$($(PYTHON) -c "import json; print(json.load(open('$(CLASS_DIR)/'+'$$level'+'/cell_classes.json'))['reason_counts']['hold'])") || exit 1; \
-	  $(PYTHON) scripts/hold_causes.py --folder $(HOLD_CAUSES_DIR)/$$level --level $$level $$args \
-	    --expect $$expect --out $(HOLD_CAUSES_DIR)/$$level.rst > $(HOLD_CAUSES_DIR)/$$level.log || { cat $(HOLD_CAUSES_DIR)/$$level.log; exit 1; }; \
-	  tail -1 $(HOLD_CAUSES_DIR)/$$level.log; \
-	done
+	@$(foreach level,$(OWN_LEVELS), \
+	  env HOLD_OUT=$(HOLD_CAUSES_DIR)/$(level) HOLD_TOP=$(call MODULE,$(level)) HOLD_LEFS="$(HOLD_CAUSES_LEFS_$(level))" \
+	    HOLD_LIBS_SLOW="$(HOLD_CAUSES_LIBS_SLOW_$(level))" HOLD_LIBS_FAST="$(HOLD_CAUSES_LIBS_FAST_$(level))" \
+	    HOLD_NETLISTS=$(call RESULTS,$(level))/6_final.v HOLD_SPEF=$(call RESULTS,$(level))/6_final.spef \
+	    HOLD_THREADS=$(HOLD_CAUSES_THREADS) $(PNR_TOOL) -no_init -no_splash -exit scripts/hold_causes.tcl || exit 1; \
+	  expect=$$($(PYTHON) -c "import json; print(json.load(open('$(CLASS_DIR)/$(level)/cell_classes.json'))['reason_counts']['hold'])") || exit 1; \
+	  $(PYTHON) scripts/hold_causes.py --folder $(HOLD_CAUSES_DIR)/$(level) --level $(level) $(HOLD_CAUSES_ARGS_$(level)) \
+	    --expect $$expect --out $(HOLD_CAUSES_DIR)/$(level).rst > $(HOLD_CAUSES_DIR)/$(level).log || { cat $(HOLD_CAUSES_DIR)/$(level).log; exit 1; }; \
+	  tail -1 $(HOLD_CAUSES_DIR)/$(level).log;) true
 
 # The count must fail when the chains hold one buffer fewer than the cell
 # classes report
 .PHONY: hold-causes-bad
 hold-causes-bad:
-	@expect=$$($(PYTHON) -c "import json; print(json.load(open('$(CLASS_DIR)/burwell_acq/cell_classes.json'))['reason_counts']['hold'] + 1)") || exit 1; \
-	if $(PYTHON) scripts/hold_causes.py --folder $(HOLD_CAUSES_DIR)/burwell_acq --level burwell_acq --expect $$expect \
+	@expect=$$($(PYTHON) -c "import json; print(json.load(open('$(CLASS_DIR)/$(TOP)/cell_classes.json'))['reason_counts']['hold'] + 1)") || exit 1; \
+	if $(PYTHON) scripts/hold_causes.py --folder $(HOLD_CAUSES_DIR)/$(TOP) --level $(TOP) --expect $$expect \
 	    --out $(HOLD_CAUSES_DIR)/bad.rst > $(HOLD_CAUSES_DIR)/bad.log; then \
 	  echo "hold causes: passed a count one buffer off"; exit 1; \
 	fi; \
@@ -364,15 +414,15 @@ FIRST_STAGE_DATABASES := 3_place 4_cts
 
 .PHONY: first-stage-layout
 first-stage-layout:
-	@mkdir -p $(BUILD)/acq_corr/first_stage
+	@mkdir -p $(PARTITION_DIR)/first_stage
 	@for stage in $(FIRST_STAGE_DATABASES); do \
-	  results=$(call RESULTS,acq_corr); \
+	  results=$(call RESULTS,$(PARTITION)); \
 	  propagated=$$( [ $$stage = 3_place ] && echo 0 || echo 1 ); \
 	  env STAGE_ODB=$$results/$$stage.odb STAGE_SDC=$$results/$$stage.sdc STAGE_PROPAGATED=$$propagated \
 	    STAGE_LIBS="$(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
 	    $(PNR_TOOL) -no_init -no_splash -exit -threads 4 scripts/stage_paths.tcl \
-	    > $(BUILD)/acq_corr/first_stage/$$stage.txt 2>&1 || { tail -5 $(BUILD)/acq_corr/first_stage/$$stage.txt; exit 1; }; \
-	  echo "$$stage: $$(grep '^stage paths: worst' $(BUILD)/acq_corr/first_stage/$$stage.txt)"; \
+	    > $(PARTITION_DIR)/first_stage/$$stage.txt 2>&1 || { tail -5 $(PARTITION_DIR)/first_stage/$$stage.txt; exit 1; }; \
+	  echo "$$stage: $$(grep '^stage paths: worst' $(PARTITION_DIR)/first_stage/$$stage.txt)"; \
 	done
 
 -include tools/measure.mk

@@ -1,36 +1,39 @@
 # Spare cell checks
 
-# The routed DEFs by default. SPARE_STAGE=placed checks the placed DEFs
-# instead, and SPARE_LEVELS=acq_corr the partition alone. The routed top is
-# the one that TOP names.
+# The routed DEFs of the top that TOP names and of its partition by default.
+# SPARE_STAGE=placed checks the placed DEFs instead, and
+# SPARE_LEVELS=$(PARTITION) the partition alone. The DEFs are read where the
+# layout left them, never made.
 SPARE_STAGE ?= final
-SPARE_LEVELS ?= $(LEVELS)
+SPARE_LEVELS ?= $(OWN_LEVELS)
 SPARE_BUILD := $(BUILD)/spares$(TOP_SUFFIX)
-SPARE_DEF = $(if $(filter burwell_acq.final,$(1).$(SPARE_STAGE)),$(TOP_DEF),$(BUILD)/$(1)/$(SPARE_STAGE).def)
+SPARE_DEF = $(if $(filter $(TOP).final,$(1).$(SPARE_STAGE)),$(TOP_DEF),$(BUILD)/$(1)/$(SPARE_STAGE).def)
 SPARE_FAULTS := group load chain clock
-
-SPARE_DEPS_burwell_acq = $(foreach level,$(SPARE_LEVELS),$(call SPARE_DEF,$(level)))
 
 # Spares that a metal-only change wires in, as a list in SPARE_USED_<top>.
 # The list belongs to the routed top alone, and adds a layout with an
 # unlisted spare input off its tie net to the bad cases. Every spare of
 # this release is unused, so no top sets one.
-SPARE_USED = $(if $(filter burwell_acq.final,$(1).$(SPARE_STAGE)),$(SPARE_USED_$(TOP)))
+SPARE_USED = $(if $(filter $(TOP).final,$(1).$(SPARE_STAGE)),$(SPARE_USED_$(TOP)))
 SPARE_LEVEL_FAULTS = $(SPARE_FAULTS) $(if $(call SPARE_USED,$(1)),unlisted)
 
-SPARE_LEVEL_acq_corr := partition
-SPARE_LEVEL_burwell_acq := top
-SPARE_LEFS_acq_corr = $(STDCELL_LEF) $(SRAM_LEF)
-SPARE_LEFS_burwell_acq = $(STDCELL_LEF) $(SRAM_LEF) $(BUILD)/acq_corr/acq_corr.lef
+# The spare clocks are set in the module's own layout settings, which a
+# derivative's include. The spare flops lie on the level's own chains.
+SPARE_LEVEL_$(PARTITION) := partition
+SPARE_LEVEL_$(TOP) := top
+SPARE_LEFS_$(PARTITION) = $(STDCELL_LEF) $(SRAM_LEF)
+SPARE_LEFS_$(TOP) = $(STDCELL_LEF) $(SRAM_LEF) $(PARTITION_DIR)/$(PARTITION_CELL).lef
+SPARE_CHAINS_$(PARTITION) = $(PARTITION_CHAINS)
+SPARE_CHAINS_$(TOP) = $(TOP_OWN_CHAINS)
 
 SPARE_CHECK = env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) scripts/check_spares.py \
-  --level $(SPARE_LEVEL_$(1)) --config flow/$(1)/config.mk $(foreach lef,$(SPARE_LEFS_$(1)),--lef $(lef)) \
-  $(if $(call SPARE_USED,$(1)),--used $(call SPARE_USED,$(1)))
+  --level $(SPARE_LEVEL_$(1)) --chains $(SPARE_CHAINS_$(1)) --config flow/$(call MODULE,$(1))/config.mk \
+  $(foreach lef,$(SPARE_LEFS_$(1)),--lef $(lef)) $(if $(call SPARE_USED,$(1)),--used $(call SPARE_USED,$(1)))
 
 .PHONY: check-spares check-spares-bad
 
 # Check each level, with its report, distance map, group table and use table
-check-spares: $(SPARE_DEPS_$(TOP))
+check-spares:
 	@mkdir -p $(SPARE_BUILD)
 	@status=0; \
 	$(foreach level,$(SPARE_LEVELS),$(call SPARE_CHECK,$(level)) --def $(call SPARE_DEF,$(level)) \
@@ -69,7 +72,7 @@ else \
 fi;
 endef
 
-check-spares-bad: $(SPARE_DEPS_$(TOP))
+check-spares-bad:
 	@mkdir -p $(SPARE_BUILD)/bad
 	@passed=0; failed=0; \
 	$(foreach level,$(SPARE_LEVELS),$(foreach fault,$(call SPARE_LEVEL_FAULTS,$(level)),$(call spare_bad_case,$(level),$(fault)) )) \
@@ -85,7 +88,7 @@ spare-table: check-spares
 	  echo "Each group holds the 13 cells that the integration notes list, on adjacent"; \
 	  echo "sites of one row. Centres are in um from the level's lower-left corner, and"; \
 	  echo "the clock is the free-running root that the group's flop is a sink of."; echo; \
-	  for level in acq_corr burwell_acq; do cat $(SPARE_BUILD)/$${level}_final.rst; echo; done; } > doc/spare_groups.rst
+	  for level in $(OWN_LEVELS); do cat $(SPARE_BUILD)/$${level}_final.rst; echo; done; } > doc/spare_groups.rst
 	@echo "spare table: doc/spare_groups.rst"
 
 # The integration notes' table of spares used and left in each region, from
@@ -99,5 +102,5 @@ spare-use-table: check-spares
 	  echo "Burwell-ACQ spare use"; echo "====================="; echo; \
 	  echo "A spare counts as used when the top's list of used spares names it and its"; \
 	  echo "wiring differs from an unused spare's. Regions are those of the group table."; echo; \
-	  for level in acq_corr burwell_acq; do cat $(SPARE_BUILD)/$${level}_final_use.rst; echo; done; } > $(SPARE_USE_TABLE)
+	  for level in $(OWN_LEVELS); do cat $(SPARE_BUILD)/$${level}_final_use.rst; echo; done; } > $(SPARE_USE_TABLE)
 	@echo "spare use table: $(SPARE_USE_TABLE)"

@@ -96,8 +96,14 @@ def lef_sizes(paths):
 
 
 def settings(path):
+    # Read included settings first, from the project's root, so that a
+    # derivative level's own settings win
     values = {}
     for line in open(path):
+        included = re.match(r'\s*include\s+\$\(PROJECT_DIR\)/(\S+)\s*$', line)
+        if included:
+            values.update(settings(included.group(1)))
+            continue
         match = re.match(r'\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$', line)
         if match:
             values[match.group(1)] = match.group(2)

@@ -13,7 +13,6 @@ PARTITION_UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
 PARTITIONS = {'u_corr0': 'N', 'u_corr1': 'FN', 'u_corr2': 'FS', 'u_corr3': 'S'}
 ROWS = (('north', 'u_corr0', 'u_corr1'), ('south', 'u_corr2', 'u_corr3'))
-BLOCK = 'acq_corr'
 KEEP_OUT_LAYERS = ('Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5')
 PARTITION_LAYERS = KEEP_OUT_LAYERS
 PARTITION_GRID = ('Metal5', 'TopMetal1')
@@ -351,7 +350,7 @@ def layer_span(technology, layers):
     return f"{ordered[0]} to {ordered[-1]}" if ordered else 'none'
 
 
-def check_partition(design, start, config, technology, report):
+def check_partition(design, start, config, technology, block, report):
     # Utilization at the start of placement
     core = [float(value) for value in config['CORE_AREA'].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -381,13 +380,15 @@ def check_partition(design, start, config, technology, report):
     report.check('supply pins on TopMetal1', supply_pins == {'TopMetal1'}, f"{sorted(supply_pins)}")
 
     # Abstract: nothing on TopMetal2, which the top's grid crosses
-    if BLOCK in technology.macro_layers:
-        layers = technology.macro_layers[BLOCK]
-        report.check('abstract clear of TopMetal2', 'TopMetal2' not in layers and 'TopVia2' not in layers,
-                     f"{layer_span(technology, [layer for layer in layers if layer in technology.kind])}")
+    if block not in technology.macro_layers:
+        report.check('abstract clear of TopMetal2', False, f"no LEF defines {block}")
+        return
+    layers = technology.macro_layers[block]
+    report.check('abstract clear of TopMetal2', 'TopMetal2' not in layers and 'TopVia2' not in layers,
+                 f"{layer_span(technology, [layer for layer in layers if layer in technology.kind])}")
 
 
-def check_top(design, config, technology, report):
+def check_top(design, config, technology, block, report):
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
     report.check('aspect ratio', TOP_ASPECT[0] <= width / height <= TOP_ASPECT[1],
@@ -399,6 +400,9 @@ def check_top(design, config, technology, report):
         component = design.components.get(name)
         if not component or component.get('x') is None:
             report.check(f'{name} orientation', False, 'not placed')
+            continue
+        if component['master'] != block:
+            report.check(f'{name} orientation', False, f"a copy of {component['master']}, not of {block}")
             continue
         boxes[name] = cell_box(design, technology, name)
         report.check(f'{name} orientation', component['orient'] == orient and component['status'] in ('FIXED', 'FIRM'),
@@ -441,6 +445,7 @@ def main():
     parser.add_argument('--config', required=True, help="the level's layout settings")
     parser.add_argument('--lef', action='append', default=[], help='technology LEF first, then cells and blocks')
     parser.add_argument('--level', choices=['partition', 'top'], required=True)
+    parser.add_argument('--block', required=True, help="the partition's module, the macro of its abstract")
     args = parser.parse_args()
 
     began = time.time()
@@ -460,9 +465,9 @@ def main():
             if not args.start:
                 sys.exit('routed floorplan check: a partition needs --start')
             start = RoutedDef(args.start, technology)
-            check_partition(design, start, config, technology, report)
+            check_partition(design, start, config, technology, args.block, report)
         else:
-            check_top(design, config, technology, report)
+            check_top(design, config, technology, args.block, report)
     except (OSError, KeyError, ValueError, IndexError, AttributeError) as error:
         report.check('inputs readable', False, f"{type(error).__name__}: {error}")
     print(f"routed floorplan check: {report.passed} passed, {report.failed} failed, {time.time() - began:.0f} s")

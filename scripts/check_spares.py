@@ -36,7 +36,6 @@ NEIGHBOURS = 16
 # holds fewer than 4 of its 16 nearest flops, or another root holds 12.
 OWN_LEAST = 4
 OTHER_MOST = 12
-CHAINS = 10
 SCAN_ENABLE = 'scan_en'
 EXPECTED_ROOTS = {'sample strip': 'clk_samp', 'stream strip': 'clk_sys'}
 CHAIN_PINS = ('SCD',)
@@ -645,13 +644,13 @@ def usage(level, groups, centres):
     return rows
 
 
-def check_chains(level, groups, report):
+def check_chains(level, groups, chain_count, report):
     flops = {cells['flop'] for cells in groups.values() if 'flop' in cells}
     _, chains = scan_chains(level.layout)
     faults = []
     seen = collections.Counter()
     lengths = []
-    for index in range(CHAINS):
+    for index in range(chain_count):
         if f'scan_in[{index}]' not in level.layout.pins or f'scan_out[{index}]' not in level.layout.pins:
             faults.append(f'no port scan_in[{index}] or scan_out[{index}]')
             continue
@@ -999,6 +998,7 @@ def main():
     parser.add_argument('--def', dest='layout', required=True, help='placed or routed DEF')
     parser.add_argument('--lef', action='append', default=[], help='LEF of the cells, SRAMs and partitions')
     parser.add_argument('--level', choices=sorted(LEVELS), required=True)
+    parser.add_argument('--chains', type=int, required=True, help="scan chains of the level's own flops")
     parser.add_argument('--radius', type=float, help='distance limit in um, instead of the level\'s')
     parser.add_argument('--share', type=float, help='least share of spare cells, instead of the level\'s')
     parser.add_argument('--config', action='append', default=[], help='layout settings with SPARE_CLOCKS')
@@ -1054,7 +1054,7 @@ def main():
     check_ties(level, groups, report)
     check_outputs(level, groups, report)
     check_flop_pins(level, groups, report)
-    check_chains(level, groups, report)
+    check_chains(level, groups, args.chains, report)
     logic, distance, numbers, centres = distance_map(level, complete, radius, report)
     roots = check_clocks(level, groups, clock_names, centres, report)
     cells_total = check_count(level, share, report)

@@ -240,22 +240,27 @@ def check_lef(args):
     definition = Path(args.def_file).read_text()
     results = []
 
-    # Outline against the routed DEF
+    # Outline of the top's macro against the routed DEF
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
     die = [int(value) / units for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", definition).groups()]
-    size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
+    design = re.search(r"^DESIGN (\S+) ;", definition, re.M)
+    macro = re.search(rf"^MACRO {re.escape(args.top)}\n(.*?)^END {re.escape(args.top)}", text, re.S | re.M)
+    size = re.search(r"SIZE (\S+) BY (\S+) ;", macro.group(1)) if macro else None
     width, height = die[2] - die[0], die[3] - die[1]
-    results.append(report("outline", size and abs(float(size.group(1)) - width) < 1e-3
-                          and abs(float(size.group(2)) - height) < 1e-3,
-                          f"SIZE {size.group(1)} BY {size.group(2)}" if size else "no SIZE"))
+    if not design or design.group(1) != args.top:
+        results.append(report("outline", False, f"{args.def_file} is not the DEF of {args.top}"))
+    else:
+        results.append(report("outline", size and abs(float(size.group(1)) - width) < 1e-3
+                              and abs(float(size.group(2)) - height) < 1e-3,
+                              f"SIZE {size.group(1)} BY {size.group(2)}" if size else f"no SIZE of MACRO {args.top}"))
 
     # Every DEF pin in the abstract
     pins, obstructions = lef_sections(text)
     def_pins = set(re.findall(r"^\s+- (\S+) \+ NET", definition.split("END PINS")[0].split("\nPINS ")[1], re.M))
     missing = sorted(def_pins - set(pins))
     extra = sorted(set(pins) - def_pins)
-    results.append(report("pins", not missing and not extra,
+    results.append(report("pins", bool(def_pins) and not missing and not extra,
                           f"{len(pins)} pins" if not missing and not extra else f"missing {missing[:5]}, extra {extra[:5]}"))
 
     # Supply pins on TopMetal2 only
@@ -301,6 +306,7 @@ def main():
     lef = commands.add_parser("lef", help="abstract of the top")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--def", dest="def_file", required=True)
+    lef.add_argument("--top", required=True)
     lef.add_argument("--keep-out", type=float, required=True)
     args = parser.parse_args()
 

@@ -113,6 +113,8 @@ proc compare {name out_dir tolerance} {
 
 set out_dir [file normalize [setting CHECK_OUT]]
 file mkdir $out_dir
+set top [setting CHECK_TOP]
+set partition [setting CHECK_PARTITION]
 
 # Start every side in a session of its own
 # One session reads one corner. The routed block's session comes first,
@@ -124,7 +126,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
   set failed 0
   foreach view [setting CHECK_VIEWS] {
     lassign $view name lib mode corner sdc
-    set block_sdc [setting CHECK_SDC_DIR]/burwell_acq_$mode.sdc
+    set block_sdc [setting CHECK_SDC_DIR]/${top}_$mode.sdc
     puts "views: $name, $mode at the $corner corner, [file tail $lib] with [file tail $sdc]"
     flush stdout
     set start [clock milliseconds]
@@ -148,7 +150,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
     puts [format "  %-20s %s  %s, %.1f s" $name $status $text [expr {([clock milliseconds] - $start) / 1000.0}]]
     if {$status eq "PASS"} { incr passed } else { incr failed }
   }
-  puts "views: tolerance $tolerance ns"
+  puts "views: $top with $partition from [setting CHECK_PARTITION_DIR], tolerance $tolerance ns"
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0 || $passed == 0}]
 }
@@ -162,10 +164,16 @@ foreach file [setting CHECK_LIBS_[string toupper $corner]] {
   read_liberty $file
 }
 if {$side eq "block"} {
-  read_liberty [setting CHECK_PARTITION_DIR]/acq_corr_${mode}_$corner.lib
+  read_liberty [setting CHECK_PARTITION_DIR]/${partition}_${mode}_$corner.lib
   read_verilog [setting CHECK_NETLIST]
-  link_design burwell_acq
+  link_design $top
   read_spef [setting CHECK_SPEF]
+
+  # Refuse a block without its partition copies
+  set copies [llength [get_cells -quiet -hierarchical -filter "ref_name == $partition"]]
+  if {$copies != [setting CHECK_COPIES]} {
+    error "$top places $copies copies of $partition, not [setting CHECK_COPIES]"
+  }
 } else {
   read_liberty $lib
 
@@ -184,10 +192,13 @@ if {$side eq "block"} {
   close $netlist
   set wrapper $out_dir/${name}_wrapper.v
   set connections [join [lmap port $ports { format ".%s(%s)" $port $port }] ", "]
-  write_lines $wrapper [list "module burwell_acq_view ([join $ports ", "]);" {*}$lines \
-    " burwell_acq u_view ($connections);" "endmodule"]
+  if {[llength $ports] == 0} {
+    error "no ports of $top in [setting CHECK_NETLIST]"
+  }
+  write_lines $wrapper [list "module ${top}_view ([join $ports ", "]);" {*}$lines \
+    " $top u_view ($connections);" "endmodule"]
   read_verilog $wrapper
-  link_design burwell_acq_view
+  link_design ${top}_view
 }
 
 # Load the SDC less the port delays counted from a register

@@ -40,10 +40,19 @@ step gate-copies python3 -m pytest -q -p no:cacheprovider tests/test_merge_gate_
 step cell-classes python3 -m pytest -q -p no:cacheprovider tests/test_cell_classes.py
 step unit-area python3 -m pytest -q -p no:cacheprovider tests/test_unit_area.py
 
+# Lay out the 40-lane partition and synthesize its top in the background,
+# for the derivative top's early check below
+make abstract-acq_corr_l40 synth-burwell_acq_l40 THREADS=4 > build/ci/derivative-layout.log 2>&1 &
+derivative_layout=$!
+
 # Sign-off lock, design, testbench, coverage and mutants of each level
 checks=lock,design,bench,coverage,mutants
 step signoff-acq_corr signoff run signoff/acq_corr.toml --only $checks -j 12
 step signoff-burwell_acq signoff run signoff/burwell_acq.toml --only $checks -j 12
+
+# Lock, design and testbench of the 40-lane derivative's levels
+step signoff-acq_corr_l40 signoff run signoff/acq_corr_l40.toml --only lock,design,bench -j 12 --out build/signoff/ci_acq_corr_l40
+step signoff-burwell_acq_l40 signoff run signoff/burwell_acq_l40.toml --only lock,design,bench -j 12 --out build/signoff/ci_burwell_acq_l40
 
 # Search edge flags at every lane count, their bad copies, and the top's
 # 256-hypothesis searches with the peak at the end of the code
@@ -55,6 +64,15 @@ step bench-edge256-bad make bench-edge256-bad
 # Searches on the ratio threshold, and the multiply with bit 0 read inverted
 step bench-ratio make bench-ratio
 step bench-ratio-bad make bench-ratio-bad
+
+# The 40-lane derivative's 256-hypothesis searches, ratio case and full
+# searches through the top, each with its bad inputs
+step bench-edge256-l40 make bench-edge256-l40
+step bench-edge256-l40-bad make bench-edge256-l40-bad
+step bench-ratio-l40 make bench-ratio-l40
+step bench-ratio-l40-bad make bench-ratio-l40-bad
+step bench-full-count-l40 make bench-full-count-l40
+step bench-full-count-l40-bad make bench-full-count-l40-bad
 
 # Partition unit test
 step unit make unit
@@ -94,6 +112,13 @@ step spares-bad-acq_corr make check-spares-bad SPARE_STAGE=placed SPARE_LEVELS=a
 # Constraints of every level before routing
 step early-acq_corr make early-acq_corr
 step early-burwell_acq make early-burwell_acq
+
+# The derivative's levels on their synthesized netlists, once the background
+# layout of its partition is done, and that partition's floorplan
+step derivative-layout wait $derivative_layout
+step early-acq_corr_l40 make early-acq_corr_l40
+step early-burwell_acq_l40 make early-burwell_acq_l40
+step floorplan-acq_corr_l40 make check-floorplan-acq_corr_l40
 
 # Four-state reset on the RTL and the synthesized netlists
 step reset-x make reset-x

@@ -18,6 +18,17 @@ file mkdir $out_dir
 # session reads one corner and one mode, and this first session only starts
 # them and adds up their results.
 if {![info exists ::env(CHECK_SESSION)]} {
+  # Check the top places the named copies of the partition, and no other
+  source [file join [file dirname [info script]] partition_copies.tcl]
+  set problem [partition_copies_problem [setting CHECK_TOP_NETLIST] [setting CHECK_PARTITION_NETLIST] \
+    [setting CHECK_PARTITION_CELL] [setting CHECK_COPIES]]
+  if {$problem ne ""} {
+    puts [format "  %-34s FAIL  %s" partition $problem]
+    puts "0 passed, 1 failed"
+    exit 1
+  }
+  puts "clock check: [llength [setting CHECK_COPIES]] copies of [setting CHECK_PARTITION_CELL] in [setting CHECK_TOP_NETLIST]"
+
   set threads [setting CHECK_THREADS 4]
   set passed 0
   set failed 0
@@ -52,8 +63,8 @@ if {![info exists ::env(CHECK_SESSION)]} {
 }
 
 lassign $::env(CHECK_SESSION) mode corner
-set top [setting CHECK_TOP burwell_acq]
-set copies [setting CHECK_COPIES "u_corr0 u_corr1 u_corr2 u_corr3"]
+set top [setting CHECK_TOP]
+set copies [setting CHECK_COPIES]
 set results {}
 
 # Limits in ns, insertion then skew

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--gds", required=True, help="the flow's merged GDS")
     parser.add_argument("--partition-gds", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--partition", required=True, help="cell of the partition's GDS")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -85,6 +86,18 @@ def main():
     partition = db.Layout()
     partition.read(args.partition_gds)
     print(f"merge: {layout.cells()} cells in {args.gds}, {partition.cells()} in {args.partition_gds}")
+
+    # Refuse files of other blocks, and a top without the partition
+    top = layout.cell(args.top)
+    if top is None:
+        raise SystemExit(f"merge: no cell {args.top} in {args.gds}")
+    partition_tops = [cell.name for cell in partition.top_cells()]
+    if partition_tops != [args.partition]:
+        raise SystemExit(f"merge: {args.partition_gds} has the top cells {partition_tops}, not {args.partition}")
+    copies = sum(1 for inst in top.each_inst() if inst.cell.name == args.partition)
+    if copies == 0:
+        raise SystemExit(f"merge: {args.top} places no {args.partition}")
+    print(f"merge: {args.top} places {copies} copies of {args.partition}")
 
     # Cut each shared cell back to the partition's copy. The flow's stream-out
     # reads the kit's, the SRAM's and the partition's GDS into one layout, and

@@ -101,12 +101,15 @@ def main():
     parser.add_argument('--def', dest='def_path', required=True, help='routed top DEF')
     parser.add_argument('--lef', required=True, help='abstract of the partition')
     parser.add_argument('--macro', required=True)
+    parser.add_argument('--copies', type=int, required=True, help='placements of the macro in the top')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     size = read_macro_size(args.lef, args.macro)
     copies, points = read_top(args.def_path, args.macro)
     print(f'partition sources: {len(copies)} copies of {args.macro}, {size[0]} x {size[1]} um')
+    if len(copies) != args.copies:
+        fail(f'{args.def_path} places {len(copies)} copies of {args.macro}, not {args.copies}')
 
     # Map each copy's feed vias into the partition's own coordinates
     chosen = {}

@@ -86,8 +86,12 @@ def parse_files(items):
 
 
 def read_manifest(path):
+    try:
+        lines = open(path).readlines()
+    except OSError as error:
+        raise SystemExit(f"release checksums: cannot read the manifest {path}: {error.strerror}: FAIL")
     entries = {}
-    for number, line in enumerate(open(path), 1):
+    for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith('#'):
             continue
         words = line.split()

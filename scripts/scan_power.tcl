@@ -22,6 +22,7 @@ proc need_file {path} {
 }
 
 set level [need SCAN_POWER_LEVEL]
+set module [need SCAN_POWER_MODULE]
 set odb [need_file [need SCAN_POWER_ODB]]
 set spef [need_file [need SCAN_POWER_SPEF]]
 set sdc [need_file [need SCAN_POWER_SDC]]
@@ -85,7 +86,7 @@ if {abs($period - $window(period_ns)) > 0.01 * $period} {
 }
 
 # Activity of the shift
-read_saif -scope $level $saif
+read_saif -scope $module $saif
 with_output_to_variable annotation { report_activity_annotation }
 set annotated 0
 set unannotated 0

@@ -10,6 +10,45 @@
 source $::env(PROJECT_DIR)/flow/common/clock_report.tcl
 set block [ord::get_db_block]
 
+# Find the partition's abstract
+# It is the one LEF of the flow that lies in the build folder, and the
+# partition's report must lie beside it, so that the copies, their views and
+# the report all come from the same partition level.
+set build $::env(BUILD_DIR)
+set abstracts {}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[string first $build/ $lef] == 0} {
+    lappend abstracts $lef
+  }
+}
+if {[llength $abstracts] != 1} {
+  error "partition clock: [llength $abstracts] partition abstracts in $build among ADDITIONAL_LEFS"
+}
+set abstract [lindex $abstracts 0]
+set report_folder [file dirname [file dirname $::env(PARTITION_CLOCK_REPORT)]]
+if {$report_folder ne [file dirname $abstract]} {
+  error "partition clock: the report $::env(PARTITION_CLOCK_REPORT) is not of the partition $abstract"
+}
+set stream [open $abstract]
+set partition_cells [lmap {line name} [regexp -all -inline -line {^MACRO\s+(\S+)} [read $stream]] { set name }]
+close $stream
+if {[llength $partition_cells] != 1} {
+  error "partition clock: $abstract defines [llength $partition_cells] macros"
+}
+set partition_cell [lindex $partition_cells 0]
+
+# Find its copies
+set copies {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_cell} {
+    lappend copies $inst
+  }
+}
+if {[llength $copies] == 0} {
+  error "partition clock: no copy of $partition_cell in [$block getName]"
+}
+puts "partition clock: [llength $copies] copies of $partition_cell from $abstract"
+
 foreach corner $::env(CORNERS) {
   # Read the partition's mean register arrival at this corner
   set partition_mean {}
@@ -27,7 +66,6 @@ foreach corner $::env(CORNERS) {
 
   # Take the top's mean register arrival and each partition pin's arrival
   set top_times {}
-  set pin_times {}
   foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
     set time [clock_pin_arrival $pin $corner clk_core]
     if {$time eq ""} {
@@ -37,10 +75,20 @@ foreach corner $::env(CORNERS) {
       lappend top_times $time
     }
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "acq_corr"} {
-      lappend pin_times [clock_pin_arrival [get_pins [$inst getName]/clk_core] $corner clk_core]
+  if {[llength $top_times] == 0} {
+    error "partition clock: no top register has a clk_core arrival at $corner"
+  }
+  set pin_times {}
+  foreach inst $copies {
+    set pin [get_pins -quiet [$inst getName]/clk_core]
+    set time {}
+    if {[llength $pin] == 1} {
+      set time [clock_pin_arrival $pin $corner clk_core]
     }
+    if {$time eq ""} {
+      error "partition clock: [$inst getName]/clk_core has no clk_core arrival at $corner"
+    }
+    lappend pin_times $time
   }
   set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
   foreach time $pin_times {

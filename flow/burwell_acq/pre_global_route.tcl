@@ -19,10 +19,32 @@ proc add_diode {block master net x y} {
   incr ::partition_diodes
 }
 
-foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "acq_corr"} {
-    continue
+# Take the partition from its abstract, the one LEF of the flow that lies in
+# the build folder
+set build $::env(BUILD_DIR)
+set abstracts {}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[string first $build/ $lef] == 0} {
+    lappend abstracts $lef
   }
+}
+if {[llength $abstracts] != 1} {
+  error "partition diodes: [llength $abstracts] partition abstracts in $build among ADDITIONAL_LEFS"
+}
+set stream [open [lindex $abstracts 0]]
+set partition_cells [lmap {line name} [regexp -all -inline -line {^MACRO\s+(\S+)} [read $stream]] { set name }]
+close $stream
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partition_cells} {
+    lappend partitions $inst
+  }
+}
+if {[llength $partitions] == 0} {
+  error "partition diodes: no copy of $partition_cells from [lindex $abstracts 0] in [$block getName]"
+}
+
+foreach partition $partitions {
   set box [$partition getBBox]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
@@ -52,7 +74,7 @@ foreach partition [$block getInsts] {
     }
   }
 }
-puts "partition diodes: $::partition_diodes placed"
+puts "partition diodes: $::partition_diodes placed at [llength $partitions] copies of $partition_cells"
 
 # Split each south pin's net that has loads both in the band and south of it,
 # in the channel's mouth or the sample strip. A Steiner point of such a net

@@ -1,13 +1,32 @@
 # Abstract of the routed top
 
 read_db $::env(VIEWS_ODB)
+
+# Refuse a database of another block, or one without the partition
+set block [ord::get_db_block]
+if {[$block getName] ne $::env(VIEWS_TOP_CELL)} {
+  error "views: $::env(VIEWS_ODB) holds [$block getName], not $::env(VIEWS_TOP_CELL)"
+}
+set copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(VIEWS_PARTITION_CELL)} {
+    incr copies
+  }
+}
+if {$copies == 0} {
+  error "views: $::env(VIEWS_ODB) places no $::env(VIEWS_PARTITION_CELL)"
+}
+if {[llength [$block getBTerms]] == 0} {
+  error "views: $::env(VIEWS_TOP_CELL) has no pins"
+}
+puts "views: $::env(VIEWS_TOP_CELL) places $copies copies of $::env(VIEWS_PARTITION_CELL)"
+
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF_OUT)
 
 # Redraw the obstructions
 # The bloated abstract blocks every occupied layer over the whole outline.
 # Metal1 to Metal5 are left open over the north-east keep-out, which holds
 # none of the block's shapes, and TopMetal2 carries only the supply pins.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]

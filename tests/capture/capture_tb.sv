@@ -2,8 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Chains of each partition copy, as the RTL takes them
+`ifndef ACQ_CHAINS
+`define ACQ_CHAINS 10
+`endif
+
 module capture_tb;
 
+    localparam int SCAN_PORTS = 10 + 4 * `ACQ_CHAINS;
     localparam real SAFE_PERIOD = 16.2919;
     localparam real SAMP_PERIOD = 24.4379;
     localparam real SYS_PERIOD = 20.0;
@@ -37,8 +43,8 @@ module capture_tb;
     logic slot_strobe = 1'b0;
     logic scan_mode = 1'b0;
     logic scan_en = 1'b0;
-    logic [49:0] scan_in = 50'h0;
-    logic [49:0] scan_out;
+    logic [SCAN_PORTS-1:0] scan_in = '0;
+    logic [SCAN_PORTS-1:0] scan_out;
 
     burwell_acq dut (
         .clk_fast(clk_fast),

@@ -2,7 +2,11 @@
 
 // Count the edges from a group's load on which its shadow chain still holds
 // a word that the dump will take: every edge up to the last word but one.
-module corr_shadow_live (
+// A group's chain holds one word for each of its lanes at full rate, and is
+// joined to the next group's at the reduced rate.
+module corr_shadow_live #(
+    parameter int WORDS = 8
+) (
     input  logic clk,
     input  logic load,
     input  logic rate_mode,
@@ -12,7 +16,7 @@ module corr_shadow_live (
     int remaining = 0;
 
     always @(posedge clk) begin
-        if (load) remaining <= rate_mode ? 16 : 8;
+        if (load) remaining <= rate_mode ? 2 * WORDS : WORDS;
         else if (remaining > 0) remaining <= remaining - 1;
     end
 
@@ -20,31 +24,51 @@ module corr_shadow_live (
 
 endmodule
 
-// Shadow chains, one gate for each lane group
-bind acq_corr corr_shadow_live u_shadow_live_0 (.clk(clk_core), .load(wiped_last[0]), .rate_mode(rate_mode), .live());
-bind acq_corr corr_shadow_live u_shadow_live_1 (.clk(clk_core), .load(wiped_last[1]), .rate_mode(rate_mode), .live());
-bind acq_corr corr_shadow_live u_shadow_live_2 (.clk(clk_core), .load(wiped_last[2]), .rate_mode(rate_mode), .live());
-bind acq_corr corr_shadow_live u_shadow_live_3 (.clk(clk_core), .load(wiped_last[3]), .rate_mode(rate_mode), .live());
-bind acq_corr acq_gate_hold #(.WIDTH(304)) u_hold_shadow_0 (
+// Next and held words of one group's shadow chain, its first lane's first,
+// taken from the lanes of the partition that it is bound into
+module corr_shadow_words #(
+    parameter int GROUP = 0,
+    parameter int GROUP_LANES = 8
+) (
+    output logic [38*GROUP_LANES-1:0] d,
+    output logic [38*GROUP_LANES-1:0] q
+);
+
+    for (genvar offset = 0; offset < GROUP_LANES; offset++) begin : g_word
+        localparam int Lane = GROUP * GROUP_LANES + offset;
+        localparam int Top = 38 * (GROUP_LANES - offset) - 1;
+        assign d[Top -: 38] = {g_lane[Lane].u_lane.shadow_next_i, g_lane[Lane].u_lane.shadow_next_q};
+        assign q[Top -: 38] = {g_lane[Lane].u_lane.shadow_i, g_lane[Lane].u_lane.shadow_q};
+    end
+
+endmodule
+
+// Shadow chains, one gate for each lane group of the partition's own lane
+// count
+bind acq_corr corr_shadow_live #(.WORDS(GroupLanes)) u_shadow_live_0 (.clk(clk_core), .load(wiped_last[0]), .rate_mode(rate_mode), .live());
+bind acq_corr corr_shadow_words #(.GROUP(0), .GROUP_LANES(GroupLanes)) u_shadow_words_0 (.d(), .q());
+bind acq_corr acq_gate_hold #(.WIDTH(38 * GroupLanes)) u_hold_shadow_0 (
     .clk(clk_core), .enable(shadow_enable[0]), .test_enable(scan_en),
-    .live({304{u_shadow_live_0.live}}),
-    .d({g_lane[0].u_lane.shadow_next_i, g_lane[0].u_lane.shadow_next_q, g_lane[1].u_lane.shadow_next_i, g_lane[1].u_lane.shadow_next_q, g_lane[2].u_lane.shadow_next_i, g_lane[2].u_lane.shadow_next_q, g_lane[3].u_lane.shadow_next_i, g_lane[3].u_lane.shadow_next_q, g_lane[4].u_lane.shadow_next_i, g_lane[4].u_lane.shadow_next_q, g_lane[5].u_lane.shadow_next_i, g_lane[5].u_lane.shadow_next_q, g_lane[6].u_lane.shadow_next_i, g_lane[6].u_lane.shadow_next_q, g_lane[7].u_lane.shadow_next_i, g_lane[7].u_lane.shadow_next_q}),
-    .q({g_lane[0].u_lane.shadow_i, g_lane[0].u_lane.shadow_q, g_lane[1].u_lane.shadow_i, g_lane[1].u_lane.shadow_q, g_lane[2].u_lane.shadow_i, g_lane[2].u_lane.shadow_q, g_lane[3].u_lane.shadow_i, g_lane[3].u_lane.shadow_q, g_lane[4].u_lane.shadow_i, g_lane[4].u_lane.shadow_q, g_lane[5].u_lane.shadow_i, g_lane[5].u_lane.shadow_q, g_lane[6].u_lane.shadow_i, g_lane[6].u_lane.shadow_q, g_lane[7].u_lane.shadow_i, g_lane[7].u_lane.shadow_q}));
-bind acq_corr acq_gate_hold #(.WIDTH(304)) u_hold_shadow_1 (
+    .live({(38 * GroupLanes){u_shadow_live_0.live}}),
+    .d(u_shadow_words_0.d), .q(u_shadow_words_0.q));
+bind acq_corr corr_shadow_live #(.WORDS(GroupLanes)) u_shadow_live_1 (.clk(clk_core), .load(wiped_last[1]), .rate_mode(rate_mode), .live());
+bind acq_corr corr_shadow_words #(.GROUP(1), .GROUP_LANES(GroupLanes)) u_shadow_words_1 (.d(), .q());
+bind acq_corr acq_gate_hold #(.WIDTH(38 * GroupLanes)) u_hold_shadow_1 (
     .clk(clk_core), .enable(shadow_enable[1]), .test_enable(scan_en),
-    .live({304{u_shadow_live_1.live}}),
-    .d({g_lane[8].u_lane.shadow_next_i, g_lane[8].u_lane.shadow_next_q, g_lane[9].u_lane.shadow_next_i, g_lane[9].u_lane.shadow_next_q, g_lane[10].u_lane.shadow_next_i, g_lane[10].u_lane.shadow_next_q, g_lane[11].u_lane.shadow_next_i, g_lane[11].u_lane.shadow_next_q, g_lane[12].u_lane.shadow_next_i, g_lane[12].u_lane.shadow_next_q, g_lane[13].u_lane.shadow_next_i, g_lane[13].u_lane.shadow_next_q, g_lane[14].u_lane.shadow_next_i, g_lane[14].u_lane.shadow_next_q, g_lane[15].u_lane.shadow_next_i, g_lane[15].u_lane.shadow_next_q}),
-    .q({g_lane[8].u_lane.shadow_i, g_lane[8].u_lane.shadow_q, g_lane[9].u_lane.shadow_i, g_lane[9].u_lane.shadow_q, g_lane[10].u_lane.shadow_i, g_lane[10].u_lane.shadow_q, g_lane[11].u_lane.shadow_i, g_lane[11].u_lane.shadow_q, g_lane[12].u_lane.shadow_i, g_lane[12].u_lane.shadow_q, g_lane[13].u_lane.shadow_i, g_lane[13].u_lane.shadow_q, g_lane[14].u_lane.shadow_i, g_lane[14].u_lane.shadow_q, g_lane[15].u_lane.shadow_i, g_lane[15].u_lane.shadow_q}));
-bind acq_corr acq_gate_hold #(.WIDTH(304)) u_hold_shadow_2 (
+    .live({(38 * GroupLanes){u_shadow_live_1.live}}),
+    .d(u_shadow_words_1.d), .q(u_shadow_words_1.q));
+bind acq_corr corr_shadow_live #(.WORDS(GroupLanes)) u_shadow_live_2 (.clk(clk_core), .load(wiped_last[2]), .rate_mode(rate_mode), .live());
+bind acq_corr corr_shadow_words #(.GROUP(2), .GROUP_LANES(GroupLanes)) u_shadow_words_2 (.d(), .q());
+bind acq_corr acq_gate_hold #(.WIDTH(38 * GroupLanes)) u_hold_shadow_2 (
     .clk(clk_core), .enable(shadow_enable[2]), .test_enable(scan_en),
-    .live({304{u_shadow_live_2.live}}),
-    .d({g_lane[16].u_lane.shadow_next_i, g_lane[16].u_lane.shadow_next_q, g_lane[17].u_lane.shadow_next_i, g_lane[17].u_lane.shadow_next_q, g_lane[18].u_lane.shadow_next_i, g_lane[18].u_lane.shadow_next_q, g_lane[19].u_lane.shadow_next_i, g_lane[19].u_lane.shadow_next_q, g_lane[20].u_lane.shadow_next_i, g_lane[20].u_lane.shadow_next_q, g_lane[21].u_lane.shadow_next_i, g_lane[21].u_lane.shadow_next_q, g_lane[22].u_lane.shadow_next_i, g_lane[22].u_lane.shadow_next_q, g_lane[23].u_lane.shadow_next_i, g_lane[23].u_lane.shadow_next_q}),
-    .q({g_lane[16].u_lane.shadow_i, g_lane[16].u_lane.shadow_q, g_lane[17].u_lane.shadow_i, g_lane[17].u_lane.shadow_q, g_lane[18].u_lane.shadow_i, g_lane[18].u_lane.shadow_q, g_lane[19].u_lane.shadow_i, g_lane[19].u_lane.shadow_q, g_lane[20].u_lane.shadow_i, g_lane[20].u_lane.shadow_q, g_lane[21].u_lane.shadow_i, g_lane[21].u_lane.shadow_q, g_lane[22].u_lane.shadow_i, g_lane[22].u_lane.shadow_q, g_lane[23].u_lane.shadow_i, g_lane[23].u_lane.shadow_q}));
-bind acq_corr acq_gate_hold #(.WIDTH(304)) u_hold_shadow_3 (
+    .live({(38 * GroupLanes){u_shadow_live_2.live}}),
+    .d(u_shadow_words_2.d), .q(u_shadow_words_2.q));
+bind acq_corr corr_shadow_live #(.WORDS(GroupLanes)) u_shadow_live_3 (.clk(clk_core), .load(wiped_last[3]), .rate_mode(rate_mode), .live());
+bind acq_corr corr_shadow_words #(.GROUP(3), .GROUP_LANES(GroupLanes)) u_shadow_words_3 (.d(), .q());
+bind acq_corr acq_gate_hold #(.WIDTH(38 * GroupLanes)) u_hold_shadow_3 (
     .clk(clk_core), .enable(shadow_enable[3]), .test_enable(scan_en),
-    .live({304{u_shadow_live_3.live}}),
-    .d({g_lane[24].u_lane.shadow_next_i, g_lane[24].u_lane.shadow_next_q, g_lane[25].u_lane.shadow_next_i, g_lane[25].u_lane.shadow_next_q, g_lane[26].u_lane.shadow_next_i, g_lane[26].u_lane.shadow_next_q, g_lane[27].u_lane.shadow_next_i, g_lane[27].u_lane.shadow_next_q, g_lane[28].u_lane.shadow_next_i, g_lane[28].u_lane.shadow_next_q, g_lane[29].u_lane.shadow_next_i, g_lane[29].u_lane.shadow_next_q, g_lane[30].u_lane.shadow_next_i, g_lane[30].u_lane.shadow_next_q, g_lane[31].u_lane.shadow_next_i, g_lane[31].u_lane.shadow_next_q}),
-    .q({g_lane[24].u_lane.shadow_i, g_lane[24].u_lane.shadow_q, g_lane[25].u_lane.shadow_i, g_lane[25].u_lane.shadow_q, g_lane[26].u_lane.shadow_i, g_lane[26].u_lane.shadow_q, g_lane[27].u_lane.shadow_i, g_lane[27].u_lane.shadow_q, g_lane[28].u_lane.shadow_i, g_lane[28].u_lane.shadow_q, g_lane[29].u_lane.shadow_i, g_lane[29].u_lane.shadow_q, g_lane[30].u_lane.shadow_i, g_lane[30].u_lane.shadow_q, g_lane[31].u_lane.shadow_i, g_lane[31].u_lane.shadow_q}));
+    .live({(38 * GroupLanes){u_shadow_live_3.live}}),
+    .d(u_shadow_words_3.d), .q(u_shadow_words_3.q));
 
 // SRAM port of the dump, live in a cycle that writes or reads
 bind corr_dump acq_gate_hold #(.WIDTH(136)) u_hold_port (

@@ -111,8 +111,17 @@ for path in "${sources[@]}" "${required[@]}" "${libraries[@]}"; do
     [ -f "$path" ] || fail_setup "missing file $path"
 done
 
-# FUNCTIONAL selects the SRAM model's untimed branch.
+# FUNCTIONAL selects the SRAM model's untimed branch. The level's defines
+# come next, then the bench's own, such as its case folder.
+mapfile -t bench_defines < <(python3 -c 'import json, sys
+defines = json.load(open(sys.argv[1]))["bench"].get("defines") or {}
+sys.stdout.write("".join(f"{name}={value}\n" for name, value in defines.items()))' "$design") || \
+    fail_setup "cannot read the bench defines of $design"
 options=(+define+FUNCTIONAL)
+for define in ${GATE_DEFINES:-} "${bench_defines[@]}"; do
+    options+=(-D "$define")
+done
+[ ${#options[@]} -eq 1 ] || echo "defines: ${options[*]:1}"
 for library in "${libraries[@]}"; do
     options+=(-v "$library")
 done
@@ -311,19 +320,39 @@ else
     done
 fi
 
-# Build the enabled-cycle table
+# Build the enabled-cycle table. A partition's counts follow its lane count,
+# the RTL's 32 where the design sets none.
+lanes=32
+for define in ${GATE_DEFINES:-}; do
+    case $define in
+        ACQ_LANES=*) lanes=${define#ACQ_LANES=} ;;
+    esac
+done
 mkdir -p "$build"
 table=$build/table.rst
-echo "enabled-cycle table in $table:"
-python3 - "$logs/workload_window.log" "$table" "${from_ns:-none}" "${to_ns:-none}" \
+echo "enabled-cycle table in $table, at $lanes lanes:"
+python3 - "$logs/workload_window.log" "$table" "${from_ns:-none}" "${to_ns:-none}" "$lanes" \
     "$root/tests/gates/expected_corr.tsv" "$root/tests/gates/expected_top.tsv" > "$build/table.txt" <<'EOF'
 import os
 import re
 import sys
 
-log, table, from_ns, to_ns = sys.argv[1:5]
-expected_files = sys.argv[5:]
+log, table, from_ns, to_ns, lanes = sys.argv[1:6]
+expected_files = sys.argv[6:]
 gate_line = re.compile(r"GATE (\S+) open (\d+) of (\d+) cycles, (\d+) misses\Z")
+
+
+def count(text):
+    # A count is a whole number, or an expression of the partition's lanes
+    if not re.fullmatch(r"[0-9lanes+*/() -]+", text) or "/" in text.replace("//", ""):
+        raise ValueError
+    try:
+        value = eval(text, {"__builtins__": {}}, {"lanes": int(lanes)})
+    except (NameError, SyntaxError, ZeroDivisionError):
+        raise ValueError
+    if not isinstance(value, int):
+        raise ValueError
+    return value
 
 
 def glob(pattern):
@@ -359,7 +388,7 @@ for path in expected_files:
         try:
             if len(fields) != 4 or not fields[0] or not fields[3].strip():
                 raise ValueError
-            low, high = int(fields[1]), int(fields[2])
+            low, high = count(fields[1]), count(fields[2])
             if low < 0 or high < low:
                 raise ValueError
         except ValueError:

@@ -2,8 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Chains of each partition copy, as the RTL takes them
+`ifndef ACQ_CHAINS
+`define ACQ_CHAINS 10
+`endif
+
 module reset_tb;
 
+    localparam int SCAN_PORTS = 10 + 4 * `ACQ_CHAINS;
     localparam real FAST_PERIOD = 7.1428;
     localparam real SAFE_PERIOD = 16.2919;
     localparam real SAMP_PERIOD = 24.4379;
@@ -37,8 +43,8 @@ module reset_tb;
     logic slot_strobe = 1'b0;
     logic scan_mode = 1'b0;
     logic scan_en = 1'b0;
-    logic [49:0] scan_in = 50'h0;
-    logic [49:0] scan_out;
+    logic [SCAN_PORTS-1:0] scan_in = '0;
+    logic [SCAN_PORTS-1:0] scan_out;
 
     burwell_acq dut (
         .clk_fast(clk_fast),
@@ -79,12 +85,12 @@ module reset_tb;
     int passed = 0;
     int failed = 0;
 
-    function automatic logic [49:0] output_value(input int index);
+    function automatic logic [SCAN_PORTS-1:0] output_value(input int index);
         case (index)
-            0: return 50'(cfg_ready);
-            1: return 50'(res_valid);
-            2: return 50'(res_last);
-            3: return 50'(res_data);
+            0: return SCAN_PORTS'(cfg_ready);
+            1: return SCAN_PORTS'(res_valid);
+            2: return SCAN_PORTS'(res_last);
+            3: return SCAN_PORTS'(res_data);
             default: return scan_out;
         endcase
     endfunction
@@ -92,12 +98,12 @@ module reset_tb;
     function automatic int output_width(input int index);
         case (index)
             3: return 32;
-            4: return 50;
+            4: return SCAN_PORTS;
             default: return 1;
         endcase
     endfunction
 
-    function automatic string show(input int index, input logic [49:0] value);
+    function automatic string show(input int index, input logic [SCAN_PORTS-1:0] value);
         case (output_width(index))
             1: return $sformatf("%b", value[0]);
             32: return $sformatf("%h", value[31:0]);
@@ -105,7 +111,7 @@ module reset_tb;
         endcase
     endfunction
 
-    function automatic logic unknown(input int index, input logic [49:0] value);
+    function automatic logic unknown(input int index, input logic [SCAN_PORTS-1:0] value);
         case (output_width(index))
             1: return $isunknown(value[0]);
             32: return $isunknown(value[31:0]);
@@ -117,8 +123,8 @@ module reset_tb;
     task automatic sample_outputs(input string window, input int edges);
         int unknown_count [OUTPUTS];
         realtime first_unknown [OUTPUTS];
-        logic [49:0] last_value [OUTPUTS];
-        logic [49:0] value;
+        logic [SCAN_PORTS-1:0] last_value [OUTPUTS];
+        logic [SCAN_PORTS-1:0] value;
 
         $display("[%0t] %s: sampling %0d clk_sys edges", $realtime, window, edges);
         for (int index = 0; index < OUTPUTS; index++) begin

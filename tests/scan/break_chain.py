@@ -16,14 +16,22 @@ def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with the scan input of one flop left open.")
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--top", default="acq_corr")
+    parser.add_argument("--top", required=True, help="module of the partition")
+    parser.add_argument("--chains", type=int, required=True, help="scan chains of the partition level")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=200, help="flop on the chain, counted from scan_in")
     parser.add_argument("--cells", action="append", default=[])
     arguments = parser.parse_args()
 
     # Find the flop on the chain
-    module = trace_chains.parse_netlist(arguments.netlist)[arguments.top]
+    modules = trace_chains.parse_netlist(arguments.netlist)
+    if arguments.top not in modules:
+        raise SystemExit(f"no module {arguments.top} in {arguments.netlist}")
+    module = modules[arguments.top]
+    ports = len(trace_chains.bits("scan_in", module.ports["scan_in"][1])) if "scan_in" in module.ports else 0
+    if ports != arguments.chains or not 0 <= arguments.chain < ports:
+        raise SystemExit(f"{arguments.top} of {arguments.netlist} has {ports} scan inputs, the level has "
+                         f"{arguments.chains} chains, and chain {arguments.chain} must be one of them")
     trace_chains.connect(module, trace_chains.output_pins(arguments.cells), {})
     flops, _end, problems = trace_chains.trace_chain(module, f"scan_in[{arguments.chain}]", {}, {}, set())
     if problems or len(flops) <= arguments.position:

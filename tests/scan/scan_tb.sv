@@ -2,12 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Chains of the partition, as the RTL takes them
+`ifndef ACQ_CHAINS
+`define ACQ_CHAINS 10
+`endif
+
 module scan_tb;
 
 `ifdef SCAN_PARTITION
-    localparam int CHAINS = 10;
+    localparam int CHAINS = `ACQ_CHAINS;
 `else
-    localparam int CHAINS = 50;
+    localparam int CHAINS = 10 + 4 * `ACQ_CHAINS;
 `endif
     localparam int MAX_CYCLES = 1024;
     localparam int MARGIN = 160;
@@ -173,6 +178,7 @@ module scan_tb;
                 failed++;
             end
         end
+        $display("chains: %0d of %0d shift their traced length", passed, CHAINS);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $error("%0d scan chains failed", failed);

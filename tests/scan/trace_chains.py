@@ -278,6 +278,10 @@ def main():
     parser.add_argument("--cells", action="append", default=[], help="Verilog cell models, for pin directions")
     parser.add_argument("--stitch-log", action="append", default=[], help="MODULE=LOG of the chain stitch")
     parser.add_argument("--expect", required=True, help="write each chain's expected shift here")
+    parser.add_argument("--chains", type=int, required=True, help="scan chains of the top module")
+    parser.add_argument("--block-chains", type=int, help="scan chains of each block placed in the top")
+    parser.add_argument("--copy", action="append", default=[],
+                        help="block instance of the top, in the order of its chains")
     arguments = parser.parse_args()
 
     # Read the netlists
@@ -291,6 +295,22 @@ def main():
     blocks = {name: module for name, module in modules.items() if name != arguments.top}
     logs = dict(item.split("=", 1) for item in arguments.stitch_log)
 
+    # Take each chain count from the level, and check the netlists against it
+    wanted_chains = {name: arguments.block_chains for name in blocks}
+    wanted_chains[arguments.top] = arguments.chains
+    for name, wanted in wanted_chains.items():
+        ports = len(bits("scan_in", modules[name].ports["scan_in"][1])) if "scan_in" in modules[name].ports else 0
+        if ports != wanted:
+            raise SystemExit(f"trace: {name} has {ports} scan inputs, the level has {wanted} chains")
+    placed = [name for cell, name, _pins in modules[arguments.top].instances if cell in blocks]
+    if sorted(placed) != sorted(arguments.copy):
+        raise SystemExit(f"trace: {arguments.top} places the blocks {', '.join(placed) or 'none'}, "
+                         f"not {', '.join(arguments.copy) or 'none'}")
+    own_chains = arguments.chains - len(arguments.copy) * (arguments.block_chains or 0)
+    print(f"trace: {arguments.top}: {arguments.chains} chains, {own_chains} of its own"
+          + (f" and {arguments.block_chains} in each of {', '.join(arguments.copy)}" if arguments.copy else ""),
+          flush=True)
+
     # Trace the blocks' chains first, then the top's
     block_chains = {}
     order = [name for name in modules if name != arguments.top] + [arguments.top]
@@ -299,7 +319,7 @@ def main():
     for name in order:
         module = modules[name]
         connect(module, outputs, {key: value for key, value in blocks.items() if key != name})
-        chain_count = len(bits("scan_in", module.ports["scan_in"][1]))
+        chain_count = wanted_chains[name]
         chains = []
         visited = set()
         for chain in range(chain_count):
@@ -338,8 +358,9 @@ def main():
             block = next(cell for cell, module_name, _pins in modules[arguments.top].instances if module_name == instance)
             inner_length = block_stitched.get(block, {}).get(int(inner))
             stitch = stitch + inner_length if inner_length is not None else None
-            wanted = (chain - 10) % 10 if chain >= 10 else None
-            wanted_instance = f"u_corr{(chain - 10) // 10}" if chain >= 10 else None
+            inner_count = arguments.block_chains or 1
+            wanted = (chain - own_chains) % inner_count if chain >= own_chains else None
+            wanted_instance = arguments.copy[(chain - own_chains) // inner_count] if chain >= own_chains else None
             if (instance, int(inner)) != (wanted_instance, wanted):
                 problems.append(f"goes through {note}, not {wanted_instance} chain {wanted}")
         if stitch is None:
