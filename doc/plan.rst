@@ -1462,6 +1462,67 @@ from 0.866 ns to 0.284 ns at the slow corner. The top's hold buffers fell
 to 333. ``runs/hold_buffers_1_8.rst`` has the counts by cause and the
 attempt that was not kept.
 
+40-lane derivative (release 1.9)
+--------------------------------
+
+The 32-lane product's thinnest margin is the reduced_power deadline,
+121 us. The specification accepts 32 to 40 lanes a partition, and a faster
+clk_fast is closed by the mux's shortest phase of 3.535 ns (141.4 MHz at
+50% duty). The derivative therefore has 40 lanes a partition at the same
+clocks. It builds the same modules, ``acq_corr`` and ``burwell_acq``, with
+the defines ``ACQ_LANES=40`` and ``ACQ_CHAINS=11`` from its design files
+(``designs/acq_corr_l40.json`` and ``designs/burwell_acq_l40.json``). Its
+levels are ``acq_corr_l40`` and ``burwell_acq_l40``, each with its own flow
+settings, build folder and sign-off configuration. Because the cell names
+are shared, a chip library holds one product or the other.
+
+Lane count in the RTL
+^^^^^^^^^^^^^^^^^^^^^
+
+The sequencer runs ceil(1,024 / L) passes in full_rate and ceil(512 / L) in
+reduced_power, and the code generator starts pass p at L/8 x p chips past
+the window's start in full_rate and at L/4 x p in reduced_power. At 32
+lanes these fold to 32 and 16 passes and to 4p and 8p chips, and the
+32-lane netlists are byte-equal to release 1.8's. The partition's scan
+ports are ``ACQ_CHAINS`` wide, and the top's are its own 10 chains followed
+by each copy's.
+
+=============  ==  =========  =================  ==========  ==========
+mode           P   clock      cycles             latency     margin
+=============  ==  =========  =================  ==========  ==========
+full_rate      26  140 MHz    26 x 10,254 + 310  1,906.5 us  893.5 us
+reduced_power  13  61.38 MHz  13 x 10,254 + 318  2,176.9 us  623.1 us
+=============  ==  =========  =================  ==========  ==========
+
+A pass covers 10 hypotheses in full_rate and 20 in reduced_power, so the
+last pass of a full search runs past hypothesis 255 (to 259). The
+partition never writes a sum past the stored range, and the edge flags
+clamp the count of hypotheses searched at 256.
+
+Outline
+^^^^^^^
+
+The derivative's partition synthesizes to 25,972 cells (436,101 um² of
+standard cells), against 22,966 cells and 383,168 um² at 32 lanes. On a
+trial outline of 1,441.44 x 926.10 um, derived from the estimate of
+697,000 um², its start area measured 696,960 um² with the spares, 52.99%
+of the core. ``scripts/outline_size.py`` derives the same outline from
+that figure: 243 rows by 2,983 sites, a core of 1,431.84 x 918.54 um and a
+die of 1,441.44 x 926.10 um (1,334,918 um²), which stands as the
+derivative partition's die goal. Its 4,774 scan flops form 11 chains of
+434.
+
+The top keeps the 32-lane floorplan around the larger partitions, with the
+same keep-out, pin sides, band and channel:
+
+* Width: 40.32 + 300 + 2 x 1,441.44 + 29.76 + 40.32 = 3,293.28 um.
+* Height: 2 x 41.58 + 2 x 926.10 + 589.68 = 2,525.04 um.
+* Die: 8,315,664 um² at an aspect ratio of 1.30, the derivative top's die
+  goal.
+
+The derivative top synthesizes to 17,306 cells of its own, against the
+ceiling of 24,000, and the partition against its ceiling of 40,000.
+
 Hand-off
 --------
 

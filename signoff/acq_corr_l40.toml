@@ -1,6 +1,6 @@
 # 40-lane correlator partition sign-off
 
-include = "signoff/acq_corr_l40.limits.toml"
+include = ["signoff/acq_corr_l40.limits.toml", "signoff/acq_corr_l40_power_sources.toml"]
 design = "designs/acq_corr_l40.json"
 
 [files]
@@ -68,6 +68,12 @@ reason = "scan flops are swapped in and stitched after synthesis, so only the la
 workload = "test=workload +full_rate_only"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Supply feed points as the derivative top feeds the partition, written by
+# scripts/partition_sources.py from the routed top
+[[rebuilt]]
+committed = "signoff/acq_corr_l40_power_sources.toml"
+built = "build/acq_corr_l40/power_sources.toml"
 
 # Power goal of a copy at 40 lanes, on the same workload, window and corner
 [[goal]]

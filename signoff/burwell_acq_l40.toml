@@ -164,6 +164,11 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "the layout puts a latch, open while fast_stage1's clock pin is high, between the core flop and the mux's first falling-edge stage, so that the stage takes its own bit in shift; it feeds only that stage's scan input"
 
+# Pin table of the routed top, written by scripts/pin_table.py
+[[rebuilt]]
+committed = "doc/pin_order_l40.rst"
+built = "build/views_l40/pin_order.rst"
+
 # Power goal of the block at 40 lanes
 [[goal]]
 figure = "power_mw"
@@ -181,4 +186,4 @@ max = 2250
 # Outline of the block around the 40-lane partitions
 [[goal]]
 figure = "die_area_um2"
-max = 8348597
+max = 8315664

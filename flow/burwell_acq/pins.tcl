@@ -46,13 +46,32 @@ set east_pins [ports $block {cfg_* res_* slot_strobe}]
 set_io_pin_constraint -pin_names $east_pins \
   -region right:[microns [$north_east yMin]]-[microns [expr {$keep_y - 10 * $dbu}]]
 
+# Pins that STRIP_SOUTH_PINS names go on the south edge below the sample
+# input strip instead, where rows let their buffers stand at the pin, so
+# that fewer wires need the channel
+set strip_pins {}
+if {[info exists ::env(STRIP_SOUTH_PINS)]} {
+  set strip_pins [ports $block $::env(STRIP_SOUTH_PINS)]
+  if {[llength $strip_pins] == 0} {
+    error "pin placement: STRIP_SOUTH_PINS matches no port"
+  }
+  set core [$block getCoreArea]
+  set_io_pin_constraint -pin_names $strip_pins \
+    -region bottom:[microns [expr {[$core xMin] + 10 * $dbu}]]-[microns [expr {[$south_west xMin] - 10 * $dbu}]]
+}
+
 set channel_x [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
-set south_pins [ports $block {clk_fast clk_safe clk_sys scan_clk rst_n sys_rst_n scan_mode scan_en scan_in* scan_out*}]
+set south_pins {}
+foreach name [ports $block {clk_fast clk_safe clk_sys scan_clk rst_n sys_rst_n scan_mode scan_en scan_in* scan_out*}] {
+  if {$name ni $strip_pins} {
+    lappend south_pins $name
+  }
+}
 set_io_pin_constraint -pin_names $south_pins \
   -region bottom:[microns [expr {$channel_x - 250 * $dbu}]]-[microns [expr {$channel_x + 250 * $dbu}]]
 
-puts "pin placement: [llength $west_pins] west, [llength $east_pins] east, [llength $south_pins] south"
-set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $south_pins]}]
+puts "pin placement: [llength $west_pins] west, [llength $east_pins] east, [llength $south_pins] south, [llength $strip_pins] south below the strip"
+set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $south_pins] + [llength $strip_pins]}]
 set signal_ports 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {

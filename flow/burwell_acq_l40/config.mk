@@ -7,8 +7,16 @@ export DESIGN_NICKNAME = burwell_acq_l40
 PARTITION_BUILD = $(BUILD_DIR)/acq_corr_l40
 
 # Floorplan: the 32-lane plan around the larger partitions
-export DIE_AREA = 0 0 3293.28 2535.04
-export CORE_AREA = 40.32 41.58 3252.96 2493.46
+export DIE_AREA = 0 0 3293.28 2525.04
+export CORE_AREA = 40.32 41.58 3252.96 2483.46
 
-# Pins
+# Pins. The first routed run put 116 south pins through the channel between
+# the south copies, which global routing left at 124% of its capacity at
+# the band, so the top's own chain ports go below the sample input strip.
 export PIN_ORDER = $(PROJECT_DIR)/doc/pin_order_l40.rst
+export STRIP_SOUTH_PINS = scan_in?[0-9]? scan_out?[0-9]?
+
+# Spare groups. On the 4-row grid of places no group fitted between the read
+# register regions of the band's SRAM channels, which left their registers
+# up to 561 um from a group, so every row is a place.
+export SPARE_ROW_STEP = 1

@@ -107,9 +107,10 @@ proc group_fits {x y} {
   return 1
 }
 
-# List the places a group can take, every few rows and sites
+# List the places a group can take, every few rows and sites. SPARE_ROW_STEP
+# sets how many rows, 4 unless the level's settings give another.
 set candidates {}
-set row_step [expr {4 * $row_height}]
+set row_step [expr {([info exists ::env(SPARE_ROW_STEP)] ? $::env(SPARE_ROW_STEP) : 4) * $row_height}]
 set x_step [expr {int(24 * $dbu)}]
 dict for {y segments} $rows_at {
   if {($y - [$core yMin]) % $row_step != 0} {
