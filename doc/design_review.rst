@@ -8,7 +8,8 @@ of the detector's arithmetic, R22 to R26 from the release 1.5 review of the
 search-edge flag ECO, R27 to R30 from the release 1.6 review of the flags in
 the RTL and the spare cells, R31 to R35 from the release 1.7 review of the
 metal-only ECO, R36 to R39 from the release 1.8 review of the next base,
-and S1 to S5 from a second review.
+R40 to R46 from the release 1.9 review of the 40-lane derivative, and S1
+to S5 from a second review.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -515,6 +516,93 @@ the status column changes as results land.
      - the locked bench bit-exact on RTL and netlists, ``make gate-check``,
        and equivalence in the release run
      - met
+   * - R40
+     - At 40 lanes the sequencer still runs 32 and 16 passes and the code
+       generator starts pass p at 4p and 8p chips, so a burst on hypothesis
+       100 is reported as 124, a peak on 250 is missed, and the latency
+       stays near 2,346 us while the testbench, which scales short searches
+       by its own pass count, reports about 1,907 us and passes.
+     - high
+     - The sequencer runs ceil(1,024 / L) and ceil(512 / L) passes and the
+       code generator offsets pass p by L/8 x p and L/4 x p chips, each
+       folding to the old constant at 32 lanes. The testbench's
+       ``full_count`` run times a full search in each rate mode with the
+       peak on hypotheses 250 and 255, and checks the passes run and the
+       measured latency against the scaled figure.
+     - ``make bench-full-count-l40`` and its bad sequencer copy (26 and 13
+       passes, 1,906.7 and 2,177.6 us, within 0.24 us of the scaled
+       figures, ``runs/bench_lanes_1_9.rst``)
+     - met
+   * - R41
+     - A parameter passed down the top cannot make a 40-lane level under
+       the sign-off, which builds hardened blocks and the testbench with no
+       override, and the testbench reads the 32-lane cases.
+     - high
+     - The lane count, the partition's chain count and the testbench's
+       case folder are defines of each product's design files, 32 lanes
+       and 10 chains by default, and no override sits on the partition
+       instances.
+     - the derivative's lock, design and bench checks in CI, and the
+       32-lane bench equal to release 1.8's on every run
+       (``runs/bench_lanes_1_9.rst``)
+     - met
+   * - R42
+     - The top flow and the own checks find the partition by master name
+       or fixed folder. The partition clock offset check passes a top whose
+       copies it cannot find, and flat timing of the derivative would link
+       the 32-lane partition.
+     - medium
+     - Cells keep the names ``acq_corr`` and ``burwell_acq``, the
+       derivative's levels, builds and views carry ``_l40``, and every
+       top script and own check takes the partition from the top's sign-off
+       configuration and fails when it finds no copy, pin or report.
+     - ``make partition-clock-bad`` (copies renamed, the check fails), and
+       the derivative's clock check counting 4,774 registers in each 40-lane
+       copy
+     - met
+   * - R43
+     - Level skew shares that add to 0.55 ns cannot be met with the hold
+       goals (0.842 ns in release 1.8's levels).
+     - medium
+     - The flat clk_core skew is the bound, at most 0.6 ns in both
+       functional modes at both corners, with each level's register spread
+       and SRAM lead reported beside it.
+     - the derivative's clock check: 0.438 ns at the slow corner on the
+       development layout (``runs/derivative_layout_1_9.rst``); the
+       release run is still to come
+     - open
+   * - R44
+     - The chain count is fixed at 10 a partition and 50 at the top, so
+       the stitch stops on a missing ``scan_in[10]`` and the scan testbench
+       shifts 50 of 54 chains.
+     - medium
+     - One chain count, 11 at 40 lanes and 10 at 32, set by the define,
+       sizes the ports, slices, stitch, scan testbench and chain tracer.
+     - ``make scan-shift TOP=burwell_acq_l40`` (54 of 54) and the
+       product's (50 of 50), with their bad chains
+     - met
+   * - R45
+     - The derivative's cases are not the 32-lane cases with new pass
+       counts: the code-edge flag follows the hypotheses searched, and the
+       generator asserts a 256-hypothesis search at 32 lanes.
+     - low
+     - The generator takes the lane count and derives the edge cells from
+       the hypotheses searched.
+     - ``make cases cases-bad`` at both lane counts, the bad case on a
+       40-lane file
+     - met
+   * - R46
+     - The 32-lane checksum step fails once the shared RTL changes, since a
+       renamed synthesized net changes the DEF.
+     - low
+     - The 32-lane netlists are compared with release 1.8's first. While
+       they are equal, the DEFs and GDS must match release 1.8's
+       checksums; otherwise the netlists are proved equal and the levels
+       signed off again.
+     - ``make netlists-1_8`` (both equal), and a development layout whose
+       four files match ``release/release_1_8.sha256``; the release run is
+       still to come
+     - open
    * - S1
      - A refused slot strobe still starts a capture in clk_samp. Its words
        are mixed into the last passes, or stored from address 0 and searched

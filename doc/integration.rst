@@ -314,8 +314,11 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into
-``build/views``. ``make check-views`` times each Liberty view and the
-routed block with the same SDC and requires their port slacks to agree
+``build/views``, and ``make views TOP=burwell_acq_l40`` builds the 40-lane
+derivative's into ``build/views_l40``. Both use the cell names
+``burwell_acq`` and ``acq_corr`` for their files, so a chip library holds
+one product or the other. ``make check-views`` times each Liberty view and
+the routed block with the same SDC and requires their port slacks to agree
 within 0.075 ns, and ``make pin-order`` writes the pin table.
 
 =========  ==========================================================================================================
@@ -327,7 +330,7 @@ Liberty    full_rate and reduced_power, each at slow (1.08 V, 125 C), typical (1
 netlist    the routed Verilog netlist of the top and of the partition
 SPEF       parasitics of the top and of the partition, one extraction under each corner's name
 SDC        full_rate, reduced_power and scan_shift
-pin order  ``doc/pin_order.rst``
+pin order  ``doc/pin_order.rst`` (derivative: ``doc/pin_order_l40.rst``)
 =========  ==========================================================================================================
 
 Each Liberty view was written with one corner loaded and from its mode's
