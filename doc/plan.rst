@@ -1523,6 +1523,44 @@ same keep-out, pin sides, band and channel:
 The derivative top synthesizes to 17,306 cells of its own, against the
 ceiling of 24,000, and the partition against its ceiling of 40,000.
 
+Pins and spares
+^^^^^^^^^^^^^^^
+
+In the 32-lane floorplan every south pin reaches the band through the
+channel between the south copies, which has no rows. The derivative's 116
+south pins, 8 more than the product's, filled that channel beyond what
+detailed routing can take. Its top's own chain ports (``scan_in[9:0]`` and
+``scan_out[9:0]``) therefore lie on the south edge below the sample input
+strip, whose rows hold their buffers at the pins, and 96 wires remain in the
+channel. The pins stay on the south edge, as the pin sides require.
+
+The spare insertion tries a group on every fourth row. In the derivative's
+band no such place lies between the two read register regions of an SRAM
+channel, so the derivative tries every row, and groups stand in those
+channels as they do in the product.
+
+Energy per full search
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make search-energy`` measures the block's mean power over the workload's
+one- and two-pass searches of each rate mode on the routed netlists, at the
+typical corner, and multiplies it by the full search's latency. Its
+full_rate power reads 18% below the sign-off's for the 32-lane top (105.60
+against 128.99 mW), all of it in the flip-flops' internal power, so the two
+products are compared on this measurement alone:
+
+=============  ==============  ===============  ===============  ==========
+product        mode            mean power (mW)  full search      energy
+=============  ==============  ===============  ===============  ==========
+32 lanes       full_rate       105.60           2,345.7 us       247.7 uJ
+32 lanes       reduced_power   47.21            2,678.7 us       126.5 uJ
+40 lanes       full_rate       117.36           1,906.8 us       223.8 uJ
+40 lanes       reduced_power   52.53            2,177.9 us       114.4 uJ
+=============  ==============  ===============  ===============  ==========
+
+The 32-lane figures are from release 1.8's build and the 40-lane ones from
+the derivative's first routed top (T2 in ``runs/derivative_layout_1_9.rst``).
+
 Hand-off
 --------
 
