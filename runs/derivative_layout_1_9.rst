@@ -90,7 +90,52 @@ views check                     4 of 6     6 of 6     see below
 
 T4's top registers are clocked from 2.643 to 2.857 ns at the slow corner
 (spread 0.214 ns), its SRAMs 0.277 ns ahead of their mean, and clk_core's
-insertion is 3.174 ns in the clock check. The flow's final report reads
+insertion is 3.000 ns in the clock check. The flow's final report reads
 setup +0.610 ns and hold +0.053 ns. The T2 figures come from the own checks
 on a copy of that build. The T3 and T4 figures come from ``make clock-check
 hold-cells check-spares check-views TOP=burwell_acq_l40``.
+
+Sign-off of the layout
+----------------------
+
+A fresh clone of commit 92f32ab with an empty build folder laid out both
+derivative levels at 8 threads. The DEFs equal T4's, and the pin order and
+the partition's feed points written from the routed top equal the
+committed ``doc/pin_order_l40.rst`` and
+``signoff/acq_corr_l40_power_sources.toml``. On that build:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_corr_l40: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS burwell_acq_l40: 31 passed; not applicable: frozen, faults, record
+
+Both ran with ``--record``, which wrote the derivative's rows of
+``runs/signoff.csv``. The own checks on the derivative top passed 20 of 21
+on the first pass. The EM check failed there because it ran while the top's
+sign-off had not yet written its IR currents, and it passed 22 of 22 when
+run again afterwards. ``make hold-causes hold-causes-bad`` passed, and the
+views passed GDS 6 of 6, LEF 11 of 11 and timing views 6 of 6, each bad case
+failing as it must.
+
+=====================================  ===================  ===================
+figure                                 acq_corr_l40         burwell_acq_l40
+=====================================  ===================  ===================
+setup / hold slack, sign-off           +0.792 / +0.056 ns   +0.505 / +0.049 ns
+power on the workload (goal)           30.18 mW (34)        141.47 mW (160)
+IR drop                                0.039%               0.036%
+placed cells                           32,117               24,846
+hold buffers (goal)                    306 (334)            412 (482)
+clk_core insertion / flat skew, slow   (flat)               3.000 / 0.438 ns
+clk_samp, clk_sys insertion / skew     (none)               1.119 / 0.174 ns, 1.782 / 0.055 ns
+port skew, sign-off figure            0.089 ns             0.211 ns
+mux shortest phase, slow / fast        (none)               3.560 / 3.571 ns
+scan shift power, IR                   14.09 mW, 0.035%     73.68 mW, 0.063%
+spare distance, worst                  169.7 um             279.2 um
+views, worst difference                (top only)           0.0384 ns
+=====================================  ===================  ===================
+
+The top's mutant run left survivor 105, ``hyp < 11'd256`` stuck at 1 in
+``corr_dump.sv``. At 40 lanes the last pass of a full search runs to
+hypothesis 259, so with the clamp gone the dump would write hypotheses 256
+to 259 over 0 to 3. The sign-off's testbench runs no full search, so this
+survivor needs a better test.

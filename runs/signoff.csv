@@ -16,6 +16,23 @@ acq_corr,setup_slack_ns,0.69947
 acq_corr,synth_cells,22966
 acq_corr,timed_endpoints,27783
 acq_corr,wire_length_um,1.08427e+06
+acq_corr_l40,bench_cycles,62970
+acq_corr_l40,bench_latency_full_us,1906.84
+acq_corr_l40,bench_latency_reduced_us,2177.86
+acq_corr_l40,bench_power_from_ns,592444
+acq_corr_l40,bench_power_to_ns,820484
+acq_corr_l40,cell_area_um2,576252
+acq_corr_l40,core_area_um2,1.3152e+06
+acq_corr_l40,die_area_um2,1.33492e+06
+acq_corr_l40,excepted_endpoints,0
+acq_corr_l40,exceptions,3
+acq_corr_l40,hold_slack_ns,0.056447
+acq_corr_l40,period_ns,7.1428
+acq_corr_l40,power_mw,30.1822
+acq_corr_l40,setup_slack_ns,0.791858
+acq_corr_l40,synth_cells,25972
+acq_corr_l40,timed_endpoints,31794
+acq_corr_l40,wire_length_um,1.2411e+06
 burwell_acq,bench_cycles,62958
 burwell_acq,bench_latency_full_us,2345.66
 burwell_acq,bench_latency_reduced_us,2678.74
@@ -34,3 +51,21 @@ burwell_acq,setup_slack_ns,0.496883
 burwell_acq,synth_cells,17292
 burwell_acq,timed_endpoints,40374
 burwell_acq,wire_length_um,2.30076e+06
+burwell_acq_l40,bench_cycles,62970
+burwell_acq_l40,bench_latency_full_us,1906.84
+burwell_acq_l40,bench_latency_reduced_us,2177.86
+burwell_acq_l40,bench_power_from_ns,592444
+burwell_acq_l40,bench_power_to_ns,820484
+burwell_acq_l40,cell_area_um2,468511
+burwell_acq_l40,core_area_um2,7.84488e+06
+burwell_acq_l40,die_area_um2,8.31566e+06
+burwell_acq_l40,excepted_endpoints,9508
+burwell_acq_l40,exceptions,48
+burwell_acq_l40,hold_slack_ns,0.049368
+burwell_acq_l40,max_delays_ns,27
+burwell_acq_l40,period_ns,7.1428
+burwell_acq_l40,power_mw,141.465
+burwell_acq_l40,setup_slack_ns,0.504886
+burwell_acq_l40,synth_cells,17306
+burwell_acq_l40,timed_endpoints,40350
+burwell_acq_l40,wire_length_um,2.48165e+06
