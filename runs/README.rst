@@ -750,3 +750,29 @@ threads after it.
      - 28,349 / 24,553 with spares
      - 3,211 s + 973 s + 800 s + 672 s
      - release_1_8.rst
+
+   * - 2026-12-24
+     - both
+     - 40-lane testbench: at 32 lanes every run's lines and every mutant verdict equal release 1.8's bench; at 40 lanes the full searches take 26 and 13 passes
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not measured
+     - not counted
+     - not timed
+     - bench_lanes_1_9.rst
+
+   * - 2026-12-24
+     - both (40 lanes)
+     - first layouts of acq_corr_l40 and burwell_acq_l40 (top runs T1 to T4), then a fresh 8-thread build of both signed off (SIGNOFF PASS at both levels, hold buffers 306 and 412)
+     - +0.792 / +0.505
+     - 0
+     - +0.056 / +0.049
+     - 0 at the end of T3 and T4
+     - 0
+     - 1,334,918 / 8,315,664 um2 die
+     - 32,117 / 24,846 placed
+     - not timed
+     - derivative_layout_1_9.rst
