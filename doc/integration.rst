@@ -118,8 +118,11 @@ clk_core is made inside the block by a glitch-free mux of clk_fast
 last MODE packet. The mux turns off the old source on two of its falling
 edges and then turns on the new one on two of its falling edges, so both
 sources must run during a switch, and clk_safe must run whenever the block
-is out of reset. A slot strobe that arrives while the switch runs is
-refused and reported.
+is out of reset. The block shows no end of the switch, and a MODE packet
+waits behind a busy search. After a MODE packet that selects
+reduced_power, keep clk_fast running until 2 us after the packet is taken,
+or, while a search is busy, until 2 us after its result packet is taken. A
+slot strobe that arrives while the switch runs is refused and reported.
 
 The mux was measured at gate level with the routed load of release 1.6
 (``make mux-routed`` in the release's ``make signoff``), over 200 switches
@@ -216,8 +219,8 @@ clk_safe. Each side reaches the other's reset through synchronizers, so
 keep the clocks running while a reset is asserted and hold it for at least
 three cycles of the slowest running clock (73 ns for clk_samp).
 ``cfg_ready`` and ``res_valid`` stay low until both sides are out of reset,
-apart from a result word that was already on offer. Wait for ``cfg_ready``
-before you send the first packet.
+apart from a result word that was already on offer. A word offered during
+reset is taken once ``cfg_ready`` rises.
 
 Either reset may also be asserted alone in operation. A reset of either
 side ends any open packet, and a result packet cut by an engine reset is

@@ -198,14 +198,15 @@ Bits that a type does not use must be zero.
      - zero
      - none
 
-A packet is malformed when its type is unknown, a reserved header bit is set,
-its length is wrong for its type, a CODE packet runs past word 255, or a
-PLAYBACK packet runs past store word 1279. ``cfg_last`` ends a packet at any
-word. The parser applies each data word as it arrives, so a malformed CODE
-or PLAYBACK packet keeps the words written before its fault. A malformed
-POLY, THRESH or MODE packet changes nothing. Each malformed packet sets the
-``bad packet`` bit of the next event packet, and the parser skips words up
-to ``cfg_last``.
+A packet is malformed when its type is unknown, a reserved header bit is
+set, its length is wrong for its type, a CODE packet runs past word 255, or
+a PLAYBACK packet runs past store word 1279. ``cfg_last`` ends a packet at
+any word. The parser applies each data word as it arrives, so a malformed
+CODE or PLAYBACK packet keeps the words written before its fault. A low half
+without its high half is not written. A malformed POLY, THRESH, MODE or
+START packet changes nothing, and a malformed START starts no search. Each
+malformed packet sets the ``bad packet`` bit of the next event packet, and
+the parser skips words up to ``cfg_last``.
 
 The configuration registers and their reset values:
 
@@ -246,7 +247,7 @@ The configuration registers and their reset values:
      - 16
      - 0
      - POLY clears it
-     - searches started since the last POLY packet, saturating at 65535
+     - searches started since the last POLY packet, saturating at 65535. A window refusal counts as a search started.
    * - ``thr_peak``
      - 32
      - 0
@@ -308,10 +309,10 @@ for ``k`` from 0 to 20,459, separately on I and Q. The requantizer gives
 each part a sign bit of 1 when ``y < 0``, and a magnitude bit of 1 when
 ``|y| >= 48``.
 
-The strobe reaches clk_samp through a toggle and a two-stage synchronizer,
-so ``x[0]`` is the sample taken three to four clk_samp edges after the
-strobe's rising edge reaches the synchronizer. A strobe while a capture is
-running, or while either reset is asserted, is ignored.
+The strobe reaches clk_samp through a toggle and a two-stage synchronizer.
+``x[0]`` is the sample taken three to four clk_samp edges after the clk_sys
+edge that follows the first one to sample ``slot_strobe`` high. A strobe
+while a capture is running, or while either reset is asserted, is ignored.
 
 Search
 ------
@@ -437,7 +438,7 @@ Every packet on the result stream has six words, and the sixth carries
      - status: 0 search done, 1 event only, 2 window refused
    * - 0
      - 23:16
-     - search number, counting every search start and refusal from 0 after ``rst_n``
+     - search number, counting every search start and window refusal from 0 after ``rst_n``
    * - 0
      - 15:8
      - events: bit 0 bad packet, bit 1 strobe refused, others zero
@@ -469,16 +470,17 @@ Every packet on the result stream has six words, and the sixth carries
      - runner-up magnitude
    * - 5
      - 31:16
-     - window start ``W`` in bits 29:16, bits 31:30 zero
+     - window start ``W`` modulo 2^14 in bits 29:16, bits 31:30 zero
    * - 5
      - 15:0
      - zero
 
-Events (a bad packet, a refused strobe) are collected and sent in the
-next packet. When no search result is due, they go out in an event packet
-of status 1 with all other fields zero, as soon as the stream is free.
-A window refusal gives status 2, with the search number, ``W`` in word 5
-and the other fields zero.
+Events (a bad packet, a refused strobe) are collected and sent in the next
+packet. A result packet carries the events collected before its search
+ended, and later ones go in the next packet. When no search result is due,
+they go out in an event packet of status 1 with all other fields zero, as
+soon as the stream is free. A window refusal gives status 2, with the search
+number, ``W`` in word 5 and the other fields zero.
 
 Search edge flags
 ^^^^^^^^^^^^^^^^^
@@ -576,7 +578,9 @@ FIFO.
    * - a START packet with no stored capture
      - the search runs on whatever the store holds
    * - back-pressure on the result stream
-     - results wait in the FIFO; the search stays busy until its packet is written, so later captures are refused
+     - results wait in the FIFO; the search stays busy until its packet is written, so later captures are refused.
+       The input and result FIFOs hold eight words each, and the result port one more on offer, so configuration goes
+       on only while results are taken.
    * - a window outside the code segment
      - no pass runs; status 2 is sent
    * - an event while a result packet is being sent
@@ -597,7 +601,8 @@ Resets
 Each domain's flip-flops are cleared asynchronously only by the reset of
 their own pin. A reset of the other side reaches a domain through a
 synchronizer and clears it synchronously. No port takes a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset, and a packet cut by a reset is not
+reported as a bad packet.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +625,9 @@ the logic behind it is in reset.
    * - slot strobe
      - the receiver is held in reset and takes the synchronized toggle level as its reference on release, so no strobe is seen
      - as for ``rst_n``
+   * - pending events
+     - lost
+     - kept, and sent in the next packet
    * - code SRAM and sample store
      - contents kept
      - contents kept
