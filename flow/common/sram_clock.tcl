@@ -46,7 +46,8 @@ proc net_loads {net} {
   return $loads
 }
 
-# Stages and inverting stages between a tree net and the tree's root
+# Stages and inverting stages between a tree net and the tree's root, and
+# the root net itself
 proc tree_position {net} {
   set depth 0
   set inversions 0
@@ -66,11 +67,12 @@ proc tree_position {net} {
     }
     set net [$stage_input getNet]
   }
-  return [list $depth [expr {$inversions % 2}]]
+  return [list $depth [expr {$inversions % 2}] [$net getName]]
 }
 
-# Nearest tree net at the same stage and polarity as the given one that can
-# take one more load within the fanout limit
+# Nearest net of the same tree, at the same stage and polarity as the given
+# one, that can take one more load within the fanout limit. The trees of
+# the other clocks have nets at the same stages, so the root must match too.
 proc spare_net {block target leaf_inst limit} {
   set position [tree_position $target]
   lassign [$leaf_inst getLocation] x y
