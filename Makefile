@@ -96,6 +96,7 @@ all: place-acq_corr
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/bench_edge256.mk
+-include tools/bench_resets.mk
 -include tools/scan_power.mk
 -include tools/search_energy.mk
 
@@ -210,8 +211,8 @@ own-checks:
 # Layout at the release's thread count, at which it repeats exactly. Each
 # partition's sign-off runs to its verdict before its top's, whose levels
 # check reads it, then the own checks and the hold causes on each top. The
-# 32-lane netlists are compared with release 1.8's first: while they are
-# equal, the 32-lane DEFs and GDS must match release 1.8's checksums.
+# 32-lane partition's RTL is release 1.8's, so its synthesized netlist, DEF
+# and GDS must match release 1.8's checksums.
 RELEASE_THREADS := 8
 SIGNOFF_CONFIGS := acq_corr burwell_acq acq_corr_l40 burwell_acq_l40
 
@@ -219,25 +220,28 @@ signoff:
 	$(MAKE) --no-print-directory layout THREADS=$(RELEASE_THREADS)
 	for top in $(TOPS); do $(MAKE) --no-print-directory partition-sources pin-order TOP=$$top || exit 1; done
 	@status=0; \
-	$(MAKE) --no-print-directory netlists-1_8 || status=1; \
-	$(MAKE) --no-print-directory bench-full-count-l40 || status=1; \
+	$(MAKE) --no-print-directory partition-1_8 || status=1; \
+	$(MAKE) --no-print-directory bench-full-count bench-full-count-l40 || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	for top in $(TOPS); do \
 	  $(MAKE) --no-print-directory own-checks TOP=$$top || status=1; \
 	  $(MAKE) --no-print-directory hold-causes hold-causes-bad TOP=$$top || status=1; \
 	done; \
-	$(MAKE) --no-print-directory release-checksums TOP=burwell_acq || status=1; \
 	$(MAKE) --no-print-directory release-checksums-bad || status=1; \
 	exit $$status
 
-# The 32-lane product's synthesized netlists against release 1.8's, whose
-# checksums were taken from that release's build
+# The 32-lane partition's synthesized netlist, routed DEF and GDS against
+# release 1.8's, whose checksums were taken from that release's build. The
+# top's RTL changed after release 1.8, so its files are not compared.
 NETLISTS_1_8 := release/release_1_8_netlists.sha256
 
-.PHONY: netlists-1_8
-netlists-1_8:
-	$(PYTHON) scripts/release_checksums.py --check $(NETLISTS_1_8) \
-	  $(foreach level,acq_corr burwell_acq,--file $(level).synth.v=$(BUILD)/$(level)/synth.v)
+.PHONY: partition-1_8
+partition-1_8:
+	$(PYTHON) scripts/release_checksums.py --check $(NETLISTS_1_8) --entry acq_corr.synth.v \
+	  --file acq_corr.synth.v=$(BUILD)/acq_corr/synth.v
+	$(PYTHON) scripts/release_checksums.py --check release/release_1_8.sha256 \
+	  --entry acq_corr.def --entry acq_corr.gds \
+	  --file acq_corr.def=$(BUILD)/acq_corr/final.def --file acq_corr.gds=$(BUILD)/acq_corr/final.gds
 
 # Generate the cases again with the model at both lane counts, in a scratch
 # copy, and compare them with the committed ones. Each bad case changes one
@@ -286,6 +290,7 @@ ci:
 -include tools/checks_layout.mk
 -include tools/views.mk
 -include flow/release.mk
+-include scripts/link_model.mk
 
 # Cell counts and exception endpoints of the routed levels
 KIT_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -87,7 +87,9 @@
       "+test=resets",
       "+test=packets",
       "+test=search",
-      "+test=default_thresh"
+      "+test=default_thresh",
+      "+test=reset_pairs",
+      "+test=cfg_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,8 +93,8 @@ set cfg_fifo_sync_core [get_pins {u_packet_port.u_cfg_fifo.g_pointer_sync*.u_wri
 set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks clk_sys] -to $cfg_fifo_sync_core
 set_false_path -hold -from [get_clocks clk_sys] -to $cfg_fifo_sync_core
 
-# The read pointer and the link acknowledge return to clk_sys the same way.
-set cfg_fifo_sync_sys [get_pins {u_packet_port.u_cfg_fifo.g_pointer_sync*.u_read_pointer_sync.stages*/D u_packet_port.u_cfg_fifo.u_ack_sync.stages*/D u_packet_port.u_cfg_fifo.u_seen_sync.stages*/D}]
+# The read pointer and the link phase return to clk_sys the same way.
+set cfg_fifo_sync_sys [get_pins {u_packet_port.u_cfg_fifo.g_pointer_sync*.u_read_pointer_sync.stages*/D u_packet_port.u_cfg_fifo.g_phase_sync*.u_phase_sync.stages*/D}]
 set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks clk_core] -to $cfg_fifo_sync_sys
 set_false_path -hold -from [get_clocks clk_core] -to $cfg_fifo_sync_sys
 
@@ -110,8 +110,8 @@ set res_fifo_sync_sys [get_pins {u_packet_port.u_res_fifo.g_pointer_sync*.u_writ
 set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks clk_core] -to $res_fifo_sync_sys
 set_false_path -hold -from [get_clocks clk_core] -to $res_fifo_sync_sys
 
-# The read pointer and the link acknowledge return to clk_core the same way.
-set res_fifo_sync_core [get_pins {u_packet_port.u_res_fifo.g_pointer_sync*.u_read_pointer_sync.stages*/D u_packet_port.u_res_fifo.u_ack_sync.stages*/D u_packet_port.u_res_fifo.u_seen_sync.stages*/D}]
+# The read pointer and the link phase return to clk_core the same way.
+set res_fifo_sync_core [get_pins {u_packet_port.u_res_fifo.g_pointer_sync*.u_read_pointer_sync.stages*/D u_packet_port.u_res_fifo.g_phase_sync*.u_phase_sync.stages*/D}]
 set_max_delay -ignore_clock_latency $crossing_ns -from [get_clocks clk_sys] -to $res_fifo_sync_core
 set_false_path -hold -from [get_clocks clk_sys] -to $res_fifo_sync_core
 

@@ -8,8 +8,9 @@ of the detector's arithmetic, R22 to R26 from the release 1.5 review of the
 search-edge flag ECO, R27 to R30 from the release 1.6 review of the flags in
 the RTL and the spare cells, R31 to R35 from the release 1.7 review of the
 metal-only ECO, R36 to R39 from the release 1.8 review of the next base,
-R40 to R46 from the release 1.9 review of the 40-lane derivative, and S1
-to S5 from a second review.
+R40 to R46 from the release 1.9 review of the 40-lane derivative, S1
+to S5 from a second review, and S6 and S7 from simulation of release 1.8's
+top.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -630,9 +631,11 @@ the status column changes as results land.
        asynchronously, so that domain leaves reset at a random point of its
        clock.
      - high
-     - A pin clears only its own domain asynchronously. The other domain
-       gets a synchronous clear through a synchronizer, and FIFO transfers
-       are blocked before cleared pointers can be sampled.
+     - A pin clears only its own domain asynchronously, apart from
+       ``cfg_ready`` (S7), whose clear is released through a clk_sys
+       synchronizer. The other domain gets a synchronous clear through a
+       synchronizer, and FIFO transfers are blocked before cleared pointers
+       can be sampled.
      - bench run ``resets``
      - met
    * - S4
@@ -652,4 +655,27 @@ the status column changes as results land.
        compete.
      - bench run ``cases`` (pass limit after a full search), partition unit
        test
+     - met
+   * - S6
+     - A reset of a FIFO's read side after its write side has raised the
+       link request, but before it has seen the acknowledge, leaves both
+       sides waiting for each other. ``cfg_ready`` never rises again, or a
+       START is taken and its packet never comes.
+     - high
+     - The read side steps a two-bit Gray phase (idle, request seen low,
+       acknowledged, dropped) that the write side synchronizes. The write
+       side raises its request only in the seen-low phase and withdraws a
+       waiting request once the read side leaves that phase, so a reset of
+       either side ends in a full relink. With each reset held for three
+       edges of both clocks, no order of clock edges leaves the link down.
+     - bench run ``reset_pairs`` at both lane counts, ``make link-model``
+     - met
+   * - S7
+     - ``cfg_ready`` falls only after the engine reset has crossed the
+       input FIFO's link, so the port takes two or three words after
+       ``rst_n`` asserts and drops them.
+     - high
+     - Either reset clears ``cfg_ready`` at its assertion, through a
+       reset synchronizer on clk_sys (``u_reset_cfg``).
+     - bench run ``cfg_reset`` at both lane counts
      - met

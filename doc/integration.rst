@@ -224,9 +224,9 @@ reset is taken once ``cfg_ready`` rises.
 
 Either reset may also be asserted alone in operation. A reset of either
 side ends any open packet, and a result packet cut by an engine reset is
-closed with the abort word ``0xAF000000``. Words taken in the two to three
-clk_sys cycles after ``rst_n`` asserts are lost. The code SRAM and the
-sample store keep their contents.
+closed with the abort word ``0xAF000000``. ``cfg_ready`` falls at the
+assertion of either reset, so no word is taken while the engine is in
+reset. The code SRAM and the sample store keep their contents.
 
 Running a search
 ----------------

@@ -599,7 +599,8 @@ Resets
 ^^^^^^
 
 Each domain's flip-flops are cleared asynchronously only by the reset of
-their own pin. A reset of the other side reaches a domain through a
+their own pin, with one exception: ``cfg_ready`` is cleared by either reset
+at its assertion. A reset of the other side reaches a domain through a
 synchronizer and clears it synchronously. No port takes a transfer while
 the logic behind it is in reset, and a packet cut by a reset is not
 reported as a bad packet.
@@ -638,11 +639,9 @@ in the same window, with one exception: during an engine reset alone, a word
 already on offer stays until it is taken, and the abort word follows when a
 packet was open.
 
-Note that ``rst_n`` reaches the clk_sys side through a synchronizer, so
-``cfg_ready`` falls two to three clk_sys cycles after ``rst_n`` is asserted.
-Words taken in those cycles are lost with the engine's state, so a one-word
-packet (MODE or START) sent there vanishes without an event. Hold off the
-stream for three clk_sys cycles after you assert ``rst_n``.
+No word is taken at a clk_sys edge after either reset asserts. A word
+offered during reset is taken once ``cfg_ready`` rises, and applied. Words
+still in the input FIFO when a reset asserts may be lost.
 
 Partition ports
 ---------------

@@ -49,4 +49,10 @@ release-checksums-bad:
 	  || { echo "release checksums: the bad case did not fail on $(TOP).def"; exit 1; }
 	@test "$$(grep -c ': match, ' $(RELEASE_BAD)/check.log)" -eq 3 \
 	  || { echo "release checksums: the bad case did not match the other three files"; exit 1; }
+	@! $(PYTHON) scripts/release_checksums.py --check $(RELEASE_BAD)/build.sha256 --entry $(TOP).def \
+	  --file $(TOP).def=$(RELEASE_BAD_DEF) > $(RELEASE_BAD)/check_entry.log
+	@cat $(RELEASE_BAD)/check_entry.log
+	@grep -q '^release checksums: comparing 1 of the 4 entries' $(RELEASE_BAD)/check_entry.log \
+	  && grep -q '^release checksums: $(TOP).def: differs, ' $(RELEASE_BAD)/check_entry.log \
+	  || { echo "release checksums: the one-entry bad case did not fail on $(TOP).def"; exit 1; }
 	@echo "release checksums: the bad case fails on $(TOP).def as it must"

@@ -74,6 +74,20 @@ step bench-ratio-l40-bad make bench-ratio-l40-bad
 step bench-full-count-l40 make bench-full-count-l40
 step bench-full-count-l40-bad make bench-full-count-l40-bad
 
+# Full searches at 32 lanes, and the reset runs of both products with their
+# bad copies of the FIFO link and the configuration port's reset
+step bench-full-count make bench-full-count
+step bench-full-count-bad make bench-full-count-bad
+step bench-resets make bench-resets
+step bench-resets-bad make bench-resets-bad
+step bench-resets-l40 make bench-resets-l40
+step bench-resets-l40-bad make bench-resets-l40-bad
+
+# The FIFO link rules over every reset and clock edge order, and release
+# 1.8's rules, which must deadlock
+step link-model make link-model
+step link-model-bad make link-model-bad
+
 # Partition unit test
 step unit make unit
 

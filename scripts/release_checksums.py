@@ -121,6 +121,15 @@ def write(args, files):
 
 def check(args, files):
     entries = read_manifest(args.check)
+
+    # Keep the entries named by --entry, each of which the manifest must hold
+    if args.entry:
+        unknown = [name for name in args.entry if name not in entries]
+        if unknown:
+            print(f"release checksums: {', '.join(unknown)}: FAIL, not in {args.check}")
+            return False
+        print(f"release checksums: comparing {len(args.entry)} of the {len(entries)} entries of {args.check}")
+        entries = {name: entries[name] for name in args.entry}
     for method, text in METHODS.items():
         print(f"release checksums: method {method} is the {text}")
     failed = 0
@@ -155,7 +164,7 @@ def check(args, files):
                   f"now {found[2]} ({found[1]} bytes), {path}")
             failed += 1
     verdict = 'PASS' if failed == 0 else 'FAIL'
-    print(f"release checksums: {len(entries)} in the manifest, {failed} failed: {verdict}")
+    print(f"release checksums: {len(entries)} compared, {failed} failed: {verdict}")
     return failed == 0
 
 
@@ -165,9 +174,13 @@ def main():
     mode.add_argument('--write', metavar='MANIFEST', help='write the manifest of the given files')
     mode.add_argument('--check', metavar='MANIFEST', help='compare the given files with the manifest')
     parser.add_argument('--file', action='append', default=[], metavar='NAME=PATH', required=True)
+    parser.add_argument('--entry', action='append', default=[], metavar='NAME',
+                        help='with --check, compare only these entries of the manifest')
     args = parser.parse_args()
 
     files = parse_files(args.file)
+    if args.entry and args.write:
+        raise SystemExit("release checksums: --entry goes with --check only")
     began = time.time()
     if args.write:
         write(args, files)

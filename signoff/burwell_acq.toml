@@ -73,8 +73,8 @@ reason = "the synchronized sys_rst_n level passes a second two-stage synchronize
 # Configuration FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_packet_port.u_cfg_fifo.write_gray*", "u_packet_port.u_cfg_fifo.write_request*", "u_packet_port.u_cfg_fifo.read_gray*", "u_packet_port.u_cfg_fifo.read_ack*", "u_packet_port.u_cfg_fifo.read_seen_low*"]
-reason = "Gray-coded pointers and the link handshake levels, each bit into its own synchronizer"
+from = ["u_packet_port.u_cfg_fifo.write_gray*", "u_packet_port.u_cfg_fifo.write_request*", "u_packet_port.u_cfg_fifo.read_gray*", "u_packet_port.u_cfg_fifo.read_phase*"]
+reason = "Gray-coded pointers, the link request and the Gray-coded link phase, each bit into its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,8 +84,8 @@ reason = "FIFO words are read in clk_core only behind the synchronized write poi
 # Result FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_packet_port.u_res_fifo.write_gray*", "u_packet_port.u_res_fifo.write_request*", "u_packet_port.u_res_fifo.read_gray*", "u_packet_port.u_res_fifo.read_ack*", "u_packet_port.u_res_fifo.read_seen_low*"]
-reason = "Gray-coded pointers and the link handshake levels, each bit into its own synchronizer"
+from = ["u_packet_port.u_res_fifo.write_gray*", "u_packet_port.u_res_fifo.write_request*", "u_packet_port.u_res_fifo.read_gray*", "u_packet_port.u_res_fifo.read_phase*"]
+reason = "Gray-coded pointers, the link request and the Gray-coded link phase, each bit into its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -124,6 +124,7 @@ module burwell_acq_tb;
     // Progress and failures
 
     string test_name = "workload";
+    string fail_context = "";
     int failures = 0;
 
     function automatic real now_us();
@@ -134,8 +135,10 @@ module burwell_acq_tb;
         $display("[%10.3f us] %s: %s", now_us(), test_name, message);
     endfunction
 
+    // A run may name the step in progress, which every failure then carries.
     function automatic void fail(input string message);
         failures++;
+        if (fail_context != "") message = {message, " (", fail_context, ")"};
         $display("[%10.3f us] %s: BENCH FAIL %s", now_us(), test_name, message);
         $finish;
     endfunction
@@ -168,9 +171,10 @@ module burwell_acq_tb;
     // Configuration sender
     //
     // Every bench input changes on a falling edge, half a period away from the edge at which the design samples
-    // it. A word offered at falling edge M is taken at the next rising edge when cfg_ready is high at M, since
-    // cfg_ready only changes after a rising edge. Waiting tasks look 1 ns after a falling edge, when this
-    // bookkeeping is done.
+    // it. A word offered at falling edge M is taken at the next rising edge when cfg_ready is still high there.
+    // Either reset clears cfg_ready at its assertion, which may fall between the two edges, so the take is
+    // decided at the rising edge and retired at the next falling edge. Waiting tasks look 1 ns after a falling
+    // edge, when this bookkeeping is done.
 
     typedef struct packed {
         logic mark;
@@ -228,6 +232,9 @@ module burwell_acq_tb;
         end
 
         if (cfg_valid && !cfg_ready) cfg_stall_cycles = cfg_stall_cycles + 1;
+    end
+
+    always @(posedge clk_sys) begin
         cfg_take = cfg_valid && cfg_ready;
     end
 
@@ -1991,10 +1998,328 @@ module burwell_acq_tb;
         wait_results(1100.0 + search_timeout(1'b0, 1), "intended capture");
     endtask
 
+    // Run: reset pairs
+
+    // A second reset of either pin is asserted across the first one's release, in all four orders, and stepped
+    // from 0 to 300 ns after that release. Each reset is held 80 to 280 ns and starts at its own phase of
+    // clk_sys. After each pair cfg_ready must rise within READY_BOUND_NS of the last release, and a START must
+    // be answered within ANSWER_BOUND_US of its word being taken.
+    //
+    // The longest relink follows an rst_n released last, with clk_core restarting on clk_safe (16.29 ns). The
+    // clock mux enables clk_safe after two of its falling edges and the first rising edge follows half a
+    // period later (40.7 ns). The core reset synchronizer and the FIFO's settling take four clk_core edges,
+    // and the read side reports the request seen low at the fifth (65.2 ns). That report crosses two clk_sys
+    // stages and raises the request at the next edge (60 ns), the request crosses two clk_core stages and is
+    // acknowledged at the next edge (48.9 ns), and the acknowledge crosses two clk_sys stages, brings the
+    // link up at the next edge and cfg_ready at the one after (80 ns). The sum is 294.8 ns.
+    localparam real READY_BOUND_NS = 300.0;
+
+    // A START on the reset polynomial is refused without a search. Its packet crosses both FIFOs, waits for
+    // the sequencer to settle after an engine reset and leaves as six words, which took at most 0.74 us.
+    localparam real ANSWER_BOUND_US = 1.0;
+    // A missed pair is given this much longer, to tell a late answer from none
+    localparam real MISS_WAIT_US = 20.0;
+    localparam int PAIR_OFFSETS = 76;
+    localparam real PAIR_STEP_NS = 4.0;
+
+    // window of the reset polynomial, whose terms are all zero
+    localparam int RESET_WINDOW = -64;
+
+    int pairs_run = 0;
+    int pair_misses = 0;
+    string first_miss = "";
+    realtime ready_rise = 0.0;
+    real worst_ready_ns = 0.0;
+    real worst_answer_us = 0.0;
+    logic engine_rate = 1'b1;
+
+    always @(posedge cfg_ready) ready_rise = $realtime;
+
+    function automatic string reset_name(input bit port);
+        return port ? "sys_rst_n" : "rst_n";
+    endfunction
+
+    function automatic string rate_name(input logic rate);
+        return rate ? "reduced_power" : "full_rate";
+    endfunction
+
+    // Assert a reset pin with the same bookkeeping as the bench's other resets
+    function automatic void assert_reset(input bit port);
+        if (port) begin
+            sys_rst_n = 1'b0;
+            cfg_sys_flush = 1'b1;
+            res_sys_flush = 1'b1;
+        end else begin
+            rst_n = 1'b0;
+            model_engine_reset();
+            engine_rate = 1'b1;
+        end
+    endfunction
+
+    function automatic void release_reset(input bit port);
+        if (port) sys_rst_n = 1'b1;
+        else rst_n = 1'b1;
+    endfunction
+
+    // Note a missed pair and go on, so that a run shows every pair that misses
+    function automatic void pair_miss(input string message);
+        pair_misses++;
+        if (first_miss == "") first_miss = message;
+        note({"MISS ", message});
+    endfunction
+
+    // Drop what is left of a missed pair and relink with both resets
+    task automatic recover_pair();
+        cfg_flushed = cfg_flushed + longint'(cfg_queue.size());
+        cfg_queue.delete();
+        cfg_valid = 1'b0;
+        both_resets(6);
+        engine_rate = 1'b1;
+        wait_ready(2.0);
+        note("both resets pulsed after the miss");
+    endtask
+
+    // Wait for every expected packet until the limit, and tell whether they came
+    task automatic wait_answer(input realtime limit, output bit answered);
+        settle();
+        while ((expected.size() != 0 || cfg_queue.size() != 0) && $realtime <= limit) settle();
+        answered = expected.size() == 0 && cfg_queue.size() == 0;
+    endtask
+
+    // Move the engine to a rate mode. The refusal comes only once the clock has switched.
+    task automatic pair_rate(input logic rate);
+        if (engine_rate == rate) return;
+        send_mode(rate, 3'd2, 8'd0);
+        send_start(1'b0);
+        expect_packet(refusal(RESET_WINDOW, 8'h00));
+        wait_results(20.0, {"switch to ", rate_name(rate)});
+        engine_rate = rate;
+    endtask
+
+    task automatic reset_pair(input bit first_port, input bit second_port, input logic rate, input real offset_ns);
+        real first_ns;
+        real second_ns;
+        real phase_ns;
+        realtime released;
+        real ready_ns;
+        real answer_us;
+        bit answered;
+        string pair;
+        first_ns = 80.0 + real'(random_below(201));
+        second_ns = 80.0 + real'(random_below(201));
+        phase_ns = 0.5 + real'(random_below(20));
+        pair = $sformatf("%s then %s in %s, second asserted %0.0f ns after the first release, held %0.0f ns and %0.0f ns",
+                         reset_name(first_port), reset_name(second_port), rate_name(rate), offset_ns, first_ns,
+                         second_ns);
+        fail_context = pair;
+        pair_rate(rate);
+
+        // Pulse both pins. The same pin at offset 0 stays low for both lengths.
+        @(posedge clk_sys);
+        #(phase_ns);
+        assert_reset(first_port);
+        #(first_ns);
+        if (offset_ns > 0.0 || first_port != second_port) begin
+            release_reset(first_port);
+            #(offset_ns);
+            assert_reset(second_port);
+        end
+        #(second_ns);
+        release_reset(second_port);
+        released = $realtime;
+        pairs_run++;
+
+        // wait for cfg_ready
+        settle();
+        while (!cfg_ready && $realtime - released < READY_BOUND_NS + SYS_PERIOD) settle();
+        ready_ns = ready_rise > released ? ready_rise - released : 0.0;
+        if (!cfg_ready || ready_ns > READY_BOUND_NS) begin
+            while (!cfg_ready && $realtime - released < MISS_WAIT_US * 1000.0) settle();
+            pair_miss($sformatf("%s: cfg_ready not high within %0.0f ns of the last release, %s", pair, READY_BOUND_NS,
+                                cfg_ready ? $sformatf("high after %0.1f ns", ready_rise - released) :
+                                            $sformatf("still low after %0.0f us", MISS_WAIT_US)));
+            recover_pair();
+            fail_context = "";
+            return;
+        end
+        if (ready_ns > worst_ready_ns) worst_ready_ns = ready_ns;
+
+        // START on the reset polynomial, which the engine refuses
+        note($sformatf("pair %0d: %s, cfg_ready after %0.1f ns", pairs_run, pair, ready_ns));
+        send_start(1'b1);
+        expect_packet(refusal(RESET_WINDOW, 8'h00));
+        wait_answer($realtime + (ANSWER_BOUND_US + 0.1) * 1000.0, answered);
+        answer_us = real'(res_last_cycle - mark_cycle) * SYS_PERIOD / 1000.0;
+        if (!answered || answer_us > ANSWER_BOUND_US) begin
+            if (!answered) wait_answer($realtime + MISS_WAIT_US * 1000.0, answered);
+            answer_us = real'(res_last_cycle - mark_cycle) * SYS_PERIOD / 1000.0;
+            pair_miss($sformatf("%s: START %s, its packet not within %0.1f us, %s", pair,
+                                cfg_queue.size() == 0 ? "taken" : "not taken", ANSWER_BOUND_US,
+                                answered ? $sformatf("but after %0.3f us", answer_us) :
+                                           $sformatf("nor within %0.0f us", MISS_WAIT_US)));
+            recover_pair();
+            fail_context = "";
+            return;
+        end
+        if (answer_us > worst_answer_us) worst_answer_us = answer_us;
+        fail_context = "";
+    endtask
+
+    task automatic run_reset_pairs();
+        bit first_port;
+        bit second_port;
+        int modes;
+        power_up();
+        wait_ready(2.0);
+
+        // The first pin of each order, then the second. A first rst_n returns the rate mode to reduced_power, so
+        // only orders that begin with sys_rst_n run in both modes.
+        for (int order = 0; order < 4; order++) begin
+            first_port = order >= 2;
+            second_port = order % 2 == 1;
+            modes = first_port ? 2 : 1;
+            for (int mode = 0; mode < modes; mode++) begin
+                note($sformatf("%s then %s in %s", reset_name(first_port), reset_name(second_port),
+                               rate_name(first_port ? logic'(mode == 1) : 1'b1)));
+                for (int step = 0; step < PAIR_OFFSETS; step++) begin
+                    reset_pair(first_port, second_port, first_port ? logic'(mode == 1) : 1'b1,
+                               real'(step) * PAIR_STEP_NS);
+                end
+            end
+        end
+
+        $display("reset pairs: %0d pairs, %0d missed, cfg_ready after at most %0.1f ns (bound %0.0f ns), START answered after at most %0.3f us (bound %0.1f us)",
+                 pairs_run, pair_misses, worst_ready_ns, READY_BOUND_NS, worst_answer_us, ANSWER_BOUND_US);
+        if (pair_misses != 0) fail($sformatf("%0d of %0d reset pairs missed, the first: %s", pair_misses, pairs_run, first_miss));
+    endtask
+
+    // Run: configuration words at an engine reset
+
+    // A sender that never waits for cfg_ready streams one-word MODE packets while rst_n is asserted at ten
+    // phases of clk_sys, 1 to 19 ns after a rising edge. No word may be taken at an edge while rst_n is low.
+    // The stream ends at the word on offer at the assertion, so the search after the release shows whether
+    // that word was taken and applied. The reset mode (reduced_power, no pass limit) would run 16 or 13
+    // reduced_power passes instead of one full_rate pass.
+    localparam int CFG_PHASES = 10;
+    localparam real CFG_PHASE_STEP_NS = 2.0;
+    localparam int CFG_STREAM_WORDS = 16;
+
+    bit port_watch = 1'b0;
+    realtime watch_from = 0.0;
+    int watch_ready_edges = 0;
+    int watch_taken = 0;
+    string watch_first = "";
+    int cfg_misses = 0;
+    string cfg_first_miss = "";
+
+    // count the edges in rst_n at which cfg_ready is high, and the words taken there
+    always @(posedge clk_sys) begin
+        if (port_watch && !rst_n) begin
+            if (cfg_ready) watch_ready_edges++;
+            if (cfg_valid && cfg_ready) begin
+                watch_taken++;
+                if (watch_first == "") begin
+                    watch_first = $sformatf("word %08x taken at the clk_sys edge %0.1f ns after the assertion", cfg_data,
+                                            $realtime - watch_from);
+                end
+            end
+        end
+    end
+
+    task automatic cfg_reset_at(input real phase_ns);
+        int held;
+        int kept;
+        int trimmed;
+        real length_ns;
+        longint release_cycle;
+        string step;
+        length_ns = 200.0 + real'(random_below(61));
+        step = $sformatf("rst_n asserted %0.1f ns after a clk_sys edge, held %0.0f ns", phase_ns, length_ns);
+        fail_context = step;
+
+        // stream MODE packets and assert rst_n while they flow
+        for (int i = 0; i < CFG_STREAM_WORDS; i++) send_mode(1'b0, 3'd2, 8'd1);
+        wait_taken(cfg_taken + 6, 5.0);
+        @(posedge clk_sys);
+        #(phase_ns);
+        rst_n = 1'b0;
+        model_engine_reset();
+        watch_from = $realtime;
+        watch_ready_edges = 0;
+        watch_taken = 0;
+        watch_first = "";
+        port_watch = 1'b1;
+
+        // Mark the first word not yet taken. A word taken at the edge before the assertion is retired only at
+        // the next falling edge.
+        held = cfg_take ? 1 : 0;
+        if (cfg_queue.size() <= held + 3) fail("the MODE stream ended before the assertion");
+        cfg_queue[held].mark = 1'b1;
+        if (held == 0) cfg_mark = 1'b1;
+        #(length_ns);
+
+        // End the stream at the word now on offer, which is the held word unless words were taken in the
+        // reset. Its mode is then the one that the next search shows.
+        kept = cfg_take ? 2 : 1;
+        trimmed = cfg_queue.size() - kept;
+        while (cfg_queue.size() > kept) void'(cfg_queue.pop_back());
+        cfg_pushed = cfg_pushed - longint'(trimmed);
+        rst_n = 1'b1;
+        release_cycle = sys_cycle;
+        port_watch = 1'b0;
+
+        // the held word must be the first one taken after the assertion, and only after the release
+        wait_ready(2.0);
+        wait_sent(2.0);
+        if (watch_taken != 0 || watch_ready_edges != 0) begin
+            cfg_misses++;
+            if (cfg_first_miss == "") cfg_first_miss = $sformatf("%s: %s", step, watch_first);
+            note($sformatf("MISS %s: cfg_ready high at %0d edges in the reset, %0d words taken, the first %s", step,
+                           watch_ready_edges, watch_taken, watch_first));
+        end else begin
+            note($sformatf("%s: no word taken in the reset, the held word taken %0d clk_sys cycles after the release",
+                           step, mark_cycle - release_cycle));
+        end
+
+        // The registers are back at their reset values, so search the strong store in the held word's mode.
+        send_poly_words(strong_poly);
+        send_thresh(strong_thresh[0], strong_thresh[1][7:0]);
+        send_start(1'b0);
+        expect_packet(renumbered(strong_full_1p, 8'h00));
+        wait_results(search_timeout(1'b0, 1), "search after the reset");
+        fail_context = "";
+    endtask
+
+    task automatic run_cfg_reset();
+        load_strong();
+        power_up();
+        load_strong_store();
+        for (int k = 0; k < CFG_PHASES; k++) cfg_reset_at(1.0 + real'(k) * CFG_PHASE_STEP_NS);
+        if (cfg_misses != 0) fail($sformatf("words taken in rst_n at %0d of %0d phases, the first: %s", cfg_misses,
+                                            CFG_PHASES, cfg_first_miss));
+    endtask
+
     // Run: full count
 
     // A pass takes 10,254 clk_core cycles, as release 1.8 measured it.
     localparam real PASS_CYCLES = 10254.0;
+
+    // Periods of the clk_core sources as simulated. Each half period is rounded to the 1 ps precision, which
+    // makes clk_fast 0.8 ps short of its nominal period, so cycle counts are converted with these.
+    real fast_simulated = 0.0;
+    real safe_simulated = 0.0;
+
+    task automatic time_source(input bit safe, output real period);
+        realtime first;
+        if (safe) @(posedge clk_safe);
+        else @(posedge clk_fast);
+        first = $realtime;
+        repeat (1000) begin
+            if (safe) @(posedge clk_safe);
+            else @(posedge clk_fast);
+        end
+        period = ($realtime - first) / 1000.0;
+    endtask
 
     // Play a case of three searches on one store, of one pass, two passes and the full count, and time each
     // from its START word to its last result word. The full search must end within one pass interval of the
@@ -2008,6 +2333,10 @@ module burwell_acq_tb;
         real scaled_us;
         real measured_us;
         real pass_us;
+        real interval_cycles;
+        real quantization;
+        real period;
+        longint interval;
         load_case(name);
         if (case_resets.size() != 0) fail({name, " pulses a reset, which this run does not play"});
         if (case_res.size() != 3) fail({name, " should hold three results"});
@@ -2053,6 +2382,19 @@ module burwell_acq_tb;
         $display("full count %s %0d passes %0.3f us, scaled %0.3f us, apart %0.3f us, pass interval %0.3f us",
                  rate ? "reduced_power" : "full_rate", passes, measured_us, scaled_us, measured_us - scaled_us,
                  pass_us);
+
+        // Give the pass interval in clk_core cycles from the full search and the one-pass search, and the full
+        // count of such intervals against 10,230 cycles a pass. Both times are whole clk_sys cycles, so the
+        // interval is known to one clk_sys period over N - 1 passes. Only the figures are printed.
+        period = rate ? safe_simulated : fast_simulated;
+        if (period <= 0.0) fail("the clk_core source was not timed");
+        interval_cycles = real'(cycles[2] - cycles[0]) * SYS_PERIOD / real'(passes - 1) / period;
+        quantization = SYS_PERIOD / real'(passes - 1) / period;
+        interval = longint'(interval_cycles);
+        $display("full count %s cycles: pass interval %0d clk_core cycles (%0.3f at %0.4f ns, within %0.3f, one clk_sys period over %0d intervals), %0d passes %0d cycles, requirement %0d x 10,230 = %0d cycles, %0d apart",
+                 rate ? "reduced_power" : "full_rate", interval, interval_cycles, period, quantization, passes - 1,
+                 passes, longint'(passes) * interval, passes, passes * 10230,
+                 longint'(passes) * interval - longint'(passes * 10230));
         if (measured_us - scaled_us > pass_us || scaled_us - measured_us > pass_us) begin
             fail($sformatf("full search took %0.3f us, more than a pass interval from the scaled %0.3f us",
                            measured_us, scaled_us));
@@ -2060,6 +2402,10 @@ module burwell_acq_tb;
     endtask
 
     task automatic run_full_count();
+        fork
+            time_source(1'b0, fast_simulated);
+            time_source(1'b1, safe_simulated);
+        join_none
         power_up();
         full_count_case("full_count_full");
         both_resets(6);
@@ -2103,6 +2449,8 @@ module burwell_acq_tb;
             "search": run_search();
             "default_thresh": run_default_thresh();
             "full_count": run_full_count();
+            "reset_pairs": run_reset_pairs();
+            "cfg_reset": run_cfg_reset();
             default: fail({"unknown test ", test_name});
         endcase
         wait_us(5.0);

@@ -576,10 +576,10 @@ def default_thresh_cases(chips, code, live_samples, target):
     write_stream(folder / "res_alt.hex", results[1])
 
 
-# Full searches of a derivative
+# Full searches
 
-# Name, rate mode, and the peak hypothesis and bin of the full search. The product's folder of top cases is
-# locked, so only a derivative's gets them.
+# Name, rate mode, and the peak hypothesis and bin of the full search. The cases are new folders beside the
+# locked cases of the product's top, which they leave unchanged.
 FULL_COUNT_CASES = [
     ("full_count_full", 0, (250, 13)),
     ("full_count_reduced", 1, (255, 6)),
@@ -637,8 +637,7 @@ def main():
     top_cases(chips, code, target)
     live_samples = live_case(chips, code, target)
     default_thresh_cases(chips, code, live_samples, target)
-    if target.lanes != PRODUCT_LANES:
-        full_count_cases(chips, code, target)
+    full_count_cases(chips, code, target)
     print("256-hypothesis cases", flush=True)
     edge256_cases(chips, code, target)
     print("ratio threshold cases", flush=True)

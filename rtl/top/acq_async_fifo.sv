@@ -30,10 +30,16 @@ module acq_async_fifo #(
 
     logic [WIDTH-1:0]       memory [DEPTH];
 
+    // Read side link phases, a Gray cycle, so that the write side never reads a phase that the read side
+    // did not pass through
+    localparam logic [1:0] PhaseIdle = 2'b00;
+    localparam logic [1:0] PhaseSeenLow = 2'b01;
+    localparam logic [1:0] PhaseAcked = 2'b11;
+    localparam logic [1:0] PhaseDropped = 2'b10;
+
     logic                   write_request;
     logic                   write_up;
-    logic                   ack_sync;
-    logic                   seen_sync;
+    logic [1:0]             phase_sync;
     logic [PointerBits-1:0] write_binary;
     logic [PointerBits-1:0] write_gray;
     logic [PointerBits-1:0] read_gray_sync;
@@ -43,27 +49,21 @@ module acq_async_fifo #(
 
     logic                   request_sync;
     logic [LinkStages-1:0]  read_settle;
-    logic                   read_ack;
-    logic                   read_seen_low;
+    logic [1:0]             read_phase;
     logic [PointerBits-1:0] read_binary;
     logic [PointerBits-1:0] read_gray;
     logic [PointerBits-1:0] write_gray_sync;
     logic                   pop;
 
-    // link flags across
-    acq_sync #(.STAGES(LinkStages)) u_ack_sync (
-        .clk      (write_clk),
-        .reset_n  (write_reset_n),
-        .data_in  (read_ack),
-        .data_out (ack_sync)
-    );
-
-    acq_sync #(.STAGES(LinkStages)) u_seen_sync (
-        .clk      (write_clk),
-        .reset_n  (write_reset_n),
-        .data_in  (read_seen_low),
-        .data_out (seen_sync)
-    );
+    // link phase and request across
+    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_phase_sync
+        acq_sync #(.STAGES(LinkStages)) u_phase_sync (
+            .clk      (write_clk),
+            .reset_n  (write_reset_n),
+            .data_in  (read_phase[bit_index]),
+            .data_out (phase_sync[bit_index])
+        );
+    end
 
     acq_sync #(.STAGES(LinkStages)) u_request_sync (
         .clk      (read_clk),
@@ -89,23 +89,26 @@ module acq_async_fifo #(
         );
     end
 
-    // Write side link. The request stays low after a reset or a lost acknowledge until the read side has
-    // reported seeing it low, so a reset pulse of any length on either side forces a full relink.
+    // Write side link. The request rises only when the read side reports that it has seen the request low,
+    // and falls when the link loses its acknowledge, or when the read side leaves the seen-low phase
+    // before it acknowledges (it was reset). It then stays low until the read side has seen it low again.
     always_ff @(posedge write_clk or negedge write_reset_n) begin
         if (!write_reset_n) begin
             write_request <= 1'b0;
             write_up <= 1'b0;
-        end else if (write_up && !ack_sync) begin
+        end else if (write_up && phase_sync != PhaseAcked) begin
             write_request <= 1'b0;
             write_up <= 1'b0;
         end else if (!write_request) begin
-            write_request <= !ack_sync && seen_sync;
-        end else if (ack_sync) begin
+            write_request <= phase_sync == PhaseSeenLow;
+        end else if (phase_sync == PhaseAcked) begin
             write_up <= 1'b1;
+        end else if (phase_sync != PhaseSeenLow) begin
+            write_request <= 1'b0;
         end
     end
 
-    assign write_link = write_up && ack_sync;
+    assign write_link = write_up && phase_sync == PhaseAcked;
 
     // Ignore the request synchronizer until it holds real samples. Its reset value of zero must not be taken
     // for a low request, or a short read reset could end before the write side had seen the acknowledge fall.
@@ -117,23 +120,25 @@ module acq_async_fifo #(
         end
     end
 
-    // Read side link
+    // Read side link. A low request moves the phase from idle to seen-low, and a high one from there to
+    // acknowledged. A request that falls after the acknowledge ends the link, and the phase returns to
+    // idle through dropped, so that a new request needs the request seen low again.
     always_ff @(posedge read_clk or negedge read_reset_n) begin
         if (!read_reset_n) begin
-            read_ack <= 1'b0;
-            read_seen_low <= 1'b0;
+            read_phase <= PhaseIdle;
         end else if (!read_settle[LinkStages-1]) begin
-            read_ack <= 1'b0;
-        end else if (!request_sync) begin
-            read_ack <= 1'b0;
-            read_seen_low <= 1'b1;
-        end else if (read_seen_low) begin
-            read_ack <= 1'b1;
-            read_seen_low <= 1'b0;
+            read_phase <= PhaseIdle;
+        end else begin
+            case (read_phase)
+                PhaseIdle:    if (!request_sync) read_phase <= PhaseSeenLow;
+                PhaseSeenLow: if (request_sync) read_phase <= PhaseAcked;
+                PhaseAcked:   if (!request_sync) read_phase <= PhaseDropped;
+                default:      read_phase <= PhaseIdle;
+            endcase
         end
     end
 
-    assign read_link = read_ack && request_sync;
+    assign read_link = read_phase == PhaseAcked && request_sync;
 
     // Fill level seen from the write side
     always_comb begin

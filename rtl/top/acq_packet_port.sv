@@ -5,6 +5,7 @@ module acq_packet_port (
     input  logic        rst_sys_n,
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        rst_cfg_n,
 
     input  logic [31:0] cfg_data,
     input  logic        cfg_valid,
@@ -152,11 +153,13 @@ module acq_packet_port (
 
     assign cfg_push = cfg_pin_valid && !cfg_discard;
 
-    // Offer ready only with room for the word in the pin register and the one the sender may give next
+    // Offer ready only with room for the word in the pin register and the one the sender may give next.
+    // Either reset clears ready at its assertion (rst_cfg_n), so that no word is taken at a clk_sys edge
+    // while the logic behind the port is in reset. Ready rises again only once the FIFO has relinked.
     assign cfg_committed = cfg_write_count + CountBits'(cfg_push) + CountBits'(cfg_ready);
 
-    always_ff @(posedge clk_sys or negedge rst_sys_n) begin
-        if (!rst_sys_n) begin
+    always_ff @(posedge clk_sys or negedge rst_cfg_n) begin
+        if (!rst_cfg_n) begin
             cfg_ready <= 1'b0;
         end else begin
             cfg_ready <= cfg_sys_link && (cfg_committed < CountBits'(Depth));

@@ -53,6 +53,7 @@ module burwell_acq (
     /* verilator lint_off SYNCASYNCNET */
     logic        rst_sys_n;
     /* verilator lint_on SYNCASYNCNET */
+    logic        rst_cfg_n;
     logic        select_safe;
     logic        active_fast;
     logic        active_safe;
@@ -227,12 +228,22 @@ module burwell_acq (
         .reset_out_n(rst_sys_n)
     );
 
+    // Either reset clears the configuration port's ready at once, and its
+    // release follows clk_sys
+    acq_reset_sync u_reset_cfg (
+        .clk(clk_sys_root),
+        .reset_in_n(rst_n && sys_rst_n),
+        .scan_mode(scan_mode),
+        .reset_out_n(rst_cfg_n)
+    );
+
     // Connect the stream side
     acq_packet_port u_packet_port (
         .clk_sys(clk_sys_root),
         .rst_sys_n(rst_sys_n),
         .clk_core(clk_core_root),
         .rst_core_n(rst_core_n),
+        .rst_cfg_n(rst_cfg_n),
         .cfg_data(cfg_data),
         .cfg_valid(cfg_valid),
         .cfg_last(cfg_last),

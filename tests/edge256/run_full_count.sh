@@ -127,16 +127,18 @@ echo "finished in $((milliseconds / 1000)).$(printf '%03d' $((milliseconds % 100
 grep -E '^full count ' "$log" | sed 's/^/  /'
 last=$(tail -n 1 "$log")
 bench_fail=$(grep -m 1 'BENCH FAIL' "$log" | sed 's/^.*BENCH FAIL //')
-figures=$(grep -c -E '^full count (full_rate|reduced_power) ' "$log")
+figures=$(grep -c -E '^full count (full_rate|reduced_power) [0-9]+ passes ' "$log")
+cycle_figures=$(grep -c -E '^full count (full_rate|reduced_power) cycles: ' "$log")
 
-# A good run prints both figures and passes. A bad copy or case must be caught
-# by the full search's own checks, not by a packet or a crash.
+# A good run prints both kinds of figure for both modes and passes. A bad copy
+# or case must be caught by the full search's own checks, not by a packet or a
+# crash.
 if [ -z "$bad_name" ]; then
-    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$figures" -eq 2 ]; then
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$figures" -eq 2 ] && [ "$cycle_figures" -eq 2 ]; then
         echo "1 passed, 0 failed"
         exit 0
     fi
-    echo "  FAIL: exit status $status, ${bench_fail:-last line '$last'}, $figures figures"
+    echo "  FAIL: exit status $status, ${bench_fail:-last line '$last'}, $figures latency and $cycle_figures cycle figures"
     echo "0 passed, 1 failed"
     exit 1
 fi
