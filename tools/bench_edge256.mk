@@ -102,39 +102,55 @@ bench-ratio-l40-bad:
 	echo "bad copies: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full-count run of the top's testbench at 40 lanes, which the sign-off's
-# bench leaves out to keep its runs near 40 s. Poppy compiles the design
-# and bench files of the derivative's design file with the defines of both.
+# Full-count runs of the top's testbench at 32 and 40 lanes, which the
+# sign-off's bench leaves out to keep its runs near 40 s. Poppy compiles the
+# design and bench files of a design file with the defines of both.
 FULL_COUNT_SIM := poppy sim --threads 1 --build-threads 1 --seed 1 --top burwell_acq_tb
+FULL_COUNT_BUILD ?= $(abspath $(BUILD))/full_count
 FULL_COUNT_BUILD_L40 ?= $(abspath $(BUILD))/full_count_l40
-FULL_COUNT_RUN_L40 = SIMULATE="$(FULL_COUNT_SIM)" SIM_OPTIONS="+define+FUNCTIONAL" DEFINE_OPTION=+define+ \
-    LIBRARIES="$(EDGE256_LIBRARIES)" DESIGN_JSON=$(EDGE256_ROOT)/designs/burwell_acq_l40.json \
-    FULL_COUNT_BUILD=$(FULL_COUNT_BUILD_L40) bash $(EDGE256_ROOT)/tests/edge256/run_full_count.sh
+FULL_COUNT_BENCH = SIMULATE="$(FULL_COUNT_SIM)" SIM_OPTIONS="+define+FUNCTIONAL" DEFINE_OPTION=+define+ \
+    LIBRARIES="$(EDGE256_LIBRARIES)" DESIGN_JSON=$(EDGE256_ROOT)/$(1) \
+    FULL_COUNT_BUILD=$(2) bash $(EDGE256_ROOT)/tests/edge256/run_full_count.sh
+FULL_COUNT_RUN = $(call FULL_COUNT_BENCH,design.json,$(FULL_COUNT_BUILD))
+FULL_COUNT_RUN_L40 = $(call FULL_COUNT_BENCH,designs/burwell_acq_l40.json,$(FULL_COUNT_BUILD_L40))
 
 # Two bad inputs. The sequencer copy waits 1,000 clk_core cycles before every
 # pass from the third on, which leaves every packet as expected and makes a
-# full_rate full search 2.3 pass intervals late, so only the latency check
-# sees it. Two extra passes at the end were tried first and changed nothing
-# that the bench sees, since the result leaves after the last counted pass.
-# The case copy expects 27 passes of the full_rate full search.
+# full_rate full search 2.3 pass intervals late at 40 lanes (2.9 at 32), so
+# only the latency check sees it. Two extra passes at the end were tried
+# first and changed nothing that the bench sees, since the result leaves
+# after the last counted pass. The case copy expects one pass more of the
+# full_rate full search, 33 at 32 lanes and 27 at 40.
 FULL_COUNT_BAD_GAP := s/^\( \{24\}\)pass_cycle <= '0;$$/\1pass_cycle <= (pass_index == 6'd0) ? 14'd0 : -14'd1000;/
-FULL_COUNT_BAD_CASE := 15s/^0001a0dfa$$/0001b0dfa/
+FULL_COUNT_BAD_CASE := 15s/^000200dfa$$/000210dfa/
+FULL_COUNT_BAD_CASE_L40 := 15s/^0001a0dfa$$/0001b0dfa/
 
-.PHONY: bench-full-count-l40 bench-full-count-l40-bad
+# Bad inputs of one lane count: its run, build folder, case folder and case sed
+define full_count_bad
+	@rm -rf $(2)/cases && mkdir -p $(2)/cases
+	@cp -R tests/cases/$(3) $(2)/cases/
+	@sed -i '$(4)' $(2)/cases/$(3)/full_count_full/res.hex
+	@passed=0; failed=0; \
+	if $(1) --source rtl/top/acq_sequencer.sv --bad pass_gap '$(subst ','\'',$(FULL_COUNT_BAD_GAP))'; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if cmp -s tests/cases/$(3)/full_count_full/res.hex $(2)/cases/$(3)/full_count_full/res.hex; \
+	then echo "sed changed nothing in the case copy"; failed=$$((failed + 1)); \
+	elif $(1) --cases $(2)/cases/$(3) --expect-fail case_passes; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "bad inputs: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: bench-full-count bench-full-count-bad bench-full-count-l40 bench-full-count-l40-bad
+
+bench-full-count:
+	@$(FULL_COUNT_RUN)
 
 bench-full-count-l40:
 	@$(FULL_COUNT_RUN_L40)
 
+bench-full-count-bad:
+	$(call full_count_bad,$(FULL_COUNT_RUN),$(FULL_COUNT_BUILD),top,$(FULL_COUNT_BAD_CASE))
+
 bench-full-count-l40-bad:
-	@rm -rf $(FULL_COUNT_BUILD_L40)/cases && mkdir -p $(FULL_COUNT_BUILD_L40)/cases
-	@cp -R tests/cases/top_l40 $(FULL_COUNT_BUILD_L40)/cases/
-	@sed -i '$(FULL_COUNT_BAD_CASE)' $(FULL_COUNT_BUILD_L40)/cases/top_l40/full_count_full/res.hex
-	@passed=0; failed=0; \
-	if $(FULL_COUNT_RUN_L40) --source rtl/top/acq_sequencer.sv --bad pass_gap '$(subst ','\'',$(FULL_COUNT_BAD_GAP))'; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if cmp -s tests/cases/top_l40/full_count_full/res.hex $(FULL_COUNT_BUILD_L40)/cases/top_l40/full_count_full/res.hex; \
-	then echo "sed changed nothing in the case copy"; failed=$$((failed + 1)); \
-	elif $(FULL_COUNT_RUN_L40) --cases $(FULL_COUNT_BUILD_L40)/cases/top_l40 --expect-fail case_passes; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	echo "bad inputs: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call full_count_bad,$(FULL_COUNT_RUN_L40),$(FULL_COUNT_BUILD_L40),top_l40,$(FULL_COUNT_BAD_CASE_L40))
