@@ -9,8 +9,8 @@ search-edge flag ECO, R27 to R30 from the release 1.6 review of the flags in
 the RTL and the spare cells, R31 to R35 from the release 1.7 review of the
 metal-only ECO, R36 to R39 from the release 1.8 review of the next base,
 R40 to R46 from the release 1.9 review of the 40-lane derivative, S1
-to S5 from a second review, and S6 and S7 from simulation of release 1.8's
-top.
+to S5 from a second review, and S6 to S8 from simulation of release 1.8's
+top and its full search.
 Each row gives the failing case, the fix and the run that covers it, and
 the status column changes as results land.
 
@@ -61,7 +61,8 @@ the status column changes as results land.
      - The line is refilled with 16 chips before the samples of each pass.
        The boundary takes 24 core cycles as built (a start cycle, 16 fill
        cycles and 7 cycles of store and code prefetch), 8 more than the
-       plan's budget, and the measured deadline still holds.
+       plan's budget, and the measured deadline still holds. The boundary
+       makes a full search miss the requirements' cycle count (S8).
      - bench run ``cases`` (energy in the first samples), partition unit test
      - met, boundary over budget
    * - R5
@@ -679,3 +680,13 @@ the status column changes as results land.
        reset synchronizer on clk_sys (``u_reset_cfg``).
      - bench run ``cfg_reset`` at both lane counts
      - met
+   * - S8
+     - A pass takes 24 boundary cycles beside its 10,230 sample cycles, so
+       the passes of a full search take ceil(1,024 / L) x 10,254 cycles
+       against the requirement's ceil(1,024 / L) x 10,230.
+     - medium
+     - None in this release. Hiding the boundary needs the next pass's
+       code fill to overlap the last samples of the pass before, in the
+       partition's code line as well as in the sequencer.
+     - full-count runs at both lane counts
+     - missed

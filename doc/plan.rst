@@ -115,11 +115,23 @@ count.
 A pass interval is 24 + 10,230 = 10,254 cycles. The 24 boundary cycles are
 a start cycle, 16 cycles that refill the code delay line (5 are needed in
 full_rate and 9 in reduced_power) and 7 cycles in which the first store and
-code words of the next pass are read. The first plan gave the boundary 16
-cycles. The RTL takes 24, and the budget below is the measured one. Lane
-sums move to shadow registers at the end of a pass and are written to the
-SRAMs during the next, so the dump costs no pass time. The tail after the
-last pass (last dump, global peak, exclusion sweep, decision and result
+code words of the next pass are read.
+
+In full_rate the requirements give a full search ceil(1,024 / L) x 10,230
+core cycles, 327,360 at 32 lanes and 265,980 at 40. The design misses that
+figure. Its passes take ceil(1,024 / L) x 10,254 cycles, 328,128 at 32
+lanes and 266,604 at 40, which is 768 and 624 cycles (0.23%) over the
+requirement, before the tail. The testbench's full-count runs (``make
+bench-full-count`` and ``make bench-full-count-l40``) measure 10,254
+clk_core cycles a pass in both rate modes at both lane counts. The table
+below and the deadline hold with the boundary as built. Meeting the
+requirement would need each pass's code fill to overlap the last samples of
+the pass before, in the partition's code line as well as in the sequencer,
+and is not done.
+
+Lane sums move to shadow registers at the end of a pass and are written to
+the SRAMs during the next, so the dump costs no pass time. The tail after
+the last pass (last dump, global peak, exclusion sweep, decision and result
 packet) takes 310 cycles in full_rate and 318 in reduced_power, against a
 budget of 400. Its fixed part is at most 16 dump writes, 256 sweep reads
 and 6 result words.
