@@ -344,22 +344,23 @@ def test_top_cases_match_model(part, lanes):
 def test_derivative_covers_product_cases():
     product = {path.name for path in (CASES / "top").iterdir() if path.is_dir()}
     derivative = {path.name for path in (CASES / "top_l40").iterdir() if path.is_dir()}
-    assert derivative - product == {"full_count_full", "full_count_reduced"}
-    assert product <= derivative
+    assert product == derivative
+    assert {"full_count_full", "full_count_reduced"} <= product
 
 
+@pytest.mark.parametrize("lanes, folder", [(32, "top"), (40, "top_l40")])
 @pytest.mark.parametrize("name, rate_mode", [("full_count_full", 0), ("full_count_reduced", 1)])
-def test_full_count_cases(name, rate_mode):
+def test_full_count_cases(lanes, folder, name, rate_mode):
     # One pass, two passes, then the full count with the peak at the top of the stored range
-    words = [data for _, data in read_stream(CASES / "top_l40" / name / "res.hex")]
+    words = [data for _, data in read_stream(CASES / folder / name / "res.hex")]
     headers, places = words[0::6], words[1::6]
     assert len(headers) == 3 and all(header >> 24 == 0xA0 for header in headers)
     assert all(header >> 2 & 1 == rate_mode for header in headers)
-    full = 13 if rate_mode else 26
-    assert model.full_pass_count(40, rate_mode) == full
+    full = {(32, 0): 32, (32, 1): 16, (40, 0): 26, (40, 1): 13}[lanes, rate_mode]
+    assert model.full_pass_count(lanes, rate_mode) == full
     assert [place >> 16 for place in places] == [1, 2, full]
     assert 250 <= places[2] & 0xFF <= 255 and headers[2] & 1
-    assert model.searched_hypotheses(40, rate_mode, places[2] >> 16) == 256
+    assert model.searched_hypotheses(lanes, rate_mode, places[2] >> 16) == 256
 
 
 def test_edge_cells_follow_lanes():
