@@ -41,7 +41,7 @@ burwell_acq,bench_power_to_ns,820324
 burwell_acq,cell_area_um2,468193
 burwell_acq,core_area_um2,7.24259e+06
 burwell_acq,die_area_um2,7.69485e+06
-burwell_acq,excepted_endpoints,9500
+burwell_acq,excepted_endpoints,9560
 burwell_acq,exceptions,48
 burwell_acq,hold_slack_ns,0.065877
 burwell_acq,max_delays_ns,27
@@ -50,7 +50,7 @@ burwell_acq,power_mw,128.992
 burwell_acq,setup_slack_ns,0.496883
 burwell_acq,synth_cells,17292
 burwell_acq,timed_endpoints,40374
-burwell_acq,wire_length_um,2.30076e+06
+burwell_acq,wire_length_um,2.36496e+06
 burwell_acq_l40,bench_cycles,62970
 burwell_acq_l40,bench_latency_full_us,1906.84
 burwell_acq_l40,bench_latency_reduced_us,2177.86
