@@ -295,11 +295,15 @@ $(BUILD)/$(1)/equiv.txt: $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/sources.
 equiv-$(1): $(BUILD)/$(1)/equiv.txt
 endef
 
-# Layout pictures of the placed and the routed level
+# Layout pictures of the placed and the routed level. The viewer leaves out
+# cells under about one pixel, so a die wider than 3,200 um takes a wider
+# picture, or its placed cells vanish.
+IMAGE_WIDTH_burwell_acq_l40 := 960
+
 doc/images/%_placed.png: $(BUILD)/%/placed.def flow/common/save_image.tcl scripts/shrink_image.py
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
 	  MACRO_LEFS="$(SRAM_LEF) $(MACRO_LEFS_$*)" IMAGE_DEF=$(abspath $<) \
-	  IMAGE_FILE=$(abspath $(BUILD))/$*/placed.png IMAGE_WIDTH=900 \
+	  IMAGE_FILE=$(abspath $(BUILD))/$*/placed.png IMAGE_WIDTH=$(or $(IMAGE_WIDTH_$*),900) \
 	  openroad -no_init -exit flow/common/save_image.tcl > $(BUILD)/$*/image.log 2>&1
 	$(PYTHON) scripts/shrink_image.py $(BUILD)/$*/placed.png $@
 
