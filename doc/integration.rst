@@ -69,34 +69,35 @@ array and periphery supplies connect to ``VDD`` inside the block.
 
 Your grid must feed every TopMetal2 stripe along its length, from above or
 from a ring at both ends. The static IR drop inside the block assumes this
-feed. At the workload's power of 129.0 mW (typical corner, all four
+feed. At the workload's power of 129.5 mW (typical corner, all four
 partitions included) the drop is:
 
 ===============  =======  =======  ===================================================
 level            VDD      VSS      feed
 ===============  =======  =======  ===================================================
-top              0.036%   0.039%   along every TopMetal2 stripe
+top              0.032%   0.034%   along every TopMetal2 stripe
 partition        0.036%   0.029%   only at the 345 VDD and 322 VSS vias where the
                                    top's stripes cross its TopMetal1 stripes
-sum              0.072%   0.068%   limit 3% per rail
+sum              0.068%   0.063%   limit 3% per rail
 ===============  =======  =======  ===================================================
 
-The figures come from the whole sign-off runs of release 1.8's
-``make signoff`` (``runs/release_1_8.rst``). They leave out your own
-grid's drop up to the stripes.
+The figures come from the whole sign-off runs of ``make signoff`` on a
+fresh build of commit 25dfabd (``runs/stream_resets.rst``), in which the
+partition's layout is release 1.8's. They leave out your own grid's drop
+up to the stripes.
 
 Most of the block's registers are clock gated, so its current follows its
 work. A partition copy draws 27.1 mW on the workload, and its clock gates
 are open in under 2% of the cycles of a pass. The rest of the block (the
-top's cells and SRAMs) draws 21.3 mW. The spare flops are clocked on every
+top's cells and SRAMs) draws 21.1 mW. The spare flops are clocked on every
 edge and add about 1.3 mW to each copy. Expect short steps of current at each
 pass end, when the shadow chains load and the dump runs, and during each
 detector sweep. Every gate is held open while ``scan_en`` is high, so in scan
 shift every register is clocked. Scan shift at 25 MHz draws 12.56 mW a
-partition copy and 67.13 mW for the block at the typical corner, on the
-scan shift simulation's activity, with a static drop of 0.059% on each rail
-at the top and 0.034% (VDD) and 0.036% (VSS) in the partition
-(``make scan-power`` in the release run).
+partition copy and 67.46 mW for the block at the typical corner, on the
+scan shift simulation's activity, with a static drop of 0.046% (VDD) and
+0.051% (VSS) at the top and 0.034% (VDD) and 0.036% (VSS) in the partition
+(``make scan-power`` in the same build).
 
 Clocks
 ------
@@ -285,7 +286,7 @@ chains          flip-flops
                 falling-edge stages and the safe enable
                 synchronizer behind a lockup latch)
 7               442 (clk_core)
-8               398 (clk_sys)
+8               401 (clk_sys)
 9               266 (clk_samp)
 10 to 49        415, and 410 for the last chain of each copy
 ==============  =================================================
@@ -310,8 +311,9 @@ model. With ``scan_en`` low the clock gates follow their functional enables,
 so a gated register captures only if its enable is true in that cycle,
 while the analysis times its D path as if its gate were open. In scan mode
 the test muxes of clk_sys and clk_samp take scan_clk through a delay cell,
-which keeps those roots' registers within 0.26 ns of clk_core's at the
-slow corner. Functional clocks do not pass it.
+which keeps those roots' registers within 0.47 ns of clk_core's mean at
+the slow corner (``make hold-causes`` on the current 32-lane layout).
+Functional clocks do not pass it.
 
 Hand-off views
 --------------
@@ -478,6 +480,20 @@ clk_core's and the scan port skew down (see Scan). The full checksums of
 the release run's DEFs and GDS are in ``release/release_1_8.sha256``, so
 that a metal-only change can start from exactly this tape-out
 (``make release-checksums``).
+
+Database after release 1.8
+---------------------------
+
+After release 1.8 the top's stream ports were mended (interface, section
+Resets): a reset of a FIFO's read side during the link handshake no longer
+leaves the link down, and either reset clears ``cfg_ready`` at its
+assertion. The top was laid out again, and this layout is not released.
+Its outline, pins, pin order, LEF and supply stripes are release 1.8's,
+and its cells and wires are new, so take the top's GDS, netlist, SPEF,
+Liberty and SDC from one build together. The partition's layout and views
+are release 1.8's, byte for byte. The spare groups stand where they did,
+every spare is unused, and one group's flop (``spare_16``) is now clocked
+by clk_sys (``doc/spare_groups.rst``).
 
 Open items
 ----------

@@ -1460,12 +1460,12 @@ offsets grow from the fast to the slow corner about as a delay cell does,
 so ``flow/burwell_acq/pre_cts.tcl`` puts a delay cell on the scan leg of
 each of these roots' test muxes, ahead of the tree:
 
-==================  =========================  ==============================
-root                cell                       delay on this load, slow / fast
-==================  =========================  ==============================
-``u_scan_mux_sys``  ``sg13g2_dlygate4sd3_1``   about 0.65 / 0.30 ns
-``u_scan_mux_samp`` ``sg13g2_dlygate4sd2_1``   about 0.35 / 0.17 ns
-==================  =========================  ==============================
+===================  ========================  ===============================
+root                 cell                      delay on this load, slow / fast
+===================  ========================  ===============================
+``u_scan_mux_sys``   ``sg13g2_dlygate4sd3_1``  about 0.65 / 0.30 ns
+``u_scan_mux_samp``  ``sg13g2_dlygate4sd2_1``  about 0.35 / 0.17 ns
+===================  ========================  ===============================
 
 Functional clocks do not pass the scan gate, so the functional trees,
 their insertion and the west pins' budgets are unchanged. The scan port

@@ -776,3 +776,16 @@ threads after it.
      - 32,117 / 24,846 placed
      - not timed
      - derivative_layout_1_9.rst
+
+   * - 2026-12-25
+     - both tops (32 and 40 lanes)
+     - stream-port reset mend in the top's RTL, both tops laid out again, then a fresh 8-thread build of all four levels signed off
+     - +0.516 / +0.000 (a lockup latch; +0.605 between flip-flops)
+     - 0
+     - +0.074 / +0.058
+     - 0 / 0 (3 and 1 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 7,694,852 / 8,315,664 um2 die
+     - 24,335 / 25,795 placed
+     - 2 to 5 min a top layout
+     - stream_resets.rst
