@@ -136,9 +136,17 @@ both mends (as committed)  21 to 33    1,286 to 2,781 ps  838
 With both mends the 4-thread run gives the same tree as the 8-thread
 build, so the thread count plays no part, and each mend alone leaves the
 tree as it was. Why the two together turn the tree builder to a balanced
-tree was not traced, and no cure was tried in this round. These layouts
-were scratch runs outside the repository, and only their clock tree
-reports and hold buffer counts were read.
+tree was not traced.
+
+One cure was tried, on the reading that the builder padded the whole tree
+to hold its own skew limit of 0.2 ns (``CTS_MAX_SKEW``): the derivative top
+was laid out again from the clock tree at 8 threads with a limit of
+0.25 ns. The tree came out 4 to 13 levels deep (592 to 2,108 ps), but the
+top's registers spread from 2.749 to 3.429 ns at the slow corner, 0.68 ns,
+over the 0.6 ns flat skew limit, and the top still took 500 hold buffers.
+The change was not kept. These layouts were scratch runs outside the
+repository, and only their clock tree reports, the flow's final report and
+their hold buffer counts were read.
 
 The extra buffers also leave the top's spares at 2.02% of its placed
 cells, so the spare check's bad case that removes one group cannot be
