@@ -171,11 +171,32 @@ layout:
 # being prerequisites, so that this never starts a layout stage.
 $(PARTITION_DIR)/power_sources.toml: FORCE scripts/partition_sources.py
 	$(PYTHON) scripts/partition_sources.py --def $(TOP_DEF) --lef $(PARTITION_DIR)/$(call MODULE,$(PARTITION)).lef \
-	  --macro $(call MODULE,$(PARTITION)) --copies 4 --out $@.tmp
+	  --macro $(call MODULE,$(PARTITION)) --copies $(words $(PARTITION_COPIES)) --out $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "partition sources: $@ changed"; fi
 
 .PHONY: partition-sources
 partition-sources: $(PARTITION_DIR)/power_sources.toml
+
+# A top DEF without the last copy of the partition must fail against the
+# copies of the top's RTL
+SOURCES_BAD := $(BUILD)/checks/partition_sources$(TOP_SUFFIX)
+SOURCES_BAD_COPY = $(lastword $(PARTITION_COPIES))
+SOURCES_BAD_FOUND = $(words $(filter-out $(SOURCES_BAD_COPY),$(PARTITION_COPIES)))
+
+.PHONY: partition-sources-bad
+partition-sources-bad:
+	@test -f $(TOP_DEF) || { echo "partition sources: $(TOP_DEF) is missing, route $(TOP) first"; exit 1; }
+	@rm -rf $(SOURCES_BAD) && mkdir -p $(SOURCES_BAD)
+	@sed '/^ *- $(SOURCES_BAD_COPY) $(PARTITION_CELL) /d' $(TOP_DEF) > $(SOURCES_BAD)/$(TOP).def
+	@test "$$(diff $(TOP_DEF) $(SOURCES_BAD)/$(TOP).def | grep -c '^<')" -eq 1 \
+	  || { echo "partition sources: $(SOURCES_BAD_COPY) is not one component line of $(TOP_DEF)"; exit 1; }
+	@! $(PYTHON) scripts/partition_sources.py --def $(SOURCES_BAD)/$(TOP).def --lef $(PARTITION_DIR)/$(PARTITION_CELL).lef \
+	  --macro $(PARTITION_CELL) --copies $(words $(PARTITION_COPIES)) --out $(SOURCES_BAD)/power_sources.toml \
+	  > $(SOURCES_BAD)/check.log 2>&1 \
+	  || { sed 's/^/bad case: /' $(SOURCES_BAD)/check.log; echo "partition sources: the bad case of $(TOP) passed"; exit 1; }
+	@grep -q 'places $(SOURCES_BAD_FOUND) copies of $(PARTITION_CELL) .*, not $(words $(PARTITION_COPIES))$$' $(SOURCES_BAD)/check.log \
+	  || { sed 's/^/bad case: /' $(SOURCES_BAD)/check.log; echo "partition sources: the bad case of $(TOP) failed for another reason"; exit 1; }
+	@echo "partition sources: a DEF of $(TOP) without $(SOURCES_BAD_COPY) fails as it must, see $(SOURCES_BAD)/check.log"
 
 # The project's own checks on the routed layout
 OWN_CHECKS := scan-shift scan-shift-bad flat-timing flat-timing-annotation-bad clock-check mux mux-routed \
@@ -185,11 +206,19 @@ OWN_CHECKS := scan-shift scan-shift-bad flat-timing flat-timing-annotation-bad c
 OWN_LOG = $(BUILD)/own$(TOP_SUFFIX)_$(1).log
 
 # Levels that the own checks read, the top's partition and the top, with
-# their modules. The copies keep the names the top's RTL gives them.
+# their modules
 OWN_LEVELS := $(PARTITION) $(TOP)
 PARTITION_CELL := $(call MODULE,$(PARTITION))
 TOP_CELL := $(call MODULE,$(TOP))
-PARTITION_COPIES := u_corr0 u_corr1 u_corr2 u_corr3
+
+# Copies of the partition, by their instance names in the top's RTL. Each
+# instance is read from its own line, so a generate loop would give one name
+# and every check that counts the copies in the layout would fail.
+PARTITION_INSTANCE := s/^[[:space:]]*$(PARTITION_CELL)[[:space:]][[:space:]]*\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*(.*/\1/p
+PARTITION_COPIES := $(shell sed -n '$(PARTITION_INSTANCE)' rtl/top/$(TOP_CELL).sv)
+ifeq ($(PARTITION_COPIES),)
+$(error rtl/top/$(TOP_CELL).sv has no instance of $(PARTITION_CELL))
+endif
 
 # Scan chains of the partition, from its defines (10 where they set none, as
 # in the RTL), and of the top: its own 10, then each copy's
@@ -218,7 +247,7 @@ SIGNOFF_CONFIGS := acq_corr burwell_acq acq_corr_l40 burwell_acq_l40
 
 signoff:
 	$(MAKE) --no-print-directory layout THREADS=$(RELEASE_THREADS)
-	for top in $(TOPS); do $(MAKE) --no-print-directory partition-sources pin-order TOP=$$top || exit 1; done
+	for top in $(TOPS); do $(MAKE) --no-print-directory partition-sources partition-sources-bad pin-order pin-order-bad TOP=$$top || exit 1; done
 	@status=0; \
 	$(MAKE) --no-print-directory partition-1_8 || status=1; \
 	$(MAKE) --no-print-directory bench-full-count bench-full-count-l40 || status=1; \

@@ -33,6 +33,7 @@ release-checksums:
 # top DEF, which must be the one file that differs
 RELEASE_BAD := $(RELEASE_CHECKS)/bad
 RELEASE_BAD_DEF := $(RELEASE_BAD)/$(TOP).def
+RELEASE_BAD_SHOW = sed 's/^/bad case: /' $(RELEASE_BAD)/$(1)
 
 release-checksums-bad:
 	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)
@@ -40,19 +41,20 @@ release-checksums-bad:
 	  $(call RELEASE_FILES,$(call RELEASE_PATHS,$(BUILD))) > /dev/null
 	@awk '!done && /\+ PLACED \( [0-9]/ { sub(/\+ PLACED \( /, "+ PLACED ( 1"); done = 1 } { print }' \
 	  $(TOP_DEF) > $(RELEASE_BAD_DEF)
-	@test "$$(diff $(TOP_DEF) $(RELEASE_BAD_DEF) | grep -c '^>')" -eq 1
+	@test "$$(diff $(TOP_DEF) $(RELEASE_BAD_DEF) | grep -c '^>')" -eq 1 \
+	  || { echo "release checksums: the bad copy of $(TOP_DEF) does not differ in exactly one line"; exit 1; }
 	@! $(PYTHON) scripts/release_checksums.py --check $(RELEASE_BAD)/build.sha256 \
 	  $(call RELEASE_FILES,$(filter-out $(TOP).def=%,$(call RELEASE_PATHS,$(BUILD))) \
-	  $(TOP).def=$(RELEASE_BAD_DEF)) > $(RELEASE_BAD)/check.log
-	@cat $(RELEASE_BAD)/check.log
+	  $(TOP).def=$(RELEASE_BAD_DEF)) > $(RELEASE_BAD)/check.log 2>&1 \
+	  || { $(call RELEASE_BAD_SHOW,check.log); echo "release checksums: the bad case passed"; exit 1; }
 	@grep -q '^release checksums: $(TOP).def: differs, .* $(RELEASE_BAD_DEF)$$' $(RELEASE_BAD)/check.log \
-	  || { echo "release checksums: the bad case did not fail on $(TOP).def"; exit 1; }
+	  || { $(call RELEASE_BAD_SHOW,check.log); echo "release checksums: the bad case did not fail on $(TOP).def"; exit 1; }
 	@test "$$(grep -c ': match, ' $(RELEASE_BAD)/check.log)" -eq 3 \
-	  || { echo "release checksums: the bad case did not match the other three files"; exit 1; }
+	  || { $(call RELEASE_BAD_SHOW,check.log); echo "release checksums: the bad case did not match the other three files"; exit 1; }
 	@! $(PYTHON) scripts/release_checksums.py --check $(RELEASE_BAD)/build.sha256 --entry $(TOP).def \
-	  --file $(TOP).def=$(RELEASE_BAD_DEF) > $(RELEASE_BAD)/check_entry.log
-	@cat $(RELEASE_BAD)/check_entry.log
+	  --file $(TOP).def=$(RELEASE_BAD_DEF) > $(RELEASE_BAD)/check_entry.log 2>&1 \
+	  || { $(call RELEASE_BAD_SHOW,check_entry.log); echo "release checksums: the one-entry bad case passed"; exit 1; }
 	@grep -q '^release checksums: comparing 1 of the 4 entries' $(RELEASE_BAD)/check_entry.log \
 	  && grep -q '^release checksums: $(TOP).def: differs, ' $(RELEASE_BAD)/check_entry.log \
-	  || { echo "release checksums: the one-entry bad case did not fail on $(TOP).def"; exit 1; }
-	@echo "release checksums: the bad case fails on $(TOP).def as it must"
+	  || { $(call RELEASE_BAD_SHOW,check_entry.log); echo "release checksums: the one-entry bad case did not fail on $(TOP).def"; exit 1; }
+	@echo "release checksums: the bad case fails on $(TOP).def as it must, see check.log and check_entry.log in $(RELEASE_BAD)"

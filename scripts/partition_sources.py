@@ -109,7 +109,8 @@ def main():
     copies, points = read_top(args.def_path, args.macro)
     print(f'partition sources: {len(copies)} copies of {args.macro}, {size[0]} x {size[1]} um')
     if len(copies) != args.copies:
-        fail(f'{args.def_path} places {len(copies)} copies of {args.macro}, not {args.copies}')
+        fail(f'{args.def_path} places {len(copies)} copies of {args.macro} ({" ".join(sorted(copies))}), '
+             f'not {args.copies}')
 
     # Map each copy's feed vias into the partition's own coordinates
     chosen = {}

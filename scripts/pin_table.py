@@ -49,9 +49,9 @@ def read_def(path, partition, copies):
     design = re.search(r"^DESIGN (\S+) ;", text, re.M)
     if not design:
         raise ValueError(f"{path} names no design")
-    placed = re.findall(rf"^\s*- \S+ {re.escape(partition)} \+ (?:FIXED|PLACED) ", text, re.M)
+    placed = re.findall(rf"^\s*- (\S+) {re.escape(partition)} \+ (?:FIXED|PLACED) ", text, re.M)
     if len(placed) != copies:
-        raise ValueError(f"{path} places {len(placed)} copies of {partition}, not {copies}")
+        raise ValueError(f"{path} places {len(placed)} copies of {partition} ({' '.join(placed)}), not {copies}")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
