@@ -5,7 +5,7 @@
 VIEWS_DIR := $(BUILD)/views$(TOP_SUFFIX)
 VIEWS_TOP_CELL := $(call MODULE,$(TOP))
 VIEWS_PARTITION_CELL := $(call MODULE,$(PARTITION))
-VIEWS_COPIES := 4
+VIEWS_COPIES := $(words $(PARTITION_COPIES))
 VIEWS_THREADS ?= 4
 VIEWS_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_TOP := $(TOP_RESULTS)
@@ -142,8 +142,26 @@ $(VIEWS_DIR)/pin_order.rst: $(VIEWS_DIR)/routed.txt scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $(TOP_DEF) --source "the routed top's final.def" \
 	  --title "$(PIN_TITLE_$(TOP))" --partition $(VIEWS_PARTITION_CELL) --copies $(VIEWS_COPIES) --out $@
 
-.PHONY: pin-order
+.PHONY: pin-order pin-order-bad
 pin-order: $(VIEWS_DIR)/pin_order.rst
+
+# A top DEF without the last copy of the partition must fail the table's
+# count of copies
+PIN_BAD := $(VIEWS_DIR)/bad/pin_order
+PIN_BAD_COPY = $(lastword $(PARTITION_COPIES))
+PIN_BAD_FOUND = $(words $(filter-out $(PIN_BAD_COPY),$(PARTITION_COPIES)))
+
+pin-order-bad: $(VIEWS_DIR)/routed.txt
+	@rm -rf $(PIN_BAD) && mkdir -p $(PIN_BAD)
+	@sed '/^ *- $(PIN_BAD_COPY) $(VIEWS_PARTITION_CELL) /d' $(TOP_DEF) > $(PIN_BAD)/$(TOP).def
+	@test "$$(diff $(TOP_DEF) $(PIN_BAD)/$(TOP).def | grep -c '^<')" -eq 1 \
+	  || { echo "pin table: $(PIN_BAD_COPY) is not one component line of $(TOP_DEF)"; exit 1; }
+	@! $(PYTHON) scripts/pin_table.py --def $(PIN_BAD)/$(TOP).def --title "$(PIN_TITLE_$(TOP))" \
+	  --partition $(VIEWS_PARTITION_CELL) --copies $(VIEWS_COPIES) --out $(PIN_BAD)/pin_order.rst > $(PIN_BAD)/check.log 2>&1 \
+	  || { $(call VIEWS_BAD_SHOW,pin_order/check.log); echo "pin table: the bad case of $(TOP) passed"; exit 1; }
+	@grep -q '^pin table: FAIL .* places $(PIN_BAD_FOUND) copies of $(VIEWS_PARTITION_CELL) .*, not $(VIEWS_COPIES)$$' $(PIN_BAD)/check.log \
+	  || { $(call VIEWS_BAD_SHOW,pin_order/check.log); echo "pin table: the bad case of $(TOP) failed for another reason"; exit 1; }
+	@echo "pin table: a DEF of $(TOP) without $(PIN_BAD_COPY) fails as it must, see $(PIN_BAD)/check.log"
 
 # Check of the timing views against the routed block
 # Every view is timed with its mode's hand-off SDC and compared port by port
@@ -171,6 +189,7 @@ check-views: $(VIEWS_LIBS_OUT) $(VIEWS_SDC_OUT)
 # corner's shortest periods, and a reduced_power view checked as full_rate's
 # times the core's ports against clk_safe. Both must fail.
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
+VIEWS_BAD_SHOW = sed 's/^/bad case: /' $(VIEWS_BAD_DIR)/$(1)
 VIEWS_BAD := {two_corners_fast $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL)_full_rate_fast.lib full_rate fast $(VIEWS_DIR)/sdc/$(VIEWS_TOP_CELL)_full_rate.sdc} \
   {other_mode_slow $(VIEWS_DIR)/lib/$(VIEWS_TOP_CELL)_reduced_power_slow.lib full_rate slow $(VIEWS_DIR)/sdc/$(VIEWS_TOP_CELL)_full_rate.sdc}
 
@@ -196,20 +215,23 @@ $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL).lef: $(VIEWS_DIR)/$(VIEWS_TOP_CELL).lef
 
 check-views-bad: $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL)_full_rate_fast.lib $(VIEWS_LIBS_OUT) $(VIEWS_SDC_OUT) \
   $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL).gds $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL).lef
-	@! $(VIEWS_GDS_CHECK) --gds $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL).gds > $(VIEWS_BAD_DIR)/gds.log
-	@cat $(VIEWS_BAD_DIR)/gds.log
-	@grep -q "partition layout merged: FAIL" $(VIEWS_BAD_DIR)/gds.log || { echo "views check passed the emptied partition of $(TOP)"; exit 1; }
+	@! $(VIEWS_GDS_CHECK) --gds $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL).gds > $(VIEWS_BAD_DIR)/gds.log 2>&1 \
+	  || { $(call VIEWS_BAD_SHOW,gds.log); echo "views check passed the emptied partition of $(TOP)"; exit 1; }
+	@grep -q "partition layout merged: FAIL" $(VIEWS_BAD_DIR)/gds.log \
+	  || { $(call VIEWS_BAD_SHOW,gds.log); echo "views check passed the emptied partition of $(TOP)"; exit 1; }
 	@! $(PYTHON) scripts/check_views.py lef --lef $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL).lef --def $(TOP_DEF) --top $(VIEWS_TOP_CELL) \
-	  --keep-out $(VIEWS_KEEP_OUT) > $(VIEWS_BAD_DIR)/lef.log
-	@cat $(VIEWS_BAD_DIR)/lef.log
-	@grep -q "supply pins on TopMetal2: FAIL" $(VIEWS_BAD_DIR)/lef.log || { echo "views check passed the Metal5 supply pins of $(TOP)"; exit 1; }
+	  --keep-out $(VIEWS_KEEP_OUT) > $(VIEWS_BAD_DIR)/lef.log 2>&1 \
+	  || { $(call VIEWS_BAD_SHOW,lef.log); echo "views check passed the Metal5 supply pins of $(TOP)"; exit 1; }
+	@grep -q "supply pins on TopMetal2: FAIL" $(VIEWS_BAD_DIR)/lef.log \
+	  || { $(call VIEWS_BAD_SHOW,lef.log); echo "views check passed the Metal5 supply pins of $(TOP)"; exit 1; }
 	@$(VIEWS_CHECK_ENV) CHECK_OUT=$(VIEWS_BAD_DIR)/check CHECK_VIEWS='$(VIEWS_BAD)' $(VIEWS_CHECK_RUN) \
-	  > $(VIEWS_BAD_DIR)/check.log 2>&1; status=$$?; cat $(VIEWS_BAD_DIR)/check.log; \
-	  test $$status -ne 0 || { echo "views check passed the bad views of $(TOP)"; exit 1; }; \
+	  > $(VIEWS_BAD_DIR)/check.log 2>&1; status=$$?; \
+	  test $$status -ne 0 || { $(call VIEWS_BAD_SHOW,check.log); echo "views check passed the bad views of $(TOP)"; exit 1; }; \
 	  for name in two_corners_fast other_mode_slow; do \
-	    grep -q "^  $$name *FAIL" $(VIEWS_BAD_DIR)/check.log || { echo "views check passed $$name of $(TOP)"; exit 1; }; \
+	    grep -q "^  $$name *FAIL" $(VIEWS_BAD_DIR)/check.log \
+	      || { $(call VIEWS_BAD_SHOW,check.log); echo "views check passed $$name of $(TOP)"; exit 1; }; \
 	  done
-	@echo "views check: the bad views of $(TOP) fail as they must"
+	@echo "views check: the bad views of $(TOP) fail as they must, see gds.log, lef.log and check.log in $(VIEWS_BAD_DIR)"
 
 # A GDS that defines a cell twice must fail its record check
 $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL)_twice.gds: $(VIEWS_DIR)/$(VIEWS_TOP_CELL).gds tests/views/repeat_structure.py
@@ -218,7 +240,8 @@ $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL)_twice.gds: $(VIEWS_DIR)/$(VIEWS_TOP_CELL).gds
 
 .PHONY: check-views-gds-bad
 check-views-gds-bad: $(VIEWS_BAD_DIR)/$(VIEWS_TOP_CELL)_twice.gds
-	@! $(VIEWS_GDS_CHECK) --gds $< > $(VIEWS_BAD_DIR)/gds_twice.log
-	@cat $(VIEWS_BAD_DIR)/gds_twice.log
-	@grep -q "structure names defined once: FAIL" $(VIEWS_BAD_DIR)/gds_twice.log || { echo "views check passed the cell defined twice in $(TOP)"; exit 1; }
-	@echo "views check: the GDS of $(TOP) with a cell defined twice fails as it must"
+	@! $(VIEWS_GDS_CHECK) --gds $< > $(VIEWS_BAD_DIR)/gds_twice.log 2>&1 \
+	  || { $(call VIEWS_BAD_SHOW,gds_twice.log); echo "views check passed the cell defined twice in $(TOP)"; exit 1; }
+	@grep -q "structure names defined once: FAIL" $(VIEWS_BAD_DIR)/gds_twice.log \
+	  || { $(call VIEWS_BAD_SHOW,gds_twice.log); echo "views check passed the cell defined twice in $(TOP)"; exit 1; }
+	@echo "views check: the GDS of $(TOP) with a cell defined twice fails as it must, see $(VIEWS_BAD_DIR)/gds_twice.log"
