@@ -250,7 +250,7 @@ signoff:
 	for top in $(TOPS); do $(MAKE) --no-print-directory partition-sources partition-sources-bad pin-order pin-order-bad TOP=$$top || exit 1; done
 	@status=0; \
 	$(MAKE) --no-print-directory partition-1_8 || status=1; \
-	$(MAKE) --no-print-directory bench-full-count bench-full-count-l40 || status=1; \
+	$(MAKE) --no-print-directory bench-full-count bench-full-count-l40 bench-past-end-l40 || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	for top in $(TOPS); do \
 	  $(MAKE) --no-print-directory own-checks TOP=$$top || status=1; \

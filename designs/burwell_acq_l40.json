@@ -94,6 +94,7 @@
       "+test=resets",
       "+test=packets",
       "+test=search",
+      "+test=past_end",
       "+test=default_thresh",
       "+test=reset_pairs",
       "+test=cfg_reset"

@@ -312,3 +312,74 @@ gate's test enable (``make gate-check-test-enable``), ``ratio_bits[0]``
 ``hyp < 256`` in the top, and ``det_peak_hyp[5]``,
 ``store || read_request``, ``det_peak_valid`` and ``pass_start`` in the
 partition. No mutant fell in ``thr_applied`` or its term in bit 5.
+
+Survivor 105 at 40 lanes
+------------------------
+
+The 40-lane top's mutant run left survivor 105, ``hyp < 11'd256`` stuck at 1
+in the ``store`` term of ``corr_dump.sv``. The clamp keeps the sums of
+hypotheses above 255 out of the sums SRAMs and out of the peak search. A
+search of ``P`` passes covers hypotheses 0 to ``P * S - 1``. At 40 lanes the
+last pass of a full search covers 250 to 259 in full_rate and 240 to 259 in
+reduced_power, so without the clamp the dump writes hypotheses 256 to 259
+over 0 to 3 and hands them to the peak search as hypotheses 0 to 3. No
+shorter search gets there. The pass limit can only shorten a search, and the
+window start moves the code phase of hypothesis 0, not the hypothesis
+numbers, so 25 full_rate passes end on 249 and 12 reduced_power passes on
+239. The sign-off's testbench completes no full search, so the mutant
+survives.
+
+At 32 lanes a full search ends on hypothesis 255 in both modes (32 passes
+of 8, 16 of 16), the clamp never acts and the mutant is equivalent, as
+survivor 103 above. The new run, played on the product's design file
+through ``tests/edge256/run_full_count.sh --test past_end``, passes with the
+clamp removed as well as with it kept, so it has no target at 32 lanes.
+
+The case ``past_end_reduced`` (in ``top/`` and ``top_l40/``) runs one
+reduced_power full search, which takes 13 passes at 40 lanes against 26 in
+full_rate. Its peak lies on hypothesis 2 of bin 6, and a burst 1.5 times
+as strong lies on hypothesis 258 in bins 4, 7, 9 and 11, one in each
+partition. The generator checks that the sums of hypotheses 256 to 259 in
+every partition exceed the peak, so a stored copy from any partition moves
+the peak. The testbench's ``past_end`` run plays it, and ``make
+bench-past-end-l40`` runs it through the simulator at one thread. ``make
+bench-past-end-l40-bad`` replaces ``(hyp < 11'd256)`` by ``1'b1`` in a
+copy of ``corr_dump.sv`` and requires this first failure:
+
+.. code-block:: text
+
+   result packet a0000016 000d0402 04d07b64 00000902 03908c35 0e100000, expected a0000007 000d0602 015089c5 00000402 000ab941 0e100000
+
+The peak moves to hypothesis 2 of bin 4 with the magnitude of hypothesis
+258, the detected flag clears and the Doppler edge flag sets. The clamp was
+also removed from one partition at a time, by forcing its ``store`` to
+``dumping`` in a scratch copy of the testbench. Each of the four runs failed
+on the result packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clamp
+     - result
+     - time at one thread
+   * - ``make bench-past-end-l40``
+     - kept
+     - packet as expected
+     - 1.8 to 2.0 s
+   * - ``make bench-past-end-l40-bad``
+     - removed in all four partitions
+     - peak on hypothesis 2 of bin 4
+     - 1.9 s
+   * - ``past_end`` on the sign-off's bench build
+     - kept
+     - packet as expected
+     - 2.4 to 2.6 s CPU
+
+The make targets' times include the build and come from three runs of each,
+one at a time. The last row ran the simulation that ``signoff run
+signoff/burwell_acq_l40.toml --only bench -j 4`` built, three times with
+``+test=past_end``. In that sign-off run the ten runs of the design file
+summed to 34.1 s of CPU time, so ``past_end`` adds about 7% to the bench.
+The sign-off's own mutant run reads only the runs of the design file, so
+``+test=past_end`` is now one of the derivative's bench runs.

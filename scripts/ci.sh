@@ -73,6 +73,8 @@ step bench-ratio-l40 make bench-ratio-l40
 step bench-ratio-l40-bad make bench-ratio-l40-bad
 step bench-full-count-l40 make bench-full-count-l40
 step bench-full-count-l40-bad make bench-full-count-l40-bad
+step bench-past-end-l40 make bench-past-end-l40
+step bench-past-end-l40-bad make bench-past-end-l40-bad
 
 # Full searches at 32 lanes, and the reset runs of both products with their
 # bad copies of the FIFO link and the configuration port's reset

@@ -2321,13 +2321,60 @@ module burwell_acq_tb;
         period = ($realtime - first) / 1000.0;
     endtask
 
+    // Count the sequencer's pass starts. Only the full-count run defines ACQ_PASS_PROBE, because the probe
+    // names nets inside the top, which a flat netlist need not keep.
+`ifdef ACQ_PASS_PROBE
+    int pass_starts = 0;
+
+    always @(posedge dut.pass_start) pass_starts++;
+`endif
+
+    // Count the passes started since first, once the engine is idle or the limit has passed. A pass after the
+    // result counts too, although no packet shows it.
+    task automatic passes_run(input int first, input real limit_us, output int count, output bit idle);
+`ifdef ACQ_PASS_PROBE
+        realtime limit;
+        limit = $realtime + limit_us * 1000.0;
+        settle();
+        while (dut.busy && $realtime < limit) settle();
+        idle = !dut.busy;
+        count = pass_starts - first;
+`else
+        fail("the full_count run needs the sequencer probe, which the define ACQ_PASS_PROBE adds");
+`endif
+    endtask
+
+    // pass starts so far
+    function automatic int pass_count_now();
+`ifdef ACQ_PASS_PROBE
+        return pass_starts;
+`else
+        return 0;
+`endif
+    endfunction
+
+    // check passes run and idle
+    function automatic void check_passes(input string name, input int search, input int ran, input int passes,
+                                         input bit idle);
+        if (ran != passes) begin
+            fail($sformatf("full search case %s: the sequencer ran %0d passes in search %0d, not %0d", name, ran,
+                           search, passes));
+        end
+        if (!idle) fail($sformatf("full search case %s: the engine is still busy after search %0d", name, search));
+    endfunction
+
     // Play a case of three searches on one store, of one pass, two passes and the full count, and time each
     // from its START word to its last result word. The full search must end within one pass interval of the
     // figure that the two short ones give.
     task automatic full_count_case(input string name);
         longint cycles[$];
+        int runs[$];
         int first;
+        int first_pass;
         int passes;
+        int ran;
+        bit idle;
+        bit full_idle;
         logic rate;
         packet_t result;
         real scaled_us;
@@ -2360,22 +2407,29 @@ module burwell_acq_tb;
                 for (int j = first; j < i; j++) send_word(case_cfg[j].data, case_cfg[j].last, 1'b0);
                 wait_sent(400.0);
                 wait_us(3.0);
+                first_pass = pass_count_now();
                 send_word(case_cfg[i].data, 1'b1, 1'b1);
                 expect_packet(result);
                 wait_results(search_timeout(rate, int'(result[1][31:16])), name);
                 cycles.push_back(res_last_cycle - mark_cycle);
                 note($sformatf("%s search of %0d passes: %0d clk_sys cycles, %0.3f us", rate ? "reduced_power" :
                                "full_rate", result[1][31:16], cycles[$], real'(cycles[$]) * SYS_PERIOD / 1000.0));
+
+                // count the passes that the sequencer ran, up to two pass intervals past the result
+                passes_run(first_pass, 2.0 * PASS_CYCLES * core_period(rate) / 1000.0, ran, idle);
+                runs.push_back(ran);
+                note($sformatf("sequencer ran %0d passes, %s", ran, idle ? "idle again" : "still busy"));
+
+                // Check a short search's passes before the next START, which a pass too many would hold back.
+                if (cycles.size() < 3) check_passes(name, cycles.size() - 1, ran, cycles.size(), idle);
+                full_idle = idle;
                 first = i + 1;
             end
         end
         if (cycles.size() != 3) fail($sformatf("%s holds %0d START packets, not three", name, cycles.size()));
 
-        // check the passes run, then the latency against the figure scaled from one and two passes
-        passes = int'(received[received.size() - 1][1][31:16]);
-        if (passes != full_count(rate)) begin
-            fail($sformatf("full search ran %0d passes, not %0d", passes, full_count(rate)));
-        end
+        // check the latency against the figure scaled from one and two passes
+        passes = full_count(rate);
         scaled_us = (real'(cycles[0]) + real'(passes - 1) * real'(cycles[1] - cycles[0])) * SYS_PERIOD / 1000.0;
         measured_us = real'(cycles[2]) * SYS_PERIOD / 1000.0;
         pass_us = PASS_CYCLES * core_period(rate) / 1000.0;
@@ -2399,6 +2453,10 @@ module burwell_acq_tb;
             fail($sformatf("full search took %0.3f us, more than a pass interval from the scaled %0.3f us",
                            measured_us, scaled_us));
         end
+
+        // Check the full search's passes against the full count, ceil(1024 / L) in full_rate and
+        // ceil(512 / L) in reduced_power.
+        check_passes(name, 2, runs[2], passes, full_idle);
     endtask
 
     task automatic run_full_count();
@@ -2411,6 +2469,27 @@ module burwell_acq_tb;
         both_resets(6);
         note("both resets pulsed");
         full_count_case("full_count_reduced");
+    endtask
+
+    // Run: past end
+
+    // Play a reduced_power full search with its peak on hypothesis 2 and, in each partition's bins, a stronger
+    // burst on hypothesis 258. At 40 lanes the last pass computes hypotheses 240 to 259, and those past 255 must
+    // be neither stored nor detected. A stored copy would land on hypotheses 0 to 3 and move the peak.
+    task automatic run_past_end();
+        int step;
+        load_case("past_end_reduced");
+        if (case_res.size() != 1) fail("past_end_reduced should hold one result");
+        if (!case_res[0][0][2] || int'(case_res[0][1][31:16]) != REDUCED_PASSES) begin
+            fail($sformatf("past_end_reduced should run %0d reduced_power passes", REDUCED_PASSES));
+        end
+        power_up();
+        send_words(case_cfg);
+        expect_packet(case_res[0]);
+        wait_results(400.0 + search_timeout(1'b1, REDUCED_PASSES), "past_end_reduced");
+        step = pass_hypotheses(1'b1);
+        $display("past end reduced_power %0d passes, the last on hypotheses %0d to %0d", REDUCED_PASSES,
+                 (REDUCED_PASSES - 1) * step, REDUCED_PASSES * step - 1);
     endtask
 
     // Select the run and start the watchdog
@@ -2449,6 +2528,7 @@ module burwell_acq_tb;
             "search": run_search();
             "default_thresh": run_default_thresh();
             "full_count": run_full_count();
+            "past_end": run_past_end();
             "reset_pairs": run_reset_pairs();
             "cfg_reset": run_cfg_reset();
             default: fail({"unknown test ", test_name});

@@ -611,6 +611,51 @@ def full_count_cases(chips, code, target):
         assert searches[2]["detected"] and not searches[0]["detected"], name
 
 
+# Full search past hypothesis 255
+
+# Hypothesis, global bin and amplitude of each burst: the peak, then a stronger burst past the stored range in
+# each partition's bins
+PAST_END_BURSTS = [(2, 6, 1.0), (258, 4, 1.5), (258, 7, 1.5), (258, 9, 1.5), (258, 11, 1.5)]
+
+
+def past_end_magnitudes(store, code, window, carrier, rate_mode, shift, hypotheses):
+    """Largest magnitude that the given hypotheses would store in each partition."""
+    s_i, s_q = model.nibble_values(model.unpack_store(store))
+    chips = model.code_chips(code)
+    largest = []
+    for partition in range(4):
+        increments = [model.bin_increment(carrier, global_bin)
+                      for global_bin in model.partition_bins(rate_mode, partition)]
+        sums_i, sums_q = model.lane_sums(s_i, s_q, chips, window, increments, np.asarray(hypotheses))
+        stored_i, stored_q = model.stored_sum(sums_i, shift), model.stored_sum(sums_q, shift)
+        largest.append(int((stored_i * stored_i + stored_q * stored_q).max()))
+    return largest
+
+
+def past_end_cases(chips, code, target):
+    # A reduced_power full search. At 40 lanes its last pass computes hypotheses 240 to 259, and those past 255
+    # must be neither stored nor detected. Stored, they would land on hypotheses 0 to 3 and put a burst stronger
+    # than the peak into every partition. At 32 lanes the last pass ends on 255.
+    window, d0, rate_mode, shift = 3600, carrier_word(-11200.0), 1, 2
+    bursts = [(hypothesis, burst_increment(d0, global_bin), amplitude)
+              for hypothesis, global_bin, amplitude in PAST_END_BURSTS]
+    store = store_from_input(*synthesize(219, chips, window, bursts))
+    stream = preamble(store, code, poly_for(window) + (d0, 0), (1000000, 32), (rate_mode, shift, 0)) + start_packet()
+    labels = [" ".join(f"h{hypothesis}b{global_bin}" for hypothesis, global_bin, _ in PAST_END_BURSTS)]
+    search = run_top(target, "past_end_reduced", stream, labels)[0]
+    full = model.full_pass_count(target.lanes, rate_mode)
+    assert search["passes"] == full and search["detected"], "past_end_reduced"
+    assert search["peak"][1:] == PAST_END_BURSTS[0][:2], f"past_end_reduced: peak {search['peak']}"
+
+    # Check that the sums past 255 of any one partition would move the peak, were they stored
+    reach = full * model.hypotheses_per_pass(target.lanes, rate_mode)
+    if reach > 256:
+        past = past_end_magnitudes(store, code, window, d0, rate_mode, shift, range(256, reach))
+        print(f"top  {'past_end_reduced':24s} hypotheses 256 to {reach - 1} reach magnitudes {past}, "
+              f"peak {search['peak'][0]}", flush=True)
+        assert min(past) > search["peak"][0], "past_end_reduced: a partition's sums past 255 stay below the peak"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of one lane count from the model.")
     parser.add_argument("--lanes", type=int, default=PRODUCT_LANES, help="lanes of a partition (default 32)")
@@ -638,6 +683,7 @@ def main():
     live_samples = live_case(chips, code, target)
     default_thresh_cases(chips, code, live_samples, target)
     full_count_cases(chips, code, target)
+    past_end_cases(chips, code, target)
     print("256-hypothesis cases", flush=True)
     edge256_cases(chips, code, target)
     print("ratio threshold cases", flush=True)

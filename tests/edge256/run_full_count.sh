@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Full-count run of the top's testbench
+# Full-count and past-end runs of the top's testbench
 
 set -u
 
 usage() {
-    echo "usage: $0 [--cases FOLDER] [--source RTL_FILE --bad NAME SED_EXPRESSION | --expect-fail NAME]"
+    echo "usage: $0 [--test RUN] [--cases FOLDER] [--source RTL_FILE --bad NAME SED_EXPRESSION | --expect-fail NAME]" \
+        "[--expect FAILURE_TEXT]"
     exit 2
 }
 
@@ -27,8 +28,20 @@ bad_source=""
 bad_name=""
 bad_sed=""
 cases=""
+test_run=full_count
+expect=""
 while [ $# -gt 0 ]; do
     case $1 in
+        --test)
+            [ $# -ge 2 ] || usage
+            test_run=$2
+            shift 2
+            ;;
+        --expect)
+            [ $# -ge 2 ] || usage
+            expect=$2
+            shift 2
+            ;;
         --cases)
             [ $# -ge 2 ] || usage
             cases=$2
@@ -56,15 +69,21 @@ while [ $# -gt 0 ]; do
     esac
 done
 if [ -n "$bad_source" ] && [ -z "$bad_sed" ]; then usage; fi
+if [ -n "$expect" ] && [ -z "$bad_name" ]; then usage; fi
+case $test_run in
+    full_count|past_end) ;;
+    *) usage ;;
+esac
 cd "$root" || fail_setup "cannot enter $root"
 [ -f "$design" ] || fail_setup "missing design description $design"
-plusargs=(+test=full_count)
+plusargs=("+test=$test_run")
 if [ -n "$cases" ]; then
     [ -d "$cases" ] || fail_setup "missing case folder $cases"
     plusargs+=("+cases=$cases")
 fi
 
-# Read the design and bench lists, and the defines of both
+# Read the design and bench lists, and the defines of both, and add the
+# bench's probe of the sequencer's passes
 read_design() {
     python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
@@ -82,6 +101,7 @@ mapfile -t defines < <(read_design defines) || fail_setup "cannot read the defin
 for path in "${sources[@]}"; do
     [ -f "$path" ] || fail_setup "missing file $path"
 done
+defines+=(ACQ_PASS_PROBE)
 define_words=()
 for define in "${defines[@]}"; do
     define_words+=("$define_option$define")
@@ -114,9 +134,9 @@ if [ -n "$bad_source" ]; then
 fi
 mkdir -p "$logs"
 
-# Run the bench's full-count run
-log=$logs/full_count.log
-echo "full-count run ${plusargs[*]}, log in $log"
+# Run the bench
+log=$logs/$test_run.log
+echo "$test_run run ${plusargs[*]}, log in $log"
 begin=$(date +%s%N)
 # shellcheck disable=SC2086
 timeout --kill-after=10 "$run_seconds" $simulate $options "${define_words[@]}" $libraries "${sources[@]}" \
@@ -124,17 +144,23 @@ timeout --kill-after=10 "$run_seconds" $simulate $options "${define_words[@]}" $
 status=$?
 milliseconds=$(( ($(date +%s%N) - begin) / 1000000 ))
 echo "finished in $((milliseconds / 1000)).$(printf '%03d' $((milliseconds % 1000))) s, exit status $status"
-grep -E '^full count ' "$log" | sed 's/^/  /'
+grep -E '^(full count|past end) ' "$log" | sed 's/^/  /'
 last=$(tail -n 1 "$log")
 bench_fail=$(grep -m 1 'BENCH FAIL' "$log" | sed 's/^.*BENCH FAIL //')
-figures=$(grep -c -E '^full count (full_rate|reduced_power) [0-9]+ passes ' "$log")
-cycle_figures=$(grep -c -E '^full count (full_rate|reduced_power) cycles: ' "$log")
+if [ "$test_run" = full_count ]; then
+    figures=$(grep -c -E '^full count (full_rate|reduced_power) [0-9]+ passes ' "$log")
+    cycle_figures=$(grep -c -E '^full count (full_rate|reduced_power) cycles: ' "$log")
+    [ "$figures" -eq 2 ] && [ "$cycle_figures" -eq 2 ]
+else
+    figures=$(grep -c -E '^past end (full_rate|reduced_power) [0-9]+ passes,' "$log")
+    cycle_figures=0
+    [ "$figures" -eq 1 ]
+fi
+figures_ok=$?
 
-# A good run prints both kinds of figure for both modes and passes. A bad copy
-# or case must be caught by the full search's own checks, not by a packet or a
-# crash.
+# A good run prints its figures and passes
 if [ -z "$bad_name" ]; then
-    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$figures" -eq 2 ] && [ "$cycle_figures" -eq 2 ]; then
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ $figures_ok -eq 0 ]; then
         echo "1 passed, 0 failed"
         exit 0
     fi
@@ -142,11 +168,24 @@ if [ -z "$bad_name" ]; then
     echo "0 passed, 1 failed"
     exit 1
 fi
-if [ "${bench_fail#full search }" != "$bench_fail" ]; then
+
+# A bad copy or case of the full-count run must be caught by the full
+# search's own checks, not by a packet or a crash. With --expect, the first
+# failure must hold the text given.
+caught=1
+if [ -n "$expect" ]; then
+    case $bench_fail in
+        *"$expect"*) ;;
+        *) caught=0 ;;
+    esac
+elif [ "$test_run" != full_count ] || [ "${bench_fail#full search }" = "$bench_fail" ]; then
+    caught=0
+fi
+if [ $caught -eq 1 ]; then
     echo "  caught: $bench_fail"
     echo "1 passed, 0 failed"
     exit 0
 fi
-echo "  $bad_name was not caught by the full search's checks: ${bench_fail:-last line '$last'}"
+echo "  $bad_name was not caught as expected${expect:+ (\"$expect\")}: ${bench_fail:-last line '$last'}"
 echo "0 passed, 1 failed"
 exit 1
