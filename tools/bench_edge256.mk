@@ -114,28 +114,42 @@ FULL_COUNT_BENCH = SIMULATE="$(FULL_COUNT_SIM)" SIM_OPTIONS="+define+FUNCTIONAL"
 FULL_COUNT_RUN = $(call FULL_COUNT_BENCH,design.json,$(FULL_COUNT_BUILD))
 FULL_COUNT_RUN_L40 = $(call FULL_COUNT_BENCH,designs/burwell_acq_l40.json,$(FULL_COUNT_BUILD_L40))
 
-# Two bad inputs. The sequencer copy waits 1,000 clk_core cycles before every
-# pass from the third on, which leaves every packet as expected and makes a
-# full_rate full search 2.3 pass intervals late at 40 lanes (2.9 at 32), so
-# only the latency check sees it. Two extra passes at the end were tried
-# first and changed nothing that the bench sees, since the result leaves
-# after the last counted pass. The case copy expects one pass more of the
+# Three bad inputs, each named with the first failure that must stop it. The
+# gap copy of the sequencer waits 1,000 clk_core cycles before every pass from
+# the third on, which leaves every packet as expected and makes a full_rate
+# full search 2.3 pass intervals late at 40 lanes (2.9 at 32), so only the
+# latency check sees it. The extra-pass copy runs one pass more in a full
+# search only. Its result leaves after the last counted pass, so every packet
+# and the latency stay as expected, and only the bench's count of the
+# sequencer's pass starts sees it (the engine then stays busy, which the bench
+# checks after the count). The case copy expects one pass more of the
 # full_rate full search, 33 at 32 lanes and 27 at 40.
 FULL_COUNT_BAD_GAP := s/^\( \{24\}\)pass_cycle <= '0;$$/\1pass_cycle <= (pass_index == 6'd0) ? 14'd0 : -14'd1000;/
+FULL_COUNT_BAD_EXTRA := s/if (pass_index == 6'(search_passes - 8'd1)) begin/if (pass_index == 6'(search_passes - 8'd1) + 6'(search_passes == full_passes)) begin/
 FULL_COUNT_BAD_CASE := 15s/^000200dfa$$/000210dfa/
 FULL_COUNT_BAD_CASE_L40 := 15s/^0001a0dfa$$/0001b0dfa/
+FULL_COUNT_EXPECT_GAP := more than a pass interval from the scaled
+FULL_COUNT_EXPECT_EXTRA := full search case full_count_full: the sequencer ran 33 passes in search 2, not 32
+FULL_COUNT_EXPECT_EXTRA_L40 := full search case full_count_full: the sequencer ran 27 passes in search 2, not 26
+FULL_COUNT_EXPECT_CASE := full search case full_count_full: search 2 runs 33 passes, not 32
+FULL_COUNT_EXPECT_CASE_L40 := full search case full_count_full: search 2 runs 27 passes, not 26
 
-# Bad inputs of one lane count: its run, build folder, case folder and case sed
+# Bad inputs of one lane count: its run, build folder, case folder, case sed,
+# and the expected failures of the extra pass and of the case
 define full_count_bad
 	@rm -rf $(2)/cases && mkdir -p $(2)/cases
 	@cp -R tests/cases/$(3) $(2)/cases/
 	@sed -i '$(4)' $(2)/cases/$(3)/full_count_full/res.hex
 	@passed=0; failed=0; \
-	if $(1) --source rtl/top/acq_sequencer.sv --bad pass_gap '$(subst ','\'',$(FULL_COUNT_BAD_GAP))'; \
+	if $(1) --source rtl/top/acq_sequencer.sv --bad pass_gap '$(subst ','\'',$(FULL_COUNT_BAD_GAP))' \
+	    --expect '$(FULL_COUNT_EXPECT_GAP)'; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(1) --source rtl/top/acq_sequencer.sv --bad extra_pass '$(subst ','\'',$(FULL_COUNT_BAD_EXTRA))' \
+	    --expect '$(5)'; \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if cmp -s tests/cases/$(3)/full_count_full/res.hex $(2)/cases/$(3)/full_count_full/res.hex; \
 	then echo "sed changed nothing in the case copy"; failed=$$((failed + 1)); \
-	elif $(1) --cases $(2)/cases/$(3) --expect-fail case_passes; \
+	elif $(1) --cases $(2)/cases/$(3) --expect-fail case_passes --expect '$(6)'; \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "bad inputs: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -150,7 +164,31 @@ bench-full-count-l40:
 	@$(FULL_COUNT_RUN_L40)
 
 bench-full-count-bad:
-	$(call full_count_bad,$(FULL_COUNT_RUN),$(FULL_COUNT_BUILD),top,$(FULL_COUNT_BAD_CASE))
+	$(call full_count_bad,$(FULL_COUNT_RUN),$(FULL_COUNT_BUILD),top,$(FULL_COUNT_BAD_CASE),$(FULL_COUNT_EXPECT_EXTRA),$(FULL_COUNT_EXPECT_CASE))
 
 bench-full-count-l40-bad:
-	$(call full_count_bad,$(FULL_COUNT_RUN_L40),$(FULL_COUNT_BUILD_L40),top_l40,$(FULL_COUNT_BAD_CASE_L40))
+	$(call full_count_bad,$(FULL_COUNT_RUN_L40),$(FULL_COUNT_BUILD_L40),top_l40,$(FULL_COUNT_BAD_CASE_L40),$(FULL_COUNT_EXPECT_EXTRA_L40),$(FULL_COUNT_EXPECT_CASE_L40))
+
+# A reduced_power full search of the 40-lane top past hypothesis 255, with
+# the peak on hypothesis 2 and a stronger burst on 258 in the bins of every
+# partition. Without the dump's clamp the last pass stores hypotheses 256 to
+# 259 on 0 to 3, and the peak moves to hypothesis 2 of bin 4 in the copy of
+# the file, with the clamp gone from all four partitions. At 32 lanes the last
+# pass ends on 255, so the run has no target there.
+PAST_END_BUILD_L40 ?= $(abspath $(BUILD))/past_end_l40
+PAST_END_RUN_L40 = $(call FULL_COUNT_BENCH,designs/burwell_acq_l40.json,$(PAST_END_BUILD_L40)) --test past_end
+PAST_END_BAD_NO_CLAMP := s/(hyp < 11'd256)/1'b1/
+PAST_END_EXPECT_NO_CLAMP := result packet a0000016 000d0402 04d07b64 00000902 03908c35 0e100000, expected a0000007 000d0602 015089c5 00000402 000ab941 0e100000
+
+.PHONY: bench-past-end-l40 bench-past-end-l40-bad
+
+bench-past-end-l40:
+	@$(PAST_END_RUN_L40)
+
+bench-past-end-l40-bad:
+	@passed=0; failed=0; \
+	if $(PAST_END_RUN_L40) --source rtl/corr/corr_dump.sv --bad no_clamp '$(subst ','\'',$(PAST_END_BAD_NO_CLAMP))' \
+	    --expect '$(PAST_END_EXPECT_NO_CLAMP)'; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "bad copies: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
