@@ -20,3 +20,17 @@ export STRIP_SOUTH_PINS = scan_in?[0-9]? scan_out?[0-9]?
 # register regions of the band's SRAM channels, which left their registers
 # up to 561 um from a group, so every row is a place.
 export SPARE_ROW_STEP = 1
+
+# Clock tree without timing. With the data paths in view the tree builder
+# put a chain of about 20 single inverters ahead of every branch of clk_core
+# (depth 21 to 33, registers clocked at 3.7 ns at the slow corner) and
+# deepened clk_sys to 27 levels, which cost 838 hold buffers against the
+# goal of 482. Built without them, the same placement gives depth 5 to 14
+# (runs/stream_resets.rst).
+export CTS_TIMING_DRIVEN = 0
+
+# Scan-leg delays sized from this top's own trees. With the 32-lane cells,
+# in scan_shift, clk_samp's registers took scan_clk 0.482 ns (slow) and
+# 0.198 ns (fast) before clk_core's mean, and clk_sys's 0.222 and 0.094 ns
+# after it, so the two legs swap their cells.
+export SCAN_LEG_DELAYS = u_scan_mux_sys sg13g2_dlygate4sd2_1 u_scan_mux_samp sg13g2_dlygate4sd3_1
