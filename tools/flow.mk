@@ -55,10 +55,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Clock tree options. The $$ keeps each value for the level's own settings,
 # which the flow's make reads. -max_skew bounds the tree, which otherwise
-# spends skew on timing.
+# spends skew on timing. CTS_TIMING_DRIVEN = 0 builds it without the data
+# paths.
 CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) \
-  -max_skew $$(CTS_MAX_SKEW) $$(if $$(CTS_CLOCK_NETS),-clk_nets {$$(CTS_CLOCK_NETS)})
+  -max_skew $$(CTS_MAX_SKEW) $$(if $$(CTS_CLOCK_NETS),-clk_nets {$$(CTS_CLOCK_NETS)}) \
+  $$(if $$(filter 0,$$(CTS_TIMING_DRIVEN)),-no_timing)
 
 # Synthesis of one level
 .PHONY: FORCE
