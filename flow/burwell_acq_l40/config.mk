@@ -21,16 +21,13 @@ export STRIP_SOUTH_PINS = scan_in?[0-9]? scan_out?[0-9]?
 # up to 561 um from a group, so every row is a place.
 export SPARE_ROW_STEP = 1
 
-# Clock tree without timing. With the data paths in view the tree builder
-# put a chain of about 20 single inverters ahead of every branch of clk_core
-# (depth 21 to 33, registers clocked at 3.7 ns at the slow corner) and
-# deepened clk_sys to 27 levels, which cost 838 hold buffers against the
-# goal of 482. Built without them, the same placement gives depth 5 to 14
-# (runs/stream_resets.rst).
+# Clock tree built without the data paths. Built with them, the tree
+# builder starts every clk_core branch of this top with a chain of about 20
+# inverters, which puts the registers near 3.7 ns at the slow corner and
+# costs about 300 more hold buffers (runs/stream_resets.rst).
 export CTS_TIMING_DRIVEN = 0
 
-# Scan-leg delays sized from this top's own trees. With the 32-lane cells,
-# in scan_shift, clk_samp's registers took scan_clk 0.482 ns (slow) and
-# 0.198 ns (fast) before clk_core's mean, and clk_sys's 0.222 and 0.094 ns
-# after it, so the two legs swap their cells.
+# Scan-leg delays sized from this top's trees. With these cells, in
+# scan_shift at the slow corner, clk_samp's registers take scan_clk 0.18 ns
+# and clk_sys's 0.09 ns before clk_core's mean.
 export SCAN_LEG_DELAYS = u_scan_mux_sys sg13g2_dlygate4sd2_1 u_scan_mux_samp sg13g2_dlygate4sd3_1
