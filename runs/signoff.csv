@@ -56,16 +56,16 @@ burwell_acq_l40,bench_latency_full_us,1906.84
 burwell_acq_l40,bench_latency_reduced_us,2177.86
 burwell_acq_l40,bench_power_from_ns,592444
 burwell_acq_l40,bench_power_to_ns,820484
-burwell_acq_l40,cell_area_um2,481807
+burwell_acq_l40,cell_area_um2,472198
 burwell_acq_l40,core_area_um2,7.84488e+06
 burwell_acq_l40,die_area_um2,8.31566e+06
 burwell_acq_l40,excepted_endpoints,9522
 burwell_acq_l40,exceptions,48
-burwell_acq_l40,hold_slack_ns,0.05763
+burwell_acq_l40,hold_slack_ns,0.08433
 burwell_acq_l40,max_delays_ns,27
 burwell_acq_l40,period_ns,7.1428
-burwell_acq_l40,power_mw,141.465
-burwell_acq_l40,setup_slack_ns,0
+burwell_acq_l40,power_mw,141.562
+burwell_acq_l40,setup_slack_ns,0.319731
 burwell_acq_l40,synth_cells,17473
 burwell_acq_l40,timed_endpoints,40350
-burwell_acq_l40,wire_length_um,2.54893e+06
+burwell_acq_l40,wire_length_um,2.53911e+06
