@@ -319,6 +319,7 @@ ci:
 -include tools/checks_layout.mk
 -include tools/views.mk
 -include flow/release.mk
+-include flow/decks.mk
 -include scripts/link_model.mk
 
 # Cell counts and exception endpoints of the routed levels

@@ -90,6 +90,9 @@ step bench-resets-l40-bad make bench-resets-l40-bad
 step link-model make link-model
 step link-model-bad make link-model-bad
 
+# The strict antenna deck on a wire far over the ratio limit
+step antenna-strict-bad make antenna-strict-bad DECK_THREADS=2
+
 # Partition unit test
 step unit make unit
 
