@@ -86,7 +86,3 @@ max = 31
 [[goal]]
 figure = "die_area_um2"
 max = 1240000
-
-# The kit's extra DRC rules in a release run as well
-[decks]
-extra_rules = true

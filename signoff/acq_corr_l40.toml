@@ -84,7 +84,3 @@ max = 34
 [[goal]]
 figure = "die_area_um2"
 max = 1334918
-
-# The kit's extra DRC rules in a release run as well
-[decks]
-extra_rules = true

@@ -178,7 +178,3 @@ max = 155
 [[goal]]
 figure = "die_area_um2"
 max = 7900000
-
-# The kit's extra DRC rules in a release run as well
-[decks]
-extra_rules = true

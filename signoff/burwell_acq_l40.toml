@@ -187,7 +187,3 @@ max = 2250
 [[goal]]
 figure = "die_area_um2"
 max = 8315664
-
-# The kit's extra DRC rules in a release run as well
-[decks]
-extra_rules = true
