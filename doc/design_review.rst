@@ -569,10 +569,9 @@ the status column changes as results land.
      - The flat clk_core skew is the bound, at most 0.6 ns in both
        functional modes at both corners, with each level's register spread
        and SRAM lead reported beside it.
-     - the derivative's clock check: 0.438 ns at the slow corner on the
-       development layout (``runs/derivative_layout_1_9.rst``); the
-       release run is still to come
-     - open
+     - the derivative's clock check in the fresh build of
+       ``runs/derivative_clock_tree.rst``: 0.547 ns at the slow corner
+     - met
    * - R44
      - The chain count is fixed at 10 a partition and 50 at the top, so
        the stitch stops on a missing ``scan_in[10]`` and the scan testbench

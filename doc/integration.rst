@@ -351,6 +351,33 @@ the partition's cell to equal the partition's own GDS in a layout XOR on
 every layer. The merge also compares the result with the flow's GDS, cell
 by cell and in a flattened XOR.
 
+Density and fill
+----------------
+
+The block carries no metal or active fill. Its layout is under the kit's
+minimum densities on every metal and on Activ, so the chip's fill must
+bring them up over the block's area. The kit's density rules gave these
+global densities on the routed tops (``make density``, on the build of
+``runs/derivative_clock_tree.rst``):
+
+===========  ==========  ===========  ===========
+layer        minimum     32-lane top  40-lane top
+===========  ==========  ===========  ===========
+Activ        35%         31.44%       31.60%
+Metal1       35%         24.87%       24.86%
+Metal2       35%         10.93%       10.52%
+Metal3       35%         13.46%       13.10%
+Metal4       35%         12.06%       11.63%
+Metal5       35%         11.33%       11.31%
+TopMetal1    25%         14.07%       13.92%
+TopMetal2    25%         15.56%       15.65%
+===========  ==========  ===========  ===========
+
+The 800 x 800 um window rules fail as well, in 40 to 48 windows on Metal2
+to Metal5 and 12 to 14 on Metal1, with the lowest window at 3.4% on Metal4.
+Timing was signed off without fill, so fill on Metal1 to Metal5
+over the block adds wire capacitance that the block's views do not hold.
+
 Spare cells
 -----------
 
@@ -500,5 +527,6 @@ Open items
 
 The flow's own GDS, which the sign-off reads, still holds the shapes of the
 cells that both levels use twice. The hand-off GDS does not, and the views
-step shows that both give the same masks. The strict antenna deck on the top's GDS has not been run. The
-status of the sign-off is given in the README.
+step shows that both give the same masks. The strict antenna deck
+(``make antenna-strict``) found no marker on either top's GDS. The status
+of the sign-off is given in the README.
