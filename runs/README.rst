@@ -789,3 +789,16 @@ threads after it.
      - 24,335 / 25,795 placed
      - 2 to 5 min a top layout
      - stream_resets.rst
+
+   * - 2026-12-26
+     - burwell_acq_l40
+     - clock tree built without the data paths and scan-leg delays from its own trees, then a fresh 8-thread build of all four levels signed off
+     - +0.320
+     - 0
+     - +0.084
+     - 1 track on 1 gcell edge after global route, with free tracks
+     - 0
+     - 8,315,664 um2 die
+     - 25,103 placed
+     - 2 to 5 min a top layout, 30 s a tree step
+     - derivative_clock_tree.rst
