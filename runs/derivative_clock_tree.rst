@@ -139,7 +139,8 @@ DRC rules asked for in their configurations. The sign-off command left the
 extra rules out all the same, as it does in a release run of over 10,000
 cells, and ran 590 of the deck's rules where a full run runs 862. The
 extra rules passed in the full sign-off runs of the same GDS above. The
-setting was taken back, since it changed nothing.
+setting was taken back, since it changed nothing, and ``signoff/pending``
+lists the gap as a fault of the command (``release_extra_rules``).
 
 .. code-block:: text
 
@@ -187,7 +188,9 @@ Not run or weak
 - The derivative's flat clk_core skew is 0.547 ns at the slow corner, 53 ps
   inside the 0.6 ns limit (before: 0.527 ns).
 - Density is not met at either top, and no metal fill was tried. The
-  integration notes leave fill to the chip.
+  integration notes leave fill to the chip, and ``signoff/pending`` lists
+  the miss with its figures (``density``), beside the full search's cycle
+  count (``full_search_cycles``).
 - The 32-lane top's views were not built again: its routed files equal
   those of the fresh build of 25dfabd, on which they passed.
 - The sign-off bench took 41.5 s (32-lane, ten runs) and 40.3 s (40-lane,
