@@ -35,7 +35,7 @@ endef
 
 # Run the strict deck on a GDS, its top cell and a folder
 define antenna_run
-{ klayout -b -r $(3)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3)/antenna.lyrdb \
+{ klayout -b -r $(3)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(abspath $(3))/antenna.lyrdb \
   -rd threads=$(DECK_THREADS) 2>&1; echo $$? > $(3)/klayout.status; } | tee $(3)/antenna.log; \
 status=$$(cat $(3)/klayout.status); \
 test "$$status" = 0 || { echo "antenna: klayout stopped with status $$status, see $(3)/antenna.log: FAIL"; exit 1; }
