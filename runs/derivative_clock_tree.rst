@@ -172,11 +172,17 @@ M5Fil.h      25%         6.50%, 42 windows     6.16%, 48 windows
 ===========  ==========  ====================  ====================
 
 The window rows give the lowest 800 x 800 um window and the count of
-windows under the minimum. Both decks ran on the development build's GDS,
-which equals the fresh build's, the antenna deck by hand with the commands
-that ``make antenna-strict`` now runs (17 and 15 minutes), and the density
-rules through the kit's runner at 4 threads (28 minutes each), whose reports
-``make density-table`` turned into the figures above.
+windows under the minimum. Both decks first ran by hand on the development
+build's GDS, and then as ``make antenna-strict`` (3 threads) and ``make
+density`` (4 threads) on the fresh build's, with the same results: 0 of 31
+antenna rules with a marker at each top, and density tables equal to the
+first runs' line for line.
+
+.. code-block:: text
+
+   antenna: 0 markers in 31 rules: PASS          (burwell_acq_l40, then burwell_acq)
+   density: 20 rules, 13 with markers, table build/density_l40/density.rst
+   density: 20 rules, 13 with markers, table build/density/density.rst
 
 Not run or weak
 ---------------
